@@ -1,0 +1,167 @@
+// Gray-pointer FIFO between two clock domains, cleared on both sides by either reset.
+// Each side runs on its own copy of the combined reset (either domain's reset, asserted at
+// once and released through a synchronizer in that side's clock), so a reset of one domain
+// never leaves a stale pointer on the other side. Entries are written through one clock
+// gate each and read through a plain multiplexer.
+module async_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH_BITS = 4
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst_n,
+  input  logic                  rd_clk,
+  input  logic                  rd_rst_n,
+  input  logic                  test_mode,
+  input  logic                  scan_en,
+
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  output logic                  wr_active,
+  output logic                  full,
+  output logic [DEPTH_BITS:0]   wr_level,
+
+  input  logic                  pop,
+  output logic [WIDTH-1:0]      pop_data,
+  output logic                  rd_active,
+  output logic                  empty,
+  output logic [DEPTH_BITS:0]   rd_level
+);
+
+  localparam int DEPTH = 1 << DEPTH_BITS;
+  localparam int PTR_BITS = DEPTH_BITS + 1;
+
+  function automatic logic [PTR_BITS-1:0] to_gray(input logic [PTR_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] from_gray(input logic [PTR_BITS-1:0] value);
+    logic [PTR_BITS-1:0] result;
+    result[PTR_BITS-1] = value[PTR_BITS-1];
+    for (int i = PTR_BITS - 2; i >= 0; i--) begin
+      result[i] = result[i+1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  // Combined reset
+  logic both_rst_n;
+  logic wr_side_rst_n;
+  logic rd_side_rst_n;
+
+  assign both_rst_n = wr_rst_n & rd_rst_n;
+
+  reset_sync u_wr_reset (
+    .clk       (wr_clk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (wr_side_rst_n)
+  );
+
+  reset_sync u_rd_reset (
+    .clk       (rd_clk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rd_side_rst_n)
+  );
+
+  // Pointers
+  logic [PTR_BITS-1:0] rd_gray;
+  logic [PTR_BITS-1:0] wr_gray;
+
+  // Write side
+  logic [PTR_BITS-1:0] wr_binary;
+  logic [PTR_BITS-1:0] wr_binary_next;
+  logic [PTR_BITS-1:0] rd_gray_at_wr;
+  logic [PTR_BITS-1:0] wr_level_next;
+  logic                push_accepted;
+
+  assign push_accepted = push & wr_active & ~full;
+  assign wr_binary_next = wr_binary + PTR_BITS'(push_accepted);
+  assign wr_level_next = wr_binary_next - from_gray(rd_gray_at_wr);
+
+  always_ff @(posedge wr_clk or negedge wr_side_rst_n) begin
+    if (!wr_side_rst_n) begin
+      wr_active <= 1'b0;
+      wr_binary <= '0;
+      wr_gray <= '0;
+      wr_level <= '0;
+      full <= 1'b1;
+    end else begin
+      wr_active <= 1'b1;
+      wr_binary <= wr_binary_next;
+      wr_gray <= to_gray(wr_binary_next);
+      wr_level <= wr_level_next;
+      full <= (wr_level_next == PTR_BITS'(DEPTH));
+    end
+  end
+
+  for (genvar i = 0; i < PTR_BITS; i++) begin : g_rd_sync
+    sync_bit u_sync (
+      .clk   (wr_clk),
+      .rst_n (wr_side_rst_n),
+      .d     (rd_gray[i]),
+      .q     (rd_gray_at_wr[i])
+    );
+  end
+
+  // Storage
+  logic [WIDTH-1:0] entry_value [DEPTH];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic entry_enable;
+    logic [WIDTH-1:0] value;
+
+    assign entry_enable = push_accepted & (wr_binary[DEPTH_BITS-1:0] == DEPTH_BITS'(i));
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign entry_value[i] = value;
+  end
+
+  // Read side
+  logic [PTR_BITS-1:0] rd_binary;
+  logic [PTR_BITS-1:0] rd_binary_next;
+  logic [PTR_BITS-1:0] wr_gray_at_rd;
+  logic                pop_accepted;
+
+  assign pop_accepted = pop & rd_active & ~empty;
+  assign rd_binary_next = rd_binary + PTR_BITS'(pop_accepted);
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    if (!rd_side_rst_n) begin
+      rd_active <= 1'b0;
+      rd_binary <= '0;
+      rd_gray <= '0;
+      empty <= 1'b1;
+      rd_level <= '0;
+    end else begin
+      rd_active <= 1'b1;
+      rd_binary <= rd_binary_next;
+      rd_gray <= to_gray(rd_binary_next);
+      empty <= (rd_binary_next == from_gray(wr_gray_at_rd));
+      rd_level <= from_gray(wr_gray_at_rd) - rd_binary_next;
+    end
+  end
+
+  for (genvar i = 0; i < PTR_BITS; i++) begin : g_wr_sync
+    sync_bit u_sync (
+      .clk   (rd_clk),
+      .rst_n (rd_side_rst_n),
+      .d     (wr_gray[i]),
+      .q     (wr_gray_at_rd[i])
+    );
+  end
+
+  assign pop_data = entry_value[rd_binary[DEPTH_BITS-1:0]];
+
+endmodule

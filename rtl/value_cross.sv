@@ -1,0 +1,98 @@
+// Multi-bit value carried between clock domains by a toggle request and acknowledge.
+// The source samples its value into a holding register whenever the previous transfer has
+// been acknowledged, so the destination always converges on the latest value, about six
+// cycles behind. The holding register is stable while the destination samples it. Both
+// sides are cleared by either reset, like the crossing FIFOs.
+module value_cross #(
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             src_clk,
+  input  logic             src_rst_n,
+  input  logic             dst_clk,
+  input  logic             dst_rst_n,
+  input  logic             test_mode,
+
+  input  logic [WIDTH-1:0] src_value,
+  output logic             src_active,
+
+  output logic [WIDTH-1:0] dst_value,
+  output logic             dst_update,
+  output logic             dst_active
+);
+
+  // Combined reset
+  logic both_rst_n;
+  logic src_side_rst_n;
+  logic dst_side_rst_n;
+
+  assign both_rst_n = src_rst_n & dst_rst_n;
+
+  reset_sync u_src_reset (
+    .clk       (src_clk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (src_side_rst_n)
+  );
+
+  reset_sync u_dst_reset (
+    .clk       (dst_clk),
+    .rst_n_in  (both_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (dst_side_rst_n)
+  );
+
+  // Source side
+  logic             acknowledge;
+  logic             request;
+  logic             acknowledge_at_src;
+  logic [WIDTH-1:0] held_value;
+
+  always_ff @(posedge src_clk or negedge src_side_rst_n) begin
+    if (!src_side_rst_n) begin
+      src_active <= 1'b0;
+      request <= 1'b0;
+      held_value <= RESET_VALUE;
+    end else begin
+      src_active <= 1'b1;
+      if (src_active && (request == acknowledge_at_src)) begin
+        request <= ~request;
+        held_value <= src_value;
+      end
+    end
+  end
+
+  sync_bit u_acknowledge_sync (
+    .clk   (src_clk),
+    .rst_n (src_side_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_at_src)
+  );
+
+  // Destination side
+  logic request_at_dst;
+
+  sync_bit u_request_sync (
+    .clk   (dst_clk),
+    .rst_n (dst_side_rst_n),
+    .d     (request),
+    .q     (request_at_dst)
+  );
+
+  always_ff @(posedge dst_clk or negedge dst_side_rst_n) begin
+    if (!dst_side_rst_n) begin
+      dst_active <= 1'b0;
+      acknowledge <= 1'b0;
+      dst_update <= 1'b0;
+      dst_value <= RESET_VALUE;
+    end else begin
+      dst_active <= 1'b1;
+      acknowledge <= request_at_dst;
+      dst_update <= (request_at_dst != acknowledge);
+      if (request_at_dst != acknowledge) begin
+        dst_value <= held_value;
+      end
+    end
+  end
+
+endmodule
