@@ -1,0 +1,158 @@
+// Register block: configuration, status and error counters on the reg_ port
+module register_block (
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  // Register port
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // Configuration
+  output logic        link_enable,
+  output logic [15:0] replay_timeout,
+  output logic [5:0]  window,
+  output logic [4:0]  pause_mark,
+
+  // Status
+  input  logic        link_up,
+  input  logic        tx_in_reset,
+  input  logic        rx_in_reset,
+  input  logic [5:0]  tracker_used,
+
+  // Counter events, one-cycle pulses
+  input  logic        crc_error,
+  input  logic        nak_sent,
+  input  logic        nak_received,
+  input  logic        replay,
+  input  logic        timeout,
+  input  logic        control_crc_error,
+  input  logic        rx_overflow,
+  input  logic        restart,
+  input  logic        segment_error
+);
+
+  localparam logic [31:0] ID = 32'h4D45_0001;
+  localparam int COUNTERS = 9;
+
+  // Addresses
+  localparam logic [11:0] ADDR_ID             = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL        = 12'h004;
+  localparam logic [11:0] ADDR_STATUS         = 12'h008;
+  localparam logic [11:0] ADDR_REPLAY_TIMEOUT = 12'h00C;
+  localparam logic [11:0] ADDR_WINDOW         = 12'h010;
+  localparam logic [11:0] ADDR_PAUSE_MARK     = 12'h014;
+
+  // Request, answered on the next cycle
+  logic access;
+  logic write;
+  logic counter_hit;
+  logic [4:0] counter_index;
+
+  // Counters sit at 0x020 to 0x040, one word each
+  assign access = reg_req && !reg_ack;
+  assign write = access && reg_write;
+  assign counter_index = reg_addr[6:2] - 5'd8;
+  assign counter_hit = (reg_addr[11:7] == '0) && (reg_addr[1:0] == 2'b00) && (reg_addr[6:2] >= 5'd8) && (counter_index < 5'(COUNTERS));
+
+  // Counters
+  logic [COUNTERS-1:0] events;
+  logic [31:0]         counters [COUNTERS];
+
+  assign events = {segment_error, restart, rx_overflow, control_crc_error, timeout, replay, nak_received, nak_sent, crc_error};
+
+  // A clear and an event in the same cycle leave the count at one
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        counters[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (write && counter_hit && (counter_index == 5'(index))) begin
+          counters[index] <= 32'(events[index]);
+        end else if (events[index] && (counters[index] != '1)) begin
+          counters[index] <= counters[index] + 32'd1;
+        end
+      end
+    end
+  end
+
+  // Configuration registers
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_enable <= 1'b1;
+      replay_timeout <= 16'd1024;
+      window <= 6'd32;
+      pause_mark <= 5'd10;
+    end else if (write) begin
+      case (reg_addr)
+        ADDR_CONTROL: begin
+          link_enable <= reg_wdata[0];
+        end
+        ADDR_REPLAY_TIMEOUT: begin
+          replay_timeout <= reg_wdata[15:0];
+        end
+        ADDR_WINDOW: begin
+          window <= (reg_wdata > 32'd32) ? 6'd32 : reg_wdata[5:0];
+        end
+        ADDR_PAUSE_MARK: begin
+          pause_mark <= (reg_wdata > 32'd16) ? 5'd16 : reg_wdata[4:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Read data
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    case (reg_addr)
+      ADDR_ID: begin
+        read_value = ID;
+      end
+      ADDR_CONTROL: begin
+        read_value[0] = link_enable;
+      end
+      ADDR_STATUS: begin
+        read_value[0] = link_up;
+        read_value[1] = tx_in_reset;
+        read_value[2] = rx_in_reset;
+        read_value[9:4] = tracker_used;
+      end
+      ADDR_REPLAY_TIMEOUT: begin
+        read_value[15:0] = replay_timeout;
+      end
+      ADDR_WINDOW: begin
+        read_value[5:0] = window;
+      end
+      ADDR_PAUSE_MARK: begin
+        read_value[4:0] = pause_mark;
+      end
+      default: begin
+        if (counter_hit) begin
+          read_value = counters[counter_index[3:0]];
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack <= access;
+      if (access) begin
+        reg_rdata <= reg_write ? '0 : read_value;
+      end
+    end
+  end
+
+endmodule
