@@ -1,0 +1,988 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the mirror engine
+module mirror_engine_tb;
+
+  import mirror_engine_pkg::*;
+  import mirror_ref_pkg::*;
+
+  // Register addresses
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CONTROL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_REPLAY_TIMEOUT = 12'h00C;
+  localparam logic [11:0] REG_WINDOW = 12'h010;
+  localparam logic [11:0] REG_PAUSE_MARK = 12'h014;
+  localparam logic [11:0] REG_CRC_ERRORS = 12'h020;
+  localparam logic [11:0] REG_NAKS_SENT = 12'h024;
+  localparam logic [11:0] REG_NAKS_RECEIVED = 12'h028;
+  localparam logic [11:0] REG_REPLAYS = 12'h02C;
+  localparam logic [11:0] REG_TIMEOUTS = 12'h030;
+  localparam logic [11:0] REG_CONTROL_CRC_ERRORS = 12'h034;
+  localparam logic [11:0] REG_RX_OVERFLOWS = 12'h038;
+  localparam logic [11:0] REG_RESTARTS = 12'h03C;
+  localparam logic [11:0] REG_SEGMENT_ERRORS = 12'h040;
+
+  // Clock, resets and test selection
+  real period_ns = 8.695;
+  string test_name = "workload";
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic tx_rst_n = 1'b0;
+  logic rx_rst_n = 1'b0;
+  longint cycle = 0;
+
+  // Engine ports
+  logic                      test_mode = 1'b0;
+  logic                      scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0]    scan_in = '0;
+  logic [SCAN_CHAINS-1:0]    scan_out;
+  logic [BEAT_BITS-1:0]      s_axis_tdata = '0;
+  logic [COMMAND_BITS-1:0]   s_axis_tuser = '0;
+  logic                      s_axis_tvalid = 1'b0;
+  logic                      s_axis_tlast = 1'b0;
+  logic                      s_axis_tready;
+  logic [BEAT_BITS-1:0]      m_axis_tdata;
+  logic [M_TUSER_BITS-1:0]   m_axis_tuser;
+  logic                      m_axis_tvalid;
+  logic                      m_axis_tlast;
+  logic                      m_axis_tready = 1'b0;
+  logic                      cpl_valid;
+  logic [TAG_BITS-1:0]       cpl_tag;
+  logic                      cpl_status;
+  logic                      cpl_ready = 1'b0;
+  logic                      reg_req = 1'b0;
+  logic                      reg_write = 1'b0;
+  logic [11:0]               reg_addr = '0;
+  logic [31:0]               reg_wdata = '0;
+  logic                      reg_ack;
+  logic [31:0]               reg_rdata;
+  logic [PHY_LANES-1:0]      phy_txp;
+  logic [PHY_LANES-1:0]      phy_txn;
+  logic [PHY_LANES-1:0]      phy_rxp = '0;
+  logic [PHY_LANES-1:0]      phy_rxn = '1;
+  logic                      phy_refclk = 1'b0;
+
+  mirror_engine dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .tx_rst_n      (tx_rst_n),
+    .rx_rst_n      (rx_rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .cpl_valid     (cpl_valid),
+    .cpl_tag       (cpl_tag),
+    .cpl_status    (cpl_status),
+    .cpl_ready     (cpl_ready),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .phy_txp       (phy_txp),
+    .phy_txn       (phy_txn),
+    .phy_rxp       (phy_rxp),
+    .phy_rxn       (phy_rxn),
+    .phy_refclk    (phy_refclk)
+  );
+
+  partner_model partner ();
+
+  // Core clock at +period_ns
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Bench state
+  bit checking = 1'b0;
+  bit faults_expected = 1'b0;
+  bit core_reset_check = 1'b0;
+  bit tx_reset_check = 1'b0;
+  bit rx_reset_check = 1'b0;
+  longint reset_asserted_cycle = 0;
+  longint reset_released_cycle = -1;
+
+  // Host ingest
+  command_t host_queue[$];
+  int host_gap_queue[$];
+  bit host_active = 1'b0;
+  command_t host_command;
+  int host_beat = 0;
+  int host_segment = -1;
+  int host_gap = 0;
+  beat_t host_data;
+  longint host_beats_taken = 0;
+  int host_dropped_beats = 0;
+  int host_dropped_runs = 0;
+  bit host_dropping = 1'b0;
+  int tag_next = 0;
+
+  always @(negedge core_clk) begin
+    if (!host_active && host_gap > 0) begin
+      host_gap--;
+    end else if (!host_active && host_queue.size() > 0) begin
+      host_command = host_queue.pop_front();
+      host_gap = host_gap_queue.pop_front();
+      host_active = 1'b1;
+      host_beat = 0;
+      host_segment = -1;
+      host_data = random_beat();
+    end
+    s_axis_tvalid = host_active;
+    s_axis_tdata = host_data;
+    s_axis_tuser = host_active ? command_word(host_command, host_beat == 0) : '0;
+    s_axis_tlast = host_active && host_beat == SEGMENT_BEATS - 1;
+    if (host_active && s_axis_tready) begin
+      if (core_reset_check) fail("s_axis beat taken during a core reset");
+      host_beats_taken++;
+      if (host_beat == 0) begin
+        host_segment = segment_open(host_command);
+      end
+      if (host_segment >= 0) begin
+        segment_beat(host_segment, host_beat, host_data);
+        host_dropping = 1'b0;
+      end else begin
+        if (!host_dropping) host_dropped_runs++;
+        host_dropped_beats++;
+        host_dropping = 1'b1;
+      end
+      host_beat++;
+      host_data = random_beat();
+      if (host_beat == SEGMENT_BEATS) begin
+        if (host_segment >= 0) begin
+          segment_close(host_segment);
+        end
+        host_active = 1'b0;
+      end
+    end
+  end
+
+  function automatic command_t new_command(bit parity_only, bit stripe_last);
+    command_t command;
+    command.tag = 16'(tag_next);
+    tag_next++;
+    command.q = 8'($urandom_range(255, 0));
+    command.r = 8'($urandom_range(255, 0));
+    command.source = 3'($urandom_range(7, 0));
+    command.parity_only = parity_only;
+    command.stripe_last = stripe_last;
+    return command;
+  endfunction
+
+  function automatic void queue_segment(command_t command, int gap);
+    host_queue.push_back(command);
+    host_gap_queue.push_back(gap);
+  endfunction
+
+  // A stripe of count segments; the last one closes it unless the count reaches SOURCES
+  function automatic void queue_stripe(int count, bit mark_last);
+    for (int k = 0; k < count; k++) begin
+      queue_segment(new_command(1'b0, mark_last && k == count - 1), 0);
+    end
+  endfunction
+
+  function automatic bit host_idle();
+    return !host_active && host_queue.size() == 0;
+  endfunction
+
+  // m_axis sink and checker
+  int tready_mode = 0;
+  bit tready_force_low = 1'b0;
+  int tready_burst = 0;
+  bit m_prev_stall = 1'b0;
+  logic [BEAT_BITS-1:0] m_prev_data;
+  logic [M_TUSER_BITS-1:0] m_prev_user;
+  logic m_prev_last;
+  bit packet_open = 1'b0;
+  logic [31:0] packet_user;
+  beat_t packet_beats[$];
+  bit expect_core_close = 1'b0;
+  bit expect_rx_close = 1'b0;
+  bit rx_first_pending = 1'b0;
+  int error_packets = 0;
+  int closing_beats = 0;
+  int good_packets = 0;
+
+  // tlast and the error flag with everything else zero
+  function automatic bit closing_beat();
+    return m_axis_tlast && m_axis_tuser == {1'b1, 32'h0} && m_axis_tdata == '0;
+  endfunction
+
+  function automatic void packet_done(logic error);
+    int id;
+    partner_header_t header;
+    packet_open = 1'b0;
+    if (error) begin
+      error_packets++;
+      return;
+    end
+    good_packets++;
+    id = partner_frames_delivered;
+    if (id >= partner_frame.size()) begin
+      fail($sformatf("m_axis packet (tag %04h) with no frame left to deliver", packet_user[15:0]));
+      return;
+    end
+    if (packet_user != partner_tuser(id)) begin
+      fail($sformatf("m_axis packet tuser %h, expected frame %0d with %h (%s)", packet_user,
+                     id, partner_tuser(id),
+                     (packet_user[15:0] < partner_tuser(id) && packet_user[15:0] >= 16'hA000) ? "delivered twice" : "out of order"));
+      return;
+    end
+    header = partner_frame[id];
+    if (packet_beats.size() != int'(header.beats)) begin
+      fail($sformatf("m_axis frame %0d has %0d beats, expected %0d", id, packet_beats.size(), header.beats));
+    end else begin
+      for (int i = 0; i < packet_beats.size(); i++) begin
+        if (packet_beats[i] != partner_payload[partner_frame_offset[id] + i]) begin
+          fail($sformatf("m_axis frame %0d beat %0d data differs", id, i));
+          break;
+        end
+      end
+    end
+    partner_frames_delivered++;
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (tready_mode == 1) begin
+      if (tready_burst > 0) begin
+        tready_burst--;
+      end else begin
+        m_axis_tready = ~m_axis_tready;
+        tready_burst = m_axis_tready ? $urandom_range(300, 40) : $urandom_range(150, 10);
+      end
+    end else begin
+      m_axis_tready = 1'b1;
+    end
+    if (tready_force_low) begin
+      m_axis_tready = 1'b0;
+    end
+    if (checking && m_prev_stall && core_rst_n && rx_rst_n) begin
+      if (!m_axis_tvalid || m_axis_tdata != m_prev_data || m_axis_tuser != m_prev_user || m_axis_tlast != m_prev_last) begin
+        fail("m_axis beat changed or withdrawn while stalled");
+      end
+    end
+    m_prev_stall = m_axis_tvalid && !m_axis_tready;
+    m_prev_data = m_axis_tdata;
+    m_prev_user = m_axis_tuser;
+    m_prev_last = m_axis_tlast;
+    if (checking && m_axis_tvalid && m_axis_tready) begin
+      if (core_reset_check || (rx_reset_check && cycle > reset_asserted_cycle + 4)) begin
+        fail("m_axis beat during a reset");
+      end
+      if (expect_core_close) begin
+        if (!m_axis_tlast || m_axis_tuser != {1'b1, 32'h0} || m_axis_tdata != '0) begin
+          fail($sformatf("first m_axis beat after a core reset is not a zero closing beat (tlast %0d tuser %h)",
+                         m_axis_tlast, m_axis_tuser));
+        end
+        expect_core_close = 1'b0;
+        packet_open = 1'b0;
+        closing_beats++;
+      end else if (rx_first_pending && expect_rx_close) begin
+        if (!closing_beat()) begin
+          fail($sformatf("first m_axis beat after an rx reset is not a zero closing beat for the open packet (tlast %0d tuser %h)",
+                         m_axis_tlast, m_axis_tuser));
+        end
+        rx_first_pending = 1'b0;
+        expect_rx_close = 1'b0;
+        packet_open = 1'b0;
+        error_packets++;
+        closing_beats++;
+      end else begin
+        if (rx_first_pending && closing_beat()) begin
+          fail("closing beat after an rx reset with no m_axis packet open");
+        end
+        rx_first_pending = 1'b0;
+        if (packet_open && m_axis_tlast && m_axis_tuser[32] && closing_beat()) begin
+          packet_user = m_axis_tuser[31:0];
+          closing_beats++;
+        end
+        if (!packet_open) begin
+          packet_open = 1'b1;
+          packet_user = m_axis_tuser[31:0];
+          packet_beats.delete();
+        end else if (m_axis_tuser[31:0] != packet_user) begin
+          fail($sformatf("m_axis tuser changed inside a packet: %h then %h", packet_user, m_axis_tuser[31:0]));
+        end
+        if (!m_axis_tlast && m_axis_tuser[32]) begin
+          fail("m_axis error flag on a beat without tlast");
+        end
+        packet_beats.push_back(m_axis_tdata);
+        if (m_axis_tlast) begin
+          packet_done(m_axis_tuser[32]);
+        end
+      end
+    end
+  end
+
+  // Completions
+  int cpl_mode = 0;
+  int cpl_stripe = 0;
+  bit cpl_prev_stall = 1'b0;
+  logic [TAG_BITS-1:0] cpl_prev_tag;
+  int cpl_count = 0;
+
+  function automatic void completion(logic [15:0] tag, logic status);
+    int segment;
+    int stripe;
+    int expected_segment;
+    cpl_count++;
+    if (!segment_by_tag.exists(int'(tag))) begin
+      fail($sformatf("completion of unknown tag %04h", tag));
+      return;
+    end
+    segment = segment_by_tag[int'(tag)];
+    stripe = segment_stripe[segment];
+    if (stripe_epoch[stripe] != epoch) begin
+      fail($sformatf("completion of tag %04h, lost in a core reset", tag));
+      return;
+    end
+    if (stripe != cpl_stripe) begin
+      fail($sformatf("completion of tag %04h (stripe %0d) while stripe %0d is due", tag, stripe, cpl_stripe));
+      return;
+    end
+    expected_segment = stripe_first_segment[stripe] + stripe_tags_returned[stripe];
+    if (segment != expected_segment) begin
+      fail($sformatf("completion of tag %04h out of segment order (expected %04h)", tag,
+                     segment_command[expected_segment].tag));
+    end
+    if (!stripe_delivered(stripe)) begin
+      fail($sformatf("completion of tag %04h before the partner committed its stripe", tag));
+    end
+    if (stripe_sent_twice[stripe] && !status) begin
+      fail($sformatf("completion of tag %04h with status 0, but a frame was sent twice", tag));
+    end
+    if (!faults_expected && status) begin
+      fail($sformatf("completion of tag %04h with status 1 in a run without faults", tag));
+    end
+    stripe_tags_returned[stripe]++;
+    if (stripe_tags_returned[stripe] == stripe_size[stripe]) begin
+      cpl_stripe++;
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    cpl_ready = (cpl_mode == 0) ? 1'b1 : ($urandom_range(99, 0) < 70);
+    if (checking && cpl_prev_stall && core_rst_n) begin
+      if (!cpl_valid || cpl_tag != cpl_prev_tag) begin
+        fail("completion changed or withdrawn while stalled");
+      end
+    end
+    cpl_prev_stall = cpl_valid && !cpl_ready;
+    cpl_prev_tag = cpl_tag;
+    if (checking && cpl_valid && cpl_ready) begin
+      if (core_reset_check) fail("completion during a core reset");
+      completion(cpl_tag, cpl_status);
+    end else if (checking && cpl_ready && !cpl_valid && cpl_stripe < stripe_size.size()) begin
+      if (stripe_tags_returned[cpl_stripe] > 0) begin
+        fail($sformatf("gap between the tags of stripe %0d", cpl_stripe));
+      end
+    end
+  end
+
+  // Register port
+  bit reg_busy = 1'b0;
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int waited;
+    longint start_cycle;
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    @(negedge core_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_outstanding = 1'b1;
+    start_cycle = cycle;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!reg_ack && waited < 2000);
+    if (!reg_ack) begin
+      fail($sformatf("no reg_ack for address %03h", address));
+    end else if (waited > 3 && reset_released_cycle < start_cycle) begin
+      fail($sformatf("reg_ack for address %03h after %0d cycles", address, waited));
+    end
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_write_value(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                            input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != value) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+    end
+  endtask
+
+  task automatic reg_at_least(input logic [11:0] address, input int minimum, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    $display("register %03h (%s) = %0d", address, what, data);
+    if (data < 32'(minimum)) begin
+      fail($sformatf("%s counter is %0d, expected at least %0d", what, data, minimum));
+    end
+  endtask
+
+  logic reg_ack_seen = 1'b0;
+  bit reg_outstanding = 1'b0;
+  bit first_cycle_read = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (checking && reg_ack) begin
+      if (!reg_outstanding) fail("reg_ack without a request");
+      if (reg_ack_seen) fail("reg_ack longer than one cycle");
+      if (core_reset_check) fail("reg_ack during a core reset");
+    end
+    if (reg_ack) begin
+      reg_outstanding = 1'b0;
+    end
+    if (reg_ack && first_cycle_read) begin
+      if (reg_rdata != 32'd32) fail($sformatf("read in the first cycle after a core reset returned %08h", reg_rdata));
+      reg_req = 1'b0;
+      first_cycle_read = 1'b0;
+    end
+    reg_ack_seen = reg_ack;
+  end
+
+  // Ports stay not ready during resets
+  always @(negedge core_clk) begin
+    if (checking && core_reset_check && cycle > reset_asserted_cycle + 1) begin
+      if (s_axis_tready || cpl_valid || m_axis_tvalid || reg_ack) begin
+        fail($sformatf("port ready during a core reset (s_axis_tready %0d cpl_valid %0d m_axis_tvalid %0d reg_ack %0d)",
+                       s_axis_tready, cpl_valid, m_axis_tvalid, reg_ack));
+      end
+    end
+    if (checking && (tx_reset_check || rx_reset_check) && cycle > reset_asserted_cycle + 4) begin
+      if (s_axis_tready) fail("s_axis_tready high during a tx or rx reset");
+      if (rx_reset_check && m_axis_tvalid) fail("m_axis_tvalid high during an rx reset");
+    end
+  end
+
+  // Resets
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic bring_up();
+    core_rst_n = 1'b0;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    wait_cycles(8);
+    #(1.7);
+    tx_rst_n = 1'b1;
+    partner.engine_tx_reset = 1'b0;
+    #(2.9);
+    rx_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    expect_core_close = 1'b1;
+    wait_cycles(2);
+    checking = 1'b1;
+    partner.checks_on = 1'b1;
+    wait_link_up(3000);
+    wait_engine_up(3000);
+  endtask
+
+  task automatic wait_engine_up(int limit);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    status = 32'h0;
+    while (!status[0] && tries < limit / 20) begin
+      wait_cycles(16);
+      reg_read(REG_STATUS, status);
+      tries++;
+    end
+    if (!status[0]) fail("STATUS never showed the link up");
+  endtask
+
+  task automatic wait_link_up(int limit);
+    int waited;
+    waited = 0;
+    while (!partner.up && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!partner.up) begin
+      fail("link did not come up");
+    end
+  endtask
+
+  // One domain's reset pulse, asserted just after a core edge and released on a falling edge
+  task automatic reset_pulse(string domain, int length);
+    logic [31:0] status;
+    @(posedge core_clk);
+    #(1.0);
+    reset_asserted_cycle = cycle;
+    partner.line_faults = 1'b1;
+    faults_expected = 1'b1;
+    $display("%s reset asserted at %0.1f ns", domain, $realtime);
+    case (domain)
+      "core": begin
+        core_rst_n = 1'b0;
+        core_reset_check = 1'b1;
+        core_reset_seen();
+        cpl_stripe = stripe_size.size();
+        expect_core_close = 1'b1;
+        packet_open = 1'b0;
+        host_segment = -1;
+        host_dropping = 1'b0;
+        host_dropped_runs = 0;
+        host_queue.delete();
+        host_gap_queue.delete();
+        cpl_prev_stall = 1'b0;
+      end
+      "tx": begin
+        tx_rst_n = 1'b0;
+        partner.engine_tx_reset = 1'b1;
+        tx_reset_check = 1'b1;
+      end
+      default: begin
+        rx_rst_n = 1'b0;
+        rx_reset_check = 1'b1;
+      end
+    endcase
+    if (domain != "core") begin
+      wait_cycles(5);
+      reg_read(REG_STATUS, status);
+      if (domain == "tx" && !status[1]) fail("STATUS[1] clear during a tx reset");
+      if (domain == "rx" && !status[2]) fail("STATUS[2] clear during an rx reset");
+      wait_cycles(length - 7);
+    end else begin
+      wait_cycles(length);
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    partner.engine_tx_reset = 1'b0;
+    core_reset_check = 1'b0;
+    tx_reset_check = 1'b0;
+    rx_reset_check = 1'b0;
+    reset_released_cycle = cycle;
+    if (domain == "core") begin
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = REG_WINDOW;
+      reg_outstanding = 1'b1;
+      first_cycle_read = 1'b1;
+    end
+    if (domain == "rx") begin
+      expect_rx_close = packet_open;
+      rx_first_pending = 1'b1;
+    end
+    $display("%s reset released at %0.1f ns", domain, $realtime);
+  endtask
+
+  task automatic clear_line_faults_when_up();
+    wait_cycles(20);
+    wait_link_up(5000);
+    wait_cycles(40);
+    partner.line_faults = 1'b0;
+  endtask
+
+  // Waits until every stripe has completed and every partner frame is delivered
+  task automatic wait_quiet(int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 1'b0;
+    while (!done && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+      done = host_idle() && cpl_stripe == stripe_size.size()
+             && partner_frame.size() >= partner.frames_wanted
+             && partner_frames_delivered == partner_frame.size()
+             && partner.tx_base == partner_frame.size()
+             && (stripe_size.size() == 0 || stripe_closed[stripe_size.size() - 1]);
+    end
+    if (!done) begin
+      fail($sformatf("not quiet after %0d cycles: stripes %0d of %0d complete, partner frames %0d of %0d delivered, %0d committed",
+                     limit, cpl_stripe, stripe_size.size(), partner_frames_delivered, partner_frame.size(), partner.tx_base));
+    end
+    wait_cycles(50);
+  endtask
+
+  // Run summary
+  task automatic finish_run();
+    checking = 1'b0;
+    if (packet_open) begin
+      fail("an m_axis packet is still open at the end");
+    end
+    for (int s = 0; s < stripe_size.size(); s++) begin
+      if (stripe_epoch[s] == epoch && stripe_tags_returned[s] != stripe_size[s]) begin
+        fail($sformatf("stripe %0d returned %0d of %0d tags", s, stripe_tags_returned[s], stripe_size[s]));
+      end
+    end
+    $display("summary: test %s, %0d stripes, %0d completions, %0d host beats (%0d dropped), engine frames accepted %0d, partner frames %0d delivered, %0d error packets",
+             test_name, stripe_size.size(), cpl_count, host_beats_taken, host_dropped_beats,
+             partner.frames_accepted, partner_frames_delivered, error_packets);
+    $display("summary: engine dry-outs inside frames %0d (%0d in delta frames), frames with header errors %0d, IDLE under a short cap %0d, beats with a good control CRC or START during a tx reset %0d",
+             partner.dry_outs, partner.delta_dry_outs, partner.header_errors, partner.short_cap_idles, partner.tx_reset_beats);
+    if (partner.dry_outs > 5) fail($sformatf("%0d dry-outs inside frames in all", partner.dry_outs));
+    $display("summary: engine NAKs %0d (beats %0d), partner replays %0d (timer %0d), restarts %0d, engine frames sent %0d",
+             partner.engine_naks, partner.engine_nak_beats, partner.replays, partner.timer_replays,
+             partner.restarts, partner.engine_starts);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish(0);
+  endtask
+
+  // Watchdog
+  real watchdog_us = 400.0;
+
+  always @(negedge core_clk) begin
+    if (error_count > 500) begin
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(1.0);
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog after %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+  // Tests
+  task automatic test_workload();
+    int stripes;
+    real cycles;
+    stripes = 10;
+    partner.check_dry_out = 1'b1;
+    partner.frames_wanted = 150;
+    for (int s = 0; s < stripes; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    wait_quiet(30000);
+
+    // Steady state: the first stripes fill the pipeline, and the last one's delta
+    // frames run back to back with no data behind them, so both ends are left out.
+    if (stripe_done_time[stripes - 2] > 0 && stripe_done_time[2] > 0) begin
+      cycles = real'(stripe_done_time[stripes - 2] - stripe_done_time[2]) / real'(stripes - 4) / period_ns;
+      $display("FIGURE stripe_cycles %0d", int'(cycles + 0.5));
+      if (int'(cycles + 0.5) > 900) fail($sformatf("a full stripe takes %0d core cycles, more than 900", int'(cycles + 0.5)));
+    end else begin
+      fail("stripe times missing");
+    end
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] data;
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h4D45_0001, "ID");
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL reset");
+    reg_expect(REG_STATUS, 32'h0000_03F7, 32'h1, "STATUS idle");
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF, 32'd1024, "REPLAY_TIMEOUT reset");
+    reg_expect(REG_WINDOW, 32'hFFFF_FFFF, 32'd32, "WINDOW reset");
+    reg_expect(REG_PAUSE_MARK, 32'hFFFF_FFFF, 32'd10, "PAUSE_MARK reset");
+    for (logic [11:0] address = REG_CRC_ERRORS; address <= REG_SEGMENT_ERRORS; address += 12'h4) begin
+      if (address != REG_RESTARTS) begin
+        reg_expect(address, 32'hFFFF_FFFF, 32'h0, "counter after reset");
+      end
+    end
+    reg_expect(12'h044, 32'hFFFF_FFFF, 32'h0, "unused address");
+    reg_expect(12'hFFC, 32'hFFFF_FFFF, 32'h0, "unused address");
+    reg_write_value(REG_ID, 32'h1234_5678);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h4D45_0001, "ID after a write");
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'd777);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'h0000_FFFF, 32'd777, "REPLAY_TIMEOUT write");
+    reg_write_value(REG_WINDOW, 32'd40);
+    reg_expect(REG_WINDOW, 32'h0000_003F, 32'd32, "WINDOW above 32");
+    reg_write_value(REG_WINDOW, 32'd12);
+    reg_expect(REG_WINDOW, 32'h0000_003F, 32'd12, "WINDOW write");
+    reg_write_value(REG_PAUSE_MARK, 32'd7);
+    reg_expect(REG_PAUSE_MARK, 32'h0000_001F, 32'd7, "PAUSE_MARK write");
+    wait_cycles(300);
+    if (partner.engine_credit != 8'd12) fail($sformatf("engine advertises credit %0d after WINDOW 12", partner.engine_credit));
+    reg_write_value(REG_WINDOW, 32'd32);
+    reg_write_value(REG_PAUSE_MARK, 32'd10);
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'd1024);
+    wait_cycles(1500);
+    reg_read(REG_CONTROL_CRC_ERRORS, data);
+    if (data != 0) fail("control CRC errors on a clean idle link");
+    if (partner.engine_starts != 0 || partner_frames_delivered != 0 || cpl_count != 0 || good_packets != 0) begin
+      fail("traffic on an idle link");
+    end
+  endtask
+
+  task automatic test_rmw();
+    command_t fresh;
+    command_t old;
+    cpl_mode = 1;
+    fresh = new_command(1'b0, 1'b0);
+    old = fresh;
+    old.tag = 16'(tag_next);
+    tag_next++;
+    old.parity_only = 1'b1;
+    old.stripe_last = 1'b1;
+    queue_segment(fresh, 0);
+    queue_segment(old, 0);
+    old = new_command(1'b1, 1'b0);
+    queue_segment(old, 5);
+    queue_segment(new_command(1'b0, 1'b0), 0);
+    queue_segment(new_command(1'b0, 1'b1), 0);
+    queue_stripe(SOURCES, 1'b0);
+    queue_segment(new_command(1'b1, 1'b1), 3);
+    queue_stripe(1, 1'b1);
+    wait_quiet(30000);
+  endtask
+
+  task automatic test_core_reset();
+    int waited;
+    logic [31:0] data;
+    partner.frames_wanted = 60;
+    for (int s = 0; s < 3; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    waited = 0;
+    while (!(host_beats_taken > 5 * SEGMENT_BEATS + 40 && packet_open && host_beat > 20) && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!packet_open) note("core reset without an open m_axis packet");
+    reset_pulse("core", 12);
+    wait (!first_cycle_read);
+    for (int s = 0; s < 2; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    clear_line_faults_when_up();
+    wait_quiet(40000);
+    if (host_dropped_beats == 0) fail("no host beat was left to drop after the core reset");
+    reg_read(REG_SEGMENT_ERRORS, data);
+    if (data != 32'(host_dropped_runs)) begin
+      fail($sformatf("SEGMENT_ERRORS is %0d after %0d runs of dropped beats (%0d beats)", data, host_dropped_runs,
+                     host_dropped_beats));
+    end
+  endtask
+
+  task automatic test_domain_reset(string domain);
+    int waited;
+    partner.frames_wanted = 60;
+    for (int s = 0; s < 3; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    waited = 0;
+    while (!(host_beats_taken > 3 * SEGMENT_BEATS + 40 && partner_frames_delivered > 8) && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (domain == "rx") begin
+      partner.hold_engine_acks = 1'b1;
+      wait_cycles(100);
+    end
+
+    // Hold the sink just as a frame ends, so that an acknowledged frame waits in the receive FIFO
+    waited = 0;
+    while (!(partner.tx_open && partner.tx_index == int'(partner_frame[partner.tx_id].beats)) && waited < 2000) begin
+      @(posedge link_channel_pkg::rx_clock);
+      waited++;
+    end
+    tready_force_low = 1'b1;
+    wait_cycles(60);
+    $display("at the %s reset: partner frames ended %0d, delivered %0d, m_axis packet open %0d",
+             domain, partner.tx_id + 1, partner_frames_delivered, packet_open);
+    fork
+      reset_pulse(domain, 12);
+      begin
+        wait_cycles(4);
+        partner.hold_engine_acks = 1'b0;
+      end
+    join
+    if (domain == "rx") begin
+      tready_force_low = 1'b0;
+    end else begin
+      wait_cycles(20);
+      tready_force_low = 1'b0;
+    end
+    clear_line_faults_when_up();
+    wait_quiet(40000);
+    reg_at_least(REG_RESTARTS, 1, "RESTARTS");
+  endtask
+
+  task automatic test_bad_start();
+    int last_stripe;
+    partner.frames_wanted = 30;
+    faults_expected = 1'b1;
+    last_stripe = stripe_size.size() + 2;
+    for (int s = 0; s < 3; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    partner.in_corrupt_start_at = '{3, 20};
+    partner.out_corrupt_start_at = '{4, 15};
+    partner.in_target_key = DELTA_KEY_BASE + last_stripe * DELTA_FRAMES + DELTA_FRAMES - 1;
+    partner.in_target_mode = 2;
+    wait_quiet(60000);
+    reg_at_least(REG_CONTROL_CRC_ERRORS, 2, "CONTROL_CRC_ERRORS");
+    reg_at_least(REG_NAKS_SENT, 1, "NAKS_SENT");
+    reg_at_least(REG_NAKS_RECEIVED, 1, "NAKS_RECEIVED");
+    reg_at_least(REG_REPLAYS, 2, "REPLAYS");
+    reg_at_least(REG_TIMEOUTS, 1, "TIMEOUTS");
+  endtask
+
+  task automatic test_bad_nak();
+    partner.frames_wanted = 30;
+    partner.frame_gap = 2;
+    faults_expected = 1'b1;
+    for (int s = 0; s < 3; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    partner.in_corrupt_payload_at = '{4};
+    partner.out_blind_naks = 3;
+    partner.out_k_payload_at = '{5};
+    partner.out_corrupt_payload_at = '{12};
+    partner.in_blind_naks = 2;
+    wait (partner.engine_starts >= 14);
+    partner.out_fake_ack = 1'b1;
+    wait (!partner.out_fake_ack);
+    partner.in_corrupt_payload_at = '{partner.engine_starts + 1};
+    wait_quiet(60000);
+    reg_at_least(REG_CRC_ERRORS, 1, "CRC_ERRORS");
+    reg_at_least(REG_NAKS_SENT, 2, "NAKS_SENT");
+    reg_at_least(REG_NAKS_RECEIVED, 2, "NAKS_RECEIVED");
+    reg_at_least(REG_CONTROL_CRC_ERRORS, 3, "CONTROL_CRC_ERRORS");
+  endtask
+
+  task automatic test_delta_nak();
+    int stripe_a;
+    logic [31:0] data;
+    faults_expected = 1'b1;
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'd6000);
+    stripe_a = stripe_size.size() + 3;
+    queue_stripe(1, 1'b1);
+    queue_stripe(2, 1'b1);
+    queue_stripe(3, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    partner.in_target_key = DELTA_KEY_BASE + stripe_a * DELTA_FRAMES + 10;
+    partner.in_target_mode = 1;
+    partner.out_blind_nak_hold = 1'b1;
+    partner.release_on_stripe = stripe_a + 1;
+    wait_quiet(60000);
+    if (partner.released_at < 0.0) fail("the next stripe's pass never ran while the delta frame was outstanding");
+    reg_at_least(REG_NAKS_RECEIVED, 1, "NAKS_RECEIVED");
+    reg_read(REG_TIMEOUTS, data);
+    if (data != 0) fail("the delta replay came from the timer, not from the negative acknowledge");
+  endtask
+
+  task automatic test_partner_stream();
+    logic [31:0] data;
+    partner.frames_wanted = 120;
+    queue_stripe(SOURCES, 1'b1);
+    wait_quiet(40000);
+    if (error_packets != 0) fail($sformatf("%0d m_axis error packets with tready held high", error_packets));
+    if (partner.engine_nak_beats != 0) fail("the engine sent negative acknowledges with tready held high");
+    reg_read(REG_RX_OVERFLOWS, data);
+    if (data != 0) fail("receive FIFO overflows with tready held high");
+    reg_read(REG_CRC_ERRORS, data);
+    if (data != 0) fail("CRC errors on a clean link");
+  endtask
+
+  task automatic test_tready_bursts();
+    logic [31:0] data;
+    partner.frames_wanted = 80;
+    tready_mode = 1;
+    for (int s = 0; s < 2; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    wait (partner_frame.size() >= 80);
+    wait_cycles(1500);
+    tready_mode = 0;
+    wait_quiet(40000);
+    reg_read(REG_RX_OVERFLOWS, data);
+    $display("receive FIFO overflows %0d, error packets %0d, partner replays %0d", data, error_packets, partner.replays);
+  endtask
+
+  task automatic test_flow_control();
+    partner.credit_out = 8'd4;
+    partner.deliver_delay = 100;
+    partner.frames_wanted = 40;
+    cpl_mode = 1;
+    queue_stripe(1, 1'b1);
+    queue_stripe(3, 1'b1);
+    queue_stripe(SOURCES, 1'b0);
+    queue_stripe(2, 1'b1);
+    wait_cycles(400);
+    partner.pause_out = 1'b1;
+    wait_cycles(350);
+    partner.pause_out = 1'b0;
+    reg_write_value(REG_WINDOW, 32'd6);
+    wait_cycles(600);
+    if (partner.engine_credit != 8'd6) fail($sformatf("engine advertises credit %0d after WINDOW 6", partner.engine_credit));
+    partner.pause_out = 1'b1;
+    wait_cycles(250);
+    partner.pause_out = 1'b0;
+    wait_quiet(60000);
+  endtask
+
+  initial begin
+    self_test();
+    if ($test$plusargs("test=")) begin
+      void'($value$plusargs("test=%s", test_name));
+    end
+    case (test_name)
+      "workload": watchdog_us = 150.0;
+      "idle": watchdog_us = 60.0;
+      default: watchdog_us = 250.0;
+    endcase
+    tag_next = $urandom_range(16'h7000, 0);
+    $display("test %s, core period %0.3f ns, SOURCES %0d", test_name, period_ns, SOURCES);
+    bring_up();
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "rmw": test_rmw();
+      "core_reset": test_core_reset();
+      "tx_reset": test_domain_reset("tx");
+      "rx_reset": test_domain_reset("rx");
+      "bad_start": test_bad_start();
+      "bad_nak": test_bad_nak();
+      "delta_nak": test_delta_nak();
+      "partner_stream": test_partner_stream();
+      "tready_bursts": test_tready_bursts();
+      "flow_control": test_flow_control();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

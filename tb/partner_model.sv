@@ -1,0 +1,727 @@
+`timescale 1ns/1ps
+// Far-end engine's link as seen from behind the PHY
+module partner_model;
+
+  import mirror_ref_pkg::*;
+
+  localparam realtime PAUSE_SLACK_NS = 320.0;
+
+  // Test controls
+  bit checks_on = 1'b0;
+  bit check_dry_out = 1'b0;
+  bit line_faults = 1'b0;
+  bit engine_tx_reset = 1'b1;
+  bit engine_quiet = 1'b1;
+  logic [7:0] credit_out = 8'd32;
+  bit pause_out = 1'b0;
+  int deliver_delay = 24;
+  bit deliver_hold = 1'b0;
+  bit hold_engine_acks = 1'b0;
+  int frames_wanted = 0;
+  int frame_gap = 0;
+  int replay_guard = 400;
+  int replay_timeout = 1500;
+
+  // Faults on beats from the engine, by the ordinal of the engine's START beats
+  int in_corrupt_start_at[$];
+  int in_corrupt_payload_at[$];
+  int in_blind_naks = 0;
+  int in_target_key = -1;
+  int in_target_mode = 0;
+
+  // Faults on beats to the engine, by frame id, first sending only
+  int out_corrupt_start_at[$];
+  int out_corrupt_payload_at[$];
+  int out_k_payload_at[$];
+  int out_blind_naks = 0;
+  bit out_blind_nak_hold = 1'b0;
+  bit out_fake_ack = 1'b0;
+  int release_on_stripe = -1;
+  realtime released_at = -1.0;
+
+  // Statistics
+  int engine_naks = 0;
+  int engine_nak_beats = 0;
+  int replays = 0;
+  int timer_replays = 0;
+  int restarts = 0;
+  int frames_accepted = 0;
+  int tx_reset_beats = 0;
+  int engine_starts = 0;
+  int header_errors = 0;
+  int partner_starts = 0;
+  int up_epoch = 0;
+  longint in_count = 0;
+  longint out_count = 0;
+
+  // Restart handshake
+  bit up = 1'b0;
+  bit ever_up = 1'b0;
+  bit peer_heard = 1'b0;
+  logic [7:0] peer_expected = 8'h00;
+  bit echo_confirmed = 1'b0;
+  int heard_beats_sent = 0;
+  bit owe_reply = 1'b0;
+  logic [1:0] round = 2'd0;
+  logic [1:0] peer_round = 2'd0;
+
+  // Receiver of the engine's frames
+  logic [7:0] rx_expected = 8'h00;
+  logic [7:0] rx_ack = 8'h00;
+  bit rx_ack_valid = 1'b0;
+  bit rx_nak = 1'b0;
+  logic [7:0] rx_commit = 8'hEF;
+  bit rx_open = 1'b0;
+  bit rx_touched = 1'b0;
+  beat_bytes_t rx_header;
+  logic [31:0] rx_crc;
+  beat_t rx_payload[$];
+  int delivery_seq[$];
+  int delivery_key[$];
+  longint delivery_due[$];
+
+  // The engine's own stream, before any fault of ours
+  bit engine_open = 1'b0;
+  int engine_tokens = 0;
+  int engine_tokens_short = 0;
+  int engine_payload_beats = 0;
+  int short_cap_idles = 0;
+  int dry_outs = 0;
+  int delta_dry_outs = 0;
+  beat_bytes_t engine_header;
+  realtime pause_sent_time = -1.0;
+  int key_starts[int];
+  bit target_end_pending = 1'b0;
+  bit payload_fault_pending = 1'b0;
+
+  // Control fields heard from the engine
+  bit engine_pause = 1'b0;
+  logic [7:0] engine_credit = 8'd0;
+
+  // Transmitter of our frames
+  int seq_base_id = 0;
+  logic [7:0] seq_base = 8'h00;
+  int tx_base = 0;
+  int tx_next = 0;
+  int tx_acked = -1;
+  int tx_sent_max = -1;
+  bit tx_open = 1'b0;
+  int tx_id = 0;
+  int tx_index = 0;
+  logic [31:0] tx_crc;
+  int tx_tokens = 0;
+  int goback = -1;
+  longint progress_at = 0;
+  longint replay_at = 0;
+  int replay_from = -1;
+  int gap_left = 0;
+  bit out_payload_fault = 1'b0;
+  bit out_k_fault = 1'b0;
+
+  function automatic logic [7:0] seq_of(int id);
+    return seq_base + 8'(id - seq_base_id);
+  endfunction
+
+  // Frame id of a sequence number, counted from the last committed frame
+  function automatic int id_of(logic [7:0] seq);
+    logic [7:0] distance;
+    distance = seq - seq_of(tx_base - 1);
+    return tx_base - 1 + int'(distance);
+  endfunction
+
+  function automatic logic [7:0] my_expected();
+    return rx_commit + 8'd1;
+  endfunction
+
+  function automatic bit take_ordinal(ref int list[$], input int ordinal);
+    foreach (list[i]) begin
+      if (list[i] == ordinal) begin
+        list.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Restart
+  function automatic void enter_restart();
+    up = 1'b0;
+    peer_heard = 1'b0;
+    echo_confirmed = 1'b0;
+    heard_beats_sent = 0;
+    owe_reply = 1'b0;
+    round = round + 2'd1;
+    rx_open = 1'b0;
+    rx_ack_valid = 1'b0;
+    rx_nak = 1'b0;
+    delivery_seq.delete();
+    delivery_key.delete();
+    delivery_due.delete();
+    tx_open = 1'b0;
+    goback = -1;
+    restarts++;
+  endfunction
+
+  function automatic void come_up();
+    int id;
+    up = 1'b1;
+    rx_expected = my_expected();
+    if (!ever_up) begin
+      seq_base_id = tx_base;
+      seq_base = peer_expected;
+    end else begin
+      id = id_of(peer_expected);
+      if (id >= tx_base && id <= tx_sent_max + 1) begin
+        if (checks_on && id != partner_frames_delivered && id <= partner_frame.size()) begin
+          fail($sformatf("engine announced expected %0d (frame %0d) after delivering %0d frames",
+                         peer_expected, id, partner_frames_delivered));
+        end
+        tx_base = id;
+      end else begin
+        if (checks_on) begin
+          fail($sformatf("engine announced expected %0d, outside the uncommitted frames", peer_expected));
+        end
+        seq_base_id = tx_base;
+        seq_base = peer_expected;
+      end
+    end
+    tx_next = tx_base;
+    tx_acked = tx_base - 1;
+    tx_sent_max = tx_base - 1;
+    progress_at = out_count;
+    engine_open = 1'b0;
+    ever_up = 1'b1;
+    up_epoch = epoch;
+  endfunction
+
+  function automatic void try_up();
+    if (!up && peer_heard && echo_confirmed && heard_beats_sent >= 4) begin
+      come_up();
+    end
+  endfunction
+
+  function automatic void hear_resync(beat_bytes_t bytes);
+    bit heard;
+    bit peer_up;
+    logic [1:0] echo_round;
+    heard = bytes[3][FLAG_HEARD];
+    peer_up = bytes[3][FLAG_UP];
+    echo_round = bytes[9][1:0];
+    if (up) begin
+      if (heard && (peer_up || echo_round == round)) begin
+        owe_reply = !peer_up;
+        return;
+      end
+      enter_restart();
+    end
+    // A heard=1 RESYNC echoing another round was sent before this restart
+    if (heard && echo_round != round) begin
+      return;
+    end
+    peer_heard = 1'b1;
+    peer_expected = bytes[6];
+    peer_round = bytes[8][1:0];
+    if (heard && bytes[7] == my_expected()) begin
+      echo_confirmed = 1'b1;
+    end
+    try_up();
+  endfunction
+
+  // Control fields from a beat with a good control CRC
+  function automatic void take_control(beat_bytes_t bytes);
+    logic [7:0] flags;
+    int id;
+    flags = bytes[3];
+    engine_pause = flags[FLAG_PAUSE];
+    engine_credit = bytes[4];
+    if (bytes[0] == CODE_RESYNC || !up || hold_engine_acks) begin
+      return;
+    end
+    id = id_of(bytes[5]);
+    if (id > tx_sent_max) begin
+      if (checks_on) fail($sformatf("engine commit %0d beyond the frames sent", bytes[5]));
+    end else if (id >= tx_base) begin
+      if (checks_on && id >= partner_frames_delivered) begin
+        fail($sformatf("engine committed frame %0d before delivering it on m_axis", id));
+      end
+      tx_base = id + 1;
+    end
+    if (flags[FLAG_ACK]) begin
+      id = id_of(bytes[1]);
+      if (id > tx_sent_max) begin
+        if (checks_on) fail($sformatf("engine acknowledged %0d, beyond the frames sent", bytes[1]));
+      end else if (id > tx_acked) begin
+        tx_acked = id;
+        progress_at = out_count;
+      end
+    end
+    if (flags[FLAG_NAK]) begin
+      engine_nak_beats++;
+      id = id_of(bytes[2]);
+      if (id > tx_acked && id <= tx_sent_max) begin
+        if (!(replay_from == id && out_count - replay_at < longint'(replay_guard))) begin
+          goback = id;
+          replay_from = id;
+          replay_at = out_count;
+          engine_naks++;
+        end
+      end
+    end
+  endfunction
+
+  // Format, pacing, pause and dry-out of the engine's beats as sent
+  function automatic void check_engine_beat(link_beat_t beat);
+    logic [31:0] k;
+    beat_bytes_t bytes;
+    bit zero_tail;
+    k = link_k_flags(beat);
+    bytes = link_bytes(beat);
+    if (k == 32'h0) begin
+      if (!engine_open && !line_faults) fail("engine payload beat outside a frame");
+      if (!pace_allows(engine_tokens)) fail($sformatf("engine payload beat with %0d tokens stored", engine_tokens));
+      if (pause_out && pause_sent_time >= 0.0 && $realtime - pause_sent_time > PAUSE_SLACK_NS) begin
+        fail("engine payload beat while paused");
+      end
+      engine_payload_beats++;
+    end else if (k != 32'h1) begin
+      if (!line_faults) fail($sformatf("engine beat with K flags %08h", k));
+    end else if (!control_crc_good(beat)) begin
+      fail("engine beat with a bad control CRC");
+    end else if (!(bytes[0] inside {CODE_IDLE, CODE_START, CODE_END, CODE_RESYNC})) begin
+      fail($sformatf("engine beat with K code %02h and a good control CRC: %h", bytes[0], beat));
+    end else begin
+      zero_tail = 1'b1;
+      for (int b = 24; b < 32; b++) begin
+        zero_tail = zero_tail & (bytes[b] == 8'h00);
+      end
+      if ({bytes[8][7:2], bytes[9][7:2], bytes[10], bytes[11]} != 28'h0 || !zero_tail || bytes[3][7:5] != 3'h0
+          || (bytes[0] != CODE_RESYNC && ({bytes[8][1:0], bytes[9][1:0]} != 4'h0 || bytes[3][FLAG_UP]))) begin
+        fail("engine non-payload beat with reserved bytes set");
+      end
+      case (bytes[0])
+        CODE_START: begin
+          engine_open = 1'b1;
+          engine_header = bytes;
+          engine_payload_beats = 0;
+          if (up && !line_faults) begin
+            if ((bytes[16] - rx_commit) > credit_out && (bytes[16] - rx_commit) < 8'd128) begin
+              fail($sformatf("engine frame %0d beyond the window (commit %0d, credit %0d)",
+                             bytes[16], rx_commit, credit_out));
+            end
+          end
+        end
+        CODE_END: begin
+          if (!engine_open && !line_faults) fail("engine END outside a frame");
+          if ({bytes[20], bytes[21], bytes[22], bytes[23]} != 32'h0) fail("engine END bytes 20 to 23 set");
+          engine_open = 1'b0;
+        end
+        CODE_IDLE: begin
+          if (engine_open && check_dry_out && pace_allows(engine_tokens) && !pause_out) begin
+            if (!pace_allows(engine_tokens_short)) begin
+              if (short_cap_idles == 0) begin
+                fail($sformatf("engine bucket saturates below the cap of %0d (IDLE inside a frame with %0d tokens stored)",
+                               PACE_CAP, engine_tokens));
+              end
+              short_cap_idles++;
+            end else begin
+              dry_outs++;
+              if (engine_header[17] == 8'd1) delta_dry_outs++;
+              if (dry_outs <= 5) fail($sformatf("engine ran dry inside %s frame %0d (tag %02h%02h index %0d, beat %0d): IDLE with %0d tokens available",
+                             engine_header[17] ? "delta" : "data", engine_header[16], engine_header[19], engine_header[18],
+                             engine_header[21][3:0], engine_payload_beats, engine_tokens + PACE_GAIN));
+            end
+          end
+          if (bytes[6] != 8'h00 || bytes[7] != 8'h00) fail("engine IDLE with RESYNC fields");
+        end
+        CODE_RESYNC: begin
+          engine_open = 1'b0;
+          if (bytes[3][FLAG_NAK] || bytes[3][FLAG_ACK]) fail("engine RESYNC with ack_valid or nak_valid");
+        end
+        default: fail($sformatf("engine K code %02h", bytes[0]));
+      endcase
+    end
+  endfunction
+
+  // The engine's bucket, and a second one saturating a token lower to name a short cap
+  function automatic void pace_engine(link_beat_t beat);
+    bit payload;
+    payload = (link_k_flags(beat) == 32'h0);
+    engine_tokens = pace_next(engine_tokens, payload, PACE_CAP);
+    engine_tokens_short = pace_next(engine_tokens_short, payload, PACE_CAP - 1);
+  endfunction
+
+  // Nothing that we would act on may leave the engine while its tx domain is in reset
+  function automatic void tx_reset_beat(link_beat_t beat);
+    beat_bytes_t bytes;
+    bytes = link_bytes(beat);
+    engine_tokens = 0;
+    engine_tokens_short = 0;
+    engine_open = 1'b0;
+    if (checks_on && beat[8] && (control_crc_good(beat) || bytes[0] == CODE_START)) begin
+      tx_reset_beats++;
+      if (tx_reset_beats == 1) begin
+        fail($sformatf("engine beat with K code %02h%s while tx_rst_n is low: %h", bytes[0],
+                       control_crc_good(beat) ? " and a good control CRC" : "", beat));
+      end
+    end
+    if (rx_open) begin
+      frame_broken(1'b1, "tx reset");
+    end
+  endfunction
+
+  // Our faults on the engine's beats
+  function automatic link_beat_t fault_in(link_beat_t beat);
+    link_beat_t result;
+    logic [31:0] k;
+    beat_bytes_t bytes;
+    string reason;
+    int key;
+    bit first_time;
+    result = beat;
+    k = link_k_flags(beat);
+    bytes = link_bytes(beat);
+    if (k == 32'h1 && control_crc_good(beat)) begin
+      if (bytes[0] == CODE_START) begin
+        engine_starts++;
+        key = header_key(bytes, reason);
+        first_time = 1'b0;
+        if (key >= 0) begin
+          if (key_starts.exists(key)) begin
+            key_starts[key]++;
+            stripe_sent_twice[key_stripe(key)] = 1'b1;
+          end else begin
+            key_starts[key] = 1;
+            first_time = 1'b1;
+          end
+          if (release_on_stripe >= 0 && bytes[17] == 8'd1 && key_stripe(key) == release_on_stripe) begin
+            out_blind_nak_hold = 1'b0;
+            release_on_stripe = -1;
+            released_at = $realtime;
+          end
+        end
+        if (take_ordinal(in_corrupt_start_at, engine_starts) || (first_time && key == in_target_key && in_target_mode == 2)) begin
+          result[0] = ~result[0];
+        end
+        if (first_time && key == in_target_key && in_target_mode == 1) begin
+          target_end_pending = 1'b1;
+        end
+        if (take_ordinal(in_corrupt_payload_at, engine_starts)) begin
+          payload_fault_pending = 1'b1;
+        end
+      end else if (bytes[0] == CODE_END && target_end_pending) begin
+        result[9*16] = ~result[9*16];
+        target_end_pending = 1'b0;
+      end else if (bytes[3][FLAG_NAK] && in_blind_naks > 0) begin
+        result[9*13] = ~result[9*13];
+        in_blind_naks--;
+      end
+    end else if (k == 32'h0 && payload_fault_pending) begin
+      result[9*5 + 3] = ~result[9*5 + 3];
+      payload_fault_pending = 1'b0;
+    end
+    return result;
+  endfunction
+
+  function automatic void frame_broken(bit hit, string why);
+    if (checks_on && !hit && !rx_touched && !line_faults) begin
+      fail($sformatf("engine frame %0d broken without a line fault: %s", rx_header[16], why));
+    end
+    rx_open = 1'b0;
+    rx_nak = 1'b1;
+  endfunction
+
+  function automatic void frame_end(beat_bytes_t bytes, bit hit);
+    logic [31:0] crc_field;
+    string reason;
+    int key;
+    beat_t expected;
+    crc_field = {bytes[19], bytes[18], bytes[17], bytes[16]};
+    rx_open = 1'b0;
+    if (crc_field != rx_crc || rx_payload.size() != int'(rx_header[22])) begin
+      rx_nak = 1'b1;
+      if (checks_on && !hit && !rx_touched && !line_faults) begin
+        fail($sformatf("engine frame %0d with %0d beats and a bad CRC", rx_header[16], rx_payload.size()));
+      end
+      return;
+    end
+    key = header_key(rx_header, reason);
+    if (checks_on) begin
+      if (reason != "") begin
+        header_errors++;
+        if (header_errors <= 3) fail($sformatf("engine frame %0d header: %s", rx_header[16], reason));
+      end
+      if (key >= 0) begin
+        for (int i = 0; i < rx_payload.size(); i++) begin
+          expected = frame_expected_beat(key, i);
+          if (rx_payload[i] != expected) begin
+            fail($sformatf("engine %s (seq %0d) beat %0d differs: got %h expected %h", key_name(key),
+                           rx_header[16], i, rx_payload[i][63:0], expected[63:0]));
+            break;
+          end
+        end
+        if (stripe_epoch[key_stripe(key)] < up_epoch) begin
+          fail($sformatf("engine sent %s, lost in a core reset, after the restart", key_name(key)));
+        end
+      end
+    end
+    rx_ack = rx_expected;
+    rx_ack_valid = 1'b1;
+    rx_expected = rx_expected + 8'd1;
+    rx_nak = 1'b0;
+    frames_accepted++;
+    delivery_seq.push_back(int'(rx_ack));
+    delivery_key.push_back(key);
+    delivery_due.push_back(in_count + longint'(deliver_delay));
+  endfunction
+
+  // Receiver rules on the beat as it arrived
+  function automatic void receive(link_beat_t beat, bit hit);
+    logic [31:0] k;
+    beat_bytes_t bytes;
+    k = link_k_flags(beat);
+    bytes = link_bytes(beat);
+    if (k == 32'h0) begin
+      if (rx_open) begin
+        rx_payload.push_back(payload_of(beat));
+        rx_crc = crc_beat(rx_crc, payload_of(beat));
+        rx_touched = rx_touched | hit;
+      end
+      return;
+    end
+    if (k != 32'h1 || !control_crc_good(beat)) begin
+      if (rx_open) frame_broken(hit, "bad beat inside the frame");
+      return;
+    end
+    take_control(bytes);
+    case (bytes[0])
+      CODE_START: begin
+        if (rx_open) begin
+          rx_touched = 1'b1;
+          frame_broken(hit, "START inside the frame");
+        end
+        if (up) begin
+          if (bytes[16] == rx_expected) begin
+            rx_open = 1'b1;
+            rx_touched = hit;
+            rx_header = bytes;
+            rx_payload.delete();
+            rx_crc = 32'hFFFF_FFFF;
+            for (int b = 16; b < 24; b++) begin
+              rx_crc = crc_byte(rx_crc, bytes[b]);
+            end
+          end else if ((bytes[16] - rx_expected) < 8'd128) begin
+            rx_nak = 1'b1;
+          end
+        end
+      end
+      CODE_END: begin
+        if (rx_open) frame_end(bytes, hit);
+      end
+      CODE_IDLE: begin
+      end
+      CODE_RESYNC: begin
+        rx_open = 1'b0;
+        hear_resync(bytes);
+      end
+      default: begin
+        if (rx_open) frame_broken(hit, "unknown K code");
+      end
+    endcase
+  endfunction
+
+  // Control beat of ours
+  function automatic link_beat_t our_control(logic [7:0] code, beat_bytes_t header);
+    beat_bytes_t bytes;
+    link_beat_t beat;
+    bit resync;
+    resync = (code == CODE_RESYNC);
+    bytes = header;
+    bytes[0] = code;
+    bytes[1] = rx_ack;
+    bytes[2] = rx_nak ? rx_expected : 8'h00;
+    bytes[3] = {3'h0, resync && up, rx_ack_valid && !resync, resync && peer_heard, pause_out, rx_nak && !resync};
+    bytes[4] = credit_out;
+    bytes[5] = rx_commit;
+    bytes[6] = resync ? my_expected() : 8'h00;
+    bytes[7] = (resync && peer_heard) ? peer_expected : 8'h00;
+    bytes[8] = resync ? {6'h00, round} : 8'h00;
+    bytes[9] = (resync && peer_heard) ? {6'h00, peer_round} : 8'h00;
+    for (int b = 10; b < 12; b++) begin
+      bytes[b] = 8'h00;
+    end
+    beat = control_beat(bytes);
+    if (bytes[3][FLAG_NAK] && (out_blind_naks > 0 || out_blind_nak_hold)) begin
+      beat[9*13] = ~beat[9*13];
+      if (out_blind_naks > 0) out_blind_naks--;
+    end else if (code == CODE_IDLE && out_fake_ack) begin
+      beat[9*1 +: 8] = rx_ack + 8'd10;
+      beat[9*5 +: 8] = rx_commit + 8'd10;
+      beat[9*3 +: 8] = bytes[3] | 8'h08;
+      out_fake_ack = 1'b0;
+    end else if (pause_out && pause_sent_time < 0.0) begin
+      pause_sent_time = $realtime;
+    end
+    if (!pause_out) begin
+      pause_sent_time = -1.0;
+    end
+    return beat;
+  endfunction
+
+  function automatic bit can_start();
+    logic [7:0] distance;
+    if (tx_next >= partner_frame.size() && partner_frame.size() < frames_wanted) begin
+      void'(partner_frame_new());
+    end
+    if (tx_next >= partner_frame.size()) begin
+      return 1'b0;
+    end
+    distance = seq_of(tx_next) - seq_of(tx_base - 1);
+    return distance >= 8'd1 && distance <= engine_credit;
+  endfunction
+
+  // One beat to the engine
+  function automatic link_beat_t partner_beat();
+    beat_bytes_t header;
+    link_beat_t beat;
+    partner_header_t frame;
+    beat_t data;
+    bit payload;
+    out_count++;
+    header = '0;
+    payload = 1'b0;
+    if (up && !tx_open && goback < 0 && tx_sent_max > tx_acked && !engine_pause
+        && out_count - progress_at > longint'(replay_timeout)) begin
+      goback = tx_acked + 1;
+      progress_at = out_count;
+      timer_replays++;
+    end
+    if (!up) begin
+      beat = our_control(CODE_RESYNC, header);
+      if (peer_heard) begin
+        heard_beats_sent++;
+        try_up();
+      end
+    end else if (owe_reply && !tx_open) begin
+      beat = our_control(CODE_RESYNC, header);
+      owe_reply = 1'b0;
+    end else if (tx_open) begin
+      frame = partner_frame[tx_id];
+      if (tx_index < int'(frame.beats)) begin
+        if (!engine_pause && pace_allows(tx_tokens)) begin
+          data = partner_payload[partner_frame_offset[tx_id] + tx_index];
+          tx_crc = crc_beat(tx_crc, data);
+          beat = payload_beat(data);
+          if (out_payload_fault && tx_index == 7) begin
+            beat[9*4] = ~beat[9*4];
+            out_payload_fault = 1'b0;
+          end
+          if (out_k_fault && tx_index == 9) begin
+            beat[9*6 + 8] = 1'b1;
+            out_k_fault = 1'b0;
+          end
+          tx_index++;
+          payload = 1'b1;
+        end else begin
+          beat = our_control(CODE_IDLE, header);
+        end
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          header[16 + b] = tx_crc[8*b +: 8];
+        end
+        beat = our_control(CODE_END, header);
+        tx_open = 1'b0;
+        gap_left = frame_gap;
+      end
+    end else begin
+      if (goback >= 0) begin
+        tx_next = goback;
+        goback = -1;
+        replays++;
+      end
+      if (gap_left > 0) begin
+        gap_left--;
+        beat = our_control(CODE_IDLE, header);
+      end else if (can_start()) begin
+        frame = partner_frame[tx_next];
+        header[16] = seq_of(tx_next);
+        header[17] = {7'h00, frame.kind};
+        header[18] = frame.tag[7:0];
+        header[19] = frame.tag[15:8];
+        header[20] = frame.stripe;
+        header[21] = {1'b0, frame.source, frame.index};
+        header[22] = frame.beats;
+        header[23] = 8'h00;
+        tx_crc = 32'hFFFF_FFFF;
+        for (int b = 16; b < 24; b++) begin
+          tx_crc = crc_byte(tx_crc, header[b]);
+        end
+        beat = our_control(CODE_START, header);
+        partner_starts++;
+        if (tx_next > tx_sent_max) begin
+          if (take_ordinal(out_corrupt_start_at, tx_next)) begin
+            beat[0] = ~beat[0];
+          end
+          out_payload_fault = take_ordinal(out_corrupt_payload_at, tx_next);
+          out_k_fault = take_ordinal(out_k_payload_at, tx_next);
+        end
+        tx_open = 1'b1;
+        tx_id = tx_next;
+        tx_index = 0;
+        if (tx_next > tx_sent_max) begin
+          tx_sent_max = tx_next;
+        end
+        tx_next++;
+      end else begin
+        beat = our_control(CODE_IDLE, header);
+      end
+    end
+    tx_tokens = pace_next(tx_tokens, payload, PACE_CAP);
+    return beat;
+  endfunction
+
+  // Deliveries on our own m_axis, and the commits that follow
+  function automatic void deliver();
+    if (deliver_hold || delivery_due.size() == 0) begin
+      return;
+    end
+    if (delivery_due[0] <= in_count) begin
+      rx_commit = 8'(delivery_seq[0]);
+      if (checks_on && delivery_key[0] >= 0) begin
+        key_deliver(delivery_key[0]);
+      end
+      void'(delivery_seq.pop_front());
+      void'(delivery_key.pop_front());
+      void'(delivery_due.pop_front());
+    end
+  endfunction
+
+  // Engine beats on tx_clk
+  always @(posedge link_channel_pkg::tx_clock) begin
+    link_beat_t original;
+    link_beat_t faulted;
+    while (link_channel_pkg::to_partner.size() > 0) begin
+      original = link_channel_pkg::to_partner.pop_front();
+      in_count++;
+      // The engine sends all-zero beats during a tx reset and until its first beat after it
+      if (engine_tx_reset || (engine_quiet && original == '0)) begin
+        engine_quiet = 1'b1;
+        tx_reset_beat(original);
+      end else begin
+        engine_quiet = 1'b0;
+        if (checks_on) begin
+          check_engine_beat(original);
+        end
+        pace_engine(original);
+        faulted = fault_in(original);
+        receive(faulted, faulted != original);
+      end
+    end
+  end
+
+  // Our beats on rx_clk
+  always @(posedge link_channel_pkg::rx_clock) begin
+    link_channel_pkg::to_engine.push_back(partner_beat());
+    deliver();
+  end
+
+endmodule
