@@ -404,7 +404,7 @@ module mirror_link
 
   value_cross #(
     .WIDTH       (5),
-    .RESET_VALUE (5'd6)
+    .RESET_VALUE (5'd10)
   ) u_core_to_rx (
     .src_clk    (core_clk),
     .src_rst_n  (core_rst_n),

@@ -1,0 +1,146 @@
+=======================
+Integration notes
+=======================
+
+``mirror_engine`` is a hard block in IHP SG13G2 at 115 MHz. It holds four
+instances of the hardened ``parity_lane``, each with four 512x64 SRAMs, and
+the black-box link PHY ``u_phy`` (``mirror_link_phy``) on its east edge. Its
+ports and registers are in the interface specification
+(``doc/interface.rst``).
+
+
+Hand-off views
+==============
+
+The Makefile builds all views from a clean checkout and the installed tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - contents
+   * - GDS
+     - block layout with the PHY as a black box (its cell is empty)
+   * - LEF
+     - abstract of the block, pins and obstructions
+   * - Liberty
+     - timing model of the block at the slow and fast corners
+   * - netlist
+     - gate-level Verilog, lanes and PHY as instances
+   * - SPEF
+     - extracted parasitics of the top, and of the lane
+   * - SDC
+     - constraints by mode, ``func`` and ``shift``
+
+The PHY's own views (LEF, Liberty and a Verilog stub) are written by the
+project from the SerDes team's figures, not delivered by that team. The chip
+integrator must replace them with the PHY's released views and re-run timing
+across the PHY boundary. The Liberty holds transmit setup 2.0 ns and hold
+0.5 ns to ``tx_clk`` and receive outputs 0.6 to 2.4 ns after ``rx_clk`` at
+every corner. Both ends of the receive window must be timed at both corners.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 14 44
+
+   * - clock
+     - source
+     - period
+     - note
+   * - ``core_clk``
+     - port ``core_clk``
+     - 8.695 ns
+     - 115 MHz functional, 40 ns as ``scan_clk`` in shift
+   * - ``tx_clk``
+     - PHY pin ``u_phy/tx_clk``
+     - 8.0 ns
+     - generated inside, no port
+   * - ``rx_clk``
+     - PHY pin ``u_phy/rx_clk``
+     - 8.0 ns
+     - generated inside, no port
+
+The three clocks are asynchronous, and all crossings are inside the block. The
+resets ``core_rst_n``, ``tx_rst_n`` and ``rx_rst_n`` are asynchronous,
+active low and synchronized inside. They can be driven together from one chip
+reset. Driving them separately is allowed, and the link's commit number is
+cleared only when ``core_rst_n`` and ``tx_rst_n`` are asserted together (a
+power-on). ``tx_rst_n`` and
+``rx_rst_n`` are released only through ``tx_clk`` and ``rx_clk``, so the PHY
+must be running for the link domains to leave reset. In shift mode
+``test_mode`` and ``scan_en`` are 1 and all flops are clocked from
+``core_clk``.
+
+
+Pins and floorplan
+==================
+
+The block is about 3,580 x 2,240 um (*estimate*, re-derived at RTL freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - edge
+     - pins
+     - layers
+   * - west
+     - ``s_axis``, ``m_axis``, ``cpl``, ``reg``, scan, ``test_mode``,
+       ``core_clk``, resets (about 740 pins)
+     - up to TopMetal1
+   * - east
+     - ``phy_txp``, ``phy_txn``, ``phy_rxp``, ``phy_rxn``, ``phy_refclk``,
+       ``VDDA``, ``VSSA``
+     - TopMetal2
+   * - north, south
+     - ``VDD``, ``VSS``
+     - TopMetal2
+
+The host's DMA should sit next to the west edge (the ``s_axis`` budget is
+3.5 ns), and the CPU's register path may cross the die (4.7 ns). The
+reference clock enters beside the PHY on the east edge and goes nowhere else.
+The serial pairs and ``refclk`` are the only signals on TopMetal2. The chip
+must route nothing over the PHY, whose abstract is obstructed on all layers.
+
+
+Power
+=====
+
+``VDD`` and ``VSS`` feed TopMetal2 straps at the north and south edges.
+``VDDA`` and ``VSSA`` (1.2 V analog, 80 mA) come from east-edge pins on
+10 um TopMetal2 straps, twice the width that the layer's DC current limit
+needs. The PHY also draws 25 mA from ``VDD``. The block's static drop limit is
+2% per rail, of which 1% is the lane's and 1% the top's, so the chip's grid
+must bring its feed points to the block's supply pins within the chip's own
+budget on top of those 2%.
+
+
+Lane budgets
+============
+
+Each ``parity_lane`` is a hardened 1,190 x 960 um partition (*estimate*) with
+four SRAMs, routed on Metal1 to Metal5, its grid on Metal5 and TopMetal1 and
+its supply pins on TopMetal1. Its pins face the spine. Each lane port is
+registered inside the lane. As first budgets, inputs arrive at the lane pins
+within 5.5 ns of ``core_clk`` and outputs must be captured in the top within
+5.5 ns after leaving the lane pins, which covers up to 2.6 mm of repeated wire
+from ``u_lane_nw`` to the link column. They are derived again from the top's
+placement at RTL freeze. The lane's limits are a utilization of 52% and a
+static drop of 1% per rail.
+
+
+What is an estimate
+===================
+
+Until a run replaces them, these figures are estimates: the block and lane
+outlines, the lane's 13,500 and the top's 20,000 cells, the lane budgets, the
+flop and scan chain counts, the ack delay behind the replay timer, and the
+PHY interface margins, which rest on the project's own PHY views. Figures
+from the SRAM's typical-only or abstract views are marked as such in
+``runs/``. Measured results are in the README's target table and in
+``runs/`` (measured: see ``runs/``).

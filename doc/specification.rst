@@ -1,0 +1,1139 @@
+============================
+Mirror engine specification
+============================
+
+The mirror engine copies dirty cache segments from this RAID controller to its
+partner over an eight-lane serial link, together with the P, Q and R parity
+deltas of each stripe. The host writes a 4 KB segment as 128 beats of 256 bits
+on ``s_axis``. The engine keeps a copy of each segment in on-chip banks until
+the partner has delivered everything that depends on it, sends the segment as
+data frames, computes the stripe's parity deltas over GF(2^8) and sends them as
+delta frames. When the partner has delivered all frames of a stripe, the
+stripe's tags come back on ``cpl``. In the other direction the engine receives
+the partner's frames and forwards them on ``m_axis``. One engine sits on each
+chip, and the partner is another copy of the same block.
+
+It is built in IHP SG13G2 at 115 MHz. It contains four hardened parity lanes
+of four 512x64 single-port SRAMs each and a black-box link PHY. This document
+makes the Mirror engine architecture plan exact. Everything seen at the ports
+and registers, including the byte layout of a link beat, is specified in the
+interface specification (``doc/interface.rst``), and the faults found in the
+plan and how they are covered are listed in the design review table
+(``doc/design_review.rst``). Figures marked *estimate* are replaced by run
+results as the flow reaches them.
+
+
+Data flow
+=========
+
+Every host beat is split into four 64-bit slices, one per lane
+(``u_lane_nw`` takes bits 63:0, ``u_lane_ne`` 127:64, ``u_lane_sw`` 191:128
+and ``u_lane_se`` 255:192). The four lanes write their slices to the same
+bank, slot and word, so one segment occupies one slot of one bank in each
+lane. Unless the segment is parity-only, the whole beat also goes to the
+transmit data FIFO and leaves as a data frame. We send data from the ingest
+copy rather than from the banks, because reading 896 beats a stripe (512 data
+and 384 delta) through each lane's 64-bit response port would leave no bank
+cycles for replays.
+
+When a stripe is complete, the scheduler runs a pass over it. A pass reads
+word *w* of all source banks at once, and the lane's multiply-accumulate
+array returns the P, Q and R deltas of that word on three consecutive cycles.
+The four lanes' slices of each delta form one 256-bit beat in the transmit
+lane FIFO. The link transmitter takes frames from the two FIFOs in sequence
+order, adds a start beat, an end beat with the frame CRC and the control
+fields, and paces the payload to the rate at which the partner can drain it.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - clock
+     - function
+   * - ``ingest``
+     - core
+     - Input register slice, command decode, slot allocation, bank writes
+       through the lanes, pushes to the transmit data FIFO.
+   * - ``scheduler``
+     - core
+     - Stripe table (bank, slot and coefficients of each source), passes, data
+       and delta replays, replay table (sequence number to stripe, kind and
+       index), reservation of lane FIFO entries.
+   * - ``completion_tracker``
+     - core
+     - 32 tags, returned on ``cpl`` once the partner has committed the
+       stripe's last frame.
+   * - ``register_block``
+     - core
+     - Register port, configuration, status and error counters.
+   * - ``parity_lane`` (4)
+     - core
+     - Banks, read-data registers, GF(2^8) multiply-accumulate array with two
+       coefficient sets, response register.
+   * - ``link_tx``
+     - tx
+     - Frame assembly, CRC-32, control fields, pacing, restart handshake, 288
+       bits per cycle to the PHY.
+   * - ``link_rx``
+     - rx
+     - Beat decode, CRC checks, acknowledge and negative acknowledge
+       generation, forwarding of partner frames to the receive FIFO.
+   * - ``partner_port``
+     - core
+     - ``m_axis`` output stage and the commit register.
+   * - ``async_fifo``
+     - two
+     - Gray-pointer crossings between core, tx and rx.
+
+The parity deltas over the stripe's sources *D0* to *D3* are, bytewise over
+GF(2^8) with the polynomial 0x11D,
+P = D0 + D1 + D2 + D3, Q = q0·D0 + ... + q3·D3 and R = r0·D0 + ... + r3·D3,
+where + is XOR.
+The P coefficient is 1 for each present source, and an absent bank
+contributes zero. For example 0x02·0x80 = 0x1D. Each lane expands an 8-bit
+coefficient into the 8x8 bit matrix whose column *j* is the coefficient times
+x^j, so the array is a tree of AND and XOR gates with no reduction step.
+
+A read-modify-write shows how the host uses this. To update one block of
+source 2, the host sends the old contents as a parity-only segment with the
+coefficients of source 2, then the new contents as a normal segment with the
+same coefficients and ``stripe_last`` set. The two segments land in banks 0
+and 1, and the pass gives P = old + new and Q = q2·(old + new), which is
+exactly the change the partner must apply to its parity. Only the new data is
+sent as data frames.
+
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - item
+     - size
+     - derivation
+   * - segment
+     - 4 KB, 128 beats
+     - 128 x 32 bytes
+   * - lane slice of a segment
+     - 128 words of 64 bits
+     - one slot of one bank
+   * - bank
+     - 512 x 64, 4 slots
+     - address is {slot[1:0], word[6:0]}
+   * - stripe
+     - up to ``SOURCES`` (4) segments
+     - the *k*-th segment goes to bank *k*, in any free slot
+   * - data frame
+     - 32 payload beats
+     - 4 per segment, 16 per full stripe
+   * - delta frame
+     - 11 words, 33 beats
+     - 12 per stripe: 11 of 11 words and one of 7 words (21 beats)
+   * - full stripe on the link
+     - 28 frames, 896 payload beats
+     - 512 data and 384 delta beats
+   * - window
+     - 32 frames
+     - more than a stripe, with 8-bit sequence numbers well inside half the
+       sequence space
+   * - completion tracker
+     - 32 tags
+     - see below
+   * - transmit data FIFO, receive FIFO
+     - 16 entries each
+     - see FIFO depths
+   * - transmit lane FIFO
+     - 32 entries
+     - see FIFO depths
+
+A stripe closes on a segment with ``stripe_last`` set or when ``SOURCES``
+segments are in. A delta frame always carries whole words, so a word's P, Q
+and R beats never straddle two frames, and a replay of one delta frame reads
+a whole number of words.
+
+Four slots per bank are enough for the steady state. A stripe holds its slots
+from its first beat until its last frame is committed by the partner. Its
+ingest takes one stripe period (900 core cycles, set by the link), its delta
+frames go out during the next period, interleaved with the next stripe's data,
+and the commit of its last frame returns a round trip later (about 200 core
+cycles, *estimate*). That is about 2,000 cycles, or 2.2 stripe periods, so
+three slots are busy and the fourth is slack for replays and for a slow
+partner. The tracker holds the tags of all stripes in the banks (at most 4 x
+``SOURCES``, so 16 to 20) plus tags waiting on ``cpl_ready``, which 32 entries
+cover.
+
+``SOURCES`` is 4 as planned. It may be set to 3 or 5 in the package after the
+first synthesis, and the RTL and the floorplan script work for 3 to 5.
+
+
+Parity lane pipeline
+====================
+
+Every lane port is registered inside the lane. Edges are counted from the
+scheduler's read request register (edge 0).
+
+.. list-table:: Read latency from the scheduler to the transmit lane FIFO
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - stage
+   * - 0
+     - scheduler read request register
+   * - 1
+     - lane request register
+   * - 2
+     - SRAM clock (address and enables set up from edge 1)
+   * - 3
+     - read-data register beside the SRAM output pins
+   * - 4
+     - P, Q and R result registers
+   * - 5, 6, 7
+     - lane response register holds P, then Q, then R
+   * - 6, 7, 8
+     - lane FIFO entries written with P, Q and R
+
+The limit is 8 cycles from every lane (Mirror engine requirements, Known
+risks), and it is met with no spare stage. All lanes have the same depth, so
+the four slices of a beat arrive in the same cycle. The SRAM clock-to-output
+at the slow corner is about 6.4 ns, so the read data goes straight into the
+register at the pins with no logic in between. The wire from a lane's response
+register to the FIFO in the link column is one cycle with repeaters and no
+pipeline flop, up to about 2.6 mm from ``u_lane_nw``.
+
+A pass read returns three cycles of response, so the next read must wait two
+cycles. A data read (one bank, used for data replays) returns one cycle at
+edge 5 and can be followed by another read in the next cycle. Ingest writes
+in the cycles in which no read is issued, and the scheduler plans each read a
+cycle ahead so that ingest knows which cycles are free.
+
+A pass every third cycle gives one delta beat per core cycle but leaves ingest
+only two bank cycles in three, and the data FIFO then fills more slowly than a
+data frame drains it. So while ingest has a beat waiting, a pass read leaves
+two extra cycles, and ingest keeps four bank cycles in five. A stripe's 128
+pass reads and 512 bank writes then fit in 640 cycles, well inside a stripe
+period.
+
+The Q and R matrices are held in two coefficient sets. Each read carries its
+set number down the pipeline, so a pass of the next stripe, or a delta replay
+of an older one, loads the other set while the last reads of the current set
+are still in flight. How a set is chosen is described under Scheduler.
+
+
+Transmit path and pacing
+========================
+
+Link beats and frames
+---------------------
+
+A link beat is 288 bits per ``tx_clk`` cycle: 32 symbols of 9 bits (a K flag
+and a byte), four to each of the eight PHY lanes. A payload beat is a host or
+delta beat with all K flags clear. Any other beat is a non-payload beat with
+a K code in symbol 0 and the control fields. The byte layout is in the
+interface specification (Link beats).
+
+.. list-table:: Beat kinds
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - beat
+     - K code
+     - use
+   * - START
+     - 0xFB
+     - Opens a frame. Carries the control fields and the frame header
+       (sequence number, kind, tag, stripe, index and payload count).
+   * - END
+     - 0xFD
+     - Closes a frame. Carries the control fields and the frame CRC-32.
+   * - IDLE
+     - 0xBC
+     - Fills any gap, inside a frame too. Carries the control fields.
+   * - RESYNC
+     - 0xF7
+     - Sent only while the link restarts. Carries the expected sequence
+       numbers of the handshake.
+   * - payload
+     - none
+     - 256 bits of a data or delta frame.
+
+A frame is a START beat, its payload beats and an END beat, with IDLE beats
+allowed anywhere between them. The receiver drops IDLE beats, and they are
+outside the frame CRC, so a transmit source that runs dry for a cycle costs
+one beat and never corrupts a frame. Both CRCs are CRC-32 with polynomial
+0x04C11DB7, initial value 0xFFFFFFFF, no reflection and no final XOR
+(CRC-32/MPEG-2, check value 0x0376E6E7 for the ASCII string "123456789").
+
+The scheduler numbers frames in the order it sends them and hands
+``link_tx`` one descriptor per frame. A new data frame takes its beats from
+the data FIFO, and every other frame from the lane FIFO. The order of frames
+is described under Scheduler.
+
+Pacing by token bucket
+----------------------
+
+The partner drains its receive FIFO at one beat per core cycle, because
+``m_axis`` is 256 bits at 115 MHz. That is exactly 23/25 of the link's 125 MHz
+beat rate, so the transmitter must not send payload faster than 23 beats in 25
+on average. ``link_tx`` paces with a token bucket. It stores *t* tokens (zero after
+reset), and at each link beat
+
+* 23 tokens arrive, and a payload beat may be sent if *t* + 23 is at least 25,
+* a payload beat takes 25 tokens, and START, END, IDLE and RESYNC beats take
+  none,
+* the bucket then stores *t* = min(*t* + 23 - 25 *p*, 72), where *p* is 1 for
+  a payload beat and 0 otherwise.
+
+The cap sets both the burst and the throughput. An idle beat is forced only
+when *t* is 0 or 1, after which *t* is 23 or 24, so the last payload beat of a
+frame leaves at most 22 tokens. The END and START beats between two frames
+then add 46, and the bucket must store 68 tokens, or a frame boundary throws
+tokens away and costs extra idle beats later. We take 72. A full bucket allows
+36 payload beats back to back (72 - 2 *k* must stay at least 0 after the
+*k*-th), which is longer than any frame, and the excess over the drain rate
+never exceeds (72 + 23) / 25, about 4 beats. With a cap of 33 a frame boundary
+loses tokens in every frame, and a stripe takes 1,007 link beats (926 core
+cycles), no better than the sliding window below.
+
+A full bucket lets a frame run at the link rate for a while, which is faster
+than either source refills. A frame that starts on an almost empty FIFO
+therefore runs dry, and its IDLE beats waste the stored tokens. So ``link_tx``
+sends a frame's START only once its source FIFO holds 8 beats, or the whole
+frame if it is shorter.
+
+The 900-cycle budget
+--------------------
+
+One full-stripe write of four 4 KB segments must take at most 900 core cycles
+in steady state (Mirror engine requirements, Function).
+
+.. list-table:: Link beats of one full stripe
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - frames
+     - count
+     - beats each
+     - framed beats
+   * - data frames (32 payload + START + END)
+     - 16
+     - 34
+     - 544
+   * - delta frames of 11 words (33 + 2)
+     - 11
+     - 35
+     - 385
+   * - last delta frame of 7 words (21 + 2)
+     - 1
+     - 23
+     - 23
+   * - total
+     - 28
+     -
+     - 952
+
+The payload is 896 beats. At 23 tokens a beat and 25 a payload beat it needs
+896 x 25 / 23 = 973.9, so 974 link beats. The bucket fits the 56 framing beats
+and 22 idle beats into the 78 beats left over, so the stripe takes
+974 x 8.0 ns = 7.792 us, which is 7.792 us / 8.695 ns = 896.2 core cycles.
+The margin to 900 is 3.8 cycles (0.4%), and the binding limit is the
+partner's ``m_axis`` rate, not the link. Every bubble in the transmit sources
+beyond those 22 idle beats costs throughput directly.
+
+The plan first paced with a sliding window of at most 23 payload beats in any
+25 link beats (Mirror engine architecture plan, Link framing and throughput).
+Every 25 consecutive beats must then contain two non-payload beats. The END of
+one frame and the START of the next stand side by side, so they serve only the
+windows that overlap them, and a 32-beat frame body needs two IDLE beats of its
+own. A stripe becomes 16 x 36 + 11 x 37 + 23 = 1,006 link beats, which is
+8.048 us or 926 core cycles, over the budget. The token bucket replaces it.
+The measured figure is under Verification.
+
+
+FIFO depths
+===========
+
+Each FIFO is sized from its own loop. At the paced rate the link takes one
+beat per core cycle on average, so a loop of *n* core cycles holds *n*
+entries, and the bucket's burst comes on top.
+
+Lane FIFO (core to tx)
+   The lanes cannot be stalled, so the scheduler reserves the entries of a
+   read when it plans it (three for a pass read, one for a data read). An
+   entry becomes free to the scheduler again only when the read pointer has
+   come back to ``core_clk``. The loop from a pass read is about 16 core
+   cycles:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 70 30
+
+      * - step
+        - core edge
+      * - pass read in the scheduler's request register
+        - 0
+      * - lane FIFO written with P, Q and R
+        - 6 to 8
+      * - write pointer through its Gray register and two flops into
+          ``tx_clk``, then the read-side level register
+        - about 11
+      * - ``link_tx`` pops the entry
+        - about 12
+      * - read pointer through two flops back into ``core_clk``, then the
+          write-side level register
+        - about 16
+
+   At one delta beat per core cycle 16 entries are always in the loop, so a
+   16-entry FIFO would only just match the rate with no margin, and a frame
+   body that the bucket sends at the link rate drains it faster still. With
+   16 entries the sustained workload ran dry 219 times inside frames and took
+   920 cycles a stripe. The FIFO has 32 entries. With 8 entries only two pass
+   reads fit in the loop (Design review of the architecture plan, R1).
+
+Data FIFO (core to tx)
+   ``ingest`` pushes on ``data_ready``, which comes from the synchronized read
+   pointer. The loop is about 7 core cycles (push, write pointer to tx, read,
+   read pointer back). A data frame starts only once 8 beats are in the FIFO
+   (see Pacing by token bucket), so 16 entries hold the 8 waiting beats and the
+   7 in the loop. Replays never use this FIFO.
+
+Receive FIFO (rx to core)
+   The FIFO forwards cut-through. With the partner paced, the occupancy stays
+   below about 6 entries: the paced burst of about 4 beats plus the beats in
+   each pointer's synchronizer. The write side sees the level through the
+   synchronized read pointer, so its view runs up to about 8 in steady state
+   (*estimate*, from the pacing rule and two-flop synchronizers). One of the 16
+   entries is reserved for a closing error beat, so a frame that finds the FIFO
+   full can still be ended. The pause mark (``PAUSE_MARK``, reset 10) sits
+   above the steady-state level, so pause is sent only when the sink holds
+   ``m_axis_tready`` low. The 5 entries above the mark do not cover the link's
+   round trip of about 100 beats, so a long hold still ends in an overflow, a
+   closed frame and a replay. It costs time and never data.
+
+A store-and-forward receive buffer that covers the round trip would need about
+100 beats, or 25,600 flops, which is more than the whole top's cell budget of
+20,000. It was not taken. Instead the sink must hold ``m_axis_tready`` high in
+steady state, and the engine recovers from holds by replay.
+
+The three FIFOs come to about 17,100 flops of storage (16 x 256, 32 x 256 and
+16 x 303), so the top's estimate of 20,000 cells is low and is corrected at
+the first synthesis (measured: see ``runs/``).
+
+
+Link protocol
+=============
+
+The link carries frames in both directions, and every non-payload beat in one
+direction carries the control fields for the other direction. The fields are
+cumulative, so a lost beat is repaired by the next one. A beat's control
+fields are used only if its control CRC (over bytes 0 to 11) is good. If the
+CRC fails, all of them are ignored and counted in ``CONTROL_CRC_ERRORS``.
+
+Sequence numbers
+   Frames carry 8-bit sequence numbers modulo 256. The transmitter may send a
+   frame whose number is at most ``credit`` (at most 32) beyond the partner's
+   last commit. Because 32 is far below 128, a number compares unambiguously as
+   ahead of or behind another one across the wrap.
+
+Receiver
+   The receiver holds the next expected number *E*. A START with sequence *E*
+   opens a frame, whose payload is forwarded cut-through. The last payload beat
+   (by the header's count) is held until the END beat. If the CRC is good, the
+   beat goes out with ``tlast``, the frame is accepted, the acknowledge becomes
+   *E*, any negative acknowledge is cleared and *E* advances. If the CRC fails, the beat goes out with ``tlast`` and
+   the error flag and a negative acknowledge of *E* is set.
+
+   A frame is also corrupt, closed at once with a ``tlast`` and error beat and
+   negatively acknowledged, if a START or RESYNC arrives while it is open,
+   if a payload beat has a K flag set, if a beat inside it fails its control
+   CRC, or if its payload count differs from the header. A START with a number
+   other than *E* is dropped with its frame. If the number is ahead of *E*
+   (within 128) a negative acknowledge of *E* is set, and if it is behind, the
+   frame is a late replay and is dropped silently. Payload and END beats outside
+   a frame are dropped.
+
+Negative acknowledge
+   A negative acknowledge of *E* is repeated in every non-payload beat until
+   frame *E* is accepted, so a lost or corrupted beat carrying it is covered by
+   the next one (Design review of the architecture plan, R3).
+
+Go-back-N
+   A transmitter that receives a negative acknowledge of *n*, where *n* has
+   been sent and not acknowledged, goes back to *n* and sends all frames from
+   *n* again, rebuilt from the banks through the lanes. Data frames are rebuilt
+   by data reads and delta frames by passes with the stripe's own coefficients.
+   A repeated negative acknowledge of the same *n* is ignored for
+   ``REPLAY_TIMEOUT`` core cycles after the replay from *n* started.
+
+Replay timer
+   If frames are outstanding and the acknowledge has not advanced for
+   ``REPLAY_TIMEOUT`` core cycles (reset 1,024), the transmitter goes back to
+   the first unacknowledged frame. The timer also runs while the partner's
+   pause flag is set. The default is about six times the worst acknowledge
+   delay: a 37-beat frame, the round trip of about 100 beats and up to 36
+   beats until the partner's next non-payload beat make about 175 link beats,
+   or 160 core cycles (*estimate*).
+
+Commit
+   A frame is committed when its last beat leaves ``m_axis`` with ``tlast``
+   and no error. The commit number is cumulative and is carried back in each
+   non-payload beat. A stripe's slots and its stripe-table and replay-table
+   entries are held until the stripe's last frame is committed, not only
+   acknowledged, and its tags return then. An acknowledged frame can still be
+   lost in the partner's receive FIFO by a partner reset, and it must then be
+   rebuilt.
+
+Pause
+   The receiver sets the pause flag while its receive FIFO level (write side)
+   is at or above ``PAUSE_MARK``. While the last good pause flag from the
+   partner is set, the transmitter sends no payload beat. START, END and IDLE
+   beats still go out, so the control fields keep flowing. A frame that finds
+   the receive FIFO full is closed with ``tlast`` and the error flag in the
+   reserved entry, the rest of it is dropped, a negative acknowledge is set and
+   ``RX_OVERFLOWS`` counts. The partner resends once the pause clears.
+
+Window credit
+   The ``credit`` field is the number of frames beyond the sender's last commit
+   that the other side may send, from ``WINDOW`` (reset 32, at most 32).
+
+Link restart
+------------
+
+The link restarts when a local domain (core, tx or rx) is reset, when
+``CONTROL.link_enable`` is cleared, and when a RESYNC arrives that starts a new
+handshake (see below). The two sides then agree on where each direction
+resumes. Each side announces *my expected*, its commit number plus one, and
+both resend from what the other announced, so a frame delivered before the
+restart is never delivered twice, and a frame acknowledged but not delivered
+is sent again.
+
+Every restart begins with a flush, whatever caused it. ``link_tx`` drops the
+frame it was sending and empties its descriptor, data and lane FIFOs, and the
+scheduler stops and drops its lane reads. ``link_rx`` closes an open frame.
+Each receive FIFO entry carries the restart epoch in which its frame opened,
+and the ``m_axis`` stage drops entries of an older epoch, so the FIFO is
+emptied from its read side. An open ``m_axis`` packet is closed with ``tlast`` and the
+error flag. The commit number then stays frozen for the whole handshake.
+Ingest goes on taking segments into the banks while the link is down, and
+every data frame not yet sent is later read from the banks.
+
+A side in restart moves to a new restart round (2 bits, counted modulo 4) and
+sends IDLE beats. It switches to RESYNC beats only when the core has stopped
+issuing, the ``m_axis`` stage has no packet open and no good ``tlast`` beat
+waiting, the transmit FIFOs are empty, and the core's commit number for this
+round has reached ``link_tx``. Its first RESYNC therefore carries the final
+*my expected*. A RESYNC carries *my expected* and the sender's round. Once the
+side has heard a RESYNC from the partner, it sets the heard flag and also
+echoes the partner's expected number and round as last heard.
+
+.. list-table:: RESYNC handling (beats with a good control CRC only)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RESYNC received
+     - action
+   * - while in restart, heard clear, or heard set and echoing our round
+     - Record the partner's expected number and round. The side comes up if
+       it is already sending RESYNC beats, the heard flag is set and the echo
+       equals *my expected*.
+   * - while in restart, heard set and echoing another round
+     - Dropped like a lost beat, because it was sent before this restart.
+   * - while up, heard clear
+     - New handshake. The beat already counts as heard in the new round.
+   * - while up, heard set, up flag clear, another round echoed
+     - New handshake.
+   * - while up, heard set, up flag clear, our round echoed
+     - Answered once, between frames, with a RESYNC that has the up flag set.
+   * - with the up flag set
+     - Never answered and never starts a handshake.
+
+A side can come up on the first RESYNC it hears from the partner, before it has
+sent a heard RESYNC of its own, and an up side sends no more RESYNC beats. The
+single answer with the up flag gives the partner the heard RESYNC it still
+needs, and because an up RESYNC is never answered, two up sides never keep
+each other busy. The round keeps a RESYNC of an earlier handshake from
+completing a new one. A domain that goes down during a handshake starts a new
+round too.
+
+When a side comes up, the transmitter numbers its next frame with the expected
+number from the confirming RESYNC, and the receiver sets *E* to its own
+*my expected*. While ``CONTROL.link_enable`` is 0 the side stays in restart
+and sends IDLE beats, so the partner's link stays down as well once it
+restarts.
+
+A RESYNC that arrives inside an open frame closes that frame with ``tlast``
+and the error flag and sets a negative acknowledge. Whether the link also
+restarts follows the table, so a RESYNC with the up flag does not restart it.
+
+The commit number must survive a reset of any single domain, or a partner
+whose receive domain alone was reset would announce a stale expected number
+and have delta frames applied twice, which cancels them (case S2 of the design
+review table). It is held in a core register in the ``m_axis`` stage that is
+cleared only while the core and tx domains are both in reset, and it is never
+restored from the copy in ``link_tx``. A restore from the tx copy would lose
+commits still in the crossing, and those frames would be delivered twice. The
+copy in ``link_tx`` is on the same reset and follows the core register
+through the crossing. Both reset to 0xFF, so after a power-on a side announces
+expected 0.
+
+After a reset of one side of a crossing, the first value that arrives only
+sets a baseline. ``link_tx`` records the RESYNC count it sees then and acts on
+no field of it, because the fields may be left from a RESYNC received long
+before or be reset values. In the same way the core takes the event counts
+from the rx and tx domains as they stand, because the far side keeps its own
+counts across the reset.
+
+During a tx reset the output register at the PHY holds all zeros, a payload
+beat with no K code, so nothing stale with a good control CRC reaches the
+partner (interface specification, Link beats).
+
+After a core reset the scheduler holds no frames and starts new ones at the
+partner's expected number. A transmitter whose partner announces an expected
+number outside its uncommitted frames resumes at that number all the same and
+does not renumber the frames it holds.
+
+
+Scheduler
+=========
+
+Frame order
+-----------
+
+New frames come from two cursors. The data cursor walks the data frames of the
+segments in arrival order, four per segment, skipping parity-only segments.
+The delta cursor walks the delta frames of complete stripes in stripe order,
+and it enters a stripe only after the data cursor has left it. A stripe's last
+delta frame is therefore its last frame, and its commit releases the stripe.
+When both cursors have a frame, the scheduler alternates between them, so the
+lanes fill the lane FIFO for the next delta frame while a data frame is on the
+link. With a data frame ready, a delta frame is not taken right after its own
+stripe's last data frame, because that frame's last beats are written just
+before the stripe can start its pass. In steady state the delta frames of
+stripe *n* alternate with the data frames of stripe *n* + 1.
+
+A new data frame of a segment that started while the link was up is sent from
+the data FIFO as ingest pushes it, and it is issued as soon as the segment has
+started. Every other data frame is read from its bank, and it waits only until
+ingest has written that frame's 32 words.
+
+Replays
+-------
+
+A go-back (negative acknowledge, replay timer or link restart) sets the next
+sequence number back, and the frames from there up to the newest are rebuilt
+from their replay table rows. Data frames are rebuilt by data reads and never
+use the data FIFO. Delta frames are rebuilt by passes with the stripe's own
+coefficients. A frame that the acknowledge has passed meanwhile is skipped. A
+go-back to the frame already in hand keeps that frame, so a timer that keeps
+expiring while the frame waits cannot keep throwing it away.
+
+Acknowledge and commit points
+-----------------------------
+
+The scheduler takes the partner's acknowledge and commit only if they point
+into the frames it has sent. Its own acknowledge point then advances one frame
+a cycle, and never past a frame that still has lane reads queued, running or
+in the lane, so a frame's rows and slots outlive every read of it. The commit
+point never passes the acknowledge point. A stripe's entry, slots and tags are
+released when the commit point covers its last frame.
+
+Coefficient sets
+----------------
+
+A delta frame uses the set that already holds its stripe's coefficients. If
+neither does, it loads a set that no stripe owns, or else the set that the
+previous delta frame did not use. The load takes one cycle per source and waits
+until no pass read of that set is between the scheduler's plan register and
+the lane's read-data register. A set is owned until its stripe's entry is
+freed, and a link restart ends all ownership.
+
+For example, take three one-source stripes A, B and C with different
+coefficients, all in the window. C's pass is running in one set when B's delta
+frame is negatively acknowledged. B's set has since been reused for C or A, so
+B's replay loads a set, and it must wait for C's reads of that set to leave
+the read-data register before it writes the matrices.
+
+
+Model checking
+==============
+
+The link protocol and the scheduler pipeline were checked in Murphi before
+their RTL was written, and ``make model`` runs the checks again. The models,
+their runs and what each one leaves out are described in ``model/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - model
+     - what it checks
+     - sizes, and what it leaves out
+   * - ``link_messages.m``
+     - Two ends over channels that lose or corrupt any beat, with the
+       acknowledge, negative acknowledge, commit, pause, replay, receive FIFO
+       and restart rules and one domain reset per run. Every frame is
+       committed exactly once and in order, a packet is one frame, a frame is
+       released only after delivery, and once faults stop every frame held is
+       committed and both ends are up.
+     - Sequence numbers modulo 4, a window of 2, frames of 2 payload beats, a
+       2-entry receive FIFO, one-beat channels. Frames from the receiving end,
+       pacing, credit, the real CRC, timer timing and most crossing delays are
+       left out.
+   * - ``scheduler_pipeline.m``
+     - The scheduler, lane read pipeline and completion tracker cycle by
+       cycle. Every read finds its own stripe's words and coefficients, no
+       slot is written while its stripe is in the table, and tags return once
+       per stripe, in stripe order.
+     - 2 banks of 3 slots, segments of 2 words, 3 stripe entries, a window of
+       5, one delta frame a stripe. Parity-only segments, the lane FIFO
+       reservation, the data values and the completion handshake are left
+       out.
+
+The models forced the restart round, the up flag, the flush on every restart,
+the IDLE beats before the commit has crossed, the retention of the commit
+register, the acknowledge point that waits for lane reads, the choice of
+coefficient set and the data replay that waits for ingest. Each is described
+above. Each variant below puts one fault back into a model, and
+``make model-faults`` fails unless every variant finds its error. Each
+counterexample maps to a testbench run.
+
+.. list-table:: Counterexamples and their runs
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - variant
+     - error found
+     - testbench run
+   * - ``no-control-crc``
+     - commit of a frame never sent
+     - ``bad_nak``: a commit byte changed on the line in an idle beat must
+       only count a control CRC error.
+   * - ``release-at-ack``
+     - partner expects a frame the sender no longer holds
+     - ``rx_reset``: a frame acknowledged but still in the receive FIFO at the
+       reset must be resent from the banks.
+   * - ``commit-from-tx``
+     - frame delivered twice
+     - ``core_reset``: a frame delivered just before the reset must not
+       appear on ``m_axis`` again.
+   * - ``early-resync``
+     - commit of a frame never sent
+     - ``core_reset``: the first RESYNC after the reset must announce every
+       frame delivered before it.
+   * - ``no-flush``
+     - packet merged into an unterminated one
+     - ``core_reset``: an ``m_axis`` packet open at the reset must be closed
+       with ``tlast`` and the error flag before the resent frame.
+   * - ``no-round``
+     - ack of a frame never sent
+     - ``tx_reset``: one restart after bring-up. The failing scenario needs a
+       second reset while RESYNC beats of the first handshake are still
+       arriving, and no run does that.
+   * - ``set-overwrite``
+     - pass read used another stripe's coefficients
+     - ``delta_nak``: a delta frame replayed while a later stripe's pass runs
+       must match the reference model.
+   * - ``free-at-ack``
+     - tags returned out of stripe order
+     - ``delta_nak``: a stripe's tags must return only at the commit of its
+       last frame.
+   * - ``early-replay``
+     - read of a word never written
+     - ``bad_start``: a go-back that reaches a segment still being written
+       must read only words that ingest has written.
+
+
+Verification
+============
+
+The testbench (``tb/``) runs the engine in Verilator with a partner model
+behind a PHY model. The partner runs the same link protocol, checks every beat
+the engine sends and injects line faults by rule. A reference model computes
+the expected data and delta frames. ``make sim`` runs twelve runs, selected
+with ``+test=NAME``.
+
+.. list-table:: Test plan
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - run
+     - what it checks
+     - design review case
+   * - ``workload``
+     - Ten full stripes back to back. Prints ``FIGURE stripe_cycles``, which
+       must be at most 900. No transmit FIFO may run dry inside a frame (an
+       IDLE beat inside a frame while the bucket allows a payload beat), and
+       no IDLE beat may show a bucket cap below 72.
+     - R1, R4, S4
+   * - ``idle``
+     - Register reset values, writes and limits, credit after a ``WINDOW``
+       write, no traffic and no control CRC error on an idle link.
+     - none (idle activity for power)
+   * - ``rmw``
+     - Read-modify-write stripes, parity-only segments, stripes shorter than
+       ``SOURCES``, completions with a stalling ``cpl_ready``.
+     - R5
+   * - ``core_reset``
+     - Core reset in mid-segment with an ``m_axis`` packet open. Ports held
+       during the reset, closing beat first, beats dropped until a first beat
+       and counted, a read in the first cycle after the reset.
+     - R6, S5
+   * - ``tx_reset``
+     - tx reset in mid-traffic with an acknowledged frame waiting in the
+       receive FIFO. Nothing with a good control CRC or a START leaves during
+       the reset, and the restart resends from the partner's expected frame.
+     - R6
+   * - ``rx_reset``
+     - rx reset with acknowledged frames in the receive FIFO and ``m_axis``
+       held. Open packet closed, frames resent from the banks, none delivered
+       twice.
+     - R6, S2, S3
+   * - ``bad_start``
+     - Corrupted START beats both ways, including the last delta frame of a
+       stripe. Negative acknowledges, replays and one timer replay.
+     - R3
+   * - ``bad_nak``
+     - Corrupted payload, a payload beat with a K flag, lost negative
+       acknowledges and a commit byte changed in an idle beat.
+     - R3, S1
+   * - ``delta_nak``
+     - A delta frame negatively acknowledged, with the negative acknowledge
+       held back until the next stripe's pass runs. The replay must come from
+       the negative acknowledge, not the timer.
+     - R5
+   * - ``partner_stream``
+     - Paced back-to-back partner frames with ``m_axis_tready`` high. No
+       overflow, error packet or negative acknowledge.
+     - R2
+   * - ``tready_bursts``
+     - ``m_axis_tready`` dropped in random bursts. Pause, overflow and replay
+       lose no frame.
+     - R2
+   * - ``flow_control``
+     - Partner credit of 4, partner pause, a ``WINDOW`` write while frames
+       flow, short stripes.
+     - R2
+
+Every run also checks that:
+
+* every tag returns exactly once, in stripe and segment order, and only after
+  the partner has committed the stripe's last frame,
+* every ``m_axis`` packet without the error flag is the partner's next frame,
+  with the right header and data,
+* every payload beat the engine sends is allowed by the token bucket,
+* after every restart the engine announces exactly the frames it has
+  delivered.
+
+The read-to-FIFO latency is an assertion in the RTL (``mirror_engine``). A
+read in the request register must come back from all four lanes after edge 5,
+and a pass also after edges 6 and 7, so the lane FIFO is written within 8
+cycles.
+
+``make sim`` gives ``FIGURE stripe_cycles 897``, within the goal of 900 and
+0.8 cycles above the pacing budget (The 900-cycle budget). The figure is the
+steady state between the third and the ninth of ten stripes. The first stripes
+fill the pipeline, and the last one's delta frames run back to back with
+nothing behind them, so both ends are left out.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 26 12 12 36
+
+   * - SDC name
+     - source
+     - period
+     - modes
+     - domain
+   * - ``core_clk``
+     - port ``core_clk``
+     - 8.695 ns
+     - func
+     - everything but the link, lanes included
+   * - ``tx_clk``
+     - PHY pin ``u_phy/tx_clk``
+     - 8.0 ns
+     - func, shift
+     - ``link_tx``, read side of the core-to-tx FIFOs
+   * - ``rx_clk``
+     - PHY pin ``u_phy/rx_clk``
+     - 8.0 ns
+     - func, shift
+     - ``link_rx``, write side of the rx FIFOs
+   * - ``scan_clk``
+     - port ``core_clk``
+     - 40 ns
+     - shift
+     - every flop while shifting
+
+The three functional clocks are asynchronous. Setup uncertainty is 3% of the
+period and hold uncertainty is 50 ps. Every crossing goes through a wrapper
+(Gray-pointer FIFO, two-flop synchronizer or reset synchronizer) and has
+``set_max_delay -ignore_clock_latency`` of 8.0 ns, the shorter period of any
+pair, with ``set_false_path -hold``.
+
+Each domain has its own reset port. A reset is asserted asynchronously and
+released through a two-flop synchronizer in its own domain. Every crossing FIFO
+is reset on both sides while either of its domains is in reset, through a
+synchronized "peer in reset" status, because a FIFO with one pointer reset and
+the other not would deliver stale or repeated entries (Design review of the
+architecture plan, R6). While any domain behind a port is in reset, the port
+accepts no transfer.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Clears ingest, the scheduler and its tables, the tracker, the register
+       block and the lanes. The banks are not cleared, but all slots are free.
+       Tags of stripes in flight never return. The core-to-tx and rx-to-core
+       FIFOs are emptied. The commit number is kept. The link restarts, and new
+       frames start at the partner's expected number. Ingest drops beats until
+       one with the first flag. The first beat on ``m_axis`` after the reset
+       is a closing beat with ``tlast`` and the error flag.
+   * - ``tx_rst_n``
+     - Clears ``link_tx`` and the bucket, empties the core-to-tx and rx-to-tx
+       FIFOs and restarts the link. The scheduler keeps its tables and resends
+       from the partner's expected number, data frames included, from the
+       banks.
+   * - ``rx_rst_n``
+     - Clears ``link_rx``, empties the rx-to-core and rx-to-tx FIFOs and
+       restarts the link. Frames in the receive FIFO are lost and, being
+       uncommitted, are resent by the partner. An open ``m_axis`` packet is
+       closed with ``tlast`` and the error flag when the reset ends.
+
+The port-by-port behaviour during and after each reset is in the interface
+specification (Resets).
+
+Modes
+-----
+
+There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are held at 1 by case analysis. A clock mux (``clock_mux``) at
+each PHY clock pin selects ``core_clk``, so all flops shift on ``scan_clk``,
+and the reset synchronizers pass the port reset straight through. The PHY keeps
+running in ``shift``, so ``tx_clk`` and ``rx_clk`` are defined there too and
+their paths to ``scan_clk`` are bounded like any other crossing.
+
+
+Scan and clock gating
+=====================
+
+Full scan is inserted at each level, with chains stitched by location, at most
+1,500 flops a chain, and no chain ending on the first stage of a synchronizer.
+A lane has 2 chains and the top 12 of its own, so the top has 20 scan inputs
+and outputs. The top's flop count is dominated by the FIFO storage (see FIFO
+depths) and the PHY registers (576), about 20,000 in all (*estimate*) since
+the lane FIFO went to 32 entries. That is about 1,700 a chain, over the limit,
+so 12 chains hold only if the synthesized count is below 18,000. Otherwise the
+top needs 14 chains of its own, and the chain count in the package and the
+scan ports follow the first synthesis (measured: see ``runs/``).
+
+Idle standard-cell power must be at most 15% of full load. Every FIFO entry,
+the lane datapath, the coefficient sets and the CRC registers sit behind clock
+gates (``clock_gate``, ``sg13g2_slgcp_1``, with ``scan_en`` as the test
+enable). The lane's gates sit at the lane's clock root and see early clock, so
+their enables come straight from registers and not from deep logic. The idle
+ratio is measured on the testbench's idle run against the workload run
+(measured: see ``runs/``).
+
+
+Floorplan
+=========
+
+The die is a 1.6:1 rectangle, wider west to east. The host streams,
+completions, register port, scan, clocks and resets are on the west edge, and
+the PHY is on the east edge at mid-height with its signal side facing west. A
+west-to-east spine runs through the middle, with ``u_lane_nw`` and
+``u_lane_ne`` above it and ``u_lane_sw`` and ``u_lane_se`` below.
+
+Parity lane
+-----------
+
+The SRAMs are not rotated, because their supply pins run upright on Metal4 and
+must be crossed by Metal5 straps. They stand in one column as two facing
+pairs, R0 above MX, so that each pin channel serves two banks. The read-data
+registers sit in the channels under their bits. The multiply-accumulate array
+and the control fill a logic column beside the SRAM column, and the pins are
+on the edge toward the spine. Each SRAM has a 10 um halo on all sides, and
+the channels are placement area beyond it.
+
+.. list-table:: Lane outline (first estimate)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - figure
+   * - SRAM (``RM_IHPSG13_1P_512x64_c2_bm_bist``)
+     - 784.48 x 191.34 um
+   * - SRAM column width
+     - 784.48 + 2 x 10 = 805 um
+   * - SRAM column height
+     - 4 x 191.34 + 2 channels of 70 + 20 between pairs + 2 x 10 = 945 um
+   * - lane outline
+     - 1,190 x 960 um (logic column about 385 um)
+   * - standard-cell area
+     - 245,000 um2 (13,500 cells, *estimate*)
+   * - placeable area
+     - 1,142,400 - 4 x 804.48 x 211.34 = 462,300 um2
+   * - utilization
+     - 245,000 / 462,300 = 53%
+
+Lane utilization is the standard-cell area (clock tree, repair and tie cells
+in, fill and decap out) divided by the lane core less the SRAMs and their
+halos. The target is 52%. Without the halos the same lane would look like 45%,
+which is the mistake the first plan made (Design review of the architecture
+plan, R8).
+
+``SOURCES`` changes the column. At 5 it holds two pairs and a single bank with
+its own channel, the lane is about 1,210 um tall and the die about 4,380 x
+2,740 um (about 12 mm2). At 3 it holds one pair and a single bank, and the die
+width (set by the columns) stays the same. ``SOURCES`` is therefore settled at
+the first synthesis, before the floorplan is drawn, the floorplan script
+derives the column from it, and the outline is derived again from measured
+cell areas at RTL freeze.
+
+Die
+---
+
+The width is the sum of the columns, and the height follows from 1.6:1.
+
+.. list-table:: Die columns, west to east (first estimate)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - column
+     - width (um)
+     - x range (um)
+   * - west column (ingest, completions, registers, ``m_axis`` output)
+     - 200
+     - 0 to 200
+   * - ``u_lane_nw`` and ``u_lane_sw``
+     - 1,190
+     - 200 to 1,390
+   * - channel between lanes
+     - 60
+     - 1,390 to 1,450
+   * - ``u_lane_ne`` and ``u_lane_se``
+     - 1,190
+     - 1,450 to 2,640
+   * - link column (FIFOs, ``link_tx``, ``link_rx``, PHY registers)
+     - 350
+     - 2,640 to 2,990
+   * - PHY keep-out
+     - 25
+     - 2,990 to 3,015
+   * - ``u_phy`` (560 x 900 um, R0)
+     - 560
+     - 3,015 to 3,575
+   * - east margin
+     - 5
+     - 3,575 to 3,580
+
+The die is therefore about 3,580 um wide, and 3,580 / 1.6 = 2,238 gives
+2,240 um of height (8.0 mm2). Two lanes take 1,920 um of it, which leaves
+320 um, and the spine is 300 um with 10 um at the north and south edges for the
+supply straps. The spine carries about 900 west-east nets at its busiest cut
+(the data FIFO input and ``m_axis``, 256 bits each, and the write and response
+slices of the far lanes). Metal3 and Metal5 both have a 0.42 um pitch, so
+300 um give 1,430 tracks, of which the nets use 63%. The PHY sits at mid-height
+(y 670 to 1,570) with its 25 um keep-out on the west, north and south sides.
+
+.. list-table:: Lane placement
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - instance
+     - orientation
+     - origin (um, *estimate*)
+   * - ``u_lane_nw``
+     - N
+     - (200, 1,270)
+   * - ``u_lane_ne``
+     - FN
+     - (1,450, 1,270)
+   * - ``u_lane_sw``
+     - FS
+     - (200, 10)
+   * - ``u_lane_se``
+     - S
+     - (1,450, 10)
+
+In its own view a lane has its SRAM column on the west, its logic column on
+the east and its pins on the south edge. The four orientations turn each
+logic column toward the other lane of its pair and each pin edge toward the
+spine. The channel between the lanes of a pair is at most 60 um,
+and the north and south lanes are separated by the spine. The west edge
+carries about 740 signal pins (both streams, completions, register port, scan,
+clocks and resets) over 2,240 um, a pitch of about 3 um. The PHY's west side
+carries 578 signal pins over 900 um.
+
+Routing layers: the lanes route signals on Metal1 to Metal5, with their grid on
+Metal5 and TopMetal1 and their supply pins on TopMetal1. The top routes signals
+up to TopMetal1 and power on TopMetal2. Only the PHY's serial and ``refclk``
+nets use TopMetal2 for signals.
+
+
+Power
+=====
+
+VDD and VSS enter on TopMetal2 straps at the north and south die edges, which
+are the feed points for the static IR analysis. The lanes' TopMetal1 supply
+pins connect to the top's TopMetal2 straps, and in the top's own rows the
+straps reach the Metal1 rails through the layers between. The static drop
+limit of 2% per rail is split between the levels because their drops add:
+1.0% (12 mV) in the lane and 1.0% in the top.
+
+``VDDA`` and ``VSSA`` enter on east-edge pins beside the PHY and reach its
+TopMetal2 pins on short straps. TopMetal2 carries 16 mA per um of width
+(the technology LEF's average DC current limit), so 80 mA needs 5 um, and the
+straps are 10 um wide for a factor of 2. Over a run of about 20 um the drop is
+80 mA x 0.0145 ohm/sq x 2 squares, about 2.3 mV (0.2%). The signoff IR check
+draws a macro's whole power on each of its rails, which overstates the PHY's
+VDD drop, so the project's strap-current check uses 80 mA on ``VDDA`` and
+25 mA on VDD. The PHY's digital VDD and VSS pins are at its north and south
+ends on TopMetal2.
+
+
+PHY interface timing
+====================
+
+The PHY's views are written by the project from the SerDes team's figures: a
+560 x 900 um block, signal pins on Metal3 along the west side with ``tx_clk``
+and ``rx_clk`` at the middle, serial pins, ``refclk``, ``VDDA`` and ``VSSA`` on
+TopMetal2 along the east side, and obstructions on all layers.
+
+The 288 transmit output registers and the 288 receive capture registers stand
+in rows along the PHY's west side on short branches of their trees.
+
+Transmit
+   Data must be at the PHY pin 2.0 ns before the next ``tx_clk`` edge and held
+   0.5 ns after it, at all corners. The launch clock comes from the PHY's own
+   pin through the mux and the tree, so the path has 8.0 - 0.24 - 2.0 =
+   5.76 ns for insertion delay, clock-to-output and the wire. We hold the
+   insertion delay at the output registers to about 1.5 ns at the slow corner,
+   which leaves about 3.3 ns after a 0.45 ns clock-to-output and 0.5 ns of wire
+   (*estimate*) and covers the 5% OCV on the whole path.
+
+Receive
+   The PHY's outputs change between 0.6 and 2.4 ns after ``rx_clk`` at every
+   corner, because the PHY gives a window and not a corner. Setup is timed
+   against 2.4 ns and hold against 0.6 ns at both the slow and the fast
+   corner, in the flow's repair and at signoff. At the slow corner a capture
+   branch of a mux and three buffer levels is about 0.84 ns with derate, so
+   hold misses by about 0.35 ns. The capture branch is kept shallow, and about
+   0.4 ns of delay cells (slow corner) is budgeted at each capture register.
+   Setup then has about 8.0 - 2.4 - 0.4 - 0.24 = 5 ns to spare. If one view per
+   corner cannot give the timer both ends of the window, the flow reads a
+   second view for hold, and the project's flat timing script checks both ends
+   at both corners on the placed and the routed design (measured: see
+   ``runs/``).
