@@ -468,7 +468,9 @@ module mirror_engine
     end else begin
       read_history <= {read_history[3:0], read};
       pass_history <= {pass_history[5:0], read && read_pass};
-      assert (response_valid == {LANES{response_due}});
+      // The port term keeps the check quiet in simulations that start from random
+      // flop values, where the synchronized reset only falls at the first clock edge.
+      assert (!core_rst_n || (response_valid == {LANES{response_due}}));
     end
   end
 

@@ -459,6 +459,15 @@ module mirror_engine_tb;
     end
   endtask
 
+  task automatic reg_exactly(input logic [11:0] address, input int value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    $display("register %03h (%s) = %0d", address, what, data);
+    if (data != 32'(value)) begin
+      fail($sformatf("%s counter is %0d, expected %0d", what, data, value));
+    end
+  endtask
+
   logic reg_ack_seen = 1'b0;
   bit reg_outstanding = 1'b0;
   bit first_cycle_read = 1'b0;
@@ -737,6 +746,7 @@ module mirror_engine_tb;
     reg_write_value(REG_PAUSE_MARK, 32'd10);
     reg_write_value(REG_REPLAY_TIMEOUT, 32'd1024);
     wait_cycles(1500);
+    reg_exactly(REG_RESTARTS, 0, "RESTARTS after power-on");
     reg_read(REG_CONTROL_CRC_ERRORS, data);
     if (data != 0) fail("control CRC errors on a clean idle link");
     if (partner.engine_starts != 0 || partner_frames_delivered != 0 || cpl_count != 0 || good_packets != 0) begin
@@ -787,6 +797,9 @@ module mirror_engine_tb;
     clear_line_faults_when_up();
     wait_quiet(40000);
     if (host_dropped_beats == 0) fail("no host beat was left to drop after the core reset");
+
+    // The restart began while the core was in reset, so it is not counted
+    reg_exactly(REG_RESTARTS, 0, "RESTARTS after a core reset");
     reg_read(REG_SEGMENT_ERRORS, data);
     if (data != 32'(host_dropped_runs)) begin
       fail($sformatf("SEGMENT_ERRORS is %0d after %0d runs of dropped beats (%0d beats)", data, host_dropped_runs,
@@ -835,7 +848,7 @@ module mirror_engine_tb;
     end
     clear_line_faults_when_up();
     wait_quiet(40000);
-    reg_at_least(REG_RESTARTS, 1, "RESTARTS");
+    reg_exactly(REG_RESTARTS, 1, "RESTARTS");
   endtask
 
   task automatic test_bad_start();
@@ -919,6 +932,10 @@ module mirror_engine_tb;
 
   task automatic test_tready_bursts();
     logic [31:0] data;
+    logic [31:0] restarts;
+    int waited;
+    int delivered;
+    int closed;
     partner.frames_wanted = 80;
     tready_mode = 1;
     for (int s = 0; s < 2; s++) begin
@@ -927,9 +944,32 @@ module mirror_engine_tb;
     wait (partner_frame.size() >= 80);
     wait_cycles(1500);
     tready_mode = 0;
+
+    // Partner restart while an acknowledged frame and the next one's head wait behind a held sink
+    reg_read(REG_RESTARTS, restarts);
+    partner.frames_wanted = partner_frame.size() + 20;
+    waited = 0;
+    while (!(partner.up && partner.tx_open && partner.tx_index == int'(partner_frame[partner.tx_id].beats)) && waited < 20000) begin
+      @(posedge link_channel_pkg::rx_clock);
+      waited++;
+    end
+    if (waited >= 20000) fail("no partner frame to hold before the partner restart");
+    tready_force_low = 1'b1;
+    delivered = partner_frames_delivered;
+    closed = closing_beats;
+    wait_cycles(150);
+    faults_expected = 1'b1;
+    partner.restart_now = 1'b1;
+    wait_cycles(200);
+    if (partner_frames_delivered != delivered) fail("m_axis delivered a frame while tready was held low");
+    tready_force_low = 1'b0;
+    wait_link_up(5000);
     wait_quiet(40000);
+    if (closing_beats == closed) fail("no closing beat for the m_axis packet open at the partner restart");
+    reg_exactly(REG_RESTARTS, int'(restarts) + 1, "RESTARTS after a partner restart");
     reg_read(REG_RX_OVERFLOWS, data);
-    $display("receive FIFO overflows %0d, error packets %0d, partner replays %0d", data, error_packets, partner.replays);
+    $display("receive FIFO overflows %0d, error packets %0d, partner replays %0d, partner restarts %0d", data, error_packets,
+             partner.replays, partner.restarts);
   endtask
 
   task automatic test_flow_control();

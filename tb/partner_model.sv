@@ -36,6 +36,7 @@ module partner_model;
   int out_blind_naks = 0;
   bit out_blind_nak_hold = 1'b0;
   bit out_fake_ack = 1'b0;
+  bit restart_now = 1'b0;
   int release_on_stripe = -1;
   realtime released_at = -1.0;
 
@@ -589,6 +590,10 @@ module partner_model;
     out_count++;
     header = '0;
     payload = 1'b0;
+    if (restart_now && up) begin
+      enter_restart();
+      restart_now = 1'b0;
+    end
     if (up && !tx_open && goback < 0 && tx_sent_max > tx_acked && !engine_pause
         && out_count - progress_at > longint'(replay_timeout)) begin
       goback = tx_acked + 1;
