@@ -1,0 +1,55 @@
+# Mirror engine top
+export DESIGN_NAME = mirror_engine
+export DESIGN_NICKNAME = mirror_engine
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Sources
+include $(PROJECT_ROOT)/flow/mirror_engine/sources.mk
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(MIRROR_ENGINE_SOURCES))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mirror_engine.func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# Lane abstract and PHY views
+# The lane views are the placed lane's abstract, one Liberty file a corner.
+LANE_VIEWS = $(PROJECT_ROOT)/build/parity_lane/results/ihp-sg13g2/parity_lane/base
+PHY_VIEWS = $(PROJECT_ROOT)/views
+LEVEL_SLOW_LIBS = $(LANE_VIEWS)/parity_lane_slow.lib $(PHY_VIEWS)/mirror_link_phy_slow.lib
+LEVEL_FAST_LIBS = $(LANE_VIEWS)/parity_lane_fast.lib $(PHY_VIEWS)/mirror_link_phy_fast.lib
+LEVEL_TYP_LIBS = $(LANE_VIEWS)/parity_lane_typ.lib $(PHY_VIEWS)/mirror_link_phy_typ.lib
+LEVEL_LEFS = $(LANE_VIEWS)/parity_lane.lef $(PHY_VIEWS)/mirror_link_phy.lef
+
+# Floorplan
+# West to east the core holds the west column (200 um), two lanes with a 60 um channel,
+# the link column (350 um), the PHY keep-out (25 um) and the PHY, inside a 10.08 um margin
+# for the pins. The height follows from 1.6:1, and the core keeps a 11.34 um margin.
+export WEST_COLUMN = 200
+export LANE_CHANNEL = 60
+LINK_COLUMN = 350
+export PHY_KEEPOUT = 25
+export SPINE = 300
+LANE_WIDTH := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY .*/\1/p' $(LANE_VIEWS)/parity_lane.lef 2>/dev/null)
+PHY_WIDTH := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY .*/\1/p' $(PHY_VIEWS)/mirror_link_phy.lef)
+CORE_WIDTH := $(shell awk 'BEGIN { width = $(WEST_COLUMN) + 2 * $(LANE_WIDTH) + $(LANE_CHANNEL) + $(LINK_COLUMN) + $(PHY_KEEPOUT) + $(PHY_WIDTH); printf "%.2f", 0.48 * int(width / 0.48 + 0.999) }')
+DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", $(CORE_WIDTH) + 2 * 10.08 }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 0.42 * int($(DIE_WIDTH) / 1.6 / 0.42 + 0.5) }')
+CORE_TOP := $(shell awk 'BEGIN { printf "%.2f", 11.34 + 3.78 * int(($(DIE_HEIGHT) - 22.68) / 3.78) }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 10.08 11.34 $(shell awk 'BEGIN { printf "%.2f", $(CORE_WIDTH) + 10.08 }') $(CORE_TOP)
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mirror_engine/macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/mirror_engine/phy_supply.tcl
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal4
+
+# Placement
+# Setup repair at placement stops after 1,000 moves. With paths many nanoseconds off the
+# clock, as the top's RTL had at its first placement, repair otherwise runs for hours.
+export PLACE_DENSITY = 0.60
+export PLACE_REPAIR_ITERATIONS = 1000
+
+# Routing
+# Only the PHY's serial and reference clock nets touch TopMetal2, and those are drawn
+# with the pins.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

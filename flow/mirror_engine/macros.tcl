@@ -1,0 +1,70 @@
+# Mirror engine lanes and PHY
+# The lanes stand two above and two below the spine, mirrored so that every logic column
+# faces the die's vertical centre line and every pin edge faces the spine. The PHY sits
+# on the east edge at mid-height.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+proc snap {value pitch} {
+  return [expr {round(round($value / $pitch) * $pitch * 1000.0) / 1000.0}]
+}
+
+proc size_of {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Lanes
+lassign [size_of u_lane_nw] lane_width lane_height
+set west_x [expr {$core_left + [snap $::env(WEST_COLUMN) 0.48]}]
+set east_x [expr {$west_x + $lane_width + [snap $::env(LANE_CHANNEL) 0.48]}]
+set north_y [expr {$core_bottom + [snap [expr {$middle + $::env(SPINE) / 2.0 - $core_bottom}] 3.78]}]
+set south_y [expr {$core_bottom + [snap [expr {$middle - $::env(SPINE) / 2.0 - $lane_height - $core_bottom}] 3.78]}]
+
+place_macro -macro_name u_lane_nw -location [list $west_x $north_y] -orientation R0
+place_macro -macro_name u_lane_ne -location [list $east_x $north_y] -orientation MY
+place_macro -macro_name u_lane_sw -location [list $west_x $south_y] -orientation MX
+place_macro -macro_name u_lane_se -location [list $east_x $south_y] -orientation R180
+
+# PHY
+# Its y is kept on the 4 um TopMetal2 track pitch, so that its serial pins line up with
+# the die pins beside it.
+lassign [size_of u_phy] phy_width phy_height
+set phy_x [expr {$core_right - $phy_width}]
+set phy_y [snap [expr {$middle - $phy_height / 2.0}] 4.0]
+place_macro -macro_name u_phy -location [list $phy_x $phy_y] -orientation R0
+
+# PHY keep-out
+# Cells stay 25 um away on its west, north and south sides. The east side is the core edge.
+set keepout $::env(PHY_KEEPOUT)
+set phy_box [[$block findInst u_phy] getBBox]
+odb::dbBlockage_create $block \
+  [expr {[$phy_box xMin] - round($keepout * $dbu)}] [expr {[$phy_box yMin] - round($keepout * $dbu)}] \
+  [$core xMax] [expr {[$phy_box yMax] + round($keepout * $dbu)}]
+
+# Routing blockage over the PHY
+# Every layer is closed over the PHY. The west signal pins on Metal3 and the supply strips
+# at the north and south ends on TopMetal2 stay open, as in its own obstructions.
+set tech [ord::get_db_tech]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set x0 [$phy_box xMin]
+  set y0 [$phy_box yMin]
+  set y1 [$phy_box yMax]
+  if {[$layer getName] eq "Metal3"} {
+    set x0 [expr {$x0 + round(1.6 * $dbu)}]
+  }
+  if {[$layer getName] eq "TopMetal2"} {
+    set y0 [expr {$y0 + round(28.0 * $dbu)}]
+    set y1 [expr {$y1 - round(28.0 * $dbu)}]
+  }
+  odb::dbObstruction_create $block $layer $x0 $y0 [$phy_box xMax] $y1
+}

@@ -1,0 +1,7 @@
+# Parity lane sources, in compile order
+PARITY_LANE_SOURCES = rtl/mirror_engine_pkg.sv \
+                      rtl/bank_sram.sv \
+                      rtl/clock_gate.sv \
+                      rtl/gf_matrix.sv \
+                      rtl/lane_mac.sv \
+                      rtl/parity_lane.sv

@@ -1,0 +1,145 @@
+# Physical flow: PHY views, then each level through OpenROAD-flow-scripts, stage by stage
+#
+# A stage runs again only when the content of its inputs changed. Each stage has a sum
+# of its input files and of the previous stage's database, rewritten only when it
+# differs, so make's dates follow content rather than the checkout's file times.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_STAGES := synth floorplan place cts route final
+STAMPS = $(BUILD)/$(1)/stamps
+
+# ORFS for one level, with its own work area under build/
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(abspath $(BUILD))/$(1) \
+  NUM_CORES=$(THREADS)
+results = $(abspath $(BUILD))/$(1)/results/ihp-sg13g2/$(1)/base
+
+# PHY views
+PHY_VIEWS := views/mirror_link_phy.lef $(foreach corner,slow typ fast,views/mirror_link_phy_$(corner).lib)
+
+views: $(PHY_VIEWS)
+
+$(PHY_VIEWS) &: views/make_phy_views.py
+	/usr/bin/python3 views/make_phy_views.py
+
+# Run-time copies of the SRAM views with a usable output load limit
+KIT_SRAM_LIBS := $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(BUILD)/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_$(corner).lib)
+
+$(BUILD)/kit/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  *: "6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# Inputs of each stage
+# A level's settings reach every stage, so each stage sums them along with its own hooks.
+include flow/parity_lane/sources.mk flow/mirror_engine/sources.mk
+SETTINGS = flow/common.mk flow/$(1)/config.mk
+PLACE_HOOKS = flow/scan_stitch.tcl flow/flow_checks.tcl flow/release_fences.tcl flow/place_repair.tcl
+
+parity_lane_synth_inputs = $(KIT_SRAM_LIBS) constraints/parity_lane.func.sdc \
+  constraints/parity_lane.shift.sdc flow/parity_lane/sources.mk $(PARITY_LANE_SOURCES)
+parity_lane_floorplan_inputs = flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
+  flow/scan_replace.tcl $(wildcard flow/parity_lane/macros.tcl flow/parity_lane/pdn.tcl)
+parity_lane_place_inputs = $(PLACE_HOOKS) $(wildcard flow/parity_lane/pins.tcl)
+parity_lane_cts_inputs = flow/post_cts.tcl
+parity_lane_route_inputs = flow/global_route.tcl
+parity_lane_final_inputs =
+
+mirror_engine_synth_inputs = $(KIT_SRAM_LIBS) $(PHY_VIEWS) constraints/mirror_engine.func.sdc \
+  constraints/mirror_engine.shift.sdc flow/mirror_engine/sources.mk $(MIRROR_ENGINE_SOURCES) \
+  $(BUILD)/parity_lane/stamps/abstract.done
+mirror_engine_floorplan_inputs = flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
+  flow/scan_replace.tcl $(wildcard flow/mirror_engine/macros.tcl flow/mirror_engine/pdn.tcl \
+  flow/mirror_engine/phy_supply.tcl)
+mirror_engine_place_inputs = $(PLACE_HOOKS) $(wildcard flow/mirror_engine/pins.tcl)
+mirror_engine_cts_inputs = flow/post_cts.tcl
+mirror_engine_route_inputs = flow/global_route.tcl
+mirror_engine_final_inputs =
+
+# ORFS targets that run a stage without looking at dates
+orfs_synth = do-yosys-canonicalize do-yosys do-1_synth
+orfs_floorplan = do-floorplan
+orfs_place = do-place
+orfs_cts = do-cts
+orfs_route = do-route
+orfs_final = do-finish
+database_synth = 1_synth.odb
+database_floorplan = 2_floorplan.odb
+database_place = 3_place.odb
+database_cts = 4_cts.odb
+database_route = 5_route.odb
+database_final = 6_final.odb
+
+previous_floorplan = synth
+previous_place = floorplan
+previous_cts = place
+previous_route = cts
+previous_final = route
+
+.PHONY: content-check
+content-check:
+
+# One stage of one level: $(1) level, $(2) stage
+define flow_stage
+$(call STAMPS,$(1))/$(2).sum: content-check $(call SETTINGS,$(1)) $$($(1)_$(2)_inputs) $(if $(previous_$(2)),$(call STAMPS,$(1))/$(previous_$(2)).done)
+	@mkdir -p $$(@D)
+	@sha256sum $$(filter-out content-check,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call STAMPS,$(1))/$(2).done: $(call STAMPS,$(1))/$(2).sum
+	$(call orfs,$(1)) $(orfs_$(2))
+	sha256sum $(call results,$(1))/$(database_$(2)) > $$@
+
+$(1)-$(2): $(call STAMPS,$(1))/$(2).done
+.PHONY: $(1)-$(2)
+endef
+
+$(foreach level,parity_lane mirror_engine,$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+
+# Early abstract of the lane for the top, one session a corner so that each view keeps
+# its own corner's clock-to-output
+$(BUILD)/parity_lane/stamps/abstract.done: $(BUILD)/parity_lane/stamps/place.done
+	for corner in slow fast typ; do \
+	  $(call orfs,parity_lane) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	sha256sum $(call results,parity_lane)/parity_lane.lef > $@
+
+parity_lane-abstract: $(BUILD)/parity_lane/stamps/abstract.done
+.PHONY: parity_lane-abstract
+
+# CI: the lane through global placement
+# Synthesis and the floorplan are the full flow's stages. Global placement ends in the
+# flow's checks (flow/flow_checks.tcl) with the functional constraints, and the same checks
+# then run on the placed lane with the shift constraints, in a session of their own. An
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
+# unconnected supply or a miss of the floorplan and scan targets fails the target.
+CI_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(abspath $(BUILD))/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+CI_HALO = $(shell sed -n 's/^export MACRO_HALO = //p' flow/common.mk)
+
+ci-flow: $(call STAMPS,parity_lane)/floorplan.done $(PLACE_HOOKS) flow/parity_lane/pins.tcl
+	$(call orfs,parity_lane) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	CHECK_DB=$(call results,parity_lane)/3_3_place_gp.odb CHECK_LIBS="$(CI_LIBS)" MACRO_HALO=$(CI_HALO) \
+	  CHECK_SDC=$(abspath constraints/parity_lane.shift.sdc) \
+	  openroad -exit -no_init -threads $(THREADS) flow/flow_checks.tcl
+	CHECK_LEVEL=parity_lane CHECK_STAGE=global CHECK_DB=$(call results,parity_lane)/3_3_place_gp.odb \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+.PHONY: ci-flow
+
+
+# Floorplan and scan targets on each level's placed database
+check-floorplan: $(call STAMPS,parity_lane)/place.done $(call STAMPS,mirror_engine)/place.done
+	for level in parity_lane mirror_engine; do \
+	  CHECK_LEVEL=$$level CHECK_DB=$(abspath $(BUILD))/$$level/results/ihp-sg13g2/$$level/base/3_place.odb \
+	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl || exit 1; \
+	done
+.PHONY: check-floorplan
+
+# Whole stages, the lane ahead of the top
+synth: parity_lane-synth mirror_engine-synth
+floorplan: parity_lane-floorplan mirror_engine-floorplan
+place: parity_lane-place mirror_engine-place
+cts: parity_lane-cts mirror_engine-cts
+route: parity_lane-route mirror_engine-route
+final: parity_lane-final mirror_engine-final
+.PHONY: views floorplan cts parity_lane-abstract
