@@ -46,3 +46,19 @@ ci-physical:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Layout pictures of the placed levels for runs/ and the README
+PICTURE_LEFS = $(abspath $(LANE_RESULTS))/parity_lane.lef $(abspath views/mirror_link_phy.lef)
+
+pictures:
+	mkdir -p $(BUILD)/pictures
+	for level in parity_lane mirror_engine; do \
+	  DB=$(BUILD)/$$level/results/ihp-sg13g2/$$level/base/3_place.odb DEF=$(BUILD)/pictures/$$level.def \
+	    openroad -exit -no_init <(echo 'read_db $$::env(DB); write_def $$::env(DEF)') || exit 1; \
+	  DEF=$(BUILD)/pictures/$$level.def PNG=runs/$$level.place.png EXTRA_LEFS="$(PICTURE_LEFS)" \
+	    klayout -b -r scripts/layout_picture.py || exit 1; \
+	done
+	DEF=$(BUILD)/pictures/mirror_engine.def PNG=runs/mirror_engine.place.small.png WIDTH=480 HEIGHT=300 \
+	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
+
+.PHONY: pictures
