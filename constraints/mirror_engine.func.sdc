@@ -26,10 +26,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The PHY gives one window for every corner, so its three views carry the same figures
-# and count as a typical view only. Its arcs and checks get 10% each way.
+# and count as a typical view only. Its arcs get 10% each way, and its checks 10% more
+# at both ends.
 set_timing_derate -early -cell_delay 0.90 [get_cells u_phy]
 set_timing_derate -late -cell_delay 1.10 [get_cells u_phy]
-set_timing_derate -early -cell_check 0.90 [get_cells u_phy]
+set_timing_derate -early -cell_check 1.10 [get_cells u_phy]
 set_timing_derate -late -cell_check 1.10 [get_cells u_phy]
 
 # Drivers and loads

@@ -1,0 +1,85 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with the
+flow's parasitics estimate, 5% derate and 3% setup uncertainty; hold at the
+fast corner. Cell area includes tie and repair cells. A dash means the stage
+did not produce that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - plan outline
+     - ``parity_lane``
+     - placed, before timing repair
+     - -0.783
+     - -16.8
+     - -0.12 (ideal clocks)
+     - 7,708 (trial route)
+     - not run
+     - 287,800
+     - `03 <03-lane-placement.rst>`_
+   * - 52% outline, channel fences
+     - ``parity_lane``
+     - placed, repaired
+     - +0.043
+     - 0
+     - not repaired
+     - 2,066 (trial route)
+     - not run
+     - 290,663
+     - `03 <03-lane-placement.rst>`_
+   * - first RTL
+     - ``mirror_engine``
+     - placed, before timing repair
+     - -35.5
+     - -35,410
+     - not run
+     - not run
+     - not run
+     - -
+     - `04 <04-top-placement.rst>`_
+   * - CRC as parity masks
+     - ``mirror_engine``
+     - placed, 1,000 repair moves
+     - -3.11
+     - -2,367
+     - not run
+     - GRT-0229 (trial route)
+     - not run
+     - 2,330,000
+     - `04 <04-top-placement.rst>`_
+
+Function runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - first synthesis, both levels
+     - lane 17,093 cells, top 94,285 then 86,432; ``SOURCES`` stays 4
+     - `01 <01-first-synthesis.rst>`_
+   * - sustained workload
+     - ``FIGURE stripe_cycles`` 920, then 897 (goal 900)
+     - `02 <02-workload-throughput.rst>`_
+   * - mutants, top
+     - 24 then 26 of 30 over all modules; control bar passed
+     - `05 <05-mutants.rst>`_
+   * - Murphi models
+     - both pass; nine known-bad variants fail
+     - ``model/README.rst``
+
+Pictures: ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
+databases of the last rows above, ``make pictures``).
