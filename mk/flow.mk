@@ -9,7 +9,7 @@ FLOW_STAGES := synth floorplan place cts route final
 STAMPS = $(BUILD)/$(1)/stamps
 
 # ORFS for one level, with its own work area under build/
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(abspath $(BUILD))/$(1) \
   NUM_CORES=$(THREADS)
