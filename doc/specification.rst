@@ -810,8 +810,10 @@ with ``+test=NAME``.
      - R2
    * - ``tready_bursts``
      - ``m_axis_tready`` dropped in random bursts. Pause, overflow and replay
-       lose no frame.
-     - R2
+       lose no frame. The run ends with a restart from the partner's side
+       while the sink holds the tail of an acknowledged frame in the receive
+       FIFO: delivery stays exactly once and ``RESTARTS`` rises by exactly 1.
+     - R2, S3
    * - ``flow_control``
      - Partner credit of 4, partner pause, a ``WINDOW`` write while frames
        flow, short stripes.
@@ -832,11 +834,44 @@ read in the request register must come back from all four lanes after edge 5,
 and a pass also after edges 6 and 7, so the lane FIFO is written within 8
 cycles.
 
+The sign-off command's mutant check catches 26 of 30 mutants over all modules
+and passes its control-logic bar. Four survivors stay, and we believe no port
+can show them: a stripe-table write enable stuck high rewrites the value the
+entry already holds, one bit of the acknowledge point cleared in the commit
+arithmetic only delays a completion (the partner's commit never leads its
+acknowledge within one link-up period), and two registers that lose their
+reset are written before anything reads them. Coverage is measured from RTL
+freeze on.
+
 ``make sim`` gives ``FIGURE stripe_cycles 897``, within the goal of 900 and
 0.8 cycles above the pacing budget (The 900-cycle budget). The figure is the
 steady state between the third and the ninth of ten stripes. The first stripes
 fill the pipeline, and the last one's delta frames run back to back with
 nothing behind them, so both ends are left out.
+
+
+Known weaknesses
+----------------
+
+These were found by reasoning or by probes on the RTL and are not fixed yet.
+
+* When the partner loses its commit (its core and tx domains reset together,
+  as at its power-on) while we hold uncommitted frames, we resume at the
+  number it announces and do not renumber our frames. Replay rows are indexed
+  by the low sequence bits, so the frames resent would not be the ones held.
+  No run covers it.
+* The replay timer runs while the partner's pause flag is set, and while a
+  data frame waits for host beats. A host that stalls mid-frame for longer
+  than ``REPLAY_TIMEOUT`` makes the engine send the frame again (the partner
+  drops the copy, and the stripe completes with status 1).
+* ``REPLAY_TIMEOUT`` = 0 fires the timer at once rather than turning it off.
+* The partner model never resets its own domains, so the scenarios of the
+  message model that need a partner reset are covered only by the engine's
+  own resets. The second reset during a handshake (model variant
+  ``no-round``) has no run, ``bad_start`` has no ``s_axis`` stall, and
+  ``delta_nak`` does not hold the commit back.
+* A delta frame can directly follow its own stripe's last data frame when no
+  other data frame is ready.
 
 
 Clocks, resets and modes
