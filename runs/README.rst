@@ -80,6 +80,9 @@ Function runs:
    * - Murphi models
      - both pass; nine known-bad variants fail
      - ``model/README.rst``
+   * - own checks on bad inputs
+     - floorplan check and flow checks fail on a moved bank and an unknown port
+     - `06 <06-own-checks.rst>`_
 
 Pictures: ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases of the last rows above, ``make pictures``).
