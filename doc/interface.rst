@@ -55,12 +55,12 @@ Ports
      - ``core_clk``
      - scan shift enable, clock gate test enable
    * - ``scan_in``
-     - 20
+     - 26
      - in
      - ``core_clk``
-     - scan chain inputs (12 top chains, then 2 for each lane)
+     - scan chain inputs (2 for each lane from bit 0, lane 0 first, then 18 top chains)
    * - ``scan_out``
-     - 20
+     - 26
      - out
      - ``core_clk``
      - scan chain outputs
@@ -330,11 +330,12 @@ Register port (``reg``)
 =======================
 
 The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
-``reg_wdata`` and holds them until ``reg_ack``. ``reg_ack`` is high for one
-cycle, in the cycle after the one in which ``reg_req`` is first high, with the
-read data on ``reg_rdata`` (zero for a write). A write takes effect at the same
-edge. The requester must drop ``reg_req`` in the cycle after ``reg_ack``,
-because a request still high then starts a new access.
+``reg_wdata`` and holds them until ``reg_ack``. The port registers its inputs
+before it decodes them, so ``reg_ack`` is high for one cycle, two cycles after
+the one in which ``reg_req`` is first high, with the read data on
+``reg_rdata`` (zero for a write). A write takes effect at the same edge. The
+requester must drop ``reg_req`` in the cycle after ``reg_ack``, because a
+request still high then starts a new access.
 
 .. list-table:: Register map
    :header-rows: 1

@@ -422,6 +422,17 @@ The three FIFOs come to about 17,100 flops of storage (16 x 256, 32 x 256 and
 16 x 303), so the top's estimate of 20,000 cells is low and is corrected at
 the first synthesis (measured: see ``runs/``).
 
+Every crossing FIFO has a registered read port. The read side prefetches the
+oldest entry into an output register as soon as it sees it, so the reader
+takes its data from a flop and the 16:1 or 32:1 read multiplexer ends inside
+the FIFO. The first placement of the top showed why: the multiplexer, 2.6 mm
+of wire and the reader's own logic made a 10.4 ns path in one tx cycle. The
+prefetch adds no latency, because the output register loads in the cycle in
+which the synchronized write pointer shows the entry, where ``empty`` used to
+be registered. ``empty`` and ``rd_level`` keep their meaning, and an entry
+keeps its place in the storage until the reader pops it, so each FIFO still
+holds exactly its depth.
+
 
 Link protocol
 =============
@@ -613,6 +624,14 @@ link. With a data frame ready, a delta frame is not taken right after its own
 stripe's last data frame, because that frame's last beats are written just
 before the stripe can start its pass. In steady state the delta frames of
 stripe *n* alternate with the data frames of stripe *n* + 1.
+
+The scheduler takes a frame in three steps: it selects the frame, checks
+that its data and window are ready, and hands the descriptor to ``link_tx``.
+The frame's tag, stripe number and source are looked up in the stripe table
+and the completion tracker during the first cycle of the check and registered,
+so a frame spends at least two cycles in the check. The lookups in series were
+11 ns at the first placement. A frame takes at least 33 link beats, so the
+extra cycle never holds the link.
 
 A new data frame of a segment that started while the link was up is sent from
 the data FIFO as ingest pushes it, and it is issued as soon as the segment has
@@ -965,13 +984,18 @@ Scan and clock gating
 
 Full scan is inserted at each level, with chains stitched by location, at most
 1,500 flops a chain, and no chain ending on the first stage of a synchronizer.
-A lane has 2 chains and the top 12 of its own, so the top has 20 scan inputs
-and outputs. The top's flop count is dominated by the FIFO storage (see FIFO
-depths) and the PHY registers (576), about 20,000 in all (*estimate*) since
-the lane FIFO went to 32 entries. That is about 1,700 a chain, over the limit,
-so 12 chains hold only if the synthesized count is below 18,000. Otherwise the
-top needs 14 chains of its own, and the chain count in the package and the
-scan ports follow the first synthesis (measured: see ``runs/``).
+A lane has 2 chains and the top 18 of its own, so the top has 26 scan inputs
+and outputs. The top's synthesis gives 24,386 flops with the registered read
+ports of the crossing FIFOs, so 16 chains would hold 1,525 flops each, over
+the limit. With 18 they hold 1,355.
+
+The top's flops hang on three clock branches in shift: the ``core_clk`` tree
+and the two trees behind the clock muxes of the link domains. The stitcher
+groups the flops by branch before it cuts the chains, so only a chain that
+spans two groups changes branch, and at that point it passes through a lockup
+latch (``sg13g2_dllrq_1``, open while the launching clock is low). The latch
+holds the shifted bit for half a scan cycle, so skew between the branches
+cannot break hold in shift.
 
 Idle standard-cell power must be at most 15% of full load. Every FIFO entry,
 the lane datapath, the coefficient sets and the CRC registers sit behind clock

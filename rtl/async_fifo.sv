@@ -2,7 +2,10 @@
 // Each side runs on its own copy of the combined reset (either domain's reset, asserted at
 // once and released through a synchronizer in that side's clock), so a reset of one domain
 // never leaves a stale pointer on the other side. Entries are written through one clock
-// gate each and read through a plain multiplexer.
+// gate each. The read port is registered: the head entry is prefetched into an output
+// register as soon as the read side sees it, so pop_data comes straight from a flop and
+// the storage's read multiplexer ends inside the FIFO. empty and rd_level keep their
+// meaning (entries that the reader can take), and the capacity stays DEPTH.
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_BITS = 4
@@ -129,27 +132,47 @@ module async_fifo #(
   end
 
   // Read side
+  // rd_binary points at the next entry to prefetch, taken_binary counts the entries that
+  // the reader has popped; the output register holds the entry between them, so
+  // rd_binary == taken_binary + head_valid. The write side sees taken_binary, so an entry
+  // keeps its place in the storage until the reader pops it.
   logic [PTR_BITS-1:0] rd_binary;
   logic [PTR_BITS-1:0] rd_binary_next;
+  logic [PTR_BITS-1:0] taken_binary;
+  logic [PTR_BITS-1:0] taken_binary_next;
   logic [PTR_BITS-1:0] wr_gray_at_rd;
+  logic [PTR_BITS-1:0] wr_binary_at_rd;
   logic                pop_accepted;
+  logic                stored;
+  logic                load;
+  logic                head_valid;
+  logic                head_valid_next;
 
-  assign pop_accepted = pop & rd_active & ~empty;
-  assign rd_binary_next = rd_binary + PTR_BITS'(pop_accepted);
+  assign wr_binary_at_rd = from_gray(wr_gray_at_rd);
+  assign stored = (rd_binary != wr_binary_at_rd);
+  assign pop_accepted = pop & rd_active & head_valid;
+  assign load = rd_active & stored & (~head_valid | pop_accepted);
+  assign rd_binary_next = rd_binary + PTR_BITS'(load);
+  assign taken_binary_next = taken_binary + PTR_BITS'(pop_accepted);
+  assign head_valid_next = load | (head_valid & ~pop_accepted);
 
   always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
     if (!rd_side_rst_n) begin
       rd_active <= 1'b0;
       rd_binary <= '0;
+      taken_binary <= '0;
       rd_gray <= '0;
+      head_valid <= 1'b0;
       empty <= 1'b1;
       rd_level <= '0;
     end else begin
       rd_active <= 1'b1;
       rd_binary <= rd_binary_next;
-      rd_gray <= to_gray(rd_binary_next);
-      empty <= (rd_binary_next == from_gray(wr_gray_at_rd));
-      rd_level <= from_gray(wr_gray_at_rd) - rd_binary_next;
+      taken_binary <= taken_binary_next;
+      rd_gray <= to_gray(taken_binary_next);
+      head_valid <= head_valid_next;
+      empty <= ~head_valid_next;
+      rd_level <= wr_binary_at_rd - taken_binary_next;
     end
   end
 
@@ -162,6 +185,18 @@ module async_fifo #(
     );
   end
 
-  assign pop_data = entry_value[rd_binary[DEPTH_BITS-1:0]];
+  // Output register, loaded through a clock gate when the head entry moves in
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (rd_clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    pop_data <= entry_value[rd_binary[DEPTH_BITS-1:0]];
+  end
 
 endmodule

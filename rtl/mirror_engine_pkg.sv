@@ -34,7 +34,7 @@ package mirror_engine_pkg;
 
   // Scan chains
   localparam int LANE_SCAN_CHAINS = 2;
-  localparam int TOP_OWN_SCAN_CHAINS = 16;
+  localparam int TOP_OWN_SCAN_CHAINS = 18;
   localparam int SCAN_CHAINS = TOP_OWN_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
 endpackage

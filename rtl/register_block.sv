@@ -46,17 +46,44 @@ module register_block (
   localparam logic [11:0] ADDR_WINDOW         = 12'h010;
   localparam logic [11:0] ADDR_PAUSE_MARK     = 12'h014;
 
-  // Request, answered on the next cycle
+  // Request
+  // The port's inputs arrive late in the cycle (the requester sits across the die), so
+  // they are registered at the pins and decoded in the next cycle: reg_ack comes two
+  // cycles after reg_req is first high. A request still high in the cycle after reg_ack
+  // starts a new access, so the registered request is ignored for the two cycles in
+  // which it can still show the request just answered.
+  logic        req_q;
+  logic        write_q;
+  logic [11:0] addr_q;
+  logic [31:0] wdata_q;
+  logic        ack_q;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_q <= 1'b0;
+      ack_q <= 1'b0;
+    end else begin
+      req_q <= reg_req;
+      ack_q <= reg_ack;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    write_q <= reg_write;
+    addr_q <= reg_addr;
+    wdata_q <= reg_wdata;
+  end
+
   logic access;
   logic write;
   logic counter_hit;
   logic [4:0] counter_index;
 
   // Counters sit at 0x020 to 0x040, one word each
-  assign access = reg_req && !reg_ack;
-  assign write = access && reg_write;
-  assign counter_index = reg_addr[6:2] - 5'd8;
-  assign counter_hit = (reg_addr[11:7] == '0) && (reg_addr[1:0] == 2'b00) && (reg_addr[6:2] >= 5'd8) && (counter_index < 5'(COUNTERS));
+  assign access = req_q && !reg_ack && !ack_q;
+  assign write = access && write_q;
+  assign counter_index = addr_q[6:2] - 5'd8;
+  assign counter_hit = (addr_q[11:7] == '0) && (addr_q[1:0] == 2'b00) && (addr_q[6:2] >= 5'd8) && (counter_index < 5'(COUNTERS));
 
   // Counters
   logic [COUNTERS-1:0] events;
@@ -89,18 +116,18 @@ module register_block (
       window <= 6'd32;
       pause_mark <= 5'd10;
     end else if (write) begin
-      case (reg_addr)
+      case (addr_q)
         ADDR_CONTROL: begin
-          link_enable <= reg_wdata[0];
+          link_enable <= wdata_q[0];
         end
         ADDR_REPLAY_TIMEOUT: begin
-          replay_timeout <= reg_wdata[15:0];
+          replay_timeout <= wdata_q[15:0];
         end
         ADDR_WINDOW: begin
-          window <= (reg_wdata > 32'd32) ? 6'd32 : reg_wdata[5:0];
+          window <= (wdata_q > 32'd32) ? 6'd32 : wdata_q[5:0];
         end
         ADDR_PAUSE_MARK: begin
-          pause_mark <= (reg_wdata > 32'd16) ? 5'd16 : reg_wdata[4:0];
+          pause_mark <= (wdata_q > 32'd16) ? 5'd16 : wdata_q[4:0];
         end
         default: begin
         end
@@ -113,7 +140,7 @@ module register_block (
 
   always_comb begin
     read_value = '0;
-    case (reg_addr)
+    case (addr_q)
       ADDR_ID: begin
         read_value = ID;
       end
@@ -150,7 +177,7 @@ module register_block (
     end else begin
       reg_ack <= access;
       if (access) begin
-        reg_rdata <= reg_write ? '0 : read_value;
+        reg_rdata <= write_q ? '0 : read_value;
       end
     end
   end

@@ -444,6 +444,22 @@ module scheduler
   assign bank_source = entry_sources[frame_bank*3+:3];
   assign tag_index = entry_tag_index + (frame_kind ? 5'd0 : 5'(frame_bank));
 
+  // Descriptor lookups
+  // The tag, stripe number and source of the frame in hand are read from the stripe table
+  // and the completion tracker in the first cycle of CHECK and registered, so the
+  // descriptor is loaded from flops. A frame therefore stays in CHECK for at least two
+  // cycles; frame_entry, frame_kind and frame_bank do not change while it is there.
+  logic [TAG_BITS-1:0] look_tag;
+  logic [7:0]          look_number;
+  logic [2:0]          look_source;
+  logic                looked_up;
+
+  always_ff @(posedge core_clk) begin
+    look_tag <= tag;
+    look_number <= entry_number;
+    look_source <= bank_source;
+  end
+
   // Stripes opened by ingest, and the delta cursor's stripe complete
   // The complete flag is registered, so a stripe's pass is offered in the same cycle as
   // the next stripe's first segment, which ingest announces a cycle after the last beat.
@@ -489,6 +505,7 @@ module scheduler
       set_owner[1] <= '0;
       last_set <= 1'b0;
       desc_valid <= 1'b0;
+      looked_up <= 1'b0;
     end else begin
 
       // Acknowledge and commit
@@ -548,6 +565,7 @@ module scheduler
       // Frame issue
       case (state)
         SELECT: begin
+          looked_up <= 1'b0;
           if (running && replaying) begin
             if (behind) begin
               next_seq <= ack_next;
@@ -590,9 +608,10 @@ module scheduler
         end
 
         CHECK: begin
+          looked_up <= 1'b1;
           if (behind) begin
             state <= SELECT;
-          end else if (frame_ready) begin
+          end else if (frame_ready && looked_up) begin
             desc_valid <= 1'b1;
             frame_set <= set_hit[1];
             state <= PUSH;
@@ -640,19 +659,19 @@ module scheduler
 
   // Descriptor fields
   always_ff @(posedge core_clk) begin
-    if (state == CHECK && !behind && frame_ready) begin
+    if (state == CHECK && !behind && frame_ready && looked_up) begin
       desc_seq <= next_seq;
       desc_kind <= frame_kind;
       desc_from_lanes <= !from_fifo;
-      desc_tag <= tag;
-      desc_stripe <= entry_number;
+      desc_tag <= look_tag;
+      desc_stripe <= look_number;
       desc_index <= frame_index;
       if (frame_kind) begin
         desc_beats <= (frame_index == LAST_DELTA_FRAME) ? 6'd21 : 6'd33;
         desc_source <= '0;
       end else begin
         desc_beats <= 6'(DATA_FRAME_BEATS);
-        desc_source <= bank_source;
+        desc_source <= look_source;
       end
     end
   end
