@@ -56,17 +56,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/flow_checks.tcl
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/release_fences.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
-# Clock tree
-# The kit's fanout limit of 8 binds the tree, so leaves are clustered by 8 at most.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
-
-# Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+# Clock tree, routing and the final stage: flow/backend.mk, which only those stages' sums read
+include $(PROJECT_ROOT)/flow/backend.mk
 
 # Reports
 export SKIP_REPORT_METRICS = 0

@@ -1,8 +1,12 @@
 # Scan chains
 # The level's own chains run from scan_in[i] to scan_out[i] for every scan_out bit that
 # the RTL ties low (at the top, the others pass through the lanes). The scan flops are
-# ordered along a serpentine of 40 um rows, so that each chain covers a compact strip, and
-# cut into chains of equal length.
+# grouped by the clock branch that they hang on (the core clock port, or a clock mux in
+# front of a PHY clock's domain), ordered along a serpentine of 40 um rows within each
+# group, so that each chain covers a compact strip, and cut into chains of equal length.
+# Where a chain passes from one branch to the next, a lockup latch clocked by the
+# launching flop's clock (transparent while it is low) holds the shifted bit for half a
+# cycle, so that skew between the branches cannot break hold in shift.
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -18,17 +22,46 @@ foreach bterm [$block getBTerms] {
 }
 set chains [lsort -integer $chains]
 
-# Scan flops along the serpentine
+# Clock branch of a flop: the clock is traced back through clock gates and buffers to
+# a port or to the first other cell (a clock mux)
+proc clock_root {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return none }
+    if {[llength [$net getBTerms]] > 0} { return [[lindex [$net getBTerms] 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return none }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+      set iterm [$cell findITerm CLK]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set iterm [$cell findITerm A]
+    } else {
+      return [$cell getName]
+    }
+  }
+  return none
+}
+
+# Scan flops by clock branch, each along the serpentine
 set row_height [expr {40 * [$block getDbUnitsPerMicron]}]
 set flops {}
+set roots {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  set root [clock_root $inst]
+  if {[lsearch -exact $roots $root] < 0} { lappend roots $root }
   set box [$inst getBBox]
   set row [expr {[$box yMin] / $row_height}]
   set x [expr {$row % 2 == 0 ? [$box xMin] : -[$box xMin]}]
-  lappend flops [list $row $x $inst]
+  lappend flops [list $row $x $inst [lsearch -exact $roots $root]]
 }
-set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {lindex $entry 2}]
+set flops [lmap entry [lsort -integer -index 3 [lsort -integer -index 0 [lsort -integer -index 1 $flops]]] {lindex $entry 2}]
+foreach root $roots {
+  puts "scan flops on clock branch $root: [llength [lsearch -all -exact [lmap inst $flops {clock_root $inst}] $root]]"
+}
 
 set length [expr {int(ceil([llength $flops] / double([llength $chains])))}]
 if {$length > 1500} {
@@ -44,6 +77,33 @@ proc output_net {iterm} {
     $iterm connect $net
   }
   return $net
+}
+
+# Lockup latch after a chain's last flop on one clock branch, clocked by that flop's
+# clock, its reset held off by a tie cell; returns the net that the next flop shifts from
+set ::scan_lockups 0
+proc lockup_latch {launch data} {
+  global scan_lockups
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set name "scan_lockup_$scan_lockups"
+  incr scan_lockups
+  set latch [odb::dbInst_create $block [$db findMaster sg13g2_dllrq_1] $name]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}_tie"]
+  set tie_net [odb::dbNet_create $block "${name}_reset_b"]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+  set out [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out
+  lassign [$launch getLocation] x y
+  $latch setLocation $x $y
+  $tie setLocation $x $y
+  $latch setPlacementStatus PLACED
+  $tie setPlacementStatus PLACED
+  puts "scan lockup latch $name after [$launch getName] ([clock_root $launch])"
+  return $out
 }
 
 foreach index $chains {
@@ -66,10 +126,15 @@ foreach index $chains {
     set previous [odb::dbNet_create $block "scan_in_$index"]
     $port connect $previous
   }
+  set previous_inst NULL
   foreach inst $members {
+    if {$previous_inst ne "NULL" && [clock_root $previous_inst] ne [clock_root $inst]} {
+      set previous [lockup_latch $previous_inst $previous]
+    }
     [$inst findITerm SCD] connect $previous
     [$inst findITerm SCE] connect $scan_enable
     set previous [output_net [$inst findITerm Q]]
+    set previous_inst $inst
   }
 
   set port [$block findBTerm "scan_out\[$index\]"]
@@ -82,4 +147,9 @@ foreach index $chains {
     odb::dbNet_destroy $tie_net
   }
   puts "scan chain $index: [llength $members] flops"
+}
+
+# Supplies of the latches and tie cells added here
+if {$::scan_lockups > 0} {
+  global_connect
 }

@@ -41,20 +41,30 @@ parity_lane_synth_inputs = $(KIT_SRAM_LIBS) constraints/parity_lane.func.sdc \
 parity_lane_floorplan_inputs = flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
   flow/scan_replace.tcl $(wildcard flow/parity_lane/macros.tcl flow/parity_lane/pdn.tcl)
 parity_lane_place_inputs = $(PLACE_HOOKS) $(wildcard flow/parity_lane/pins.tcl)
-parity_lane_cts_inputs = flow/post_cts.tcl
-parity_lane_route_inputs = flow/global_route.tcl
-parity_lane_final_inputs =
+parity_lane_cts_inputs = flow/backend.mk flow/post_cts.tcl
+parity_lane_route_inputs = flow/backend.mk flow/global_route.tcl
+parity_lane_final_inputs = flow/backend.mk
 
-mirror_engine_synth_inputs = $(KIT_SRAM_LIBS) $(PHY_VIEWS) constraints/mirror_engine.func.sdc \
+# The top's synthesis reads the lane as a black box, so only the lane's ports reach it
+# (rtl/parity_lane.sv). Its floorplan and placement read the lane's abstract, and the
+# clock tree and later stages its timing views too. The views come from the routed lane
+# (abstract.done), or from the placed lane where LANE_VIEWS_STAMP names early_abstract.done
+# (CI, and a top placed while the lane is routed). Both abstracts are written with every
+# occupied layer obstructed, so they agree wherever the pins agree.
+LANE_VIEWS_STAMP ?= $(BUILD)/parity_lane/stamps/abstract.done
+LANE_LEF = $(call results,parity_lane)/parity_lane.lef
+LANE_LIBS = $(foreach corner,slow fast typ,$(call results,parity_lane)/parity_lane_$(corner).lib)
+$(LANE_LEF) $(LANE_LIBS): | $(LANE_VIEWS_STAMP) ;
+mirror_engine_synth_inputs = $(KIT_SRAM_LIBS) $(PHY_VIEWS) constraints/mirror_engine.func.sdc flow/mirror_engine/flow.sdc \
   constraints/mirror_engine.shift.sdc flow/mirror_engine/sources.mk $(MIRROR_ENGINE_SOURCES) \
-  $(BUILD)/parity_lane/stamps/abstract.done
-mirror_engine_floorplan_inputs = flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
+  rtl/parity_lane.sv
+mirror_engine_floorplan_inputs = $(LANE_LEF) flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
   flow/scan_replace.tcl $(wildcard flow/mirror_engine/macros.tcl flow/mirror_engine/pdn.tcl \
   flow/mirror_engine/phy_supply.tcl)
 mirror_engine_place_inputs = $(PLACE_HOOKS) $(wildcard flow/mirror_engine/pins.tcl)
-mirror_engine_cts_inputs = flow/post_cts.tcl
-mirror_engine_route_inputs = flow/global_route.tcl
-mirror_engine_final_inputs =
+mirror_engine_cts_inputs = $(LANE_LIBS) flow/backend.mk flow/post_cts.tcl
+mirror_engine_route_inputs = flow/backend.mk flow/global_route.tcl
+mirror_engine_final_inputs = flow/backend.mk
 
 # ORFS targets that run a stage without looking at dates
 orfs_synth = do-yosys-canonicalize do-yosys do-1_synth
@@ -89,6 +99,7 @@ $(call STAMPS,$(1))/$(2).sum: content-check $(call SETTINGS,$(1)) $$($(1)_$(2)_i
 $(call STAMPS,$(1))/$(2).done: $(call STAMPS,$(1))/$(2).sum
 	$(call orfs,$(1)) $(orfs_$(2))
 	sha256sum $(call results,$(1))/$(database_$(2)) > $$@
+$(if $(filter mirror_engine-synth,$(1)-$(2)),$(call STAMPS,$(1))/$(2).done: | $$(LANE_VIEWS_STAMP))
 
 $(1)-$(2): $(call STAMPS,$(1))/$(2).done
 .PHONY: $(1)-$(2)
@@ -96,16 +107,27 @@ endef
 
 $(foreach level,parity_lane mirror_engine,$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
 
-# Early abstract of the lane for the top, one session a corner so that each view keeps
-# its own corner's clock-to-output
-$(BUILD)/parity_lane/stamps/abstract.done: $(BUILD)/parity_lane/stamps/place.done
+# Abstract and timing views of the lane for the top, one session a corner so that each
+# view keeps its own corner's clock-to-output. The routed lane's views serve the top's
+# layout; the placed lane's early views serve CI, which synthesizes the top without
+# routing the lane (LANE_VIEWS_STAMP). Both write the same files.
+LANE_VIEW_FILES = $(foreach file,parity_lane.lef parity_lane_slow.lib parity_lane_fast.lib parity_lane_typ.lib,$(call results,parity_lane)/$(file))
+
+$(BUILD)/parity_lane/stamps/abstract.done: $(BUILD)/parity_lane/stamps/final.done
+	for corner in slow fast typ; do \
+	  $(call orfs,parity_lane) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+	sha256sum $(LANE_VIEW_FILES) > $@
+
+$(BUILD)/parity_lane/stamps/early_abstract.done: $(BUILD)/parity_lane/stamps/place.done
 	for corner in slow fast typ; do \
 	  $(call orfs,parity_lane) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
-	sha256sum $(call results,parity_lane)/parity_lane.lef > $@
+	sha256sum $(LANE_VIEW_FILES) > $@
 
 parity_lane-abstract: $(BUILD)/parity_lane/stamps/abstract.done
-.PHONY: parity_lane-abstract
+parity_lane-early-abstract: $(BUILD)/parity_lane/stamps/early_abstract.done
+.PHONY: parity_lane-abstract parity_lane-early-abstract
 
 # CI: the lane through global placement
 # Synthesis and the floorplan are the full flow's stages. Global placement ends in the

@@ -6,7 +6,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # Sources
 include $(PROJECT_ROOT)/flow/mirror_engine/sources.mk
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(MIRROR_ENGINE_SOURCES))
-export SDC_FILE = $(PROJECT_ROOT)/constraints/mirror_engine.func.sdc
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/mirror_engine.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/flow/mirror_engine/flow.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
 # Lane abstract and PHY views
@@ -20,16 +21,28 @@ LEVEL_LEFS = $(LANE_VIEWS)/parity_lane.lef $(PHY_VIEWS)/mirror_link_phy.lef
 
 # Floorplan
 # West to east the core holds the west column (200 um), two lanes with a 60 um channel,
-# the link column (350 um), the PHY keep-out (25 um) and the PHY, inside a 10.08 um margin
-# for the pins. The height follows from 1.6:1, and the core keeps a 11.34 um margin.
+# the link column, the PHY keep-out (25 um) and the PHY, inside a 10.08 um margin for the
+# pins. The core's area is what the top's own cells need at TOP_UTILIZATION, plus the
+# lanes with their halos and the PHY with its keep-out; its width follows at 1.6:1, and
+# the link column, next to the PHY, takes the width that the other columns leave. The
+# height follows from 1.6:1, and the core keeps a 11.34 um margin.
+# TOP_CELL_AREA is the top's standard-cell area after placement repair (2,318,000 um2 in
+# the placement of runs/04) with the registered FIFO read ports added (about 80,000 um2).
 export WEST_COLUMN = 200
 export LANE_CHANNEL = 60
-LINK_COLUMN = 350
 export PHY_KEEPOUT = 25
 export SPINE = 300
+TOP_CELL_AREA = 2400000
+TOP_UTILIZATION = 0.55
 LANE_WIDTH := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY .*/\1/p' $(LANE_VIEWS)/parity_lane.lef 2>/dev/null)
+LANE_HEIGHT := $(shell sed -n 's/^ *SIZE [0-9.]* BY \([0-9.]*\) .*/\1/p' $(LANE_VIEWS)/parity_lane.lef 2>/dev/null)
 PHY_WIDTH := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY .*/\1/p' $(PHY_VIEWS)/mirror_link_phy.lef)
-CORE_WIDTH := $(shell awk 'BEGIN { width = $(WEST_COLUMN) + 2 * $(LANE_WIDTH) + $(LANE_CHANNEL) + $(LINK_COLUMN) + $(PHY_KEEPOUT) + $(PHY_WIDTH); printf "%.2f", 0.48 * int(width / 0.48 + 0.999) }')
+PHY_HEIGHT := $(shell sed -n 's/^ *SIZE [0-9.]* BY \([0-9.]*\) .*/\1/p' $(PHY_VIEWS)/mirror_link_phy.lef)
+CORE_NEED := $(shell awk 'BEGIN { h = $(MACRO_HALO); \
+  print $(TOP_CELL_AREA) / $(TOP_UTILIZATION) + 4 * ($(LANE_WIDTH) + 2 * h) * ($(LANE_HEIGHT) + 2 * h) \
+    + ($(PHY_WIDTH) + $(PHY_KEEPOUT)) * ($(PHY_HEIGHT) + 2 * $(PHY_KEEPOUT)) }')
+CORE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", 0.48 * int(sqrt(1.6 * $(CORE_NEED)) / 0.48 + 0.999) }')
+export LINK_COLUMN := $(shell awk 'BEGIN { printf "%.2f", $(CORE_WIDTH) - $(WEST_COLUMN) - 2 * $(LANE_WIDTH) - $(LANE_CHANNEL) - $(PHY_KEEPOUT) - $(PHY_WIDTH) }')
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.2f", $(CORE_WIDTH) + 2 * 10.08 }')
 DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.2f", 0.42 * int($(DIE_WIDTH) / 1.6 / 0.42 + 0.5) }')
 CORE_TOP := $(shell awk 'BEGIN { printf "%.2f", 11.34 + 3.78 * int(($(DIE_HEIGHT) - 22.68) / 3.78) }')

@@ -1,0 +1,26 @@
+# Settings of the clock tree, routing and final stages, shared by both levels
+# The stages up to placement do not read this file, so a change here reruns only the
+# stages from the clock tree on (mk/flow.mk).
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree, so leaves are clustered by 8 at most.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Global routing
+# The lane's global route did not converge with Metal2 cut by a half or more, since its
+# logic column reaches every pin upright; with 0.3 it routed with no overflow. Its pin
+# channels carry every bank's data across on Metal3 and Metal5, so Metal3 keeps the
+# common 0.15.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+export GRT_ADJUST_METAL2 = $(if $(filter parity_lane,$(DESIGN_NAME)),0.3,0.65)
+export GRT_ADJUST_METAL3 = $(if $(filter parity_lane,$(DESIGN_NAME)),0.15,0.5)
+
+# Fill
+# Only filler cells: the kit's decap cells as fill break its rules.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
