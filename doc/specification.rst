@@ -788,12 +788,19 @@ with ``+test=NAME``.
        no IDLE beat may show a bucket cap below 72.
      - R1, R4, S4
    * - ``idle``
-     - Register reset values, writes and limits, credit after a ``WINDOW``
-       write, no traffic and no control CRC error on an idle link.
+     - Register reset values, writes and limits, reads that leave a register
+       as written, credit after a ``WINDOW`` write, no traffic and no control
+       CRC error on an idle link. After the idle stretch, a stripe enters the
+       banks while ``CONTROL.link_enable`` is clear, no frame leaves until it
+       is set again, and the stripe then completes with status 0.
+       ``RESTARTS`` counts that restart and is cleared by a write. The first
+       ``STATUS`` read after a tx and rx reset still shows both domains in
+       reset, and in test mode it shows them out of reset.
      - none (idle activity for power)
    * - ``rmw``
-     - Read-modify-write stripes, parity-only segments, stripes shorter than
-       ``SOURCES``, completions with a stalling ``cpl_ready``.
+     - Read-modify-write stripes, parity-only segments (one of them in the
+       last bank), stripes shorter than ``SOURCES``, completions with a
+       stalling ``cpl_ready``.
      - R5
    * - ``core_reset``
      - Core reset in mid-segment with an ``m_axis`` packet open. Ports held
@@ -812,11 +819,21 @@ with ``+test=NAME``.
      - R6, S2, S3
    * - ``bad_start``
      - Corrupted START beats both ways, including the last delta frame of a
-       stripe. Negative acknowledges, replays and one timer replay.
+       stripe. Negative acknowledges, replays and one timer replay. Then
+       ``REPLAY_TIMEOUT`` is set to 65535 and the partner holds its
+       acknowledge over two stripes while it goes on committing. The engine
+       must stop exactly 32 frames past the held acknowledge, and it must send
+       the first of them again between 65435 and 65835 cycles after first
+       sending it, counted once in ``TIMEOUTS``.
      - R3
    * - ``bad_nak``
      - Corrupted payload, a payload beat with a K flag, lost negative
-       acknowledges and a commit byte changed in an idle beat.
+       acknowledges and a commit byte changed in an idle beat. Then, with
+       ``REPLAY_TIMEOUT`` at 200, the partner holds its acknowledge for each
+       of twenty single segments and releases it 194 to 203 beats after the
+       segment's first START, one beat later each time, twice over. The late
+       acknowledges then arrive in the cycles around the timer's go-back,
+       where the frame to send can fall behind the acknowledge.
      - R3, S1
    * - ``delta_nak``
      - A delta frame negatively acknowledged, with the negative acknowledge
@@ -835,7 +852,10 @@ with ``+test=NAME``.
      - R2, S3
    * - ``flow_control``
      - Partner credit of 4, partner pause, a ``WINDOW`` write while frames
-       flow, short stripes.
+       flow, short stripes. A partner credit of 48 with its commit held must
+       stop the engine exactly 32 frames past the commit, and an acknowledge
+       held while the commit goes on must stop it exactly 32 frames past the
+       acknowledge.
      - R2
 
 Every run also checks that:
@@ -845,6 +865,8 @@ Every run also checks that:
 * every ``m_axis`` packet without the error flag is the partner's next frame,
   with the right header and data,
 * every payload beat the engine sends is allowed by the token bucket,
+* a RESYNC with the up flag comes from the engine only within 1.5 us of a
+  RESYNC from the partner, since it answers one,
 * after every restart the engine announces exactly the frames it has
   delivered.
 
@@ -853,14 +875,39 @@ read in the request register must come back from all four lanes after edge 5,
 and a pass also after edges 6 and 7, so the lane FIFO is written within 8
 cycles.
 
-The sign-off command's mutant check catches 26 of 30 mutants over all modules
-and passes its control-logic bar. Four survivors stay, and we believe no port
-can show them: a stripe-table write enable stuck high rewrites the value the
-entry already holds, one bit of the acknowledge point cleared in the commit
-arithmetic only delays a completion (the partner's commit never leads its
-acknowledge within one link-up period), and two registers that lose their
-reset are written before anything reads them. Coverage is measured from RTL
-freeze on.
+A partner of our own design never commits a frame before it acknowledges it.
+The held acknowledges above break that rule on purpose, because the scheduler
+limits the commit point to the acknowledge point and only such a partner
+reaches that path.
+
+Over the twelve runs, line and branch coverage of the RTL is 100% at both
+levels (1114 lines and 451 branches at the top, 92 and 21 in the lane). One
+item is excluded: the default item of the scheduler's issue state, whose
+fourth code no reset or assignment produces. ``make sim`` takes about 13 s for
+all runs, half of it in the 65535-cycle timer of ``bad_start``.
+
+The sign-off command's mutant check catches 27 of 30 mutants over all modules
+and 16 of 20 in control logic at the top, and 28 of 30 and 19 of 20 in the
+lane. We believe no port can show the survivors but one:
+
+* A stripe-table write enable stuck high rewrites the value the entry already
+  holds.
+* Registers that lose their reset (a synchronizer flop of the descriptor FIFO
+  and the scheduler's frame index at the top, the lane's pass flag and the
+  flag of its Q response cycle) are clocked or written before anything reads
+  them.
+* Bit 2 of the lane's read bank stuck at 0 changes nothing with four sources.
+* Ingest's live flag, loaded in every cycle, is read only in the cycle after a
+  segment start, when it holds the same value.
+* The epoch of the open ``m_axis`` packet, loaded from every head entry, still
+  lets a packet cut by a restart be closed with the error flag, either as
+  stale or when the next frame's first beat arrives.
+* The pause mark's crossing left out of the rx reset keeps the current
+  ``PAUSE_MARK``. It differs only while the crossing reloads after an rx reset,
+  and only if ``PAUSE_MARK`` is not at its reset value.
+* The kind of the last new frame, when it is also taken from a resent frame,
+  changes which of a data frame and a delta frame goes next after a go-back.
+  That order can be seen on the link, but no run checks it.
 
 ``make sim`` gives ``FIGURE stripe_cycles 897``, within the goal of 900 and
 0.8 cycles above the pacing budget (The 900-cycle budget). The figure is the

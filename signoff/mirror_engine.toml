@@ -41,3 +41,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another (flow/scan_stitch.tcl); they hold the shifted bit for half a cycle and are transparent only in the launching clock's low phase"
+
+[[coverage.exclude]]
+module = "scheduler"
+text = ["default: begin"]
+reason = "the issue state has three codes in two bits, and reset and every assignment use SELECT, CHECK or PUSH, so the fourth code and its default item are never reached"

@@ -541,6 +541,19 @@ module mirror_engine_tb;
     if (!status[0]) fail("STATUS never showed the link up");
   endtask
 
+  task automatic wait_engine_down(int limit);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    status = 32'h1;
+    while (status[0] && tries < limit / 4) begin
+      wait_cycles(1);
+      reg_read(REG_STATUS, status);
+      tries++;
+    end
+    if (status[0]) fail("STATUS still shows the link up");
+  endtask
+
   task automatic wait_link_up(int limit);
     int waited;
     waited = 0;
@@ -717,6 +730,7 @@ module mirror_engine_tb;
 
   task automatic test_idle();
     logic [31:0] data;
+    int starts;
     reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h4D45_0001, "ID");
     reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL reset");
     reg_expect(REG_STATUS, 32'h0000_03F7, 32'h1, "STATUS idle");
@@ -742,6 +756,12 @@ module mirror_engine_tb;
     reg_expect(REG_PAUSE_MARK, 32'h0000_001F, 32'd7, "PAUSE_MARK write");
     wait_cycles(300);
     if (partner.engine_credit != 8'd12) fail($sformatf("engine advertises credit %0d after WINDOW 12", partner.engine_credit));
+
+    // Reads leave the registers as written
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF, 32'd777, "REPLAY_TIMEOUT read again");
+    reg_expect(REG_WINDOW, 32'hFFFF_FFFF, 32'd12, "WINDOW read again");
+    reg_expect(REG_PAUSE_MARK, 32'hFFFF_FFFF, 32'd7, "PAUSE_MARK read again");
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL read again");
     reg_write_value(REG_WINDOW, 32'd32);
     reg_write_value(REG_PAUSE_MARK, 32'd10);
     reg_write_value(REG_REPLAY_TIMEOUT, 32'd1024);
@@ -752,6 +772,92 @@ module mirror_engine_tb;
     if (partner.engine_starts != 0 || partner_frames_delivered != 0 || cpl_count != 0 || good_packets != 0) begin
       fail("traffic on an idle link");
     end
+
+    // PAUSE_MARK limit
+    reg_write_value(REG_PAUSE_MARK, 32'd40);
+    reg_expect(REG_PAUSE_MARK, 32'hFFFF_FFFF, 32'd16, "PAUSE_MARK above 16");
+    reg_write_value(REG_PAUSE_MARK, 32'd10);
+
+    // A stripe taken into the banks with the link disabled, sent once it is enabled again
+    reg_write_value(REG_CONTROL, 32'h0);
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, "CONTROL write");
+    wait_engine_down(200);
+    starts = partner.engine_starts;
+    queue_stripe(SOURCES, 1'b1);
+    wait_cycles(SOURCES * SEGMENT_BEATS + 200);
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0, "STATUS with the link disabled");
+    if (partner.engine_starts != starts) fail("engine sent a frame with CONTROL.link_enable clear");
+    if (!host_idle()) fail("ingest stopped taking segments with the link disabled");
+    reg_write_value(REG_CONTROL, 32'h1);
+    wait_engine_up(3000);
+    wait_quiet(20000);
+
+    // RESTARTS cleared by a write
+    reg_exactly(REG_RESTARTS, 1, "RESTARTS after the link was disabled");
+    reg_write_value(REG_RESTARTS, 32'h0000_1234);
+    reg_exactly(REG_RESTARTS, 0, "RESTARTS after a write");
+    test_mode_resets();
+  endtask
+
+  // Releases the tx and rx resets and reads STATUS from the same falling edge on
+  task automatic release_and_read_status(output logic [31:0] status);
+    int waited;
+    wait (!reg_busy);
+    reg_busy = 1'b1;
+    @(negedge core_clk);
+    tx_rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    tx_reset_check = 1'b0;
+    rx_reset_check = 1'b0;
+    reg_req = 1'b1;
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    reg_outstanding = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!reg_ack && waited < 10);
+    if (!reg_ack) fail("no reg_ack for STATUS after a tx and rx reset");
+    status = reg_rdata;
+    reg_req = 1'b0;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic link_domains_reset();
+    @(negedge core_clk);
+    reset_asserted_cycle = cycle;
+    tx_rst_n = 1'b0;
+    rx_rst_n = 1'b0;
+    tx_reset_check = 1'b1;
+    rx_reset_check = 1'b1;
+    wait_cycles(6);
+  endtask
+
+  // In test mode the reset ports reach the domains directly, so STATUS shows the tx and rx
+  // domains out of reset in the first read after the release, where the synchronizers
+  // otherwise still hold them for two cycles.
+  task automatic test_mode_resets();
+    logic [31:0] status;
+    partner.checks_on = 1'b0;
+    partner.line_faults = 1'b1;
+    partner.engine_tx_reset = 1'b1;
+    link_domains_reset();
+    release_and_read_status(status);
+    if (status[2:1] != 2'b11) fail($sformatf("STATUS reads %08h in the first cycle after a tx and rx reset", status));
+    link_domains_reset();
+    test_mode = 1'b1;
+    wait_cycles(2);
+    release_and_read_status(status);
+    if (status[2:1] != 2'b00) fail($sformatf("STATUS reads %08h in test mode after a tx and rx reset", status));
+    link_domains_reset();
+    test_mode = 1'b0;
+    wait_cycles(4);
+    partner.engine_tx_reset = 1'b0;
+    release_and_read_status(status);
+    partner.checks_on = 1'b1;
+    clear_line_faults_when_up();
+    wait_engine_up(3000);
   endtask
 
   task automatic test_rmw();
@@ -772,6 +878,11 @@ module mirror_engine_tb;
     queue_segment(new_command(1'b0, 1'b1), 0);
     queue_stripe(SOURCES, 1'b0);
     queue_segment(new_command(1'b1, 1'b1), 3);
+    queue_stripe(1, 1'b1);
+    for (int k = 0; k < SOURCES - 1; k++) begin
+      queue_segment(new_command(1'b0, 1'b0), 0);
+    end
+    queue_segment(new_command(1'b1, 1'b0), 0);
     queue_stripe(1, 1'b1);
     wait_quiet(30000);
   endtask
@@ -853,6 +964,9 @@ module mirror_engine_tb;
 
   task automatic test_bad_start();
     int last_stripe;
+    int waited;
+    logic [31:0] timeouts;
+    real timer_cycles;
     partner.frames_wanted = 30;
     faults_expected = 1'b1;
     last_stripe = stripe_size.size() + 2;
@@ -869,9 +983,64 @@ module mirror_engine_tb;
     reg_at_least(REG_NAKS_RECEIVED, 1, "NAKS_RECEIVED");
     reg_at_least(REG_REPLAYS, 2, "REPLAYS");
     reg_at_least(REG_TIMEOUTS, 1, "TIMEOUTS");
+
+    // Largest REPLAY_TIMEOUT, with the partner's acknowledge held from before two stripes.
+    // Its commit then leads the acknowledge, and the window counts from the acknowledge.
+    reg_read(REG_TIMEOUTS, timeouts);
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'h0000_FFFF);
+    partner.ack_release_on_repeat = 1'b1;
+    partner.hold_acks();
+    queue_stripe(SOURCES, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    waited = 0;
+    while (partner.hold_repeat_at < 0.0 && waited < 70000) begin
+      wait_cycles(100);
+      waited += 100;
+    end
+    if (partner.hold_repeat_at < 0.0 || partner.hold_first_start_at < 0.0) begin
+      fail("no timer replay with REPLAY_TIMEOUT at 65535");
+    end else begin
+      timer_cycles = (partner.hold_repeat_at - partner.hold_first_start_at) / period_ns;
+      $display("first frame sent again %0.1f cycles after the first START with REPLAY_TIMEOUT 65535", timer_cycles);
+      if (timer_cycles < 65535.0 - 100.0 || timer_cycles > 65535.0 + 300.0) begin
+        fail($sformatf("timer replay %0.1f cycles after the first START with REPLAY_TIMEOUT 65535", timer_cycles));
+      end
+    end
+    if (partner.ack_window_peak != 32) begin
+      fail($sformatf("engine sent %0d frames past the partner's held acknowledge, expected the window of 32",
+                     partner.ack_window_peak));
+    end
+    partner.ack_hold = 1'b0;
+    wait_quiet(30000);
+    reg_exactly(REG_TIMEOUTS, int'(timeouts) + 1, "TIMEOUTS after a replay at REPLAY_TIMEOUT 65535");
+  endtask
+
+  localparam int ACK_RACE_ATTEMPTS = 20;
+  localparam int ACK_RACE_SPAN = 10;
+  localparam int ACK_RACE_FIRST_BEAT = 194;
+
+  // Waits until the engine has sent no START for a while
+  task automatic wait_engine_silent(int quiet_cycles);
+    int starts;
+    int still;
+    int waited;
+    starts = partner.engine_starts;
+    still = 0;
+    waited = 0;
+    while (still < quiet_cycles && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+      still++;
+      if (partner.engine_starts != starts) begin
+        starts = partner.engine_starts;
+        still = 0;
+      end
+    end
   endtask
 
   task automatic test_bad_nak();
+    int waited;
+    logic [31:0] timeouts;
     partner.frames_wanted = 30;
     partner.frame_gap = 2;
     faults_expected = 1'b1;
@@ -892,6 +1061,27 @@ module mirror_engine_tb;
     reg_at_least(REG_NAKS_SENT, 2, "NAKS_SENT");
     reg_at_least(REG_NAKS_RECEIVED, 2, "NAKS_RECEIVED");
     reg_at_least(REG_CONTROL_CRC_ERRORS, 3, "CONTROL_CRC_ERRORS");
+
+    // Partner acknowledge held, then released a beat later each time around the moment
+    // the replay timer expires, so that late acknowledges meet the go-back
+    reg_read(REG_TIMEOUTS, timeouts);
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'd200);
+    for (int attempt = 0; attempt < ACK_RACE_ATTEMPTS; attempt++) begin
+      wait_engine_silent(100);
+      partner.ack_release_after = ACK_RACE_FIRST_BEAT + attempt % ACK_RACE_SPAN;
+      partner.hold_acks();
+      queue_segment(new_command(1'b0, attempt == ACK_RACE_ATTEMPTS - 1), 0);
+      waited = 0;
+      while (partner.ack_hold && waited < 2000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (partner.ack_hold) fail("acknowledges still held");
+    end
+    partner.ack_release_after = -1;
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'd1024);
+    wait_quiet(30000);
+    reg_at_least(REG_TIMEOUTS, int'(timeouts) + 1, "TIMEOUTS after acknowledges held");
   endtask
 
   task automatic test_delta_nak();
@@ -973,6 +1163,7 @@ module mirror_engine_tb;
   endtask
 
   task automatic test_flow_control();
+    int waited;
     partner.credit_out = 8'd4;
     partner.deliver_delay = 100;
     partner.frames_wanted = 40;
@@ -992,6 +1183,43 @@ module mirror_engine_tb;
     wait_cycles(250);
     partner.pause_out = 1'b0;
     wait_quiet(60000);
+
+    // Partner credit of 48 with its commit held
+    reg_write_value(REG_WINDOW, 32'd32);
+    partner.credit_out = 8'd48;
+    partner.deliver_hold = 1'b1;
+    partner.window_peak = 0;
+    queue_stripe(SOURCES, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    waited = 0;
+    while (partner.window_peak < 32 && waited < 8000) begin
+      wait_cycles(50);
+      waited += 50;
+    end
+    wait_cycles(600);
+    if (partner.window_peak != 32) fail($sformatf("engine sent %0d frames past the commit under a credit of 48", partner.window_peak));
+    partner.deliver_hold = 1'b0;
+    wait_quiet(60000);
+
+    // Partner acknowledge held while its commit goes on, so the window counts from the acknowledge
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'd20000);
+    partner.credit_out = 8'd32;
+    partner.hold_acks();
+    queue_stripe(SOURCES, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    waited = 0;
+    while (partner.ack_window_peak < 32 && waited < 8000) begin
+      wait_cycles(50);
+      waited += 50;
+    end
+    wait_cycles(600);
+    if (partner.ack_window_peak != 32) begin
+      fail($sformatf("engine sent %0d frames past the partner's held acknowledge, expected the window of 32",
+                     partner.ack_window_peak));
+    end
+    partner.ack_hold = 1'b0;
+    wait_quiet(60000);
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'd1024);
   endtask
 
   initial begin
@@ -1001,7 +1229,8 @@ module mirror_engine_tb;
     end
     case (test_name)
       "workload": watchdog_us = 150.0;
-      "idle": watchdog_us = 60.0;
+      "idle": watchdog_us = 150.0;
+      "bad_start": watchdog_us = 1000.0;
       default: watchdog_us = 250.0;
     endcase
     tag_next = $urandom_range(16'h7000, 0);

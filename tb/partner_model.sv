@@ -5,6 +5,8 @@ module partner_model;
   import mirror_ref_pkg::*;
 
   localparam realtime PAUSE_SLACK_NS = 320.0;
+  localparam int WINDOW_LIMIT = 32;
+  localparam realtime REPLY_SLACK_NS = 1500.0;
 
   // Test controls
   bit checks_on = 1'b0;
@@ -40,6 +42,17 @@ module partner_model;
   int release_on_stripe = -1;
   realtime released_at = -1.0;
 
+  // Our acknowledge held at one value while the engine's frames keep arriving
+  bit ack_hold = 1'b0;
+  bit ack_release_on_repeat = 1'b0;
+  logic [7:0] ack_held = 8'h00;
+  bit ack_held_valid = 1'b0;
+  int ack_release_after = -1;
+  realtime hold_first_start_at = -1.0;
+  realtime hold_repeat_at = -1.0;
+  longint hold_first_start_beat = -1;
+  int ack_window_peak = 0;
+
   // Statistics
   int engine_naks = 0;
   int engine_nak_beats = 0;
@@ -51,6 +64,8 @@ module partner_model;
   int engine_starts = 0;
   int header_errors = 0;
   int partner_starts = 0;
+  int window_peak = 0;
+  realtime our_resync_at = -1.0;
   int up_epoch = 0;
   longint in_count = 0;
   longint out_count = 0;
@@ -132,6 +147,16 @@ module partner_model;
 
   function automatic logic [7:0] my_expected();
     return rx_commit + 8'd1;
+  endfunction
+
+  function automatic void hold_acks();
+    ack_hold = 1'b1;
+    ack_held = rx_ack;
+    ack_held_valid = rx_ack_valid;
+    hold_first_start_at = -1.0;
+    hold_repeat_at = -1.0;
+    hold_first_start_beat = -1;
+    ack_window_peak = 0;
   endfunction
 
   function automatic bit take_ordinal(ref int list[$], input int ordinal);
@@ -304,10 +329,18 @@ module partner_model;
           engine_open = 1'b1;
           engine_header = bytes;
           engine_payload_beats = 0;
-          if (up && !line_faults) begin
-            if ((bytes[16] - rx_commit) > credit_out && (bytes[16] - rx_commit) < 8'd128) begin
+          if (up && !line_faults && (bytes[16] - rx_commit) < 8'd128) begin
+            if (int'(bytes[16] - rx_commit) > window_peak) begin
+              window_peak = int'(bytes[16] - rx_commit);
+            end
+            if (int'(bytes[16] - rx_commit) > ((credit_out > 8'(WINDOW_LIMIT)) ? WINDOW_LIMIT : int'(credit_out))) begin
               fail($sformatf("engine frame %0d beyond the window (commit %0d, credit %0d)",
                              bytes[16], rx_commit, credit_out));
+            end
+          end
+          if (up && !line_faults && ack_hold && (bytes[16] - ack_held) < 8'd128) begin
+            if (int'(bytes[16] - ack_held) > ack_window_peak) begin
+              ack_window_peak = int'(bytes[16] - ack_held);
             end
           end
         end
@@ -337,6 +370,10 @@ module partner_model;
         CODE_RESYNC: begin
           engine_open = 1'b0;
           if (bytes[3][FLAG_NAK] || bytes[3][FLAG_ACK]) fail("engine RESYNC with ack_valid or nak_valid");
+          // An answer with the up flag only follows a RESYNC of ours
+          if (bytes[3][FLAG_UP] && !line_faults && (our_resync_at < 0.0 || $realtime - our_resync_at > REPLY_SLACK_NS)) begin
+            fail($sformatf("engine RESYNC with the up flag %0.0f ns after our last RESYNC", $realtime - our_resync_at));
+          end
         end
         default: fail($sformatf("engine K code %02h", bytes[0]));
       endcase
@@ -390,9 +427,17 @@ module partner_model;
           if (key_starts.exists(key)) begin
             key_starts[key]++;
             stripe_sent_twice[key_stripe(key)] = 1'b1;
+            if (ack_hold && hold_repeat_at < 0.0) begin
+              hold_repeat_at = $realtime;
+              ack_hold = !ack_release_on_repeat;
+            end
           end else begin
             key_starts[key] = 1;
             first_time = 1'b1;
+            if (ack_hold && hold_first_start_at < 0.0) begin
+              hold_first_start_at = $realtime;
+              hold_first_start_beat = out_count;
+            end
           end
           if (release_on_stripe >= 0 && bytes[17] == 8'd1 && key_stripe(key) == release_on_stripe) begin
             out_blind_nak_hold = 1'b0;
@@ -536,11 +581,15 @@ module partner_model;
     link_beat_t beat;
     bit resync;
     resync = (code == CODE_RESYNC);
+    if (resync) begin
+      our_resync_at = $realtime;
+    end
     bytes = header;
     bytes[0] = code;
-    bytes[1] = rx_ack;
+    bytes[1] = ack_hold ? ack_held : rx_ack;
     bytes[2] = rx_nak ? rx_expected : 8'h00;
-    bytes[3] = {3'h0, resync && up, rx_ack_valid && !resync, resync && peer_heard, pause_out, rx_nak && !resync};
+    bytes[3] = {3'h0, resync && up, (ack_hold ? ack_held_valid : rx_ack_valid) && !resync, resync && peer_heard, pause_out,
+                rx_nak && !resync};
     bytes[4] = credit_out;
     bytes[5] = rx_commit;
     bytes[6] = resync ? my_expected() : 8'h00;
@@ -593,6 +642,10 @@ module partner_model;
     if (restart_now && up) begin
       enter_restart();
       restart_now = 1'b0;
+    end
+    if (ack_hold && ack_release_after >= 0 && hold_first_start_beat >= 0
+        && out_count - hold_first_start_beat >= longint'(ack_release_after)) begin
+      ack_hold = 1'b0;
     end
     if (up && !tx_open && goback < 0 && tx_sent_max > tx_acked && !engine_pause
         && out_count - progress_at > longint'(replay_timeout)) begin
