@@ -73,12 +73,14 @@ orfs_place = do-place
 orfs_cts = do-cts
 orfs_route = do-route
 orfs_final = do-finish
-database_synth = 1_synth.odb
-database_floorplan = 2_floorplan.odb
-database_place = 3_place.odb
-database_cts = 4_cts.odb
-database_route = 5_route.odb
-database_final = 6_final.odb
+# Each stage hands on a database and the constraints that it wrote beside it, and a
+# stage's stamp sums both, so a change of constraints alone reaches the next stage.
+database_synth = 1_synth.odb 1_synth.sdc
+database_floorplan = 2_floorplan.odb 2_floorplan.sdc
+database_place = 3_place.odb 3_place.sdc
+database_cts = 4_cts.odb 4_cts.sdc
+database_route = 5_route.odb 5_route.sdc
+database_final = 6_final.odb 6_final.sdc
 
 previous_floorplan = synth
 previous_place = floorplan
@@ -98,7 +100,7 @@ $(call STAMPS,$(1))/$(2).sum: content-check $(call SETTINGS,$(1)) $$($(1)_$(2)_i
 
 $(call STAMPS,$(1))/$(2).done: $(call STAMPS,$(1))/$(2).sum
 	$(call orfs,$(1)) $(orfs_$(2))
-	sha256sum $(call results,$(1))/$(database_$(2)) > $$@
+	cd $(call results,$(1)) && sha256sum $(database_$(2)) > $(abspath $(call STAMPS,$(1)))/$(2).done
 $(if $(filter mirror_engine-synth,$(1)-$(2)),$(call STAMPS,$(1))/$(2).done: | $$(LANE_VIEWS_STAMP))
 
 $(1)-$(2): $(call STAMPS,$(1))/$(2).done
