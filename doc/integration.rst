@@ -113,8 +113,8 @@ Power
 
 ``VDD`` and ``VSS`` feed TopMetal2 straps at the north and south edges.
 ``VDDA`` and ``VSSA`` (1.2 V analog, 80 mA) come from east-edge pins on
-10 um TopMetal2 straps, twice the width that the layer's DC current limit
-needs. The PHY also draws 25 mA from ``VDD``. The block's static drop limit is
+20 um TopMetal2 straps, four times the width that the layer's DC current
+limit needs. The PHY also draws 25 mA from ``VDD``. The block's static drop limit is
 2% per rail, of which 1% is the lane's and 1% the top's, so the chip's grid
 must bring its feed points to the block's supply pins within the chip's own
 budget on top of those 2%.

@@ -431,7 +431,9 @@ prefetch adds no latency, because the output register loads in the cycle in
 which the synchronized write pointer shows the entry, where ``empty`` used to
 be registered. ``empty`` and ``rd_level`` keep their meaning, and an entry
 keeps its place in the storage until the reader pops it, so each FIFO still
-holds exactly its depth.
+holds exactly its depth. The prefetch selects its entry with a one-hot copy of
+the read pointer, which rotates with it, because a binary select of all 8,192
+storage bits of the lane FIFO spent 3.9 ns in its own buffer tree.
 
 
 Link protocol
@@ -627,11 +629,12 @@ stripe *n* alternate with the data frames of stripe *n* + 1.
 
 The scheduler takes a frame in three steps: it selects the frame, checks
 that its data and window are ready, and hands the descriptor to ``link_tx``.
-The frame's tag, stripe number and source are looked up in the stripe table
-and the completion tracker during the first cycle of the check and registered,
-so a frame spends at least two cycles in the check. The lookups in series were
-11 ns at the first placement. A frame takes at least 33 link beats, so the
-extra cycle never holds the link.
+The frame's stripe number, source and tracker index are looked up in the
+stripe table during the first cycle of the check and registered, and its tag
+is read from the completion tracker at that index in the second, so a frame
+spends at least three cycles in the check. The lookups in series were 11 ns at
+the first placement. A frame takes at least 21 link beats, so the extra cycles
+never hold the link.
 
 A new data frame of a segment that started while the link was up is sent from
 the data FIFO as ingest pushes it, and it is issued as soon as the segment has
@@ -1202,8 +1205,8 @@ limit of 2% per rail is split between the levels because their drops add:
 ``VDDA`` and ``VSSA`` enter on east-edge pins beside the PHY and reach its
 TopMetal2 pins on short straps. TopMetal2 carries 16 mA per um of width
 (the technology LEF's average DC current limit), so 80 mA needs 5 um, and the
-straps are 10 um wide for a factor of 2. Over a run of about 20 um the drop is
-80 mA x 0.0145 ohm/sq x 2 squares, about 2.3 mV (0.2%). The signoff IR check
+straps are 20 um wide for a factor of 4. Over a run of about 20 um the drop is
+80 mA x 0.0145 ohm/sq x 1 square, about 1.2 mV (0.1%). The signoff IR check
 draws a macro's whole power on each of its rails, which overstates the PHY's
 VDD drop, so the project's strap-current check uses 80 mA on ``VDDA`` and
 25 mA on VDD. The PHY's digital VDD and VSS pins are at its north and south

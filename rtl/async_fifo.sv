@@ -195,8 +195,29 @@ module async_fifo #(
     .gated_clk   (head_clk)
   );
 
+  // The entry to prefetch is picked by a one-hot copy of rd_binary, which rotates with it,
+  // because a binary select of every storage bit made the read multiplexer's select tree
+  // half of the read path at the top.
+  logic [DEPTH-1:0] read_select;
+  logic [WIDTH-1:0] head_next;
+
+  always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
+    if (!rd_side_rst_n) begin
+      read_select <= DEPTH'(1);
+    end else if (load) begin
+      read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    head_next = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_next = head_next | (entry_value[i] & {WIDTH{read_select[i]}});
+    end
+  end
+
   always_ff @(posedge head_clk) begin
-    pop_data <= entry_value[rd_binary[DEPTH_BITS-1:0]];
+    pop_data <= head_next;
   end
 
 endmodule

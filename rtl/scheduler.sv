@@ -433,6 +433,7 @@ module scheduler
   logic               frame_ready;
   logic [2:0]         bank_source;
   logic [SOURCES-1:0] frame_select;
+  logic [4:0]         frame_tag_index;
 
   assign frame_select = SOURCES'(1) << frame_bank;
   assign from_fifo = frame_new && !frame_kind && (|(entry_live & frame_select));
@@ -442,19 +443,22 @@ module scheduler
   assign frame_ready = window_open && (frame_kind ? delta_ready : data_ready);
   assign load_push = (state == CHECK) && running && frame_kind && !(|set_hit) && entry_closed && job_space;
   assign bank_source = entry_sources[frame_bank*3+:3];
-  assign tag_index = entry_tag_index + (frame_kind ? 5'd0 : 5'(frame_bank));
+  assign frame_tag_index = entry_tag_index + (frame_kind ? 5'd0 : 5'(frame_bank));
 
   // Descriptor lookups
-  // The tag, stripe number and source of the frame in hand are read from the stripe table
-  // and the completion tracker in the first cycle of CHECK and registered, so the
-  // descriptor is loaded from flops. A frame therefore stays in CHECK for at least two
-  // cycles; frame_entry, frame_kind and frame_bank do not change while it is there.
+  // The stripe number, source and tracker index of the frame in hand are read from the
+  // stripe table in the first cycle of CHECK and registered, and the tag is read from the
+  // completion tracker at that index in the second, so the descriptor is loaded from
+  // flops. A frame therefore stays in CHECK for at least three cycles; frame_entry,
+  // frame_kind and frame_bank do not change while it is there.
   logic [TAG_BITS-1:0] look_tag;
   logic [7:0]          look_number;
   logic [2:0]          look_source;
+  logic                looking;
   logic                looked_up;
 
   always_ff @(posedge core_clk) begin
+    tag_index <= frame_tag_index;
     look_tag <= tag;
     look_number <= entry_number;
     look_source <= bank_source;
@@ -505,6 +509,7 @@ module scheduler
       set_owner[1] <= '0;
       last_set <= 1'b0;
       desc_valid <= 1'b0;
+      looking <= 1'b0;
       looked_up <= 1'b0;
     end else begin
 
@@ -565,6 +570,7 @@ module scheduler
       // Frame issue
       case (state)
         SELECT: begin
+          looking <= 1'b0;
           looked_up <= 1'b0;
           if (running && replaying) begin
             if (behind) begin
@@ -608,7 +614,8 @@ module scheduler
         end
 
         CHECK: begin
-          looked_up <= 1'b1;
+          looking <= 1'b1;
+          looked_up <= looking;
           if (behind) begin
             state <= SELECT;
           end else if (frame_ready && looked_up) begin
