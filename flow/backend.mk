@@ -3,9 +3,13 @@
 # stages from the clock tree on (mk/flow.mk).
 
 # Clock tree
-# The kit's fanout limit of 8 binds the tree, so leaves are clustered by 8 at most.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 binds the tree, so leaves are clustered by 8 at most. The
+# tree's wires keep the default rule: with double spacing, the lane's clock nets in the
+# multiply-accumulate array were in 60 of its last 86 routing violations after 14
+# passes. The tree is built of buffers up to sg13g2_buf_8, because sg13g2_buf_16 made
+# most of the lane's idle power.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -apply_ndr none -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

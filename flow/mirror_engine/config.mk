@@ -56,10 +56,15 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal4
 
 # Placement
-# Setup repair at placement stops after 1,000 moves. With paths many nanoseconds off the
-# clock, as the top's RTL had at its first placement, repair otherwise runs for hours.
+# Placement is timing-driven at the top: its FIFO storage and tables spread over
+# millimetres, and the placer otherwise leaves their read paths to repair alone. Setup
+# repair at placement stops after 4,000 moves, which keeps the stage in bounded time.
+# Each flop without a reset gets a tie cell from the floorplan's repair, over 21,000 at
+# the top, so they are shared before repair (flow/share_ties.tcl).
 export PLACE_DENSITY = 0.60
-export PLACE_REPAIR_ITERATIONS = 1000
+export GPL_TIMING_DRIVEN = 1
+export PLACE_REPAIR_ITERATIONS = 4000
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_resize.tcl
 
 # Routing
 # Only the PHY's serial and reference clock nets touch TopMetal2, and those are drawn
