@@ -14,6 +14,8 @@ all: final
 include mk/sim.mk
 include mk/model.mk
 include mk/flow.mk
+include mk/dft.mk
+include mk/power.mk
 
 # Sign-off, one level at a time, the lane first because the top's levels check reads its run
 signoff: final
