@@ -61,7 +61,8 @@ mirror_engine_synth_inputs = $(KIT_SRAM_LIBS) $(PHY_VIEWS) constraints/mirror_en
 mirror_engine_floorplan_inputs = $(LANE_LEF) flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
   flow/scan_replace.tcl $(wildcard flow/mirror_engine/macros.tcl flow/mirror_engine/pdn.tcl \
   flow/mirror_engine/phy_supply.tcl)
-mirror_engine_place_inputs = $(PLACE_HOOKS) flow/share_ties.tcl flow/mirror_engine/pre_resize.tcl $(wildcard flow/mirror_engine/pins.tcl)
+mirror_engine_place_inputs = $(PLACE_HOOKS) flow/share_ties.tcl flow/mirror_engine/pre_resize.tcl \
+  flow/mirror_engine/post_detail_place.tcl $(wildcard flow/mirror_engine/pins.tcl)
 mirror_engine_cts_inputs = $(LANE_LIBS) flow/backend.mk flow/post_cts.tcl
 mirror_engine_route_inputs = flow/backend.mk flow/global_route.tcl
 mirror_engine_final_inputs = flow/backend.mk
@@ -72,7 +73,7 @@ orfs_floorplan = do-floorplan
 orfs_place = do-place
 orfs_cts = do-cts
 orfs_route = do-route
-orfs_final = do-finish
+orfs_final = do-finish do-gds
 # Each stage hands on a database and the constraints that it wrote beside it, and a
 # stage's stamp sums both, so a change of constraints alone reaches the next stage.
 database_synth = 1_synth.odb 1_synth.sdc

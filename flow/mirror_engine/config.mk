@@ -31,7 +31,6 @@ LEVEL_LEFS = $(LANE_VIEWS)/parity_lane.lef $(PHY_VIEWS)/mirror_link_phy.lef
 export WEST_COLUMN = 200
 export LANE_CHANNEL = 60
 export PHY_KEEPOUT = 25
-export SPINE = 300
 TOP_CELL_AREA = 2400000
 TOP_UTILIZATION = 0.55
 LANE_WIDTH := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY .*/\1/p' $(LANE_VIEWS)/parity_lane.lef 2>/dev/null)
@@ -65,9 +64,14 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export PLACE_REPAIR_ITERATIONS = 4000
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/post_detail_place.tcl
 
 # Routing
 # Only the PHY's serial and reference clock nets touch TopMetal2, and those are drawn
-# with the pins.
+# with the pins. Global routing keeps Metal2 and Metal3 at 0.3 and 0.15: at the common
+# 0.65 and 0.5 the second placement overflowed on 52,192 edges after ten passes, at
+# 0.3 and 0.15 on 7,516, most of them in the channel between the lanes.
+export GRT_ADJUST_METAL2 = 0.3
+export GRT_ADJUST_METAL3 = 0.15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
