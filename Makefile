@@ -17,6 +17,7 @@ include mk/flow.mk
 include mk/dft.mk
 include mk/power.mk
 include mk/sta.mk
+include mk/xcheck.mk
 
 # Sign-off, one level at a time, the lane first because the top's levels check reads its run
 signoff: final
