@@ -144,8 +144,8 @@ proc loads_through_buffers {net} {
 
 # Scan flops and chains
 # Each scan_in[i] leads either into a lane, whose own chain must come back out on
-# scan_out[i], or through the level's scan flops to scan_out[i]. A chain holds at most
-# 1,500 flops and never ends on a synchronizer's first stage.
+# scan_out[i], or through the level's scan flops (and any lockup latch) to scan_out[i].
+# A chain holds at most 1,500 flops and never ends on a synchronizer's first stage.
 proc scan_checks {} {
   set block [ord::get_db_block]
   set plain 0
@@ -172,6 +172,7 @@ proc scan_checks {} {
     set ends {}
     while {$net ne "NULL"} {
       set next ""
+      set lockup ""
       set ends {}
       foreach entry [loads_through_buffers $net] {
         lassign $entry kind load
@@ -179,6 +180,8 @@ proc scan_checks {} {
           lappend ends [$load getName]
         } elseif {[[$load getMTerm] getName] eq "SCD"} {
           set next [$load getInst]
+        } elseif {[[$load getMTerm] getName] eq "D" && [string match scan_lockup_* [[$load getInst] getName]]} {
+          set lockup [$load getInst]
         } elseif {[[[$load getInst] getMaster] isBlock] && [string match scan_in* [[$load getMTerm] getName]]} {
           set lane_out [string map {scan_in scan_out} [[$load getMTerm] getName]]
           set next_net [[[$load getInst] findITerm $lane_out] getNet]
@@ -187,6 +190,11 @@ proc scan_checks {} {
           }]
           set last [$load getInst]
         }
+      }
+      # A lockup latch between clock branches passes the chain on without a stage
+      if {$next eq "" && $lockup ne "" && $length <= 20000} {
+        set net [[$lockup findITerm Q] getNet]
+        continue
       }
       if {$next eq "" || $length > 20000} break
       incr length

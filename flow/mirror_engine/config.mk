@@ -31,6 +31,7 @@ LEVEL_LEFS = $(LANE_VIEWS)/parity_lane.lef $(PHY_VIEWS)/mirror_link_phy.lef
 export WEST_COLUMN = 200
 export LANE_CHANNEL = 60
 export PHY_KEEPOUT = 25
+export SPINE = 300
 TOP_CELL_AREA = 2400000
 TOP_UTILIZATION = 0.55
 LANE_WIDTH := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY .*/\1/p' $(LANE_VIEWS)/parity_lane.lef 2>/dev/null)
@@ -64,7 +65,6 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export PLACE_REPAIR_ITERATIONS = 4000
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_resize.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/post_detail_place.tcl
 
 # Routing
 # Only the PHY's serial and reference clock nets touch TopMetal2, and those are drawn
