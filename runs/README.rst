@@ -59,6 +59,56 @@ did not produce that figure.
      - not run
      - 2,330,000
      - `04 <04-top-placement.rst>`_
+   * - lane, tree with wide-spacing rules
+     - ``parity_lane``
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 0 (Metal2 0.3)
+     - 86 after 14 passes
+     - -
+     - `08 <08-lane-route.rst>`_
+   * - lane, tree with the default rule
+     - ``parity_lane``
+     - final, GDS, sign-off run
+     - -1.859 (sign-off)
+     - -255.9
+     - +0.025
+     - 0
+     - 0 (sign-off drc passes)
+     - 313,895
+     - `08 <08-lane-route.rst>`_
+   * - A: registered FIFO read ports and lookups
+     - ``mirror_engine``
+     - placed, 1,000 repair moves
+     - -1.74
+     - -305.8
+     - not run
+     - not run
+     - not run
+     - 2,394,100
+     - `07 <07-top-placement-2.rst>`_
+   * - B: one-hot prefetch, timing-driven, shared ties
+     - ``mirror_engine``
+     - placed, 4,000 repair moves
+     - -0.74
+     - -36.4
+     - not run
+     - 7,516 (trial route)
+     - not run
+     - 2,181,580
+     - `07 <07-top-placement-2.rst>`_
+   * - C: lanes on the core's edges, rebuffer chains undone
+     - ``mirror_engine``
+     - placed, stopped
+     - -1.23
+     - -159.3
+     - not run
+     - not run
+     - not run
+     - -
+     - `07 <07-top-placement-2.rst>`_
 
 Function runs:
 
@@ -83,6 +133,15 @@ Function runs:
    * - own checks on bad inputs
      - floorplan check and flow checks fail on a moved bank and an unknown port
      - `06 <06-own-checks.rst>`_
+   * - coverage and mutants
+     - lines and branches 100% at both levels (one exclusion); top mutants
+       27 of 30 and 16 of 20, lane 28 of 30 and 19 of 20
+     - ``doc/specification.rst``, test plan
+   * - own checks of the layout
+     - scan shift, four-state reset, idle power, strap current and flat timing,
+       each failing on its bad input
+     - `09 <09-own-checks-layout.rst>`_
 
 Pictures: ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
-databases of the last rows above, ``make pictures``).
+databases, ``make pictures``), ``parity_lane.route.png`` (the routed lane of
+``runs/08``).
