@@ -1177,6 +1177,15 @@ slices of the far lanes). Metal3 and Metal5 both have a 0.42 um pitch, so
      - S
      - (1,450, 10)
 
+As built, the top's standard cells needed far more room than the plan's
+20,000 cells. The core is sized from their measured area after placement
+repair (2.4 mm2) at 55%, beside the lanes with their halos and the PHY with
+its keep-out, and its width follows at 1.6:1: the die is 4,043.04 x 2,526.72
+um. The extra width goes to the link column (568.6 um), next to the PHY where
+the crossing FIFOs sit. The west column, the 60 um channel and the 300 um
+spine keep the plan's sizes. The derivation is in
+``flow/mirror_engine/config.mk``.
+
 In its own view a lane has its SRAM column on the west, its logic column on
 the east and its pins on the south edge. The four orientations turn each
 logic column toward the other lane of its pair and each pin edge toward the

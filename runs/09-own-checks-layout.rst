@@ -41,6 +41,11 @@ project. Each was seen failing on a bad input under ``tests/cases/``.
        the routed lane timed all four sessions in 5 min
      - the functional constraints at a 1 ns clock ("FAIL setup WNS -12.374")
 
+``scripts/check_floorplan.tcl`` on the placed top (run B of ``runs/07``) now
+follows a chain through its lockup latch: all 24,440 scan flops sit on the 26
+chains, the top's 18 at 1,358 flops at most, and none is broken. Before that
+change it reported chains 20 and 21, which pass one latch each, as broken.
+
 The idle figures come from gate-level runs of the testbench's ``idle`` and
 ``workload`` tests at the typical corner with placement parasitics: 1,024 idle
 cycles against stripes 2 to 8 of the workload. In the lane, 2.27 of its

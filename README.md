@@ -7,26 +7,31 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 
 ![placed top](runs/mirror_engine.place.small.png)
 
-The design is at its trial netlist: full RTL, testbench, protocol models and both levels placed.
-It is not signed off.
+The design has its full RTL, testbench and protocol models. The parity lane is routed to GDS
+and has had a whole sign-off run; the top is placed. Neither level is signed off.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | steady-state core cycles per full stripe | at most 900 | 897 | `make sim`, workload ([runs/02](runs/02-workload-throughput.rst)) |
-| testbench runs | all pass | 12 of 12 | `signoff run ... --only lock,design,bench` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / bar passed | [runs/05](runs/05-mutants.rst) |
+| testbench runs | all pass | 12 of 12, 13 s | `make sim` |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff run ... --only coverage` |
+| mutants caught, all modules / control | 85% / 70% | top 27 of 30 / 16 of 20, lane 28 of 30 / 19 of 20 | `signoff run ... --only mutants` |
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
-| lane cells | about 13,500 | 17,089 synthesized, 20,185 placed | [runs/01](runs/01-first-synthesis.rst), [runs/03](runs/03-lane-placement.rst) |
-| top cells | about 20,000 (limit 40,000) | 86,427 synthesized, 117,474 placed | [runs/01](runs/01-first-synthesis.rst), [runs/04](runs/04-top-placement.rst) |
-| lane utilization | 52% | 52.4% (1,304.64 x 960.12 um) | [runs/03](runs/03-lane-placement.rst) |
-| channels between lanes | at most 60 um | 60 um | [runs/04](runs/04-top-placement.rst) |
+| lane cells | about 13,500 | 17,089 synthesized, 21,475 routed | [runs/01](runs/01-first-synthesis.rst), [runs/08](runs/08-lane-route.rst) |
+| top cells | about 20,000 (limit 40,000) | 76,231 synthesized, 92,048 placed (open) | [runs/07](runs/07-top-placement-2.rst) |
+| lane utilization | 52% | 52.4% placed (1,304.64 x 960.12 um) | [runs/03](runs/03-lane-placement.rst) |
+| channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
-| placed setup, slow corner, top | WNS no worse than -0.43 ns | -3.11 ns (open) | [runs/04](runs/04-top-placement.rst) |
-| port budgets, PHY interface, hold | met at both corners, flat | not run yet | |
-| static IR drop | 2% per rail, 1% a level | not run yet | |
-| idle standard-cell power | at most 15% of full load | not run yet | |
+| placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.74 ns (open) | [runs/07](runs/07-top-placement-2.rst), run B |
+| lane sign-off | `SIGNOFF PASS` | FAIL: 25 checks pass, setup -1.859 ns, slew and capacitance, one clock pin's slew (open) | [runs/08](runs/08-lane-route.rst) |
+| lane DRC, LVS | clean | clean (sign-off drc and lvs) | [runs/08](runs/08-lane-route.rst) |
+| lane static IR drop | 1% | passes (sign-off ir) | [runs/08](runs/08-lane-route.rst) |
+| idle standard-cell power | at most 15% of full load | lane 41.4%, placed top 31.0% (open) | [runs/09](runs/09-own-checks-layout.rst) |
+| PHY analog straps | within the DC current limit | 4.0 times the needed width | [runs/09](runs/09-own-checks-layout.rst) |
+| scan chains | at most 1,500 flops, all flops | lane 856 and 855, top 18 of at most 1,358 plus the lanes' | [runs/09](runs/09-own-checks-layout.rst) |
+| top layout, flat timing, top sign-off | met | not run yet | |
 
 ## Building
 
@@ -37,6 +42,18 @@ It is not signed off.
     make pictures     # layout pictures of the placed levels into runs/
     make signoff      # every level, then the sign-off command on each
 
+The project's own checks of the layout:
+
+    make scan-shift       # shift a pattern through every chain of each level's final netlist
+    make xcheck           # four-state reset check of the top's netlist in Icarus
+    make power-top        # idle against workload standard-cell power (power-lane for the lane)
+    make supply-current   # the PHY's VDDA and VSSA straps against the DC current limits
+    make flat-timing      # the top over the lanes' netlists and parasitics, both modes and corners
+
+Each has a target that runs it on its bad input under `tests/cases/` and expects the failure
+(`scan-shift-faults`, `xcheck-faults`, `idle-power-bad-input`, `supply-current-bad-input`,
+`flat-timing-bad-input`).
+
 `build/` holds every result and is not part of the repository.
 
 ## Tools
@@ -45,8 +62,9 @@ The project needs OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
 Verilator, KLayout, the IHP SG13G2 PDK (`$PDK_ROOT`), rumur for `make model`, and `signoff`, the
 sign-off command that judges each level against `signoff/NAME.limits.toml`. Only a `SIGNOFF PASS`
 from it is a sign-off. The project's own scripts (`scripts/check_floorplan.tcl`,
-`flow/flow_checks.tcl`) cover the floorplan and scan targets and the flow's constraint, macro and
-supply checks, which the command does not make.
+`flow/flow_checks.tcl` and the checks above) cover the floorplan and scan targets, the flow's
+constraint, macro and supply checks, scan shift, reset values, idle power, strap current and flat
+timing across the levels, which the command does not make. Icarus Verilog runs `make xcheck`.
 
 ## Layout of the repository
 
@@ -65,10 +83,15 @@ supply checks, which the command does not make.
 
 ## Open
 
-- The top misses placed setup by 3.11 ns. The long paths are FIFO read multiplexers feeding a
-  decision, the scheduler's descriptor lookup, the register port's decode and scan enable; the
-  RTL and floorplan changes are listed in [runs/04](runs/04-top-placement.rst).
-- The top synthesizes to 86,427 cells, over four times the plan, most of it FIFO storage in
-  flip-flops. The die and the outline are re-derived at RTL freeze.
-- Clock trees, routing, GDS, the full sign-off runs, flat timing, IR drop and power are not run
-  yet. `signoff/pending` lists the open items with their figures.
+- The top misses placed setup by 0.31 ns (-0.74 ns against -0.43 ns). The worst paths are the
+  partner stream from the receive FIFO beside the PHY to the `m_axis` pins on the west edge and
+  single-fanout rebuffer chains left by repair ([runs/07](runs/07-top-placement-2.rst)).
+- A trial global route of the placed top overflows on 7,516 edges, in the channel between the lanes.
+- The top synthesizes to 76,231 cells, nearly four times the plan, most of it FIFO storage in
+  flip-flops. The die is sized from the measured cell area (4,043.04 x 2,526.72 um).
+- The routed lane misses setup by 1.859 ns at sign-off, with slew and capacitance misses on the
+  routed wires and 1.59 ns of skew between its free-running and gated clock branches; the ECO
+  stage on the routed database is not written yet ([runs/08](runs/08-lane-route.rst)).
+- Idle power is 41.4% in the lane and 31.0% at the placed top against 15%.
+- The top has no clock tree, routing, GDS or sign-off run, so flat timing has not run on it.
+  `signoff/pending` lists the open items with their figures.
