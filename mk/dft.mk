@@ -17,7 +17,7 @@ SCAN_LIBERTY := $(SCAN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_CELLS := $(SCAN_DIR)/cells.v
 SCAN_SRAM := $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(SCAN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-SCAN_MODELS := $(SCAN_CELLS) $(SCAN_SRAM) tb/dft/mirror_link_phy_stub.sv
+SCAN_MODELS := $(SCAN_CELLS) $(SCAN_SRAM) tb/mirror_link_phy_stub.sv
 SCAN_TB := tb/dft/scan_shift_driver.sv
 
 $(SCAN_CELLS): scripts/liberty_models.py

@@ -19,7 +19,7 @@ XCHECK_CELLS ?= $(XCHECK_DIR)/cells.v
 XCHECK_MODELS := $(XCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(XCHECK_CELLS) \
   $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(XCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-XCHECK_TB := tb/xcheck/mirror_link_phy_stub.sv tb/xcheck/mirror_engine_xcheck_tb.sv
+XCHECK_TB := tb/mirror_link_phy_stub.sv tb/xcheck/mirror_engine_xcheck_tb.sv
 
 $(XCHECK_CELLS): $(XCHECK_KIT_CELLS)
 	@mkdir -p $(@D)

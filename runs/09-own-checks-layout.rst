@@ -13,16 +13,18 @@ project. Each was seen failing on a bad input under ``tests/cases/``.
      - bad input, and how it failed
    * - scan shift
      - ``make scan-shift``
-     - lane final netlist: chains of 856 and 855 flops pass (26 s); top placed
-       netlist with the placed lane: 26 chains pass, 18 of the top's own at
-       1,354, two through one lockup latch each (3 min)
+     - lane final netlist: chains of 856 and 855 flops pass (26 s); placed top
+       (run B) with the final lane netlist: all 24,440 top scan flops on 26
+       chains pass, the top's own at 1,358 at most, chains 20 and 21 through
+       one lockup latch each (2 min)
      - ``make scan-shift-faults``: a scan input taken from the other chain
        ("scan_out[1] follows scan_in[0] after 857 cycles"), and a tied scan
        enable ("446 of 921 bits differ")
    * - four-state reset
      - ``make xcheck``
-     - synthesized top with the final lane netlists: every control output and
-       the link's control symbol known in reset and over 400 cycles (53 s)
+     - synthesized top, and placed top (run B), each with the final lane
+       netlists: every control output and the link's control symbol known in
+       reset and over 400 cycles (53 s and 33 s)
      - ``make xcheck-faults``: the core reset synchronizer's reset pins left
        open, X on four outputs and the control symbol
    * - idle power

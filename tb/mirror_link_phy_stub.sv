@@ -1,4 +1,5 @@
-// Link PHY with quiet outputs, for netlist runs in test mode
+`timescale 1ns/1ps
+// Link PHY with free-running 8 ns clocks and a silent receive side, for netlist runs
 module mirror_link_phy (
   input  logic [287:0] tx_data,
   output logic         tx_clk,
@@ -11,8 +12,18 @@ module mirror_link_phy (
   input  logic [7:0]   rxn
 );
 
-  assign tx_clk = 1'b0;
-  assign rx_clk = 1'b0;
+  // The receive clock is offset by 3 ns so that its edges never meet those of the transmit clock
+  initial begin
+    tx_clk = 1'b0;
+    rx_clk = 1'b0;
+    #3;
+    forever begin
+      #4 rx_clk = ~rx_clk;
+    end
+  end
+
+  always #4 tx_clk = ~tx_clk;
+
   assign rx_data = '0;
   assign txp = '0;
   assign txn = '0;
