@@ -922,7 +922,8 @@ nothing behind them, so both ends are left out.
 Known weaknesses
 ----------------
 
-These were found by reasoning or by probes on the RTL and are not fixed yet.
+These were found by reasoning, by probes on the RTL or by the project's own
+checks, and are not fixed yet.
 
 * When the partner loses its commit (its core and tx domains reset together,
   as at its power-on) while we hold uncommitted frames, we resume at the
@@ -941,6 +942,16 @@ These were found by reasoning or by probes on the RTL and are not fixed yet.
   ``delta_nak`` does not hold the commit back.
 * A delta frame can directly follow its own stripe's last data frame when no
   other data frame is ready.
+* The lane's ``rst_n`` reaches its flops' reset pins straight from the port,
+  so the removal and recovery paths run from the top's reset synchronizer
+  across the spine into every lane flop. In a development run of the flat
+  timing on an older placed top this path missed recovery by 1.54 ns.
+* The ``bad_nak`` run reaches the scheduler's two "frame behind the
+  acknowledge" branches only with its present latencies. A change of pipeline
+  depth can leave them uncovered without any run failing.
+* The reset check (``make xcheck``) runs idle inputs only, so unknown values
+  that need traffic or a register access to reach an output are not looked
+  for.
 
 
 Clocks, resets and modes
