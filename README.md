@@ -37,7 +37,7 @@ and has had a whole sign-off run; the top is placed. Neither level is signed off
 
     make sim          # the twelve testbench runs in Verilator
     make model        # the Murphi models (rumur, outside CI, about 7 minutes)
-    make test         # what CI runs (.ci/run), about 13 minutes on 8 cores
+    make test         # what CI runs (.ci/run), about 14 minutes on 8 cores
     make place        # both levels through placement; make cts, route, final follow
     make pictures     # layout pictures of the placed levels into runs/
     make signoff      # every level, then the sign-off command on each
