@@ -183,3 +183,18 @@ cts: parity_lane-cts mirror_engine-cts
 route: parity_lane-route mirror_engine-route
 final: parity_lane-final mirror_engine-final
 .PHONY: views floorplan cts parity_lane-abstract
+
+# Lane and die outline from the final layouts' standard-cell areas (scripts/outline.tcl),
+# with the floorplans' utilizations, halo and PHY keep-out
+OUTLINE_LANE_DB ?= $(call results,parity_lane)/6_final.odb
+OUTLINE_TOP_DB ?= $(call results,mirror_engine)/6_final.odb
+
+outline: $(OUTLINE_LANE_DB) $(OUTLINE_TOP_DB)
+	@OUTLINE_LANE_DB=$(OUTLINE_LANE_DB) OUTLINE_TOP_DB=$(OUTLINE_TOP_DB) OUTLINE_HALO=10 \
+	  OUTLINE_BANKS=$$(sed -n 's/.*int SOURCES = \([0-9]*\);.*/\1/p' rtl/mirror_engine_pkg.sv) \
+	  OUTLINE_LANE_UTILIZATION=0.52 OUTLINE_TOP_UTILIZATION=0.55 OUTLINE_PHY_KEEPOUT=25 \
+	  openroad -exit -no_init scripts/outline.tcl > $(BUILD)/outline.log 2>&1 \
+	  || { tail -5 $(BUILD)/outline.log; exit 1; }
+	@grep -E "^(lane|top|die)" $(BUILD)/outline.log
+
+.PHONY: outline
