@@ -75,4 +75,13 @@ pictures:
 	DEF=$(BUILD)/pictures/mirror_engine.def PNG=runs/mirror_engine.place.small.png WIDTH=480 HEIGHT=300 \
 	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
 
-.PHONY: pictures
+# Layout pictures of the final levels, from the DEF that the final stage writes
+route-pictures:
+	for level in parity_lane mirror_engine; do \
+	  DEF=$(BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.def PNG=runs/$$level.route.png \
+	    EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py || exit 1; \
+	done
+	DEF=$(TOP_RESULTS)/6_final.def PNG=runs/mirror_engine.route.small.png WIDTH=480 HEIGHT=300 \
+	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
+
+.PHONY: pictures route-pictures

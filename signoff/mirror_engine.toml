@@ -1,6 +1,10 @@
 include = "signoff/mirror_engine.limits.toml"
 design = "designs/mirror_engine.json"
 
+# The top is 93,000 cells on 10 mm2, about eight times the lane, so every tool gets four
+# times its usual time.
+patience = 4
+
 [vars]
 lane = "build/parity_lane/results/ihp-sg13g2/parity_lane/base"
 

@@ -21,4 +21,14 @@ set_global_routing_layer_adjustment Metal5 0.05
 # the lane, so global routing goes on past such edges, and reports their count.
 set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 
+# Timing repair
+# On global-route parasitics, setup repair at the top had made no move after ten minutes
+# on its first endpoint (the rx reset synchronizer, -0.549 ns), each move rerouting
+# incrementally among 110,000 nets. So this stage repairs slew and load only, and timing
+# is repaired after the tree (flow/mirror_engine/post_cts.tcl) and by the ECO round on
+# the routed top (flow/eco.tcl).
+proc ::repair_timing_helper {args} {
+  puts "repair_timing: left to the ECO round on the routed top"
+}
+
 source [file join $top_flow_dir block_antennas.tcl]
