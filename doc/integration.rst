@@ -80,7 +80,9 @@ must be running for the link domains to leave reset. In shift mode
 Pins and floorplan
 ==================
 
-The block is about 3,580 x 2,240 um (*estimate*, re-derived at RTL freeze).
+The outline at RTL freeze is 4,148.16 x 2,592.66 um (10.755 mm2), derived from the
+measured cell areas (README, RTL freeze). The routed top of ``runs/13`` is still
+4,043.04 x 2,526.72 um.
 
 .. list-table::
    :header-rows: 1
@@ -123,24 +125,22 @@ budget on top of those 2%.
 Lane budgets
 ============
 
-Each ``parity_lane`` is a hardened 1,190 x 960 um partition (*estimate*) with
+Each ``parity_lane`` is a hardened 1,357.44 x 960.12 um partition (the outline at
+RTL freeze, against 1,304.64 x 960.12 um in the routed lane of ``runs/08``) with
 four SRAMs, routed on Metal1 to Metal5, its grid on Metal5 and TopMetal1 and
 its supply pins on TopMetal1. Its pins face the spine. Each lane port is
-registered inside the lane. As first budgets, inputs arrive at the lane pins
-within 5.5 ns of ``core_clk`` and outputs must be captured in the top within
-5.5 ns after leaving the lane pins, which covers up to 2.6 mm of repeated wire
-from ``u_lane_nw`` to the link column. They are derived again from the top's
-placement at RTL freeze. The lane's limits are a utilization of 52% and a
+registered inside the lane. Its port budgets give the top half the period
+(4.35 ns) on each side of the lane pins, which covers up to 2.6 mm of repeated
+wire from ``u_lane_nw`` to the link column. They have not yet been derived
+again from the top's layout. The lane's limits are a utilization of 52% and a
 static drop of 1% per rail.
 
 
 What is an estimate
 ===================
 
-Until a run replaces them, these figures are estimates: the block and lane
-outlines, the lane's 13,500 and the top's 20,000 cells, the lane budgets, the
-flop and scan chain counts, the ack delay behind the replay timer, and the
-PHY interface margins, which rest on the project's own PHY views. Figures
-from the SRAM's typical-only or abstract views are marked as such in
-``runs/``. Measured results are in the README's target table and in
-``runs/`` (measured: see ``runs/``).
+Until a run replaces them, these figures are estimates: the lane budgets, the
+ack delay behind the replay timer, and the PHY interface margins, which rest on
+the project's own PHY views. Figures from the SRAM's typical-only or abstract
+views are marked as such in ``runs/``. Cell counts, outlines and timing are
+measured, and stand in the README's target table and in ``runs/``.

@@ -78,3 +78,10 @@ first attempt) was taken before the tree moved to smaller buffers.
 Next: an ECO stage on the routed lane (``repair_design`` and
 ``repair_timing`` with the extracted parasitics, incremental routing), and a
 clock tree that balances the gated branches against the free-running one.
+
+The lane's sign-off ran again on the same layout after the top's RTL changes
+of ``runs/10`` had reached its bench (``signoff run signoff/parity_lane.toml
+--record``, 23 minutes at ``-j 5``). Its figures are unchanged, and since
+``signoff/pending`` lists the three misses it now ends ``SIGNOFF OPEN``::
+
+   SIGNOFF OPEN parity_lane (not signed off): 25 passed; open: slack, clocks, electrical

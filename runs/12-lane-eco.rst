@@ -41,8 +41,29 @@ Its figure before the round equals the sign-off run's setup (-1.859 ns).
 Hold at the fast corner fell below zero by 32 ps, which a further hold
 repair has to take back.
 
-Not done: the round's result is not yet the lane's final database. The
-lane's sign-off run, its timing views and the top still read the routed lane
-of ``runs/08``; taking the round's result means writing the lane's abstract
-from it, running the lane's sign-off again and the top from its clock tree.
-A second round was being tried at the time of this record.
+The same round in the project's own build (``make parity_lane-eco``, 8 threads)
+made the same repairs (89 buffers for slew and load, 10 for setup, 9 for hold,
+331 nets routed again) and routed clean. The
+sign-off command then read its result, through a scratch configuration that
+points ``[files]`` at the ``eco`` variant (``--only
+corners,parasitics,slack,clocks,electrical,routing,antenna,drc,lvs``)::
+
+   fail setup/func/slow_1p08V_125C: -0.69461 ns (at least 0), g_read_data[0].word[3]$_DFF_P_/Q
+        to result_q[0]$_DFF_P_/D; 118 of 5467 endpoints miss, by 24.15 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.030085 ns (at least 0), write_data[26]$_DFF_P_/Q
+        to g_bank[1].u_bank/u_sram/A_DIN[26]; 6 of 5467 endpoints miss, by 0.1044 ns in all
+   fail slew/func/slow_1p08V_125C: 26 pins over
+   fail capacitance/func/slow_1p08V_125C: 34 pins over
+   fail capacitance/func/fast_1p32V_m40C: 5 pins over; worst g_bank[2].u_bank/u_sram/A_DOUT[12] 71.71 fF (at most 64)
+   PASS clocks, routing, antenna, lvs, drc
+
+So sign-off agrees with the round's own extraction within 11 ps. The clock pin
+over its slew limit is gone. New are six hold misses into the SRAMs' data
+inputs and five SRAM outputs over their 64 fF limit at the fast corner.
+
+Not done: the round's result is not yet the lane's final database. The top
+of ``runs/13`` was built on the routed lane of ``runs/08`` and its views,
+because writing the lane's views from the round's result would have rebuilt
+the top from its clock tree, and its detailed route alone takes hours. Taking
+the round means writing the lane's abstract from it, the lane's sign-off run,
+and the top again from its clock tree.

@@ -89,6 +89,16 @@ did not produce that figure.
      - 0 (detailed route)
      - -
      - `12 <12-lane-eco.rst>`_
+   * - lane, the same ECO round in the project's build
+     - ``parity_lane``
+     - ECO round, routed again, sign-off timing, drc and lvs
+     - -0.695 (sign-off)
+     - -24.15
+     - -0.030
+     - -
+     - 0 (sign-off drc passes)
+     - -
+     - `12 <12-lane-eco.rst>`_
    * - A: registered FIFO read ports and lookups
      - ``mirror_engine``
      - placed, 1,000 repair moves
@@ -189,6 +199,16 @@ did not produce that figure.
      - -
      - -
      - `11 <11-top-layout.rst>`_
+   * - F: less reserve on Metal3 and Metal5
+     - ``mirror_engine``
+     - detailed route, not ended after 13 iterations
+     - -0.549 (global route, before repair)
+     - -
+     - -
+     - 0 after 14 passes
+     - 140 (router, iteration 12)
+     - 2,580,891
+     - `13 <13-top-route.rst>`_
 
 Function runs:
 
@@ -223,5 +243,5 @@ Function runs:
      - `09 <09-own-checks-layout.rst>`_
 
 Pictures: ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
-databases, ``make pictures``), ``parity_lane.route.png`` (the routed lane of
+databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (the routed lane of
 ``runs/08``).

@@ -7,9 +7,11 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 
 ![placed top](runs/mirror_engine.place.small.png)
 
-The design has its full RTL, testbench and protocol models. The parity lane is routed to GDS
-and has had a whole sign-off run. The top is placed within its setup target and has a clock
-tree, but its first global route failed. Neither level is signed off.
+The design has its full RTL, testbench and protocol models, and its RTL is frozen. The parity
+lane is routed to GDS and has had a whole sign-off run. The top is placed within its setup
+target, has its clock trees and is globally routed without overflow, but its detailed route had
+not ended when this landing was made (140 violations after 13 iterations). Neither level is
+signed off.
 
 ## Targets and results
 
@@ -27,25 +29,46 @@ tree, but its first global route failed. Neither level is signed off.
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | -0.930 ns at 13 clock-gate enables (open) | [runs/11](runs/11-top-layout.rst) |
-| top global route | no overflow | 297 edges over capacity after 30 passes, run F (open) | [runs/11](runs/11-top-layout.rst) |
-| lane sign-off | `SIGNOFF PASS` | FAIL: 25 checks pass, setup -1.859 ns, slew and capacitance, one clock pin's slew (open) | [runs/08](runs/08-lane-route.rst) |
-| lane setup after an ECO round | met | -0.684 ns on a copy of the routed lane, own extraction (open) | [runs/12](runs/12-lane-eco.rst) |
+| top global route | no overflow | no edge over capacity after 14 passes, run F (297 with the common reserve) | [runs/13](runs/13-top-route.rst) |
+| lane sign-off | `SIGNOFF PASS` | OPEN: 25 checks pass, setup -1.859 ns, slew and capacitance, one clock pin's slew, all listed in `signoff/pending` | [runs/08](runs/08-lane-route.rst) |
+| lane setup after an ECO round | met | -0.695 ns by sign-off's timing (-0.684 by the round's), hold -0.030 ns; not yet the lane's final (open) | [runs/12](runs/12-lane-eco.rst) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs) | [runs/08](runs/08-lane-route.rst) |
 | lane static IR drop | 1% | passes (sign-off ir) | [runs/08](runs/08-lane-route.rst) |
 | idle standard-cell power | at most 15% of full load | lane 41.4%, placed top 31.0% (open) | [runs/09](runs/09-own-checks-layout.rst) |
 | PHY analog straps | within the DC current limit | 4.0 times the needed width | [runs/09](runs/09-own-checks-layout.rst) |
 | scan chains | at most 1,500 flops, all flops | lane 856 and 855, top 18 of at most 1,358 plus the lanes' | [runs/09](runs/09-own-checks-layout.rst) |
-| top routing, GDS, flat timing, top sign-off | met | not reached (open) | [runs/11](runs/11-top-layout.rst) |
+| top routing, GDS, flat timing, top sign-off | met | detailed route not ended, 140 violations after 13 iterations (open) | [runs/13](runs/13-top-route.rst) |
+
+## RTL freeze
+
+The RTL is frozen from this landing on. A change to `rtl/` now needs a reason from a report,
+a review or a failing test, and the record of the run that follows names it.
+
+The outline at freeze comes from the measured standard-cell areas (`make outline`, tree, repair,
+tie and antenna cells in, fill and decap out) by the floorplans' own rules: the lane's width at
+52% utilization beside its four banks, and the die at 1.6:1 around the top's cells at 55%, the
+four lanes with their halos and the PHY with its keep-out.
+
+| level | standard-cell area | outline |
+|---|---|---|
+| `parity_lane` | 313,895 um2 (routed lane, runs/08) | 1,357.44 x 960.12 um |
+| `mirror_engine` | 2,580,891 um2 (globally routed top, run F, runs/13) | 4,148.16 x 2,592.66 um, 10.755 mm2 |
+
+So the die's goal is `die_area_um2` = 10,754,769. The layouts in `runs/` are still on the
+earlier outline (lane 1,304.64 x 960.12 um, die 4,043.04 x 2,526.72 um), drawn from the placed
+lane's area.
 
 ## Building
 
     make sim          # the twelve testbench runs in Verilator
     make model        # the Murphi models (rumur, outside CI, about 7 minutes)
-    make test         # what CI runs (.ci/run), about 13 minutes on 8 cores
+    make test         # what CI runs (.ci/run), about 12 minutes on 8 cores
     make place        # both levels through placement; make cts, route, final follow
     make pictures     # layout pictures of the placed levels into runs/
     make signoff      # every level, then the sign-off command on each, then the own checks
     make parity_lane-eco  # ECO round on the routed lane (flow/eco.tcl), into the flow variant eco
+    make outline      # lane and die outline from the final layouts' cell areas
+    make route-pictures   # layout pictures of the final levels into runs/
 
 The project's own checks of the layout:
 
@@ -89,22 +112,26 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
 
 ## Open
 
-- The top's first global route stopped with 8,527 edges over capacity, nearly all of them over
-  the north-west lane: nets from cells that the placer put in the west column's far ends to the
-  link column, which can cross the lanes only through the spine's mouth
-  ([runs/11](runs/11-top-layout.rst)). With the west column open only near the spine (run F)
-  the top placed at -0.01 ns and its global route stopped with 297 edges over capacity, in the
-  spine's east end beside the link column.
-- After the clock tree the top misses setup by 0.930 ns at 13 clock-gate enables: the tree
-  builder clocks each gate early by its gated branch's insertion, while the port budgets count
-  from the tree's mean arrival (4.2 ns of `core_clk` insertion across the 4 mm core). Hold
-  misses by 0.239 ns at the receive capture after 6,523 hold buffers.
+- The top is globally routed with no edge over capacity (run F, [runs/13](runs/13-top-route.rst)),
+  after the reserve on Metal3 and Metal5 was lowered. Its detailed route had not ended after 13 iterations and 3 hours,
+  with 140 violations left, nearly all in one 100 um window at the south-east lane's north-east
+  corner, where the spine meets the link column. It has no GDS, sign-off run or
+  flat timing yet.
+- After global route the top misses setup by 1.990 ns at the rx reset synchronizer and by
+  0.92 ns at the tx one. The reset ports' budget counts from the mean arrival of `core_clk`
+  (4.6 ns of tree) inside the crossings' 8 ns bound, which leaves 0.53 ns for 3 mm of wire. The
+  reset ports need a budget of their own, a change of the constraints and so of synthesis.
+- Hold misses by 0.666 ns on scan paths inside `tx_clk` and by 0.077 ns at the receive capture
+  after 6,686 hold buffers. The top's clock-gate enables missed by 0.930 ns after the tree in
+  run E ([runs/11](runs/11-top-layout.rst)).
 - The top synthesizes to 77,614 cells, nearly four times the plan, most of it FIFO storage in
-  flip-flops. The die is sized from the measured cell area (4,043.04 x 2,526.72 um).
+  flip-flops.
 - The routed lane misses setup by 1.859 ns at sign-off, with slew and capacitance misses on the
-  routed wires and 1.59 ns of skew between its free-running and gated clock branches. The ECO
-  round (`flow/eco.tcl`) took a copy of it to -0.684 ns with 26 slew and 34 capacitance pins
-  left and routed clean ([runs/12](runs/12-lane-eco.rst)), but is not yet the lane's final.
+  routed wires. The ECO round (`make parity_lane-eco`) takes it to -0.695 ns by sign-off's
+  timing with 26 slew and 34 capacitance pins left, hold -0.030 ns, routed clean, drc and lvs
+  passing ([runs/12](runs/12-lane-eco.rst)). It is not yet the lane's final, because its views
+  would rebuild the top from the tree.
 - Idle power is 41.4% in the lane and 31.0% at the placed top against 15%.
-- The top has no routing, GDS or sign-off run, so flat timing has not run on it.
+- A rebuild of every level from a clean checkout (`make signoff`) has not been run. The top's
+  placement of run F ran on 4 threads, and `make` pins 8.
   `signoff/pending` lists the open items with their figures.
