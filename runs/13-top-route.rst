@@ -58,12 +58,14 @@ spine to the synchronizer beside the PHY::
    8.000    max_delay, -0.241 library recovery time, slack -1.990
 
 ``tx_rst_n`` misses the same way by 0.92 ns. So the miss comes from how the
-constraints budget these ports rather than from the layout. A reset that is
-synchronized inside needs a budget of its own, counted from the port and not
-from the tree. It is left open, since the constraints are an input of
-synthesis and changing them places the top again. In a scratch copy of the
-stage's constraints, with the two ports' input delays counted from
-``core_clk`` alone, the same database reads -0.618 ns (TNS -1.87 ns). The
+constraints bound these two crossings rather than from the layout. The
+ports' budgets must count from the mean arrival, as the port limits say, so
+the fix belongs in the crossing bound: for a reset that is synchronized
+inside, the 8 ns should start at the port. It is left open, since the
+constraints are an input of synthesis and changing them places the top
+again. In a scratch copy of the stage's constraints with the two ports' input
+delays counted from ``core_clk`` alone (which shows the size of the effect,
+but breaks the port rule), the same database reads -0.618 ns (TNS -1.87 ns). The
 worst path is then ``m_axis_tready`` to the slice's skid gate, the clock-gate
 enable of ``runs/11``, whose last ``nor3_2`` drives the gate with a 0.82 ns
 transition.

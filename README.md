@@ -120,7 +120,8 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
 - After global route the top misses setup by 1.990 ns at the rx reset synchronizer and by
   0.92 ns at the tx one. The reset ports' budget counts from the mean arrival of `core_clk`
   (4.6 ns of tree) inside the crossings' 8 ns bound, which leaves 0.53 ns for 3 mm of wire. The
-  reset ports need a budget of their own, a change of the constraints and so of synthesis.
+  bound of these two crossings should start at the port, a change of the constraints and so of
+  synthesis.
 - Hold misses by 0.666 ns on scan paths inside `tx_clk` and by 0.077 ns at the receive capture
   after 6,686 hold buffers. The top's clock-gate enables missed by 0.930 ns after the tree in
   run E ([runs/11](runs/11-top-layout.rst)).
