@@ -129,12 +129,18 @@ $(foreach level,parity_lane mirror_engine,$(foreach stage,$(FLOW_STAGES),$(eval 
 # view keeps its own corner's clock-to-output. The routed lane's views serve the top's
 # layout; the placed lane's early views serve CI, which synthesizes the top without
 # routing the lane (LANE_VIEWS_STAMP). Both write the same files.
+# The lane's final layout is the ECO round's (LANE_FINAL, mk/eco.mk) on the routed lane:
+# its views are written beside it and copied to where the top reads them.
+LANE_FINAL = $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco
+LANE_FINAL_STAMP = $(BUILD)/parity_lane/stamps/eco.done
 LANE_VIEW_FILES = $(foreach file,parity_lane.lef parity_lane_slow.lib parity_lane_fast.lib parity_lane_typ.lib,$(call results,parity_lane)/$(file))
 
-$(BUILD)/parity_lane/stamps/abstract.done: $(BUILD)/parity_lane/stamps/final.done
+$(BUILD)/parity_lane/stamps/abstract.done: $(LANE_FINAL_STAMP)
 	for corner in slow fast typ; do \
-	  $(call orfs,parity_lane) ABSTRACT_SOURCE=6_final CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(call orfs,parity_lane) FLOW_VARIANT=$(notdir $(LANE_FINAL)) ABSTRACT_SOURCE=6_final \
+	    CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
+	cp $(addprefix $(LANE_FINAL)/,$(notdir $(LANE_VIEW_FILES))) $(call results,parity_lane)/
 	sha256sum $(LANE_VIEW_FILES) > $@
 
 $(BUILD)/parity_lane/stamps/early_abstract.done: $(BUILD)/parity_lane/stamps/place.done
@@ -181,7 +187,7 @@ floorplan: parity_lane-floorplan mirror_engine-floorplan
 place: parity_lane-place mirror_engine-place
 cts: parity_lane-cts mirror_engine-cts
 route: parity_lane-route mirror_engine-route
-final: parity_lane-final mirror_engine-final
+final: parity_lane-final parity_lane-eco mirror_engine-final
 .PHONY: views floorplan cts parity_lane-abstract
 
 # Lane and die outline from the final layouts' standard-cell areas (scripts/outline.tcl),

@@ -6,6 +6,8 @@ design = "designs/mirror_engine.json"
 patience = 4
 
 [vars]
+# The lane's views: those of its final layout (the ECO round on the routed lane), or in CI
+# the placed lane's; both are written here (mk/flow.mk). Its GDS is the final layout's.
 lane = "build/parity_lane/results/ihp-sg13g2/parity_lane/base"
 
 [files]
@@ -25,7 +27,7 @@ model = ["tb/link_channel_pkg.sv", "tb/mirror_link_phy_model.sv"]
 [[macro]]
 name = "parity_lane"
 lef = "$lane/parity_lane.lef"
-gds = "$lane/6_final.gds"
+gds = "build/parity_lane/results/ihp-sg13g2/parity_lane/eco/6_final.gds"
 lib = { slow = "$lane/parity_lane_slow.lib", typical = "$lane/parity_lane_typ.lib", fast = "$lane/parity_lane_fast.lib" }
 
 [[mode]]

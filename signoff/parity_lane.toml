@@ -3,8 +3,8 @@ design = "designs/parity_lane.json"
 
 [files]
 synth = "build/parity_lane/results/ihp-sg13g2/parity_lane/base/1_2_yosys.v"
-odb = "build/parity_lane/results/ihp-sg13g2/parity_lane/base/6_final.odb"
-gds = "build/parity_lane/results/ihp-sg13g2/parity_lane/base/6_final.gds"
+odb = "build/parity_lane/results/ihp-sg13g2/parity_lane/eco/6_final.odb"
+gds = "build/parity_lane/results/ihp-sg13g2/parity_lane/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
