@@ -80,7 +80,7 @@ must be running for the link domains to leave reset. In shift mode
 Pins and floorplan
 ==================
 
-The outline at RTL freeze is 4,148.16 x 2,592.66 um (10.755 mm2), derived from the
+The outline at RTL freeze is 4,151.52 x 2,594.76 um (10.772 mm2), derived from the
 measured cell areas (README, RTL freeze). The routed top of ``runs/13`` is still
 4,043.04 x 2,526.72 um.
 
@@ -125,7 +125,7 @@ budget on top of those 2%.
 Lane budgets
 ============
 
-Each ``parity_lane`` is a hardened 1,357.44 x 960.12 um partition (the outline at
+Each ``parity_lane`` is a hardened 1,361.76 x 960.12 um partition (the outline at
 RTL freeze, against 1,304.64 x 960.12 um in the routed lane of ``runs/08``) with
 four SRAMs, routed on Metal1 to Metal5, its grid on Metal5 and TopMetal1 and
 its supply pins on TopMetal1. Its pins face the spine. Each lane port is

@@ -192,7 +192,7 @@ final: parity_lane-final parity_lane-eco mirror_engine-final
 
 # Lane and die outline from the final layouts' standard-cell areas (scripts/outline.tcl),
 # with the floorplans' utilizations, halo and PHY keep-out
-OUTLINE_LANE_DB ?= $(call results,parity_lane)/6_final.odb
+OUTLINE_LANE_DB ?= $(LANE_FINAL)/6_final.odb
 OUTLINE_TOP_DB ?= $(call results,mirror_engine)/6_final.odb
 
 outline: $(OUTLINE_LANE_DB) $(OUTLINE_TOP_DB)

@@ -61,9 +61,20 @@ So sign-off agrees with the round's own extraction within 11 ps. The clock pin
 over its slew limit is gone. New are six hold misses into the SRAMs' data
 inputs and five SRAM outputs over their 64 fF limit at the fast corner.
 
-Not done: the round's result is not yet the lane's final database. The top
-of ``runs/13`` was built on the routed lane of ``runs/08`` and its views,
-because writing the lane's views from the round's result would have rebuilt
-the top from its clock tree, and its detailed route alone takes hours. Taking
-the round means writing the lane's abstract from it, the lane's sign-off run,
-and the top again from its clock tree.
+The round's result is now the lane's final layout (``mk/flow.mk``): its
+views are written from it, one session a corner, and the lane's sign-off, the
+top's GDS merge and the own checks read it. The lane's whole sign-off run on
+it (``signoff run signoff/parity_lane.toml --record``, 18 minutes at ``-j
+8``) ends::
+
+   SIGNOFF OPEN parity_lane (not signed off): 26 passed; open: slack, electrical
+
+with the figures above, cell area 316,078 um2 (313,895 before the round).
+The clock check now passes. The top of ``runs/13`` was built on the views of
+the routed lane of ``runs/08``, so its next run starts again from its clock
+tree at the latest.
+
+The scan shift check ran on the round's netlist (``make
+scan-shift-parity_lane``) and passed: chains of 856 and 855 flops, 1,776
+shift cycles. The lane's idle power and the four-state check were not run
+again on it.

@@ -83,9 +83,9 @@ Detailed routing started from that database at 8 threads, after 8 minutes of
 pin access. Violations at the end of each iteration, and the iteration's time
 in minutes::
 
-   iteration    0       1       2      3     4     5     6     7     8     9    10    11    12
-   violations   137,879 52,412  48,764 3,243 560   380   357   312   311   265   168   153   140
-   minutes      36      28      23     14    4     3     5     5     10    11    5     8     11
+   iteration    0       1       2      3     4     5     6     7     8     9    10    11    12    13
+   violations   137,879 52,412  48,764 3,243 560   380   357   312   311   265   168   153   140   138
+   minutes      36      28      23     14    4     3     5     5     10    11    5     8     11    29
 
 Iteration 0's shorts were spread over Metal2, Metal3 and Metal5 (33,041,
 30,047 and 22,378). From iteration 5 on nearly all that is left sits in one
@@ -99,9 +99,9 @@ around the corner fill 75% of the window, against 90% and more in many 50 um
 bins of the spine, so the corner is short of tracks rather than of room. It is
 the same spot where global routing had its edges without capacity.
 
-The router cut the count by 5 to 15% an iteration from iteration 7 on, at 5
-to 11 minutes each, and had not ended when this record was written, after
-iteration 12 and 3 hours in all. The stage's post-route antenna repair reruns
+The router cut the count by 1 to 35% an iteration from iteration 7 on, at 5
+to 29 minutes each, and had not ended when this record was written, after
+iteration 13 and 3.5 hours in all. The stage's post-route antenna repair reruns
 detailed routing after each round. So the top has no routed database, GDS,
 sign-off run, flat timing or own checks of its layout from this run.
 

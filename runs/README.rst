@@ -89,15 +89,15 @@ did not produce that figure.
      - 0 (detailed route)
      - -
      - `12 <12-lane-eco.rst>`_
-   * - lane, the same ECO round in the project's build
+   * - lane, the same ECO round in the project's build (the lane's final)
      - ``parity_lane``
-     - ECO round, routed again, sign-off timing, drc and lvs
+     - ECO round, routed again, GDS, whole sign-off run
      - -0.695 (sign-off)
      - -24.15
      - -0.030
      - -
      - 0 (sign-off drc passes)
-     - -
+     - 316,078
      - `12 <12-lane-eco.rst>`_
    * - A: registered FIFO read ports and lookups
      - ``mirror_engine``
@@ -201,12 +201,12 @@ did not produce that figure.
      - `11 <11-top-layout.rst>`_
    * - F: less reserve on Metal3 and Metal5
      - ``mirror_engine``
-     - detailed route, not ended after 13 iterations
+     - detailed route, not ended after 14 iterations
      - -0.549 (global route, before repair)
      - -
      - -
      - 0 after 14 passes
-     - 140 (router, iteration 12)
+     - 138 (router, iteration 13)
      - 2,580,891
      - `13 <13-top-route.rst>`_
 

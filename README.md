@@ -8,10 +8,10 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 ![placed top](runs/mirror_engine.place.small.png)
 
 The design has its full RTL, testbench and protocol models, and its RTL is frozen. The parity
-lane is routed to GDS and has had a whole sign-off run. The top is placed within its setup
-target, has its clock trees and is globally routed without overflow, but its detailed route had
-not ended when this landing was made (140 violations after 13 iterations). Neither level is
-signed off.
+lane is routed to GDS, repaired by an ECO round on its routed database, and has had a whole
+sign-off run. The top is placed within its setup target, has its clock trees and is globally
+routed without overflow, but its detailed route had not ended when this landing was made
+(138 violations after 14 iterations). Neither level is signed off.
 
 ## Targets and results
 
@@ -30,14 +30,13 @@ signed off.
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | -0.930 ns at 13 clock-gate enables (open) | [runs/11](runs/11-top-layout.rst) |
 | top global route | no overflow | no edge over capacity after 14 passes, run F (297 with the common reserve) | [runs/13](runs/13-top-route.rst) |
-| lane sign-off | `SIGNOFF PASS` | OPEN: 25 checks pass, setup -1.859 ns, slew and capacitance, one clock pin's slew, all listed in `signoff/pending` | [runs/08](runs/08-lane-route.rst) |
-| lane setup after an ECO round | met | -0.695 ns by sign-off's timing (-0.684 by the round's), hold -0.030 ns; not yet the lane's final (open) | [runs/12](runs/12-lane-eco.rst) |
-| lane DRC, LVS | clean | clean (sign-off drc and lvs) | [runs/08](runs/08-lane-route.rst) |
-| lane static IR drop | 1% | passes (sign-off ir) | [runs/08](runs/08-lane-route.rst) |
+| lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending` | [runs/12](runs/12-lane-eco.rst) |
+| lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/12](runs/12-lane-eco.rst) |
+| lane static IR drop | 1% | passes (sign-off ir, final layout) | [runs/12](runs/12-lane-eco.rst) |
 | idle standard-cell power | at most 15% of full load | lane 41.4%, placed top 31.0% (open) | [runs/09](runs/09-own-checks-layout.rst) |
 | PHY analog straps | within the DC current limit | 4.0 times the needed width | [runs/09](runs/09-own-checks-layout.rst) |
 | scan chains | at most 1,500 flops, all flops | lane 856 and 855, top 18 of at most 1,358 plus the lanes' | [runs/09](runs/09-own-checks-layout.rst) |
-| top routing, GDS, flat timing, top sign-off | met | detailed route not ended, 140 violations after 13 iterations (open) | [runs/13](runs/13-top-route.rst) |
+| top routing, GDS, flat timing, top sign-off | met | detailed route not ended, 138 violations after 14 iterations (open) | [runs/13](runs/13-top-route.rst) |
 
 ## RTL freeze
 
@@ -51,10 +50,10 @@ four lanes with their halos and the PHY with its keep-out.
 
 | level | standard-cell area | outline |
 |---|---|---|
-| `parity_lane` | 313,895 um2 (routed lane, runs/08) | 1,357.44 x 960.12 um |
-| `mirror_engine` | 2,580,891 um2 (globally routed top, run F, runs/13) | 4,148.16 x 2,592.66 um, 10.755 mm2 |
+| `parity_lane` | 316,078 um2 (final lane, runs/12) | 1,361.76 x 960.12 um |
+| `mirror_engine` | 2,580,891 um2 (globally routed top, run F, runs/13) | 4,151.52 x 2,594.76 um, 10.772 mm2 |
 
-So the die's goal is `die_area_um2` = 10,754,769. The layouts in `runs/` are still on the
+So the die's goal is `die_area_um2` = 10,772,198. The layouts in `runs/` are still on the
 earlier outline (lane 1,304.64 x 960.12 um, die 4,043.04 x 2,526.72 um), drawn from the placed
 lane's area.
 
@@ -113,10 +112,10 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
 ## Open
 
 - The top is globally routed with no edge over capacity (run F, [runs/13](runs/13-top-route.rst)),
-  after the reserve on Metal3 and Metal5 was lowered. Its detailed route had not ended after 13 iterations and 3 hours,
-  with 140 violations left, nearly all in one 100 um window at the south-east lane's north-east
-  corner, where the spine meets the link column. It has no GDS, sign-off run or
-  flat timing yet.
+  after the reserve on Metal3 and Metal5 was lowered. Its detailed route had not ended after 14
+  iterations and 3.5 hours, with 138 violations left, nearly all in one 100 um window at the
+  south-east lane's north-east corner, where the spine meets the link column. It has no GDS,
+  sign-off run or flat timing yet.
 - After global route the top misses setup by 1.990 ns at the rx reset synchronizer and by
   0.92 ns at the tx one. The reset ports' budget counts from the mean arrival of `core_clk`
   (4.6 ns of tree) inside the crossings' 8 ns bound, which leaves 0.53 ns for 3 mm of wire. The
@@ -127,12 +126,13 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
   run E ([runs/11](runs/11-top-layout.rst)).
 - The top synthesizes to 77,614 cells, nearly four times the plan, most of it FIFO storage in
   flip-flops.
-- The routed lane misses setup by 1.859 ns at sign-off, with slew and capacitance misses on the
-  routed wires. The ECO round (`make parity_lane-eco`) takes it to -0.695 ns by sign-off's
-  timing with 26 slew and 34 capacitance pins left, hold -0.030 ns, routed clean, drc and lvs
-  passing ([runs/12](runs/12-lane-eco.rst)). It is not yet the lane's final, because its views
-  would rebuild the top from the tree.
+- The lane's final layout is the ECO round's on the routed lane (`make parity_lane-eco`,
+  [runs/12](runs/12-lane-eco.rst)). It misses setup by 0.695 ns at sign-off (-1.859 ns before the round) and hold by 0.030 ns at six SRAM data inputs, with 26 slew and 34 capacitance pins left at the slow corner and five SRAM outputs over their 64 fF limit at the fast one. The top of run F was built on the views of
+  the routed lane before that round.
 - Idle power is 41.4% in the lane and 31.0% at the placed top against 15%.
+- The lane's timing views are written from constraints that give every input, the clock
+  included, a driving cell, so each arc carries that cell's delay and the top reads hold from
+  the lane more kindly than flat timing will.
 - A rebuild of every level from a clean checkout (`make signoff`) has not been run. The top's
   placement of run F ran on 4 threads, and `make` pins 8.
   `signoff/pending` lists the open items with their figures.
