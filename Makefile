@@ -53,7 +53,7 @@ ci-physical:
 	$(MAKE) ci-flow THREADS=4
 	$(MAKE) parity_lane-place parity_lane-early-abstract THREADS=4
 	signoff run signoff/parity_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI)/parity_lane.early -j 4
-	$(MAKE) mirror_engine-synth THREADS=4 LANE_VIEWS_STAMP=$(BUILD)/parity_lane/stamps/early_abstract.done
+	$(MAKE) mirror_engine-synth THREADS=4 TOP_THREADS=4 LANE_VIEWS_STAMP=$(BUILD)/parity_lane/stamps/early_abstract.done
 	signoff run signoff/mirror_engine.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/mirror_engine.early -j 4
 
 .PHONY: ci-function ci-physical

@@ -8,11 +8,18 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_STAGES := synth floorplan place cts route final
 STAMPS = $(BUILD)/$(1)/stamps
 
+# Threads of each level's flow
+# The top runs alone on 12 of the machine's 15 cores, since its detailed route is most of
+# a build (3.5 hours at 8 threads in run F); the lane runs at THREADS beside other work.
+# Each count is fixed, so that a stage repeats exactly.
+TOP_THREADS ?= 12
+level_threads = $(if $(filter mirror_engine,$(1)),$(TOP_THREADS),$(THREADS))
+
 # ORFS for one level, with its own work area under build/
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(abspath $(BUILD))/$(1) \
-  NUM_CORES=$(THREADS)
+  NUM_CORES=$(call level_threads,$(1))
 results = $(abspath $(BUILD))/$(1)/results/ihp-sg13g2/$(1)/base
 
 # PHY views
@@ -62,6 +69,7 @@ mirror_engine_floorplan_inputs = $(LANE_LEF) flow/make_tracks.tcl flow/fastroute
   flow/scan_replace.tcl $(wildcard flow/mirror_engine/macros.tcl flow/mirror_engine/pdn.tcl \
   flow/mirror_engine/phy_supply.tcl)
 mirror_engine_place_inputs = $(PLACE_HOOKS) flow/share_ties.tcl flow/mirror_engine/pre_resize.tcl $(wildcard flow/mirror_engine/pins.tcl) \
+  flow/mirror_engine/corner_blockages.tcl \
   flow/mirror_engine/post_detail_place.tcl flow/mirror_engine/legalize.tcl
 mirror_engine_cts_inputs = $(LANE_LIBS) flow/backend.mk flow/post_cts.tcl flow/mirror_engine/post_cts.tcl flow/mirror_engine/legalize.tcl
 mirror_engine_route_inputs = flow/backend.mk flow/global_route.tcl flow/mirror_engine/pre_global_route.tcl \
@@ -104,7 +112,7 @@ stage_config = $(or $(lastword $(call stage_files,$(1),$(2))),flow/$(1)/config.m
 orfs_stage = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(call stage_config,$(1),$(2)) \
   WORK_HOME=$(abspath $(BUILD))/$(1) \
-  NUM_CORES=$(THREADS)
+  NUM_CORES=$(call level_threads,$(1))
 
 # One stage of one level: $(1) level, $(2) stage
 define flow_stage

@@ -21,3 +21,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # (flow/mirror_engine/post_cts.tcl).
 export TNS_END_PERCENT = 10
 export CTS_REPAIR_ITERATIONS = 3000
+
+# Detailed routing
+# Run F's detailed route still had 138 violations after 14 iterations and 3.5 hours, and
+# each of the stock five rounds of antenna repair afterwards routes the whole top again.
+# The stage stops after 20 iterations and one round of antenna repair, and the ECO round
+# on the routed top (make mirror_engine-eco, flow/eco.tcl) routes what is left; it fails
+# while a violation stands.
+export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -28,12 +28,12 @@ LEVEL_LEFS = $(LANE_VIEWS)/parity_lane.lef $(PHY_VIEWS)/mirror_link_phy.lef
 # height follows from 1.6:1, and the core keeps a 11.34 um margin. The lanes stand on the
 # core's north and south edges (flow/mirror_engine/macros.tcl), so the spine between them
 # takes the height that they leave.
-# TOP_CELL_AREA is the top's standard-cell area after placement repair (2,318,000 um2 in
-# the placement of runs/04) with the registered FIFO read ports added (about 80,000 um2).
+# TOP_CELL_AREA is the top's standard-cell area at the RTL freeze: 2,580,891 um2 in run F's
+# global route, with the tree, repair, tie and antenna cells (make outline, README).
 export WEST_COLUMN = 200
 export LANE_CHANNEL = 60
 export PHY_KEEPOUT = 25
-TOP_CELL_AREA = 2400000
+TOP_CELL_AREA = 2580891
 TOP_UTILIZATION = 0.55
 LANE_WIDTH := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY .*/\1/p' $(LANE_VIEWS)/parity_lane.lef 2>/dev/null)
 LANE_HEIGHT := $(shell sed -n 's/^ *SIZE [0-9.]* BY \([0-9.]*\) .*/\1/p' $(LANE_VIEWS)/parity_lane.lef 2>/dev/null)
@@ -74,6 +74,9 @@ export SKIP_REPORT_METRICS = 1
 # the top, so they are shared before repair (flow/share_ties.tcl).
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
+# The east lanes' inner corners are kept at half the density during global placement
+# (flow/mirror_engine/corner_blockages.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/mirror_engine/corner_blockages.tcl
 export PLACE_REPAIR_ITERATIONS = 4000
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_resize.tcl
 # Legalization may move a cell up to 1,500 um across and 1,000 um up or down, since repair
