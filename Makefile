@@ -75,12 +75,12 @@ pictures:
 	DEF=$(BUILD)/pictures/mirror_engine.def PNG=runs/mirror_engine.place.small.png WIDTH=480 HEIGHT=300 \
 	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
 
-# Layout pictures of the final levels, from the DEF that the final stage writes
+# Layout pictures of the final levels, from the DEF that each one's final stage writes
 route-pictures:
-	for level in parity_lane mirror_engine; do \
-	  DEF=$(BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.def PNG=runs/$$level.route.png \
-	    EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py || exit 1; \
-	done
+	DEF=$(LANE_FINAL)/6_final.def PNG=runs/parity_lane.route.png \
+	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
+	DEF=$(TOP_RESULTS)/6_final.def PNG=runs/mirror_engine.route.png \
+	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
 	DEF=$(TOP_RESULTS)/6_final.def PNG=runs/mirror_engine.route.small.png WIDTH=480 HEIGHT=300 \
 	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
 

@@ -24,9 +24,10 @@ export CTS_REPAIR_ITERATIONS = 3000
 
 # Detailed routing
 # Run F's detailed route still had 138 violations after 14 iterations and 3.5 hours, and
-# each of the stock five rounds of antenna repair afterwards routes the whole top again.
-# The stage stops after 20 iterations and one round of antenna repair, and the ECO round
-# on the routed top (make mirror_engine-eco, flow/eco.tcl) routes what is left; it fails
-# while a violation stands.
-export DETAILED_ROUTE_END_ITERATION = 20
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# each round of antenna repair after it routes the whole top again, as would the ECO round
+# (flow/eco.tcl keeps every net's guides). The stage stops after 16 iterations, and the
+# antenna repair after detailed routing is left out: global routing repairs antennas and
+# the block antennas go in before it (flow/block_antennas.tcl), and what is left shows in
+# reports/drt_antennas.log and at sign-off.
+export DETAILED_ROUTE_END_ITERATION = 16
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
