@@ -27,10 +27,13 @@ include mk/eco.mk
 # one failed, and the target fails if any did.
 OWN_CHECKS := scan-shift xcheck power-lane power-top supply-current flat-timing
 
+# Each level's run records its figures in runs/signoff.csv.
+SIGNOFF_JOBS ?= 4
+
 signoff: final
 	status=0; \
-	signoff run signoff/parity_lane.toml || status=1; \
-	signoff run signoff/mirror_engine.toml || status=1; \
+	signoff run signoff/parity_lane.toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/mirror_engine.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -1,0 +1,93 @@
+Both levels from an empty build folder (run G)
+==============================================
+
+``make final`` ran on an empty ``build/`` at the commit that introduced this
+record's inputs (the reset ports' budgets from their own clocks, the frozen
+top cell area, half-density corners at the east lanes, detailed route bounded
+at 16 iterations). The lane ran at 8 threads, the top at 12
+(``TOP_THREADS``). Nothing was carried over from earlier builds.
+
+Lane
+----
+
+The lane went from synthesis through routing, the ECO round
+(``make parity_lane-eco``) and its four views, one session a corner, in 68 minutes
+(24 to the routed lane, 44 for the ECO round and the views). Its sign-off run on the final layout
+(``signoff run signoff/parity_lane.toml --record -j 3``) is in
+``runs/signoff.csv``; its result is given below under Sign-off.
+
+The scan shift check on the final lane netlist (``make
+scan-shift-parity_lane``)::
+
+   1711 scan flops in parity_lane, 0 on no chain
+   chain  0  length   856  lockup latches  0  pass  (920 bits compared)
+   chain  1  length   855  lockup latches  0  pass  (921 bits compared)
+   SCAN SHIFT PASS: 2 chains, 1776 shift cycles
+
+The lane's idle power on the final lane (``make power-lane``)::
+
+   IDLE POWER FAIL: idle standard-cell power is 40.58% of the workload's, above 15%
+
+Top floorplan and placement
+---------------------------
+
+With the frozen cell area (``TOP_CELL_AREA`` 2,580,891 um2) and the lane at
+1,304.64 x 960.12 um, the floorplan gives a die of 4,107.84 x 2,567.46 um
+(core 10,398,813 um2). The frozen outline (lane 1,361.76 um wide, die
+4,151.52 x 2,594.76 um) is wider because it sizes the lane at 52% from the
+final lane's cell area; the lane's floorplan still sizes it from the plan.
+
+Global placement kept the two east lanes' inner corners at half density
+(``flow/mirror_engine/corner_blockages.tcl``)::
+
+   corner_blockages: u_lane_se 2779.52 911.46 2999.52 1091.46 at 50%
+   corner_blockages: u_lane_ne 2779.52 1475.16 2999.52 1655.16 at 50%
+   pre_resize: 2 partial blockages removed
+
+After the tree the flow's repair left setup at -0.597 ns (19 endpoints, the
+receive FIFO's entry clock-gate enables) and hold at -0.722 ns (the receive
+capture, ``u_link/u_link_rx/capture[40]``) after 6,699 hold buffers.
+
+Global route
+------------
+
+No edge over capacity (``5_1_grt.log``, 10 minutes of routing, 17 minutes
+with antenna repair: 384 diodes, 0 violations left)::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          838346        412519           49.21%             0 /  0 /  0
+   Metal3         1442878        767248           53.17%             0 /  0 /  0
+   Metal4         1011312        246014           24.33%             0 /  0 /  0
+   Metal5         1514090        416000           27.48%             0 /  0 /  0
+   TopMetal1       171188         13364            7.81%             0 /  0 /  0
+   Total          4977814       1855145           37.27%             0 /  0 /  0
+
+Timing after global route
+-------------------------
+
+Read from ``5_1_grt.odb`` in a scratch session a corner, with the flow's
+constraints, propagated clocks and placement parasitics (slow corner for
+setup, fast for hold)::
+
+   WNS -0.636 TNS -10.0      (slow)
+   HOLD -0.246 TNS -14.4     (fast)
+
+The reset crossings that missed by 1.990 ns in run F now pass: the worst
+reset maximum delay is ``u_rx_reset_seen/stage2`` RESET_B at +0.53 ns. The
+setup misses are the receive FIFO's entry clock-gate enables in ``rx_clk``
+(``u_link/u_rx_fifo/g_entry[5].u_gate`` GATE at -0.64 ns) and, in
+``core_clk``, the slice's output gate at -0.04 ns. The hold misses are scan
+paths into the lane and receive FIFOs' entries (``g_entry[12].value[5]`` SCD
+at -0.25 ns in ``rx_clk``, ``u_lane_fifo/g_entry[3].value[112]`` SCD at -0.20
+ns in ``core_clk``) and the receive capture (``capture[40]`` D at -0.22 ns).
+``tx_clk`` meets hold (+0.05 ns).
+
+Detailed route
+--------------
+
+Detailed routing (12 threads, at most 16 iterations), violations at the end
+of each iteration and the iteration's minutes::
+
+   iteration    0        1       2       3      4     5     6     7     8
+   violations   141,941  54,783  51,105  3,393  766   617   586   578   358
+   minutes      14       10      10      10     3     3     5     5
