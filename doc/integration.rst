@@ -72,7 +72,12 @@ reset. Driving them separately is allowed, and the link's commit number is
 cleared only when ``core_rst_n`` and ``tx_rst_n`` are asserted together (a
 power-on). ``tx_rst_n`` and
 ``rx_rst_n`` are released only through ``tx_clk`` and ``rx_clk``, so the PHY
-must be running for the link domains to leave reset. In shift mode
+must be running for the link domains to leave reset. For timing, the
+block assumes that ``core_rst_n`` changes within 2.6 ns of ``core_clk``'s
+edge at its registers, and ``tx_rst_n`` and ``rx_rst_n`` within 2.4 ns of
+``tx_clk``'s and ``rx_clk``'s (30% of each period,
+``constraints/mirror_engine.func.sdc``); a release outside that window costs
+at most one more cycle in the synchronizer. In shift mode
 ``test_mode`` and ``scan_en`` are 1 and all flops are clocked from
 ``core_clk``.
 
@@ -81,8 +86,8 @@ Pins and floorplan
 ==================
 
 The outline at RTL freeze is 4,151.52 x 2,594.76 um (10.772 mm2), derived from the
-measured cell areas (README, RTL freeze). The routed top of ``runs/13`` is still
-4,043.04 x 2,526.72 um.
+measured cell areas (README, RTL freeze). The top of run G (``runs/14``) is still
+4,107.84 x 2,567.46 um, around the lane's earlier 1,304.64 x 960.12 um.
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,18 @@ The lane went from synthesis through routing, the ECO round
 (``make parity_lane-eco``) and its four views, one session a corner, in 68 minutes
 (24 to the routed lane, 44 for the ECO round and the views). Its sign-off run on the final layout
 (``signoff run signoff/parity_lane.toml --record -j 3``) is in
-``runs/signoff.csv``; its result is given below under Sign-off.
+``runs/signoff.csv``. It took 17 minutes and ends::
+
+   OPEN  slack        39 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.69461 ns, 118 of 5467 endpoints miss, by 24.15 ns in all
+         fail hold/func/fast_1p32V_m40C: -0.030085 ns, 6 of 5467 endpoints miss
+   PASS  lvs, macros, coverage, drc, bench, power, exceptions, constrained, clocks, sdc, gatesim, ir, mutants
+   SIGNOFF OPEN parity_lane (not signed off): 26 passed; open: slack, electrical
+
+Every figure equals that of the lane's earlier build (runs/12), and the
+record left ``runs/signoff.csv`` unchanged (cell area 316,078 um2, wire
+length 1,853,870 um, setup -0.69461 ns, hold -0.030085 ns), so the lane's flow
+repeats exactly at 8 threads on another machine of the same kind.
 
 The scan shift check on the final lane netlist (``make
 scan-shift-parity_lane``)::
@@ -88,6 +99,17 @@ Detailed route
 Detailed routing (12 threads, at most 16 iterations), violations at the end
 of each iteration and the iteration's minutes::
 
-   iteration    0        1       2       3      4     5     6     7     8
-   violations   141,941  54,783  51,105  3,393  766   617   586   578   358
-   minutes      14       10      10      10     3     3     5     5
+   iteration    0        1       2       3      4     5     6     7     8     9     10    11    12    13    14
+   violations   141,941  54,783  51,105  3,393  766   617   586   578   358   358   210   102   92    92    16
+   minutes      14       10      10      10     3     3     5     5     12    22    7     5     4     2     6
+
+Pin access took 5 minutes before iteration 0. Run F had 138 violations left
+after 14 iterations (runs/13); run G has 16 after 15, and iteration 15, the
+last that the bound allows, was running when this record was written (15:17,
+2 hours 7 minutes after global route ended). The routed database, the final
+stage, the GDS, the top's sign-off run, flat timing, the top's own checks
+(scan shift, four-state reset check, idle power, strap current) and the
+routed layout picture had not been made when this record was written. The
+lane's results and the top's stamps up to the clock tree stay in the build
+folder, which a later build may find again; the route stage reruns whole
+otherwise.

@@ -209,6 +209,16 @@ did not produce that figure.
      - 138 (router, iteration 13)
      - 2,580,891
      - `13 <13-top-route.rst>`_
+   * - run G, both levels from an empty build
+     - ``mirror_engine``
+     - detailed route, 15 of at most 16 iterations
+     - -0.636 (global route, placement parasitics)
+     - -10.0
+     - -0.246
+     - 0
+     - 16 after 15 iterations
+     - -
+     - `14 <14-top-run-G.rst>`_
 
 Function runs:
 

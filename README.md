@@ -9,9 +9,10 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 
 The design has its full RTL, testbench and protocol models, and its RTL is frozen. The parity
 lane is routed to GDS, repaired by an ECO round on its routed database, and has had a whole
-sign-off run. The top is placed within its setup target, has its clock trees and is globally
-routed without overflow, but its detailed route had not ended when this landing was made
-(138 violations after 14 iterations). Neither level is signed off.
+sign-off run, rebuilt from an empty build folder with the same figures (run G). The top of
+run G is placed, has its clock trees, is globally routed without overflow, and had 16
+detailed-route violations left after 15 iterations when this landing was made, with no GDS
+or sign-off run yet. Neither level is signed off.
 
 ## Targets and results
 
@@ -29,14 +30,15 @@ routed without overflow, but its detailed route had not ended when this landing 
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | -0.930 ns at 13 clock-gate enables (open) | [runs/11](runs/11-top-layout.rst) |
-| top global route | no overflow | no edge over capacity after 14 passes, run F (297 with the common reserve) | [runs/13](runs/13-top-route.rst) |
-| lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending` | [runs/12](runs/12-lane-eco.rst) |
+| top global route | no overflow | no edge over capacity, run G | [runs/14](runs/14-top-run-G.rst) |
+| top timing after global route | met | setup -0.636 ns (receive FIFO clock-gate enables), hold -0.246 ns, reset crossings +0.53 ns, run G (open) | [runs/14](runs/14-top-run-G.rst) |
+| lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending`; the same figures from an empty build, run G | [runs/12](runs/12-lane-eco.rst), [runs/14](runs/14-top-run-G.rst) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/12](runs/12-lane-eco.rst) |
 | lane static IR drop | 1% | passes (sign-off ir, final layout) | [runs/12](runs/12-lane-eco.rst) |
-| idle standard-cell power | at most 15% of full load | lane 41.4%, placed top 31.0% (open) | [runs/09](runs/09-own-checks-layout.rst) |
+| idle standard-cell power | at most 15% of full load | final lane 40.58% (run G), placed top 31.0% (open) | [runs/14](runs/14-top-run-G.rst), [runs/09](runs/09-own-checks-layout.rst) |
 | PHY analog straps | within the DC current limit | 4.0 times the needed width | [runs/09](runs/09-own-checks-layout.rst) |
 | scan chains | at most 1,500 flops, all flops | lane 856 and 855, top 18 of at most 1,358 plus the lanes' | [runs/09](runs/09-own-checks-layout.rst) |
-| top routing, GDS, flat timing, top sign-off | met | detailed route not ended, 138 violations after 14 iterations (open) | [runs/13](runs/13-top-route.rst) |
+| top routing, GDS, flat timing, top sign-off | met | detailed route not ended, 16 violations after 15 of at most 16 iterations, run G (open) | [runs/14](runs/14-top-run-G.rst) |
 
 ## RTL freeze
 
@@ -111,28 +113,27 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
 
 ## Open
 
-- The top is globally routed with no edge over capacity (run F, [runs/13](runs/13-top-route.rst)),
-  after the reserve on Metal3 and Metal5 was lowered. Its detailed route had not ended after 14
-  iterations and 3.5 hours, with 138 violations left, nearly all in one 100 um window at the
-  south-east lane's north-east corner, where the spine meets the link column. It has no GDS,
-  sign-off run or flat timing yet.
-- After global route the top misses setup by 1.990 ns at the rx reset synchronizer and by
-  0.92 ns at the tx one. The reset ports' budget counts from the mean arrival of `core_clk`
-  (4.6 ns of tree) inside the crossings' 8 ns bound, which leaves 0.53 ns for 3 mm of wire. The
-  bound of these two crossings should start at the port, a change of the constraints and so of
-  synthesis.
-- Hold misses by 0.666 ns on scan paths inside `tx_clk` and by 0.077 ns at the receive capture
-  after 6,686 hold buffers. The top's clock-gate enables missed by 0.930 ns after the tree in
-  run E ([runs/11](runs/11-top-layout.rst)).
+- Run G ([runs/14](runs/14-top-run-G.rst)) built both levels from an empty build folder. The
+  top is globally routed with no edge over capacity; its detailed route (bounded at 16
+  iterations) had 16 violations left after 15 when this landing was made. It has no routed
+  database, GDS, sign-off run, flat timing or own checks of its layout yet, and the top's ECO
+  round (`make mirror_engine-eco`) has not been run.
+- The top is still 4,107.84 x 2,567.46 um around the lane's earlier 1,304.64 um width, not
+  the frozen outline below.
+- After global route the top misses setup by 0.636 ns at the receive FIFO's entry clock-gate
+  enables (`rx_clk`) and hold by 0.246 ns on scan paths into the FIFO entries and by 0.22 ns at
+  the receive capture. The reset crossings, whose ports now count from their own clocks, pass
+  with 0.53 ns.
 - The top synthesizes to 77,614 cells, nearly four times the plan, most of it FIFO storage in
   flip-flops.
 - The lane's final layout is the ECO round's on the routed lane (`make parity_lane-eco`,
   [runs/12](runs/12-lane-eco.rst)). It misses setup by 0.695 ns at sign-off (-1.859 ns before the round) and hold by 0.030 ns at six SRAM data inputs, with 26 slew and 34 capacitance pins left at the slow corner and five SRAM outputs over their 64 fF limit at the fast one. The top of run F was built on the views of
   the routed lane before that round.
-- Idle power is 41.4% in the lane and 31.0% at the placed top against 15%.
+- Idle power is 40.58% in the final lane and 31.0% at the placed top against 15%.
 - The lane's timing views are written from constraints that give every input, the clock
   included, a driving cell, so each arc carries that cell's delay and the top reads hold from
   the lane more kindly than flat timing will.
-- A rebuild of every level from a clean checkout (`make signoff`) has not been run. The top's
-  placement of run F ran on 4 threads, and `make` pins 8.
+- `make signoff` has not run to its end from a clean checkout: run G ran `make final` from an
+  empty build folder (lane 8 threads, top 12), the lane's sign-off and its scan shift and idle
+  power checks, and stopped in the top's detailed route.
   `signoff/pending` lists the open items with their figures.
