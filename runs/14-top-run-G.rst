@@ -104,12 +104,54 @@ of each iteration and the iteration's minutes::
    minutes      14       10      10      10     3     3     5     5     12    22    7     5     4     2     6
 
 Pin access took 5 minutes before iteration 0. Run F had 138 violations left
-after 14 iterations (runs/13); run G has 16 after 15, and iteration 15, the
-last that the bound allows, was running when this record was written (15:17,
-2 hours 7 minutes after global route ended). The routed database, the final
-stage, the GDS, the top's sign-off run, flat timing, the top's own checks
-(scan shift, four-state reset check, idle power, strap current) and the
-routed layout picture had not been made when this record was written. The
-lane's results and the top's stamps up to the clock tree stay in the build
-folder, which a later build may find again; the route stage reruns whole
-otherwise.
+after 14 iterations (runs/13); run G ended its 16th iteration with 6 (2 hours
+10 minutes in detailed route), 5 of them shorts in one 10 um window at
+(2,878, 1,590) um, the north-east lane's south-east corner, where the lane
+FIFO, the receive path and the ingest meet.
+
+Final stage
+-----------
+
+The final stage wrote ``6_final.odb``, its DEF, SPEF and netlist, but its GDS
+merge stopped: ``[ERROR] LEF Cell 'mirror_link_phy' has no matching GDS/OAS
+cell``. The PHY is a black box with a LEF and Liberty only, and the stage's
+setting for empty cells (``GDS_ALLOW_EMPTY``) names only the SRAM's bit-cell
+kit. So the top has no ``6_final.gds`` and ``make final`` ended with an error
+after 4 hours 9 minutes in all.
+
+Sign-off on the final top
+-------------------------
+
+``signoff run signoff/mirror_engine.toml --record -j 4`` ran once on that
+database (started by the ``signoff`` target's recipe, 16:12 UTC). Its verdict is
+SIGNOFF FAIL, and its ``--record`` rows were not kept in ``runs/signoff.csv``,
+since its drc and lvs could not run. Passed: lock, design, bench, coverage
+(99.8% lines, 99.8% branches), mutants (93.3%, control 85%), gatesim,
+equiv, rtl, placement, macros, grid, power (318.7 mW), corners, sdc,
+constrained (132,782 endpoints), exceptions (21), goals. Open as listed: size,
+levels. Not run: drc and lvs (``files.gds``: no ``6_final.gds``). Failed::
+
+   structure    10 unread inputs not listed under [[allow]] (s_axis_tuser[37..41] and 5 more)
+   crossings    17,580 crossings with no [[crossing]] entry, among them rx_rst_n (rx_clk)
+                to u_rx_reset_seen.stage2 (core_clk) and tx_rst_n likewise
+   routing      5 shorts (Metal2 4, Metal3 1, Metal5 1 by rule) at (2,878, 1,590) um
+   antenna      399 nets over, worst coef_q[5] on Metal4, ratio 389.9 against 200
+   ir           VDD and VSS 1.83% (21.9 mV at u_phy) against 1%
+   parasitics   33 nets without parasitics: phy_refclk, phy_rxn[*] and the other serial pins
+   slack        func setup -11.41 ns slow (scan_en to u_link_rx/capture[74] SCE, 23,319 of
+                76,018 endpoints); func hold -1.477 ns slow, -0.358 ns fast
+                (u_phy/rx_data[53] to capture[53]); recovery -0.287 ns (rx_rst_n);
+                shift hold -4.90 ns slow (scan_in[22] into the receive FIFO), removal
+                -2.86 ns (rx_rst_n), output hold -0.14 ns (m_axis_tdata[175])
+   clocks       core_clk port skew 0.621 ns (0.5), rx_clk 0.543 ns, scan_clk 3.89 ns (1.2),
+                clock slew 594.6 ps at typical (150) on 271 pins
+   electrical   190 pins over slew (6.89 ns at u_lane_fifo/u_rd_reset), 115 over capacitance
+                (721 fF at u_lane_fifo/read_select[0])
+
+The worst func setup path starts at ``scan_en``, and the worst slew pins sit
+on the reset synchronizers' outputs (``u_rd_reset``, ``u_core_reset``). Why
+these paths reach the functional mode's report, and how the reset nets are
+buffered, has not been looked into yet.
+
+Not run on the final top: flat timing, scan shift, the four-state check, idle
+power and strap current, and the routed layout picture.

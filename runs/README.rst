@@ -211,13 +211,13 @@ did not produce that figure.
      - `13 <13-top-route.rst>`_
    * - run G, both levels from an empty build
      - ``mirror_engine``
-     - detailed route, 15 of at most 16 iterations
-     - -0.636 (global route, placement parasitics)
-     - -10.0
-     - -0.246
+     - final database, no GDS, sign-off FAIL
+     - -0.636 (global route); -11.41 (sign-off)
+     - -10.0 (global route)
+     - -0.246 (global route); -1.477 (sign-off)
      - 0
-     - 16 after 15 iterations
-     - -
+     - 6 after 16 iterations
+     - 2,597,790 (sign-off)
      - `14 <14-top-run-G.rst>`_
 
 Function runs:

@@ -10,9 +10,10 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 The design has its full RTL, testbench and protocol models, and its RTL is frozen. The parity
 lane is routed to GDS, repaired by an ECO round on its routed database, and has had a whole
 sign-off run, rebuilt from an empty build folder with the same figures (run G). The top of
-run G is placed, has its clock trees, is globally routed without overflow, and had 16
-detailed-route violations left after 15 iterations when this landing was made, with no GDS
-or sign-off run yet. Neither level is signed off.
+run G is routed to its final database with 6 detailed-route violations left after 16
+iterations; its GDS merge stopped on the PHY's black box, and its one sign-off run ends in
+SIGNOFF FAIL with drc and lvs not run ([runs/14](runs/14-top-run-G.rst)). Neither level is
+signed off.
 
 ## Targets and results
 
@@ -38,7 +39,7 @@ or sign-off run yet. Neither level is signed off.
 | idle standard-cell power | at most 15% of full load | final lane 40.58% (run G), placed top 31.0% (open) | [runs/14](runs/14-top-run-G.rst), [runs/09](runs/09-own-checks-layout.rst) |
 | PHY analog straps | within the DC current limit | 4.0 times the needed width | [runs/09](runs/09-own-checks-layout.rst) |
 | scan chains | at most 1,500 flops, all flops | lane 856 and 855, top 18 of at most 1,358 plus the lanes' | [runs/09](runs/09-own-checks-layout.rst) |
-| top routing, GDS, flat timing, top sign-off | met | detailed route not ended, 16 violations after 15 of at most 16 iterations, run G (open) | [runs/14](runs/14-top-run-G.rst) |
+| top routing, GDS, flat timing, top sign-off | met | routed, 6 violations after 16 iterations; no GDS (PHY has no GDS cell); sign-off FAIL: func setup -11.41 ns, hold -1.477 ns, 399 antenna nets, IR 1.83%, drc and lvs not run; no flat timing, run G (open) | [runs/14](runs/14-top-run-G.rst) |
 
 ## RTL freeze
 
@@ -115,9 +116,10 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
 
 - Run G ([runs/14](runs/14-top-run-G.rst)) built both levels from an empty build folder. The
   top is globally routed with no edge over capacity; its detailed route (bounded at 16
-  iterations) had 16 violations left after 15 when this landing was made. It has no routed
-  database, GDS, sign-off run, flat timing or own checks of its layout yet, and the top's ECO
-  round (`make mirror_engine-eco`) has not been run.
+  iterations) left 6. The final stage's GDS merge stops because the PHY's LEF cell has no
+  GDS cell, so the top has no GDS, and its sign-off run (SIGNOFF FAIL, drc and lvs not run)
+  lists the misses in runs/14. Flat timing and the own checks of the top's layout have not
+  run, nor has the top's ECO round (`make mirror_engine-eco`).
 - The top is still 4,107.84 x 2,567.46 um around the lane's earlier 1,304.64 um width, not
   the frozen outline below.
 - After global route the top misses setup by 0.636 ns at the receive FIFO's entry clock-gate
@@ -134,6 +136,6 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
   included, a driving cell, so each arc carries that cell's delay and the top reads hold from
   the lane more kindly than flat timing will.
 - `make signoff` has not run to its end from a clean checkout: run G ran `make final` from an
-  empty build folder (lane 8 threads, top 12), the lane's sign-off and its scan shift and idle
-  power checks, and stopped in the top's detailed route.
+  empty build folder (lane 8 threads, top 12), which ended at the top's GDS merge, the lane's
+  sign-off and its scan shift and idle power checks, and one sign-off run of the top.
   `signoff/pending` lists the open items with their figures.
