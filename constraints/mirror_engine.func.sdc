@@ -17,6 +17,11 @@ set_clock_uncertainty -hold 0.050 [get_clocks {tx_clk rx_clk}]
 # Functional clock selection
 # test_mode low makes both clock muxes pass the PHY clocks to the link.
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in functional operation: every flop takes its functional input and every
+# clock gate follows its own enable. Without this the scan enable's tree, which the flow
+# times to the shift budget (flow/mirror_engine/flow.sdc), counted as a functional path
+# (-11.41 ns at the slow corner in run G).
+set_case_analysis 0 [get_ports scan_en]
 # The timer's clock network ignores case analysis, so the muxes' core_clk inputs are
 # also cut here, or every link flop counts as clocked by core_clk as well.
 set_disable_timing -from A1 -to X [get_cells {u_tx_clock_mux/u_mux u_rx_clock_mux/u_mux}]

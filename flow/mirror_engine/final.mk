@@ -5,6 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
 
 # The lanes' final layout (the ECO round on the routed lane, mk/flow.mk) is merged into the
 # top's GDS. The PHY is a black box that comes with no layout, so its cell stays empty in
-# the GDS.
+# the GDS, as do the SRAM's bit-cell kit cells that the platform lists. The platform's
+# configuration is read after this file and sets the list again, which left the PHY out
+# in run G ('LEF Cell mirror_link_phy has no matching GDS/OAS cell'), so the list is an
+# override that holds both.
 LEVEL_GDS = $(PROJECT_ROOT)/build/parity_lane/results/ihp-sg13g2/parity_lane/eco/6_final.gds
-export GDS_ALLOW_EMPTY = mirror_link_phy
+override export GDS_ALLOW_EMPTY = mirror_link_phy|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

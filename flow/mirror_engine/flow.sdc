@@ -9,5 +9,7 @@
 # the functional file is named by FUNC_SDC (flow/mirror_engine/config.mk).
 source $::env(FUNC_SDC)
 
-# scan_en is static in functional operation; its paths get the shift budget
+# scan_en is static in functional operation; the functional file holds it low, and here it
+# is free again and its paths get the shift budget
+unset_case_analysis [get_ports scan_en]
 set_max_delay 28.0 -from [get_ports scan_en]
