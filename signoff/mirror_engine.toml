@@ -53,6 +53,68 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to another (flow/scan_stitch.tcl); they hold the shifted bit for half a cycle and are transparent only in the launching clock's low phase"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser[37]", "s_axis_tuser[38]", "s_axis_tuser[39]", "s_axis_tuser[40]", "s_axis_tuser[41]",
+         "s_axis_tuser[42]", "s_axis_tuser[43]", "s_axis_tuser[44]", "s_axis_tuser[45]", "s_axis_tuser[46]"]
+reason = "bits 46:37 of the command are reserved, must be zero and are ignored by ingest (interface specification, s_axis_tuser)"
+
+# Synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_desc_fifo.wr_gray", "u_link.u_desc_fifo.rd_gray",
+        "u_link.u_data_fifo.wr_gray", "u_link.u_data_fifo.rd_gray",
+        "u_link.u_lane_fifo.wr_gray", "u_link.u_lane_fifo.rd_gray",
+        "u_link.u_rx_fifo.wr_gray", "u_link.u_rx_fifo.rd_gray"]
+reason = "Gray-coded write and read pointers of the four crossing FIFOs, each bit taken through a two-flop sync_bit in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_core_to_tx.request", "u_link.u_core_to_tx.acknowledge",
+        "u_link.u_tx_to_core.request", "u_link.u_tx_to_core.acknowledge",
+        "u_link.u_tx_to_rx.request", "u_link.u_tx_to_rx.acknowledge",
+        "u_link.u_rx_to_tx.request", "u_link.u_rx_to_tx.acknowledge",
+        "u_link.u_core_to_rx.request", "u_link.u_core_to_rx.acknowledge",
+        "u_link.u_rx_to_core.request", "u_link.u_rx_to_core.acknowledge"]
+reason = "request and acknowledge toggles of the six value crossings, each a level taken through a two-flop sync_bit in the other domain"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
+modes = ["func"]
+reason = "the reset ports assert asynchronously and are released through reset_sync in their own domain, and tx_rst_n and rx_rst_n also through u_tx_reset_seen and u_rx_reset_seen in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_tx_reset.stage2", "u_rx_reset.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset also clears the far side of every FIFO and value crossing it touches, and the commit retention reset, through a reset_sync in the far clock"
+
+# Qualified data
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_desc_fifo.g_entry*", "u_link.u_data_fifo.g_entry*",
+        "u_link.u_lane_fifo.g_entry*", "u_link.u_rx_fifo.g_entry*"]
+to = ["u_link.u_desc_fifo.pop_data", "u_link.u_data_fifo.pop_data",
+      "u_link.u_lane_fifo.pop_data", "u_link.u_rx_fifo.pop_data"]
+reason = "FIFO entries reach pop_data only through the head clock gate, whose enable comes from the synchronized write pointer, and an entry is not rewritten until the synchronized read pointer has passed it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_core_to_tx.held_value", "u_link.u_tx_to_core.held_value",
+        "u_link.u_tx_to_rx.held_value", "u_link.u_rx_to_tx.held_value",
+        "u_link.u_core_to_rx.held_value", "u_link.u_rx_to_core.held_value"]
+reason = "held_value is loaded into dst_value only on a change of the synchronized request, and stays unchanged until the acknowledge comes back"
+
+# Scan outputs in func
+[[crossing]]
+scheme = "other"
+from = ["u_link.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan output shows the last flop of its chain, which may sit in the tx or rx domain, and the tester reads it only in shift, where every chain runs on scan_clk"
+
 [[coverage.exclude]]
 module = "scheduler"
 text = ["default: begin"]

@@ -12,3 +12,10 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "pre_resize: $partial partial blockages removed"
+
+# test_mode's net
+# The functional constraints hold test_mode by case analysis, and the resizer leaves a net
+# with a constant value alone. Run G's placement left the port driving both clock muxes
+# and every reset synchronizer's bypass unbuffered, at 9.6 ns transitions, so the case
+# analysis is lifted for this stage's repair. Later stages read the constraints again.
+unset_case_analysis [get_ports test_mode]
