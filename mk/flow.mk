@@ -52,9 +52,10 @@ parity_lane_cts_inputs = flow/backend.mk flow/post_cts.tcl
 parity_lane_route_inputs = flow/backend.mk flow/global_route.tcl
 parity_lane_final_inputs = flow/backend.mk
 
-# The top's synthesis reads the lane as a black box, so only the lane's ports reach it
-# (rtl/parity_lane.sv). Its floorplan and placement read the lane's abstract, and the
-# clock tree and later stages its timing views too. The views come from the routed lane
+# The top's synthesis reads the lane as a black box, so only the lane's ports reach its
+# netlist (rtl/parity_lane.sv). Its database takes the lane's abstract, though, and every
+# later stage starts from that database, so the abstract is an input of synthesis. The
+# clock tree and later stages read the lane's timing views too. The views come from the routed lane
 # (abstract.done), or from the placed lane where LANE_VIEWS_STAMP names early_abstract.done
 # (CI, and a top placed while the lane is routed). Both abstracts are written with every
 # occupied layer obstructed, so they agree wherever the pins agree.
@@ -64,7 +65,7 @@ LANE_LIBS = $(foreach corner,slow fast typ,$(call results,parity_lane)/parity_la
 $(LANE_LEF) $(LANE_LIBS): | $(LANE_VIEWS_STAMP) ;
 mirror_engine_synth_inputs = $(KIT_SRAM_LIBS) $(PHY_VIEWS) constraints/mirror_engine.func.sdc flow/mirror_engine/flow.sdc \
   constraints/mirror_engine.shift.sdc flow/mirror_engine/sources.mk $(MIRROR_ENGINE_SOURCES) \
-  rtl/parity_lane.sv
+  rtl/parity_lane.sv $(LANE_LEF)
 mirror_engine_floorplan_inputs = $(LANE_LEF) flow/make_tracks.tcl flow/fastroute.tcl flow/tapcell.tcl \
   flow/scan_replace.tcl $(wildcard flow/mirror_engine/macros.tcl flow/mirror_engine/pdn.tcl \
   flow/mirror_engine/phy_supply.tcl)
@@ -73,7 +74,7 @@ mirror_engine_place_inputs = $(PLACE_HOOKS) flow/share_ties.tcl flow/mirror_engi
   flow/mirror_engine/post_detail_place.tcl flow/mirror_engine/legalize.tcl
 mirror_engine_cts_inputs = $(LANE_LIBS) flow/backend.mk flow/post_cts.tcl flow/mirror_engine/post_cts.tcl flow/mirror_engine/legalize.tcl
 mirror_engine_route_inputs = flow/backend.mk flow/global_route.tcl flow/mirror_engine/pre_global_route.tcl \
-  flow/block_antennas.tcl flow/mirror_engine/legalize.tcl
+  flow/block_antennas.tcl flow/mirror_engine/legalize.tcl flow/mirror_engine/rx_capture_hold.tcl
 mirror_engine_final_inputs = flow/backend.mk
 
 # ORFS targets that run a stage without looking at dates
