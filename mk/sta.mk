@@ -27,8 +27,8 @@ FLAT_RC_slow = 1.016 1.107 1.133
 FLAT_RC_fast = 0.984 0.881 0.867
 
 # Functional mode
-# The mode file leaves scan_en free. It is held low in functional operation, as the
-# sign-off configuration does for its inserted scan enable.
+# The mode file holds scan_en low itself. The case is repeated here so that a mode file
+# that left it free would still be timed as in functional operation.
 FLAT_CASE_func = scan_en 0
 FLAT_CASE_shift =
 
