@@ -80,8 +80,10 @@ propagated clocks, placement parasitics::
    slow  setup -2.08 ns   TNS -16.79   hold -0.12 ns
    fast  setup +1.34 ns                hold -0.01 ns
 
-The receive capture now meets hold with about 0.9 ns at the slow corner, and
-its setup keeps about 4 ns. The worst setup paths are scan hops into the
+The receive capture now meets hold at both corners (the worst ``rx_clk``
+hold endpoints are other registers, at +0.06 ns slow and +0.04 ns fast); in
+a scratch session on the tree the three cells gave the capture +0.93 ns of
+hold and left 4.0 ns of setup at the slow corner. The worst setup paths are scan hops into the
 scan data pins (SCD) of ``u_link_rx.stage1_word``, ``u_link_tx.stage2_word``
 and receive FIFO entries from another clock's flop, which the functional
 constraints bound as crossings at 8.0 ns. The kit's scan flop has no
@@ -94,4 +96,28 @@ ports (-0.01 ns).
 Detailed route
 --------------
 
-DETAILED_ROUTE_PLACEHOLDER
+Detailed routing (12 threads, at most 16 iterations), violations at the end
+of each iteration and its minutes::
+
+   iteration    0        1       2       3      4      5      6      7      8      9     10    11    12    13
+   violations   143,242  54,438  51,237  3,787  1,593  1,177  1,167  1,153  1,093  1,091  861   581   558   413
+   minutes      12       10      10      8      5      2      3      5      9      16     12    8     12    23
+
+Run G had 92 violations after its 13th iteration. The late iterations run
+nearly on one core (CPU time about equal to elapsed time), which points at
+the single crowded window above. Iterations 14 to 16 and the final stage were
+still running when this record landed, so the top's GDS, its sign-off run,
+flat timing and the top's own checks of run H are not in this record.
+
+
+Next
+----
+
+The nets over capacity in that window include the receive capture and stage
+words, so the 864 capture delay cells and the 252 hold buffers added before
+global routing likely crowd it further. Placing the capture's delay cells
+along the PHY's west side instead, away from the lane corner, or giving the
+capture registers a shorter clock branch (design review R7) would take them
+out of the window. The functional timing of scan hops across clocks needs
+either chains that change clock only through lockup latches kept short, or
+a written exception for the SCD pins in functional mode.

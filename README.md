@@ -9,11 +9,10 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 
 The design has its full RTL, testbench and protocol models, and its RTL is frozen. The parity
 lane is routed to GDS, repaired by an ECO round on its routed database, and has had a whole
-sign-off run, rebuilt from an empty build folder with the same figures (run G). The top of
-run G is routed to its final database with 6 detailed-route violations left after 16
-iterations; its GDS merge stopped on the PHY's black box, and its one sign-off run ends in
-SIGNOFF FAIL with drc and lvs not run ([runs/14](runs/14-top-run-G.rst)). Neither level is
-signed off.
+sign-off run, rebuilt twice from an empty build folder with the same figures (runs G and H).
+Run H rebuilt the top with a GDS stand-in for the PHY black box, the scan enable held low in
+functional timing, the test-mode net buffered and delay cells at the receive capture
+([runs/15](runs/15-top-run-H.rst)). Neither level is signed off.
 
 ## Targets and results
 
@@ -31,15 +30,15 @@ signed off.
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | -0.930 ns at 13 clock-gate enables (open) | [runs/11](runs/11-top-layout.rst) |
-| top global route | no overflow | no edge over capacity, run G | [runs/14](runs/14-top-run-G.rst) |
-| top timing after global route | met | setup -0.636 ns (receive FIFO clock-gate enables), hold -0.246 ns, reset crossings +0.53 ns, run G (open) | [runs/14](runs/14-top-run-G.rst) |
-| lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending`; the same figures from an empty build, run G | [runs/12](runs/12-lane-eco.rst), [runs/14](runs/14-top-run-G.rst) |
+| top global route | no overflow | 20 edges over capacity at the north-east lane's corner, run H (none in run G) | [runs/15](runs/15-top-run-H.rst) |
+| top timing after global route | met | setup -2.08 ns (scan hops into SCD pins across clocks; -0.64 ns at the receive FIFO clock-gate enables), hold -0.12 ns slow and -0.01 ns fast, receive capture met, run H (open) | [runs/15](runs/15-top-run-H.rst) |
+| lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending`; the same figures from an empty build, runs G and H | [runs/12](runs/12-lane-eco.rst), [runs/15](runs/15-top-run-H.rst) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/12](runs/12-lane-eco.rst) |
 | lane static IR drop | 1% | passes (sign-off ir, final layout) | [runs/12](runs/12-lane-eco.rst) |
-| idle standard-cell power | at most 15% of full load | final lane 40.58% (run G), placed top 31.0% (open) | [runs/14](runs/14-top-run-G.rst), [runs/09](runs/09-own-checks-layout.rst) |
+| idle standard-cell power | at most 15% of full load | final lane 40.58% (runs G and H), placed top 31.0% (open) | [runs/14](runs/14-top-run-G.rst), [runs/09](runs/09-own-checks-layout.rst) |
 | PHY analog straps | within the DC current limit | 4.0 times the needed width | [runs/09](runs/09-own-checks-layout.rst) |
 | scan chains | at most 1,500 flops, all flops | lane 856 and 855, top 18 of at most 1,358 plus the lanes' | [runs/09](runs/09-own-checks-layout.rst) |
-| top routing, GDS, flat timing, top sign-off | met | routed, 6 violations after 16 iterations; no GDS (PHY has no GDS cell); sign-off FAIL: func setup -11.41 ns, hold -1.477 ns, 399 antenna nets, IR 1.83%, drc and lvs not run; no flat timing, run G (open) | [runs/14](runs/14-top-run-G.rst) |
+| top routing, GDS, flat timing, top sign-off | met | run G: routed, 6 violations after 16 iterations, no GDS, sign-off FAIL (func setup -11.41 ns, hold -1.477 ns, 399 antenna nets, IR 1.83%, drc and lvs not run); run H: 413 violations after 14 of 16 iterations, rest not yet run (open) | [runs/14](runs/14-top-run-G.rst), [runs/15](runs/15-top-run-H.rst) |
 
 ## RTL freeze
 
@@ -114,28 +113,31 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
 
 ## Open
 
-- Run G ([runs/14](runs/14-top-run-G.rst)) built both levels from an empty build folder. The
-  top is globally routed with no edge over capacity; its detailed route (bounded at 16
-  iterations) left 6. The final stage's GDS merge stops because the PHY's LEF cell has no
-  GDS cell, so the top has no GDS, and its sign-off run (SIGNOFF FAIL, drc and lvs not run)
-  lists the misses in runs/14. Flat timing and the own checks of the top's layout have not
-  run, nor has the top's ECO round (`make mirror_engine-eco`).
+- Run H ([runs/15](runs/15-top-run-H.rst)) rebuilt both levels from an empty build folder. The
+  lane repeated exactly. The top's global route left 20 edges over capacity in one window at the
+  north-east lane's south-east corner, and its detailed route had 413 violations after 14 of its
+  16 iterations when this landed. The top's GDS, its sign-off run, flat timing and the own checks
+  of the top's layout have not run on run H. Run G's top sign-off misses (runs/14) stand.
+- After global route the top misses setup by 2.08 ns on scan hops into scan-data pins across
+  clocks (the kit's scan flop has no condition on its SCD checks, so `scan_en` held low does
+  not remove them) and by 0.64 ns at the receive FIFO's entry clock-gate enables, and hold by
+  0.12 ns at register-port inputs (slow) and 0.01 ns at output ports (fast).
 - The top is still 4,107.84 x 2,567.46 um around the lane's earlier 1,304.64 um width, not
   the frozen outline below.
-- After global route the top misses setup by 0.636 ns at the receive FIFO's entry clock-gate
-  enables (`rx_clk`) and hold by 0.246 ns on scan paths into the FIFO entries and by 0.22 ns at
-  the receive capture. The reset crossings, whose ports now count from their own clocks, pass
-  with 0.53 ns.
 - The top synthesizes to 77,614 cells, nearly four times the plan, most of it FIFO storage in
   flip-flops.
 - The lane's final layout is the ECO round's on the routed lane (`make parity_lane-eco`,
-  [runs/12](runs/12-lane-eco.rst)). It misses setup by 0.695 ns at sign-off (-1.859 ns before the round) and hold by 0.030 ns at six SRAM data inputs, with 26 slew and 34 capacitance pins left at the slow corner and five SRAM outputs over their 64 fF limit at the fast one. The top of run F was built on the views of
-  the routed lane before that round.
+  [runs/12](runs/12-lane-eco.rst)). It misses setup by 0.695 ns at sign-off (-1.859 ns before
+  the round) and hold by 0.030 ns at six SRAM data inputs, with 26 slew and 34 capacitance pins
+  left at the slow corner and five SRAM outputs over their 64 fF limit at the fast one.
 - Idle power is 40.58% in the final lane and 31.0% at the placed top against 15%.
 - The lane's timing views are written from constraints that give every input, the clock
   included, a driving cell, so each arc carries that cell's delay and the top reads hold from
   the lane more kindly than flat timing will.
-- `make signoff` has not run to its end from a clean checkout: run G ran `make final` from an
-  empty build folder (lane 8 threads, top 12), which ended at the top's GDS merge, the lane's
-  sign-off and its scan shift and idle power checks, and one sign-off run of the top.
-  `signoff/pending` lists the open items with their figures.
+- The commit-retention reset is `core_rst_n | tx_rst_n` from two domains
+  (`rtl/mirror_link.sv`). If the core reset is released on the edge where the transmit reset is
+  asserted, the OR can pulse low and clear the commit number. Sign-off does not judge
+  reset-domain crossings, and no testbench run drives that case.
+- `make signoff` has not run to its end from a clean checkout. Runs G and H ran its steps target
+  by target from an empty build folder. `signoff/pending` lists the open items with their
+  figures.
