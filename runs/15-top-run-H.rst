@@ -99,13 +99,14 @@ Detailed route
 Detailed routing (12 threads, at most 16 iterations), violations at the end
 of each iteration and its minutes::
 
-   iteration    0        1       2       3      4      5      6      7      8      9     10    11    12    13
-   violations   143,242  54,438  51,237  3,787  1,593  1,177  1,167  1,153  1,093  1,091  861   581   558   413
-   minutes      12       10      10      8      5      2      3      5      9      16     12    8     12    23
+   iteration    0        1       2       3      4      5      6      7      8      9     10    11    12    13    14    15
+   violations   143,242  54,438  51,237  3,787  1,593  1,177  1,167  1,153  1,093  1,091  861   581   558   413   391   260
+   minutes      12       10      10      8      5      2      3      5      9      16     12    8     12    23    24    16
 
-Run G had 92 violations after its 13th iteration. The late iterations run
+After iteration 15 the 260 violations are 218 shorts and 39 spacing
+violations on Metal2 to Metal5. Run G had 16 after its iteration 14. The late iterations run
 nearly on one core (CPU time about equal to elapsed time), which points at
-the single crowded window above. Iterations 14 to 16 and the final stage were
+the single crowded window above. The last iteration and the final stage were
 still running when this record landed, so the top's GDS, its sign-off run,
 flat timing and the top's own checks of run H are not in this record.
 

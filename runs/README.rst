@@ -221,12 +221,12 @@ did not produce that figure.
      - `14 <14-top-run-G.rst>`_
    * - run H, GDS list, capture delay cells
      - ``mirror_engine``
-     - detailed route, 14 of 16 iterations at this record
+     - detailed route, last iteration running at this record
      - -2.08 (global route, scan hops across clocks)
      - -16.79 (global route)
      - -0.12 slow, -0.01 fast (global route)
      - 20 after 30 passes
-     - 413 (router, iteration 13)
+     - 260 (router, iteration 15)
      - -
      - `15 <15-top-run-H.rst>`_
 

@@ -38,7 +38,7 @@ functional timing, the test-mode net buffered and delay cells at the receive cap
 | idle standard-cell power | at most 15% of full load | final lane 40.58% (runs G and H), placed top 31.0% (open) | [runs/14](runs/14-top-run-G.rst), [runs/09](runs/09-own-checks-layout.rst) |
 | PHY analog straps | within the DC current limit | 4.0 times the needed width | [runs/09](runs/09-own-checks-layout.rst) |
 | scan chains | at most 1,500 flops, all flops | lane 856 and 855, top 18 of at most 1,358 plus the lanes' | [runs/09](runs/09-own-checks-layout.rst) |
-| top routing, GDS, flat timing, top sign-off | met | run G: routed, 6 violations after 16 iterations, no GDS, sign-off FAIL (func setup -11.41 ns, hold -1.477 ns, 399 antenna nets, IR 1.83%, drc and lvs not run); run H: 413 violations after 14 of 16 iterations, rest not yet run (open) | [runs/14](runs/14-top-run-G.rst), [runs/15](runs/15-top-run-H.rst) |
+| top routing, GDS, flat timing, top sign-off | met | run G: routed, 6 violations after 16 iterations, no GDS, sign-off FAIL (func setup -11.41 ns, hold -1.477 ns, 399 antenna nets, IR 1.83%, drc and lvs not run); run H: 260 violations after iteration 15, GDS and sign-off not yet run (open) | [runs/14](runs/14-top-run-G.rst), [runs/15](runs/15-top-run-H.rst) |
 
 ## RTL freeze
 
@@ -115,8 +115,8 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
 
 - Run H ([runs/15](runs/15-top-run-H.rst)) rebuilt both levels from an empty build folder. The
   lane repeated exactly. The top's global route left 20 edges over capacity in one window at the
-  north-east lane's south-east corner, and its detailed route had 413 violations after 14 of its
-  16 iterations when this landed. The top's GDS, its sign-off run, flat timing and the own checks
+  north-east lane's south-east corner, and its detailed route had 260 violations after iteration 15, with one
+  more iteration running, when this landed. The top's GDS, its sign-off run, flat timing and the own checks
   of the top's layout have not run on run H. Run G's top sign-off misses (runs/14) stand.
 - After global route the top misses setup by 2.08 ns on scan hops into scan-data pins across
   clocks (the kit's scan flop has no condition on its SCD checks, so `scan_en` held low does
