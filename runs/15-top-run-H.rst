@@ -103,7 +103,7 @@ of each iteration and its minutes::
    violations   143,242  54,438  51,237  3,787  1,593  1,177  1,167  1,153  1,093  1,091  861   581   558   413   391   260
    minutes      12       10      10      8      5      2      3      5      9      16     12    8     12    23    24    16
 
-After iteration 15 the 260 violations are 218 shorts and 39 spacing
+After iteration 15 the 260 violations are 221 shorts and 39 spacing
 violations on Metal2 to Metal5. Run G had 16 after its iteration 14. The late iterations run
 nearly on one core (CPU time about equal to elapsed time), which points at
 the single crowded window above. The last iteration and the final stage were
