@@ -825,7 +825,11 @@ with ``+test=NAME``.
    * - ``rmw``
      - Read-modify-write stripes, parity-only segments (one of them in the
        last bank), stripes shorter than ``SOURCES``, completions with a
-       stalling ``cpl_ready``.
+       stalling ``cpl_ready``. Then two one-segment stripes and a full one
+       enter the banks with the link disabled. With the commit held and a
+       credit of 28, the first stripe's last delta frame fills the window,
+       fails its CRC and is sent again, and the next new frame must be a
+       data frame although the second stripe's deltas are waiting.
      - R5
    * - ``core_reset``
      - Core reset in mid-segment with an ``m_axis`` packet open. Ports held
@@ -893,7 +897,9 @@ Every run also checks that:
 * a RESYNC with the up flag comes from the engine only within 1.5 us of a
   RESYNC from the partner, since it answers one,
 * after every restart the engine announces exactly the frames it has
-  delivered.
+  delivered,
+* a new frame follows the frame order (Scheduler, Frame order) whenever both
+  cursors had a frame waiting, also as the first new frame after a go-back.
 
 The read-to-FIFO latency is an assertion in the RTL (``mirror_engine``). A
 read in the request register must come back from all four lanes after edge 5,
@@ -914,7 +920,7 @@ all runs, half of it in the 65535-cycle timer of ``bad_start``.
 The sign-off command's mutant check catches 28 of 30 mutants over all modules
 and 17 of 20 in control logic at the top, and 28 of 30 and 19 of 20 in the
 lane (CI run of the register slice's landing). The survivors are of the kinds
-below, and we believe no port can show them but one:
+below, and we believe no port can show them:
 
 * A stripe-table write enable stuck high rewrites the value the entry already
   holds.
@@ -931,9 +937,17 @@ below, and we believe no port can show them but one:
 * The pause mark's crossing left out of the rx reset keeps the current
   ``PAUSE_MARK``. It differs only while the crossing reloads after an rx reset,
   and only if ``PAUSE_MARK`` is not at its reset value.
-* The kind of the last new frame, when it is also taken from a resent frame,
-  changes which of a data frame and a delta frame goes next after a go-back.
-  That order can be seen on the link, but no run checks it.
+
+The kind of the last new frame, never loaded, used to survive as well. It
+shows only after a go-back whose newest frame is a stripe's last delta frame,
+because right after that frame is sent the next stripe's pass is not yet
+offered. The partner now checks the kind of every new frame against the frame
+order (Scheduler, Frame order) whenever both cursors have had a frame waiting
+since before the START five frames earlier, which the descriptor FIFO's depth
+makes safe. The ``rmw`` run builds that go-back on purpose. With the
+register's load removed in a scratch copy of the RTL, ``rmw`` fails on the
+next stripe's first delta frame sent in place of a data frame, and all twelve
+runs pass on the design (``make sim``).
 
 ``make sim`` gives ``FIGURE stripe_cycles 897``, within the goal of 900 and
 0.8 cycles above the pacing budget (The 900-cycle budget). The figure is the

@@ -677,6 +677,8 @@ module mirror_engine_tb;
              partner.frames_accepted, partner_frames_delivered, error_packets);
     $display("summary: engine dry-outs inside frames %0d (%0d in delta frames), frames with header errors %0d, IDLE under a short cap %0d, beats with a good control CRC or START during a tx reset %0d",
              partner.dry_outs, partner.delta_dry_outs, partner.header_errors, partner.short_cap_idles, partner.tx_reset_beats);
+    $display("summary: new frames with their kind checked %0d (%0d after a go-back, %0d telling)", partner.order_checks,
+             partner.order_goback_checks, partner.order_telling);
     if (partner.dry_outs > 5) fail($sformatf("%0d dry-outs inside frames in all", partner.dry_outs));
     $display("summary: engine NAKs %0d (beats %0d), partner replays %0d (timer %0d), restarts %0d, engine frames sent %0d",
              partner.engine_naks, partner.engine_nak_beats, partner.replays, partner.timer_replays,
@@ -861,6 +863,10 @@ module mirror_engine_tb;
   endtask
 
   task automatic test_rmw();
+    int telling;
+    int stripe;
+    int last_delta;
+    int waited;
     command_t fresh;
     command_t old;
     cpl_mode = 1;
@@ -885,6 +891,40 @@ module mirror_engine_tb;
     queue_segment(new_command(1'b1, 1'b0), 0);
     queue_stripe(1, 1'b1);
     wait_quiet(30000);
+
+    // Two one-segment stripes and a full one taken into the banks with the link disabled, so
+    // that every frame is offered at once when it comes back. The first stripe's four data
+    // frames and twelve delta frames, each paired with a data frame of the next stripes, end
+    // on its last delta frame, which fills a window of 28 with the commit held. That frame
+    // fails its CRC and is sent again, and the next new frame must then be a data frame,
+    // although the second stripe's deltas are waiting too.
+    telling = partner.order_telling;
+    stripe = stripe_size.size();
+    faults_expected = 1'b1;
+    partner.restart_quiet = 1'b1;
+    reg_write_value(REG_CONTROL, 32'h0);
+    wait_engine_down(200);
+    queue_stripe(1, 1'b1);
+    queue_stripe(1, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    wait_cycles((SOURCES + 2) * SEGMENT_BEATS + 200);
+    partner.credit_out = 8'(DATA_FRAMES + 2 * DELTA_FRAMES);
+    partner.deliver_hold = 1'b1;
+    last_delta = DELTA_KEY_BASE + stripe * DELTA_FRAMES + DELTA_FRAMES - 1;
+    partner.in_target_key = last_delta;
+    partner.in_target_mode = 1;
+    reg_write_value(REG_CONTROL, 32'h1);
+    wait_engine_up(3000);
+    waited = 0;
+    while (!(partner.key_starts.exists(last_delta) && partner.key_starts[last_delta] >= 2) && waited < 20000) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    wait_cycles(200);
+    partner.deliver_hold = 1'b0;
+    partner.credit_out = 8'd32;
+    wait_quiet(30000);
+    if (partner.order_telling == telling) fail("no stripe's last delta frame met the next stripe's deltas and a data frame both waiting");
   endtask
 
   task automatic test_core_reset();

@@ -217,6 +217,7 @@ package mirror_ref_pkg;
   beat_t segment_data[$];
   bit segment_frame_done[$];
   int segment_by_tag[int];
+  realtime segment_open_at[$];
 
   // Stripes
   int stripe_first_segment[$];
@@ -229,6 +230,7 @@ package mirror_ref_pkg;
   int stripe_tags_returned[$];
   bit stripe_sent_twice[$];
   longint stripe_done_time[$];
+  realtime stripe_close_at[$];
   int open_stripe = -1;
   int epoch = 0;
   int epoch_stripes = 0;
@@ -246,6 +248,7 @@ package mirror_ref_pkg;
       stripe_tags_returned.push_back(0);
       stripe_sent_twice.push_back(1'b0);
       stripe_done_time.push_back(-1);
+      stripe_close_at.push_back(-1.0);
       for (int i = 0; i < DELTA_BEATS; i++) begin
         stripe_delta.push_back('0);
       end
@@ -258,6 +261,7 @@ package mirror_ref_pkg;
     stripe = open_stripe;
     segment = segment_command.size();
     segment_command.push_back(command);
+    segment_open_at.push_back($realtime);
     segment_stripe.push_back(stripe);
     segment_position.push_back(stripe_size[stripe]);
     stripe_size[stripe]++;
@@ -300,6 +304,7 @@ package mirror_ref_pkg;
       stripe_delta[stripe * DELTA_BEATS + 3*w + 2] = r;
     end
     stripe_closed[stripe] = 1'b1;
+    stripe_close_at[stripe] = $realtime;
     open_stripe = -1;
   endfunction
 

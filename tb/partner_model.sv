@@ -8,6 +8,12 @@ module partner_model;
   localparam int WINDOW_LIMIT = 32;
   localparam realtime REPLY_SLACK_NS = 1500.0;
 
+  // link_tx pops a descriptor as it sends the START, and the descriptor FIFO holds four, so
+  // the scheduler chose a frame after the START five frames earlier had left. The margin
+  // covers the transmit pipeline and the stripe table's own delays.
+  localparam int ORDER_LOOKBACK = 5;
+  localparam realtime ORDER_MARGIN_NS = 300.0;
+
   // Test controls
   bit checks_on = 1'b0;
   bit check_dry_out = 1'b0;
@@ -39,6 +45,7 @@ module partner_model;
   bit out_blind_nak_hold = 1'b0;
   bit out_fake_ack = 1'b0;
   bit restart_now = 1'b0;
+  bit restart_quiet = 1'b0;
   int release_on_stripe = -1;
   realtime released_at = -1.0;
 
@@ -109,6 +116,18 @@ module partner_model;
   int key_starts[int];
   bit target_end_pending = 1'b0;
   bit payload_fault_pending = 1'b0;
+
+  // Kinds of the engine's new frames around a go-back
+  int order_newest = -1;
+  int order_newest_data = -1;
+  int order_newest_delta = -1;
+  int order_resent = -1;
+  realtime start_times[$];
+  bit order_lost = 1'b0;
+  realtime key_first_at[int];
+  int order_checks = 0;
+  int order_goback_checks = 0;
+  int order_telling = 0;
 
   // Control fields heard from the engine
   bit engine_pause = 1'b0;
@@ -186,6 +205,10 @@ module partner_model;
     tx_open = 1'b0;
     goback = -1;
     restarts++;
+    // A restart flushes frames that never reach us and are then sent for the first time
+    // as replays, which would pass for new ones, unless the test took the link down quiet
+    order_lost = order_lost || !restart_quiet;
+    restart_quiet = 1'b0;
   endfunction
 
   function automatic void come_up();
@@ -293,6 +316,117 @@ module partner_model;
         end
       end
     end
+  endfunction
+
+  // Next frame of each cursor after the newest of its kind, -1 while none is known
+  function automatic int next_data_key(int key);
+    if (key >= 0 && key % DATA_FRAMES != DATA_FRAMES - 1) begin
+      return key + 1;
+    end
+    for (int segment = (key < 0) ? 0 : key / DATA_FRAMES + 1; segment < segment_command.size(); segment++) begin
+      if (!segment_command[segment].parity_only) begin
+        return segment * DATA_FRAMES;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int next_delta_key(int key);
+    int stripe;
+    if (key >= 0 && (key - DELTA_KEY_BASE) % DELTA_FRAMES != DELTA_FRAMES - 1) begin
+      return key + 1;
+    end
+    stripe = (key < 0) ? 0 : key_stripe(key) + 1;
+    return (stripe < stripe_size.size()) ? DELTA_KEY_BASE + stripe * DELTA_FRAMES : -1;
+  endfunction
+
+  // When the scheduler could first take a frame, -1 if not yet. A data frame is offered
+  // when its segment starts, and a delta frame once its stripe is closed and the stripe's
+  // last data frame has been on the link.
+  function automatic realtime offered_at(int key);
+    int stripe;
+    int last;
+    realtime at;
+    if (key < 0) begin
+      return -1.0;
+    end
+    if (key < DELTA_KEY_BASE) begin
+      return segment_open_at[key / DATA_FRAMES];
+    end
+    stripe = key_stripe(key);
+    if (!stripe_closed[stripe]) begin
+      return -1.0;
+    end
+    at = stripe_close_at[stripe];
+    for (int segment = stripe_first_segment[stripe]; segment < stripe_first_segment[stripe] + stripe_size[stripe]; segment++) begin
+      if (!segment_command[segment].parity_only) begin
+        last = segment * DATA_FRAMES + DATA_FRAMES - 1;
+        if (!key_first_at.exists(last)) begin
+          return -1.0;
+        end
+        if (key_first_at[last] > at) begin
+          at = key_first_at[last];
+        end
+      end
+    end
+    return at;
+  endfunction
+
+  // With both cursors offering, a delta frame follows a data frame unless it is of that
+  // data frame's own stripe, and a data frame follows a delta frame
+  function automatic bit delta_follows(bit newest_delta, int newest_stripe, int delta_key);
+    return !newest_delta && key_stripe(delta_key) != newest_stripe;
+  endfunction
+
+  // A new frame's kind follows the newest new frame before it, also across a go-back, since
+  // frames sent again come from replay rows and not from the cursors. A check is telling when
+  // the newest frame is a stripe's last delta frame and the next stripe's deltas are offered,
+  // or when the last frame sent again since the newest would call for the other kind.
+  function automatic void order_check(int key);
+    int data_key;
+    int delta_key;
+    realtime data_at;
+    realtime delta_at;
+    realtime limit;
+    int stripe;
+    bit wanted;
+    data_key = next_data_key(order_newest_data);
+    delta_key = next_delta_key(order_newest_delta);
+    data_at = offered_at(data_key);
+    delta_at = offered_at(delta_key);
+    limit = start_times[0] - ORDER_MARGIN_NS;
+    if (data_at < 0.0 || delta_at < 0.0 || data_at > limit || delta_at > limit) begin
+      return;
+    end
+    order_checks++;
+    stripe = key_stripe(order_newest);
+    wanted = delta_follows(order_newest >= DELTA_KEY_BASE, stripe, delta_key);
+    if (order_resent >= 0) begin
+      order_goback_checks++;
+    end
+    if ((order_newest >= DELTA_KEY_BASE && key_stripe(delta_key) != stripe)
+        || (order_resent >= 0 && delta_follows(order_resent >= DELTA_KEY_BASE, stripe, delta_key) != wanted)) begin
+      order_telling++;
+    end
+    if ((key >= DELTA_KEY_BASE) != wanted) begin
+      fail($sformatf("engine sent %s after its newest frame %s, but %s was due%s", key_name(key), key_name(order_newest),
+                     key_name(wanted ? delta_key : data_key),
+                     (order_resent >= 0) ? $sformatf(" (go-back, last frame sent again: %s)", key_name(order_resent)) : ""));
+    end
+  endfunction
+
+  function automatic void order_new(int key);
+    key_first_at[key] = $realtime;
+    if (checks_on && !line_faults && !order_lost && order_newest >= 0 && start_times.size() > ORDER_LOOKBACK) begin
+      order_check(key);
+    end
+    order_newest = key;
+    if (key >= DELTA_KEY_BASE) begin
+      order_newest_delta = key;
+    end else begin
+      order_newest_data = key;
+    end
+    order_resent = -1;
   endfunction
 
   // Format, pacing, pause and dry-out of the engine's beats as sent
@@ -421,6 +555,10 @@ module partner_model;
     if (k == 32'h1 && control_crc_good(beat)) begin
       if (bytes[0] == CODE_START) begin
         engine_starts++;
+        start_times.push_back($realtime);
+        if (start_times.size() > ORDER_LOOKBACK + 1) begin
+          void'(start_times.pop_front());
+        end
         key = header_key(bytes, reason);
         first_time = 1'b0;
         if (key >= 0) begin
@@ -431,9 +569,11 @@ module partner_model;
               hold_repeat_at = $realtime;
               ack_hold = !ack_release_on_repeat;
             end
+            order_resent = key;
           end else begin
             key_starts[key] = 1;
             first_time = 1'b1;
+            order_new(key);
             if (ack_hold && hold_first_start_at < 0.0) begin
               hold_first_start_at = $realtime;
               hold_first_start_beat = out_count;
