@@ -918,8 +918,8 @@ fourth code no reset or assignment produces. ``make sim`` takes about 13 s for
 all runs, half of it in the 65535-cycle timer of ``bad_start``.
 
 The sign-off command's mutant check catches 28 of 30 mutants over all modules
-and 17 of 20 in control logic at the top, and 28 of 30 and 19 of 20 in the
-lane (CI run of the register slice's landing). The survivors are of the kinds
+and 18 of 20 in control logic at the top (CI run of the frame-order check's
+landing), and 28 of 30 and 19 of 20 in the lane. The survivors are of the kinds
 below, and we believe no port can show them:
 
 * A stripe-table write enable stuck high rewrites the value the entry already

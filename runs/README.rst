@@ -261,6 +261,10 @@ Function runs:
      - scan shift, four-state reset, idle power, strap current and flat timing,
        each failing on its bad input
      - `09 <09-own-checks-layout.rst>`_
+   * - frame-order check
+     - top control mutants 18 of 20 (CI): the scheduler's never-loaded kind of
+       the last new frame is caught by ``rmw``
+     - ``doc/specification.rst``, test plan
 
 Pictures: ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (the routed lane of

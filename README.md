@@ -21,7 +21,7 @@ functional timing, the test-mode net buffered and delay cells at the receive cap
 | steady-state core cycles per full stripe | at most 900 | 897 | `make sim`, workload ([runs/02](runs/02-workload-throughput.rst)) |
 | testbench runs | all pass | 12 of 12, 13 s | `make sim` |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | `signoff run ... --only coverage` |
-| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 28 of 30 / 19 of 20 | `make test` (CI) |
+| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 28 of 30 / 19 of 20 | `make test` (CI) |
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | about 13,500 | 17,089 synthesized, 21,475 routed | [runs/01](runs/01-first-synthesis.rst), [runs/08](runs/08-lane-route.rst) |
 | top cells | about 20,000 (limit 40,000) | 77,614 synthesized, 92,726 placed (open) | [runs/10](runs/10-top-placement-3.rst), run E |
