@@ -97,28 +97,85 @@ Detailed route
 --------------
 
 Detailed routing (12 threads, at most 16 iterations), violations at the end
-of each iteration and its minutes::
+of each iteration and its minutes. A second session on the same build folder
+ran the route stage again from the tree's database and repeated global route
+(20 edges over capacity) and every iteration's count exactly. The minutes are
+that session's::
 
    iteration    0        1       2       3      4      5      6      7      8      9     10    11    12    13    14    15
    violations   143,242  54,438  51,237  3,787  1,593  1,177  1,167  1,153  1,093  1,091  861   581   558   413   391   260
-   minutes      12       10      10      8      5      2      3      5      9      16     12    8     12    23    24    16
+   minutes      12       10      10      9      5      3      4      6      10     18     10    9     13    25    36    14
 
 After iteration 15 the 260 violations are 221 shorts and 39 spacing
-violations on Metal2 to Metal5. Run G had 16 after its iteration 14. The late iterations run
-nearly on one core (CPU time about equal to elapsed time), which points at
-the single crowded window above. The last iteration and the final stage were
-still running when this record landed, so the top's GDS, its sign-off run,
-flat timing and the top's own checks of run H are not in this record.
+violations on Metal2 to Metal5. Run G had 16 after its iteration 14. Of the
+260, 205 lie in one 25 um square, (2,875 to 2,900, 1,575 to 1,600) um, and
+most of those within 5 um of the north-east lane's south-east corner
+(2,879.52, 1,595.16), in the cell-free halo strip below the lane::
 
+   Short Metal3 68   Short Metal4 52   Short Metal5 42   Short Metal2 19
+   spacing Metal4 14   Metal2 7   Metal5 3
+
+The global route's guides put 17, 26, 25 and 13 nets on Metal2 to Metal5
+through the 7.2 um gcell at that corner, against 9, 14, 14 and 15 in a gcell
+of the spine's east end. The lane covers all of that gcell but its lower
+half and a 0.48 um strip on its east side, since the lane's east edge ends
+0.48 um short of the gcell grid.
+
+Iteration 16 stopped at 40% of its work on one core and was still there
+after 55 minutes in the second session (CPU 100% of one core, the log
+unchanged since its 40% line). The first session had also not finished it.
+So neither session has a routed top, a GDS, a sign-off run or the own checks
+on run H's top. The stage now ends after iteration 15
+(``DETAILED_ROUTE_END_ITERATION`` in ``flow/mirror_engine/backend.mk``),
+which leaves the 260 violations above to the sign-off run instead of a stall.
+
+A trial on the globally routed top lowered the capacity of the two east
+corner windows by half with ``set_global_routing_region_adjustment``. That
+command set the layer adjustments back to zero over the whole core, so the
+trial's resources doubled and it ended with 143 edges over capacity, against
+20 for the same script without it. It does not serve as written.
+
+Scratch timing on the global route
+----------------------------------
+
+Two probes on the globally routed top (one corner a session, placement
+parasitics, propagated clocks) looked at what the next run should change.
+Neither changed a flow input.
+
+Functional mode, slow corner. The five worst path-delay endpoints are scan
+data pins of the link's stage words and receive FIFO entries, and each path
+starts at a ``scan_in`` port on the west edge::
+
+   scan_in[24] (in)                             7.30   (input delay 2.6 after the mean core_clk arrival)
+   u_link/u_link_rx/place69129/X (sg13g2_buf_2) 8.58
+   u_link/u_link_rx/place69128/X (sg13g2_buf_2) 9.42
+   u_link/u_link_rx/stage1_word[142]$_DFF_P_/SCD 9.59   slack -2.08 against the 8.0 ns crossing bound
+
+With the ``scan_in`` ports cut from functional timing in the scratch session,
+setup went from -2.08 to -0.64 ns (TNS -16.79 to -10.01 ns). The same figures
+came with every scan data pin cut, so no other scan hop fails. What remains
+are the receive FIFO's entry clock-gate enables and ``overflow_count``
+(-0.64 ns, rx_clk) and the receive slice's output gate (-0.15 ns, core_clk).
+
+Shift mode. scan_clk reaches the core domain's registers 4.25 ns after the
+port and the link's registers 9.6 to 9.8 ns after it at the slow corner, since
+it crosses the die to the clock muxes beside the PHY and then runs down the
+link trees. Hold fails by 5.00 ns slow and 2.51 ns fast on the functional
+inputs of the link's crossings (``g_rd_sync[*].u_sync/stage1`` D from
+``rd_gray``), and removal by 3.06 ns slow at ``u_rx_reset`` from ``rx_rst_n``.
+In shift, ``scan_en`` selects every flop's scan data pin, but the kit's
+``sg13g2_sdfrbpq`` checks on D carry no condition on SCE, so case analysis
+leaves them timed.
 
 Next
 ----
 
-The nets over capacity in that window include the receive capture and stage
-words, so the 864 capture delay cells and the 252 hold buffers added before
-global routing likely crowd it further. Placing the capture's delay cells
-along the PHY's west side instead, away from the lane corner, or giving the
-capture registers a shorter clock branch (design review R7) would take them
-out of the window. The functional timing of scan hops across clocks needs
-either chains that change clock only through lockup latches kept short, or
-a written exception for the SCD pins in functional mode.
+The top needs its routed database first. With the stage ending after
+iteration 15, the route stage takes about 3 hours from the tree. The corner
+window wants the lanes' edges on the 7.2 um gcell grid (the east lanes 0.48
+um further east), or fewer cells at the corner, and that moves the floorplan.
+Functional timing wants ``scan_in`` held by case analysis in the functional
+constraints and freed in the flow, as ``scan_en`` is. Shift mode needs the
+link's clocks balanced against the core's in shift, or its crossings' data
+pins bounded as in the functional mode. Each of these reruns the top from its
+synthesis or floorplan.

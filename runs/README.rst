@@ -221,12 +221,12 @@ did not produce that figure.
      - `14 <14-top-run-G.rst>`_
    * - run H, GDS list, capture delay cells
      - ``mirror_engine``
-     - detailed route, last iteration running at this record
-     - -2.08 (global route, scan hops across clocks)
+     - detailed route, iteration 16 stalled in two sessions
+     - -2.08 (global route, ``scan_in`` ports across clocks)
      - -16.79 (global route)
      - -0.12 slow, -0.01 fast (global route)
      - 20 after 30 passes
-     - 260 (router, iteration 15)
+     - 260 (router, iteration 15), 205 of them at one lane corner
      - -
      - `15 <15-top-run-H.rst>`_
 

@@ -30,9 +30,11 @@ export RX_CAPTURE_DELAY_CELLS = 3
 # Detailed routing
 # Run F's detailed route still had 138 violations after 14 iterations and 3.5 hours, and
 # each round of antenna repair after it routes the whole top again, as would the ECO round
-# (flow/eco.tcl keeps every net's guides). The stage stops after 16 iterations, and the
-# antenna repair after detailed routing is left out: global routing repairs antennas and
-# the block antennas go in before it (flow/block_antennas.tcl), and what is left shows in
-# reports/drt_antennas.log and at sign-off.
-export DETAILED_ROUTE_END_ITERATION = 16
+# (flow/eco.tcl keeps every net's guides). The stage stops after iteration 15: in run H
+# iteration 16 stayed at 40% of its work on one core for over 55 minutes, on the window at
+# the north-east lane's corner (runs/15-top-run-H.rst). The antenna repair after detailed
+# routing is left out: global routing repairs antennas and the block antennas go in before
+# it (flow/block_antennas.tcl), and what is left shows in reports/drt_antennas.log and at
+# sign-off.
+export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

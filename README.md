@@ -12,7 +12,8 @@ lane is routed to GDS, repaired by an ECO round on its routed database, and has 
 sign-off run, rebuilt twice from an empty build folder with the same figures (runs G and H).
 Run H rebuilt the top with a GDS stand-in for the PHY black box, the scan enable held low in
 functional timing, the test-mode net buffered and delay cells at the receive capture
-([runs/15](runs/15-top-run-H.rst)). Neither level is signed off.
+([runs/15](runs/15-top-run-H.rst)), but its detailed route stalled at one lane corner, so the top
+has no GDS yet. Neither level is signed off.
 
 ## Targets and results
 
@@ -31,14 +32,14 @@ functional timing, the test-mode net buffered and delay cells at the receive cap
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | -0.930 ns at 13 clock-gate enables (open) | [runs/11](runs/11-top-layout.rst) |
 | top global route | no overflow | 20 edges over capacity at the north-east lane's corner, run H (none in run G) | [runs/15](runs/15-top-run-H.rst) |
-| top timing after global route | met | setup -2.08 ns (scan hops into SCD pins across clocks; -0.64 ns at the receive FIFO clock-gate enables), hold -0.12 ns slow and -0.01 ns fast, receive capture met, run H (open) | [runs/15](runs/15-top-run-H.rst) |
+| top timing after global route | met | setup -2.08 ns (`scan_in` ports into link scan flops across clocks; -0.64 ns at the receive FIFO clock-gate enables), hold -0.12 ns slow and -0.01 ns fast, receive capture met, run H (open) | [runs/15](runs/15-top-run-H.rst) |
 | lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending`; the same figures from an empty build, runs G and H | [runs/12](runs/12-lane-eco.rst), [runs/15](runs/15-top-run-H.rst) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/12](runs/12-lane-eco.rst) |
 | lane static IR drop | 1% | passes (sign-off ir, final layout) | [runs/12](runs/12-lane-eco.rst) |
 | idle standard-cell power | at most 15% of full load | final lane 40.58% (runs G and H), placed top 31.0% (open) | [runs/14](runs/14-top-run-G.rst), [runs/09](runs/09-own-checks-layout.rst) |
 | PHY analog straps | within the DC current limit | 4.0 times the needed width | [runs/09](runs/09-own-checks-layout.rst) |
 | scan chains | at most 1,500 flops, all flops | lane 856 and 855, top 18 of at most 1,358 plus the lanes' | [runs/09](runs/09-own-checks-layout.rst) |
-| top routing, GDS, flat timing, top sign-off | met | run G: routed, 6 violations after 16 iterations, no GDS, sign-off FAIL (func setup -11.41 ns, hold -1.477 ns, 399 antenna nets, IR 1.83%, drc and lvs not run); run H: 260 violations after iteration 15, GDS and sign-off not yet run (open) | [runs/14](runs/14-top-run-G.rst), [runs/15](runs/15-top-run-H.rst) |
+| top routing, GDS, flat timing, top sign-off | met | run G: routed, 6 violations after 16 iterations, no GDS, sign-off FAIL (func setup -11.41 ns, hold -1.477 ns, 399 antenna nets, IR 1.83%, drc and lvs not run); run H: 260 violations after iteration 15, iteration 16 stalled, no GDS or sign-off run (open) | [runs/14](runs/14-top-run-G.rst), [runs/15](runs/15-top-run-H.rst) |
 
 ## RTL freeze
 
@@ -114,14 +115,18 @@ timing across the levels, which the command does not make. Icarus Verilog runs `
 ## Open
 
 - Run H ([runs/15](runs/15-top-run-H.rst)) rebuilt both levels from an empty build folder. The
-  lane repeated exactly. The top's global route left 20 edges over capacity in one window at the
-  north-east lane's south-east corner, and its detailed route had 260 violations after iteration 15, with one
-  more iteration running, when this landed. The top's GDS, its sign-off run, flat timing and the own checks
-  of the top's layout have not run on run H. Run G's top sign-off misses (runs/14) stand.
-- After global route the top misses setup by 2.08 ns on scan hops into scan-data pins across
-  clocks (the kit's scan flop has no condition on its SCD checks, so `scan_en` held low does
-  not remove them) and by 0.64 ns at the receive FIFO's entry clock-gate enables, and hold by
-  0.12 ns at register-port inputs (slow) and 0.01 ns at output ports (fast).
+  lane repeated exactly, and so did the top's route stage when it ran again in a second session.
+  Global route left 20 edges over capacity in one window at the north-east lane's south-east
+  corner, and detailed route had 260 violations after iteration 15, 205 of them in a 25 um square
+  at that corner. Iteration 16 then stalled on one core in both sessions, so the top has no
+  routed database, GDS, sign-off run, flat timing or own checks of its layout from run H. The
+  route stage now ends after iteration 15. Run G's top sign-off misses (runs/14) stand.
+- After global route the top misses setup by 2.08 ns on paths from the `scan_in` ports on the west
+  edge to the first scan flops of chains in the link, which cross into the link clocks against the
+  8.0 ns bound. Without those ports a scratch session reads -0.64 ns, at the receive FIFO's entry
+  clock-gate enables. Hold misses by 0.12 ns at register-port inputs (slow) and 0.01 ns at output
+  ports (fast). In shift mode the link's registers get the scan clock 5.5 ns after the core's, and
+  hold on the link crossings' data pins misses by 5.0 ns (runs/15).
 - The top is still 4,107.84 x 2,567.46 um around the lane's earlier 1,304.64 um width, not
   the frozen outline below.
 - The top synthesizes to 77,614 cells, nearly four times the plan, most of it FIFO storage in
