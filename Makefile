@@ -19,6 +19,7 @@ include mk/power.mk
 include mk/sta.mk
 include mk/xcheck.mk
 include mk/eco.mk
+include mk/antenna.mk
 
 # Sign-off, one level at a time, the lane first because the top's levels check reads its run,
 # then the project's own checks of the layout: scan shift through every chain of both final

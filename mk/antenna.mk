@@ -1,0 +1,55 @@
+# Process antenna ratios against a stricter copy of the kit's antenna deck
+
+BUILD ?= build
+THREADS ?= 4
+PYTHON_EXE ?= python3
+
+ANTENNA_DIR ?= $(BUILD)/antenna
+ANTENNA_LANE_GDS ?= $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco/6_final.gds
+ANTENNA_TOP_GDS ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/base/6_final.gds
+ANTENNA_CHECK = THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) scripts/antenna_strict.sh
+ANTENNA_CASES = $(ANTENNA_DIR)/cases
+
+.PHONY: antenna-strict antenna-strict-selftest antenna-strict-parity_lane antenna-strict-mirror_engine
+
+# Both levels
+# The kit's deck gives a gate the diode limits when diffusion is anywhere on its net, so it
+# passes a gate whose driver is joined only through a higher metal, as at a hardened level's
+# edge. The strict copy holds a net at each metal step to the no-diode limit (Ant.b, 200)
+# until diffusion is joined to it up to that layer.
+antenna-strict:
+	@status=0; \
+	for level in parity_lane mirror_engine; do \
+	  $(MAKE) --no-print-directory antenna-strict-$$level || status=1; \
+	done; \
+	exit $$status
+
+antenna-strict-parity_lane:
+	@$(ANTENNA_CHECK) $(ANTENNA_LANE_GDS) parity_lane $(ANTENNA_DIR)/parity_lane
+
+antenna-strict-mirror_engine:
+	@$(ANTENNA_CHECK) $(ANTENNA_TOP_GDS) mirror_engine $(ANTENNA_DIR)/mirror_engine
+
+# Cases with one gate each
+# antenna_case: case, expected exit status, rule that must hold an item, deck option
+# Exit 1 is a report with items and 2 a check that could not run, so a failing case must
+# end in 1 and name its rule.
+antenna_case = out=$(ANTENNA_DIR)/selftest/$(1)$(4:--%=.%); \
+  $(ANTENNA_CHECK) $(4) $(ANTENNA_CASES)/$(1).gds $(1) $$out; result=$$?; \
+  if [ $$result -ne $(2) ]; then \
+    echo "$(1): exit $$result, must be $(2)"; status=1; \
+  elif [ -n "$(3)" ] && ! grep -q '^ *$(3) *[1-9]' $$out/summary.txt; then \
+    echo "$(1): no item in $(3)"; status=1; \
+  fi; \
+  echo
+
+antenna-strict-selftest:
+	$(PYTHON_EXE) tests/cases/antenna/make_cases.py $(ANTENNA_CASES)
+	@status=0; \
+	$(call antenna_case,bad,1,Ant.b_Metal1); \
+	$(call antenna_case,good,0); \
+	$(call antenna_case,upper,1,Ant.b_Metal1); \
+	echo "The kit's own deck on upper, which it must pass:"; \
+	$(call antenna_case,upper,0,,--stock); \
+	if [ $$status -eq 0 ]; then echo "antenna strict selftest: PASS"; else echo "antenna strict selftest: FAIL"; fi; \
+	exit $$status
