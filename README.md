@@ -79,10 +79,11 @@ The project's own checks of the layout:
     make power-top        # idle against workload standard-cell power (power-lane for the lane)
     make supply-current   # the PHY's VDDA and VSSA straps against the DC current limits
     make flat-timing      # the top over the lanes' netlists and parasitics, both modes and corners
+    make antenna-strict   # antenna ratios of both GDS, with no diode counted before its metal joins
 
 Each has a target that runs it on its bad input under `tests/cases/` and expects the failure
 (`scan-shift-faults`, `xcheck-faults`, `idle-power-bad-input`, `supply-current-bad-input`,
-`flat-timing-bad-input`), and the ECO round refuses a database with an open net
+`flat-timing-bad-input`, `antenna-strict-selftest`), and the ECO round refuses a database with an open net
 (`eco-bad-input`).
 
 `build/` holds every result and is not part of the repository.
@@ -95,7 +96,7 @@ sign-off command that judges each level against `signoff/NAME.limits.toml`. Only
 from it is a sign-off. The project's own scripts (`scripts/check_floorplan.tcl`,
 `flow/flow_checks.tcl` and the checks above) cover the floorplan and scan targets, the flow's
 constraint, macro and supply checks, scan shift, reset values, idle power, strap current and flat
-timing across the levels, which the command does not make. Icarus Verilog runs `make xcheck`.
+timing across the levels, and antenna ratios where a driver joins only through a higher metal, which the command does not make. Icarus Verilog runs `make xcheck`.
 
 ## Layout of the repository
 
