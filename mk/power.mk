@@ -145,7 +145,7 @@ SUPPLY_CURRENTS = VDDA 0.080 VSSA 0.080 VDD:u_phy 0.025 VSS:u_phy 0.025
 SUPPLY_TECH_LEF = $(POWER_PLATFORM)/lef/sg13g2_tech.lef
 
 supply-current:
-	DB=$(SUPPLY_DB) SUPPLY_TECH_LEF=$(SUPPLY_TECH_LEF) SUPPLY_CURRENTS="$(SUPPLY_CURRENTS)" \
+	DB=$(SUPPLY_DB) TECH_LEF=$(SUPPLY_TECH_LEF) SUPPLY_CURRENTS="$(SUPPLY_CURRENTS)" \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_supply_current.tcl
 
 # Bad inputs, each of which must fail for its own reason
@@ -175,7 +175,7 @@ idle-power-bad-input:
 
 supply-current-bad-input:
 	@$(call power_expect_failure,vdda_strap_narrow,DB=$(POWER_CASE_STRAP)/mirror_engine.def LEFS=views/mirror_link_phy.lef \
-	  SUPPLY_TECH_LEF=$(SUPPLY_TECH_LEF) SUPPLY_CURRENTS="VDDA 0.080 VSSA 0.080" \
+	  TECH_LEF=$(SUPPLY_TECH_LEF) SUPPLY_CURRENTS="VDDA 0.080 VSSA 0.080" \
 	  openroad -exit -no_init -threads $(THREADS) scripts/check_supply_current.tcl,SUPPLY CURRENT FAIL: 1 wires)
 
 .PHONY: idle-power-bad-input supply-current-bad-input
