@@ -229,6 +229,26 @@ did not produce that figure.
      - 260 (router, iteration 15), 205 of them at one lane corner
      - -
      - `15 <15-top-run-H.rst>`_
+   * - run H, route ended after iteration 15
+     - ``mirror_engine``
+     - final database, GDS, sign-off FAIL
+     - -2.584 (sign-off, ``scan_in`` ports across clocks); -2.380 (flat)
+     - -95.84 (sign-off, 230 endpoints)
+     - -0.376 slow, -0.143 fast (sign-off func); -5.205 (shift)
+     - 20 after 30 passes
+     - 260 (router); 113 shorts, 38 spacing (sign-off routing)
+     - 2,626,263 (sign-off)
+     - `16 <16-top-run-H-final.rst>`_
+   * - scratch lane at the frozen width, SRAM input diodes
+     - ``parity_lane``
+     - final, GDS, sign-off FAIL (not used)
+     - -2.161 (sign-off); -1.241 before the ECO round
+     - -166.9
+     - +0.051
+     - 0
+     - 0 (sign-off drc passes)
+     - 318,840 (sign-off)
+     - `16 <16-top-run-H-final.rst>`_
 
 Function runs:
 
@@ -267,5 +287,5 @@ Function runs:
      - ``doc/specification.rst``, test plan
 
 Pictures: ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
-databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (the routed lane of
-``runs/08``).
+databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` and
+``mirror_engine.route.png`` (final layouts of run H, ``make route-pictures``).

@@ -5,15 +5,14 @@ cache segments to the partner controller over an eight-lane serial link and send
 parity deltas of each stripe with them, computed over GF(2^8) in four hardened parity lanes of four
 512x64 SRAMs each. It is built in IHP SG13G2 at 115 MHz around a black-box link PHY.
 
-![placed top](runs/mirror_engine.place.small.png)
+![routed top](runs/mirror_engine.route.small.png)
 
 The design has its full RTL, testbench and protocol models, and its RTL is frozen. The parity
 lane is routed to GDS, repaired by an ECO round on its routed database, and has had a whole
 sign-off run, rebuilt twice from an empty build folder with the same figures (runs G and H).
-Run H rebuilt the top with a GDS stand-in for the PHY black box, the scan enable held low in
-functional timing, the test-mode net buffered and delay cells at the receive capture
-([runs/15](runs/15-top-run-H.rst)), but its detailed route stalled at one lane corner, so the top
-has no GDS yet. Neither level is signed off.
+Run H's top is routed to a GDS with 260 routing violations left at one lane corner, and has had
+a sign-off run and the project's own checks ([runs/16](runs/16-top-run-H-final.rst)). Neither
+level is signed off.
 
 ## Targets and results
 
@@ -36,10 +35,13 @@ has no GDS yet. Neither level is signed off.
 | lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending`; the same figures from an empty build, runs G and H | [runs/12](runs/12-lane-eco.rst), [runs/15](runs/15-top-run-H.rst) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/12](runs/12-lane-eco.rst) |
 | lane static IR drop | 1% | passes (sign-off ir, final layout) | [runs/12](runs/12-lane-eco.rst) |
-| idle standard-cell power | at most 15% of full load | final lane 40.58% (runs G and H), placed top 31.0% (open) | [runs/14](runs/14-top-run-G.rst), [runs/09](runs/09-own-checks-layout.rst) |
-| PHY analog straps | within the DC current limit | 4.0 times the needed width | [runs/09](runs/09-own-checks-layout.rst) |
-| scan chains | at most 1,500 flops, all flops | lane 856 and 855, top 18 of at most 1,358 plus the lanes' | [runs/09](runs/09-own-checks-layout.rst) |
-| top routing, GDS, flat timing, top sign-off | met | run G: routed, 6 violations after 16 iterations, no GDS, sign-off FAIL (func setup -11.41 ns, hold -1.477 ns, 399 antenna nets, IR 1.83%, drc and lvs not run); run H: 260 violations after iteration 15, iteration 16 stalled, no GDS or sign-off run (open) | [runs/14](runs/14-top-run-G.rst), [runs/15](runs/15-top-run-H.rst) |
+| idle standard-cell power | at most 15% of full load | final lane 40.58% (runs G and H), final top 47.09% (run H) (open) | [runs/14](runs/14-top-run-G.rst), [runs/16](runs/16-top-run-H-final.rst) |
+| PHY analog straps | within the DC current limit | final top: 4.0 times the needed width, 3.84 at the PHY's VDD and VSS pieces (run H) | `make supply-current`, [runs/16](runs/16-top-run-H-final.rst) |
+| scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, every chain shifts (run H) | `make scan-shift`, [runs/16](runs/16-top-run-H-final.rst) |
+| top routing and GDS | no violation | run H: GDS with 260 violations after iteration 15; at sign-off 248 (210 short, 38 spacing), 231 of them at the north-east lane's corner (open) | [runs/16](runs/16-top-run-H-final.rst) |
+| top sign-off | `SIGNOFF PASS` | run H: FAIL in routing, lvs (9 shorts), antenna (375 nets), ir (1.83%), parasitics (33 serial nets), slack (func setup -2.584 ns from `scan_in`, func hold -0.376 ns, shift hold -5.205 ns), clocks and electrical; drc not finished within the session, so no `--record` | [runs/16](runs/16-top-run-H-final.rst) |
+| flat timing across the levels | met | run H: func setup -2.380 ns, hold -0.375 ns slow and -0.144 ns fast, shift hold -5.208 ns; PHY interface and receive capture met at both corners (open) | `make flat-timing`, [runs/16](runs/16-top-run-H-final.rst) |
+| antenna ratios, strict reading | at most 200 | run H: lane 14 SRAM input gates, worst 249.2; top 901 gates, worst 1,064.4 (open) | `make antenna-strict`, [runs/16](runs/16-top-run-H-final.rst) |
 
 ## RTL freeze
 
@@ -115,19 +117,16 @@ timing across the levels, and antenna ratios where a driver joins only through a
 
 ## Open
 
-- Run H ([runs/15](runs/15-top-run-H.rst)) rebuilt both levels from an empty build folder. The
-  lane repeated exactly, and so did the top's route stage when it ran again in a second session.
-  Global route left 20 edges over capacity in one window at the north-east lane's south-east
-  corner, and detailed route had 260 violations after iteration 15, 205 of them in a 25 um square
-  at that corner. Iteration 16 then stalled on one core in both sessions, so the top has no
-  routed database, GDS, sign-off run, flat timing or own checks of its layout from run H. The
-  route stage now ends after iteration 15. Run G's top sign-off misses (runs/14) stand.
-- After global route the top misses setup by 2.08 ns on paths from the `scan_in` ports on the west
-  edge to the first scan flops of chains in the link, which cross into the link clocks against the
-  8.0 ns bound. Without those ports a scratch session reads -0.64 ns, at the receive FIFO's entry
-  clock-gate enables. Hold misses by 0.12 ns at register-port inputs (slow) and 0.01 ns at output
-  ports (fast). In shift mode the link's registers get the scan clock 5.5 ns after the core's, and
-  hold on the link crossings' data pins misses by 5.0 ns (runs/15).
+- Run H's top ([runs/16](runs/16-top-run-H-final.rst)) is routed with 260 violations left after
+  detailed-route iteration 15, 205 of them in a 25 um square at the north-east lane's south-east
+  corner, where global route already had its 20 edges over capacity. The lane's east edge ends
+  0.48 um short of the 7.2 um gcell grid there.
+- Its sign-off run fails in routing, lvs, antenna, ir, parasitics, slack, clocks and electrical.
+  Functional setup misses by 2.584 ns on hops from the `scan_in` ports on the west edge into the
+  link's first scan flops, which the functional constraints bound at 8.0 ns as crossings, and
+  functional hold by 0.376 ns in the receive path. In shift mode the link's registers get the
+  scan clock about 5 ns after the core's (port skew 4.342 ns), so hold on the link crossings'
+  data pins misses by 5.2 ns. The kit's scan flop checks its D pin whatever SCE is.
 - The top is still 4,107.84 x 2,567.46 um around the lane's earlier 1,304.64 um width, not
   the frozen outline below.
 - The top synthesizes to 77,614 cells, nearly four times the plan, most of it FIFO storage in
@@ -136,10 +135,16 @@ timing across the levels, and antenna ratios where a driver joins only through a
   [runs/12](runs/12-lane-eco.rst)). It misses setup by 0.695 ns at sign-off (-1.859 ns before
   the round) and hold by 0.030 ns at six SRAM data inputs, with 26 slew and 34 capacitance pins
   left at the slow corner and five SRAM outputs over their 64 fF limit at the fast one.
-- Idle power is 40.58% in the final lane and 31.0% at the placed top against 15%.
+- A scratch build of the lane at the frozen width, with a diode at each SRAM input that a signal
+  drives, routed clean and passed the strict antenna check, but its ECO round took setup from
+  -1.241 to -2.144 ns (sign-off -2.161 ns). The round's fanout repair moved a net's far gates to
+  a new buffer and left their antenna diodes on the old net (runs/16). That lane is not in the
+  repository's flow yet.
+- Idle power is 40.58% in the final lane and 47.09% at the final top against 15%.
 - The lane's timing views are written from constraints that give every input, the clock
   included, a driving cell, so each arc carries that cell's delay and the top reads hold from
-  the lane more kindly than flat timing will.
+  the lane more kindly than flat timing will. Sign-off's sdc check wants that driving cell in
+  the mode constraints, so the views need constraints of their own.
 - The commit-retention reset is `core_rst_n | tx_rst_n` from two domains
   (`rtl/mirror_link.sv`). If the core reset is released on the edge where the transmit reset is
   asserted, the OR can pulse low and clear the commit number. Sign-off does not judge
