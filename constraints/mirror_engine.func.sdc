@@ -22,6 +22,10 @@ set_case_analysis 0 [get_ports test_mode]
 # times to the shift budget (flow/mirror_engine/flow.sdc), counted as a functional path
 # (-11.41 ns at the slow corner in run G).
 set_case_analysis 0 [get_ports scan_en]
+# The scan inputs carry nothing in functional operation. The kit's scan flop checks its
+# SCD pin whatever SCE is, so without this the hops from the west-edge ports into the
+# link's first scan flops counted as crossings (-2.08 ns at the slow corner, run H).
+set_case_analysis 0 [get_ports scan_in*]
 # The timer's clock network ignores case analysis, so the muxes' core_clk inputs are
 # also cut here, or every link flop counts as clocked by core_clk as well.
 set_disable_timing -from A1 -to X [get_cells {u_tx_clock_mux/u_mux u_rx_clock_mux/u_mux}]

@@ -28,6 +28,22 @@ proc block_antenna_place {block master pin net x y name} {
   [$diode findITerm [$pin getName]] connect $net
 }
 
+proc block_antenna_tied {net} {
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SRAM inputs
+# The SRAM's LEF gives its inputs' gate areas, but the kit's deck read strictly still
+# finds its input gates over the ratio where the driver joins only above Metal3. With
+# ANTENNA_BLOCK_INPUTS_ONLY each input gets a diode, except where a tie cell drives it,
+# and the outputs none, since the LEF gives their diffusion.
+set inputs_only [expr {[info exists ::env(ANTENNA_BLOCK_INPUTS_ONLY)] && $::env(ANTENNA_BLOCK_INPUTS_ONLY)}]
+
 set count_inputs 0
 set count_gates 0
 set index 0
@@ -47,6 +63,9 @@ foreach inst [$block getInsts] {
       continue
     }
     set io [[$iterm getMTerm] getIoType]
+    if {$inputs_only && ($io ne "INPUT" || [block_antenna_tied $net])} {
+      continue
+    }
     if {$io eq "INPUT"} {
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]

@@ -49,7 +49,8 @@ parity_lane_floorplan_inputs = flow/make_tracks.tcl flow/fastroute.tcl flow/tapc
   flow/scan_replace.tcl $(wildcard flow/parity_lane/macros.tcl flow/parity_lane/pdn.tcl)
 parity_lane_place_inputs = $(PLACE_HOOKS) $(wildcard flow/parity_lane/pins.tcl)
 parity_lane_cts_inputs = flow/backend.mk flow/post_cts.tcl
-parity_lane_route_inputs = flow/backend.mk flow/global_route.tcl
+parity_lane_route_inputs = flow/backend.mk flow/global_route.tcl flow/parity_lane/pre_global_route.tcl \
+  flow/block_antennas.tcl
 parity_lane_final_inputs = flow/backend.mk
 
 # The top's synthesis reads the lane as a black box, so only the lane's ports reach its

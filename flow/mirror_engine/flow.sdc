@@ -13,3 +13,7 @@ source $::env(FUNC_SDC)
 # is free again and its paths get the shift budget
 unset_case_analysis [get_ports scan_en]
 set_max_delay 28.0 -from [get_ports scan_en]
+
+# The scan inputs likewise, for the hold repair of the chains' first hops
+unset_case_analysis [get_ports scan_in*]
+set_max_delay 28.0 -from [get_ports scan_in*]

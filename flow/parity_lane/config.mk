@@ -11,11 +11,12 @@ export LEVEL_SDC = $(SDC_FILE)
 
 # Floorplan
 # The lane is 960.12 um tall, which holds two facing pairs of banks (191.34 um each, 10 um
-# halos, 70 um pin channels). Its width follows from the measured standard-cell area after
-# placement repair (287,800 um2 with tie and repair cells): at 52% that needs 553,500 um2
-# of core outside the banks and their halos (804.48 x 211.34 um each), so the core is
-# (553,500 + SOURCES x 170,020) / 952.56 um wide, rounded up to the site width.
-LANE_CELL_AREA = 287800
+# halos, 70 um pin channels). Its width follows from the measured standard-cell area at
+# the RTL freeze (316,078 um2 in the final lane, with the tree, repair and tie cells): at
+# 52% that needs 607,842 um2 of core outside the banks and their halos (804.48 x 211.34 um
+# each), so the core is (607,842 + SOURCES x 170,020) / 952.56 um wide, rounded up to the
+# site width.
+LANE_CELL_AREA = 316078
 LANE_UTILIZATION = 0.52
 LANE_BANKS := $(shell sed -n 's/.*int SOURCES = \([0-9]*\);.*/\1/p' $(PROJECT_ROOT)/rtl/mirror_engine_pkg.sv)
 LANE_CORE_WIDTH := $(shell awk 'BEGIN { width = ($(LANE_CELL_AREA) / $(LANE_UTILIZATION) + $(LANE_BANKS) * 804.48 * 211.34) / 952.56; printf "%.2f", 0.48 * int(width / 0.48 + 0.999) }')
