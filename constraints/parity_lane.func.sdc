@@ -11,9 +11,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Drivers and loads
-# The clock port gets no driving cell. The lane's timing views are written from these
-# constraints, and the tool counts a clock port's driving cell into every arc of the view.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.015 [all_outputs]
 
 # Requests from the scheduler and ingest

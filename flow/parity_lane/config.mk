@@ -30,7 +30,11 @@ export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 
 # Placement
+# The placer judges congestion by the global router's estimate. At the frozen width its
+# default estimate kept inflating cells for five rounds, to +78%, and the placer then
+# diverged (GPL-0307); with the router's estimate it settled at +51%.
 export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -routability_use_grt
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
