@@ -90,6 +90,10 @@ if {$blocks == 0} {
 }
 puts "block_antennas: $count_inputs diodes at block inputs, $count_gates at gates driven by blocks, $blocks blocks"
 
-detailed_placement
-check_placement
-global_connect
+# A caller that legalizes the diodes itself (the ECO round, flow/eco.tcl, which keeps the
+# other cells where they are) sets block_antennas_legalize to 0.
+if {![info exists block_antennas_legalize] || $block_antennas_legalize} {
+  detailed_placement
+  check_placement
+  global_connect
+}

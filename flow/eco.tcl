@@ -120,6 +120,23 @@ foreach pin [slow_clock_pins] {
   incr clock_repairs
 }
 
+# Antenna diodes at block pins (flow/block_antennas.tcl) are taken out for the repair and
+# put back after it at the pins on the nets that then drive them. Left in, a diode stays on
+# its old net when fanout repair hands the block's pin to a new buffer, so the old driver
+# keeps a wire to the far pin: on the lane, 633 fF on an sg13g2_buf_1 and setup from
+# -1.241 to -2.144 ns.
+set diodes_removed 0
+if {[env_var_exists_and_non_empty ANTENNA_BLOCKS]} {
+  foreach inst [$block getInsts] {
+    if {[string match block_antenna_* [$inst getName]]
+        && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      odb::dbInst_destroy $inst
+      incr diodes_removed
+    }
+  }
+}
+puts "ECO: $diodes_removed block antenna diodes taken out"
+
 # Repair on the extracted wires
 # Buffers are kept, because the incremental global router fails to merge the routes of
 # the two nets when one is removed (GRT-0703).
@@ -127,10 +144,17 @@ repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold -skip_buffer_removal
 
+if {$diodes_removed > 0} {
+  set block_antennas_legalize 0
+  source [file join [file dirname [file normalize [info script]]] block_antennas.tcl]
+}
+
 # Legalize the new and resized cells only
+# The block antenna diodes are new cells too, although they take their old names again.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$diodes_removed > 0 && [string match block_antenna_* $name]} continue
   if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

@@ -1,6 +1,8 @@
 # ECO round on a routed level (flow/eco.tcl), then the final report and GDS from its result
 #
-# Uses the stage macros of mk/flow.mk (orfs, results, STAMPS, SETTINGS, content-check).
+# Uses the stage macros of mk/flow.mk (orfs_stage, results, STAMPS, SETTINGS, content-check).
+# The round reads the final stage's settings (flow/<level>/backend.mk or final.mk where a
+# level has them), so that it knows the level's antenna blocks and GDS inputs.
 # The round reads ECO_FROM's final database and writes FLOW_VARIANT ECO_TO beside it, so
 # a second round is 'make parity_lane-eco ECO_FROM=eco ECO_TO=eco2'.
 
@@ -27,7 +29,7 @@ eco_source_stamp = $(call STAMPS,$(1))/$(if $(filter base,$(ECO_FROM)),final,$(E
 eco_orfs = ECO_DB=$(2)/6_final.odb ECO_SDC=$(2)/6_final.sdc \
   ECO_RC_SLOW="$(ECO_RC_SLOW)" ECO_RC_FAST="$(ECO_RC_FAST)" ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
   ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_CLOCK_SIZES="$(ECO_CLOCK_SIZES)" \
-  $(call orfs,$(1)) FLOW_VARIANT=$(3)
+  $(call orfs_stage,$(1),final) FLOW_VARIANT=$(3)
 
 # One round of one level: $(1) level
 # The round fails when detailed routing leaves a violation or an open net, so a stamp
@@ -35,7 +37,7 @@ eco_orfs = ECO_DB=$(2)/6_final.odb ECO_SDC=$(2)/6_final.sdc \
 # round's 6_1_fill.odb, and its constraints go on unchanged as 6_final.sdc.
 define eco_round
 $(call STAMPS,$(1))/$(ECO_TO).sum: content-check $(call SETTINGS,$(1)) flow/backend.mk flow/eco.tcl mk/eco.mk \
-    $(call eco_source_stamp,$(1))
+    flow/block_antennas.tcl $(call stage_files,$(1),final) $(call eco_source_stamp,$(1))
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out content-check,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

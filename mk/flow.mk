@@ -145,19 +145,40 @@ LANE_FINAL = $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco
 LANE_FINAL_STAMP = $(BUILD)/parity_lane/stamps/eco.done
 LANE_VIEW_FILES = $(foreach file,parity_lane.lef parity_lane_slow.lib parity_lane_fast.lib parity_lane_typ.lib,$(call results,parity_lane)/$(file))
 
-$(BUILD)/parity_lane/stamps/abstract.done: $(LANE_FINAL_STAMP)
+#
+# write_timing_model counts the clock port's driving cell into every arc, which the top's
+# own clock tree then drives a second time, so the views come from the stage's constraints
+# without the driving cell on core_clk: a copy named <stage>_views beside the stage's
+# database (scripts/views_sdc.sh), which ORFS's abstract script then reads. The mode
+# constraints keep the driving cell, since sign-off's sdc check asks for one on every
+# input.
+views_source = scripts/views_sdc.sh $(1) $(2) core_clk
+
+$(BUILD)/parity_lane/stamps/abstract.done: $(LANE_FINAL_STAMP) scripts/views_sdc.sh
+	$(call views_source,$(LANE_FINAL),6_final)
 	for corner in slow fast typ; do \
-	  $(call orfs,parity_lane) FLOW_VARIANT=$(notdir $(LANE_FINAL)) ABSTRACT_SOURCE=6_final \
+	  $(call orfs,parity_lane) FLOW_VARIANT=$(notdir $(LANE_FINAL)) ABSTRACT_SOURCE=6_views \
 	    CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	cp $(addprefix $(LANE_FINAL)/,$(notdir $(LANE_VIEW_FILES))) $(call results,parity_lane)/
 	sha256sum $(LANE_VIEW_FILES) > $@
 
-$(BUILD)/parity_lane/stamps/early_abstract.done: $(BUILD)/parity_lane/stamps/place.done
+$(BUILD)/parity_lane/stamps/early_abstract.done: $(BUILD)/parity_lane/stamps/place.done scripts/views_sdc.sh
+	$(call views_source,$(call results,parity_lane),3_place)
 	for corner in slow fast typ; do \
-	  $(call orfs,parity_lane) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(call orfs,parity_lane) ABSTRACT_SOURCE=3_views CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
 	sha256sum $(LANE_VIEW_FILES) > $@
+
+# Bad input: constraints without the clock port's driving cell, which the script must refuse
+views-sdc-bad-input: scripts/views_sdc.sh tests/cases/views_sdc/3_place.sdc
+	rm -rf $(BUILD)/views_sdc_case && mkdir -p $(BUILD)/views_sdc_case
+	cp tests/cases/views_sdc/3_place.sdc $(BUILD)/views_sdc_case/
+	touch $(BUILD)/views_sdc_case/3_place.odb
+	scripts/views_sdc.sh $(BUILD)/views_sdc_case 3_place core_clk; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "views-sdc-bad-input: refused as expected"; \
+	  else echo "views-sdc-bad-input: exit $$status, expected 1"; exit 1; fi
+.PHONY: views-sdc-bad-input
 
 parity_lane-abstract: $(BUILD)/parity_lane/stamps/abstract.done
 parity_lane-early-abstract: $(BUILD)/parity_lane/stamps/early_abstract.done

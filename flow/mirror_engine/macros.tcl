@@ -26,12 +26,30 @@ proc size_of {name} {
 }
 
 # Lanes
+# The lanes' edges are set against global routing's gcell grid, 7.2 um squares (15 Metal2
+# pitches) from the die's origin. A lane edge that leaves a gcell only a sliver free makes
+# that gcell's capacity almost nil while the wires along the edge still need it: in run H
+# the north-east lane's east edge ended 0.48 um short of a grid line and the south-east
+# lane's pin edge 0.54 um short of one, and global routing's 20 edges over capacity and
+# 238 of the 248 detailed routing violations sat at those two corners. So:
+# - the east lanes' east edge, along the link column, is on a grid line nearest to where
+#   the west column and the channel put it, and the west lanes follow at the channel's
+#   width (the west column changes by 3.6 um at most);
+# - each pin edge, facing the spine, reaches LANE_OVERHANG past a grid line into the
+#   spine's gcells, so that the pins (0.72 um deep) stand in a gcell that is free but for
+#   that strip. The south lanes stand just above the core's bottom and the north lanes
+#   just below its top, within their halos.
+set gcell 7.2
+set overhang 1.08
 lassign [size_of u_lane_nw] lane_width lane_height
-set west_x [expr {$core_left + [snap $::env(WEST_COLUMN) 0.48]}]
-set east_x [expr {$west_x + $lane_width + [snap $::env(LANE_CHANNEL) 0.48]}]
+set channel [snap $::env(LANE_CHANNEL) 0.48]
+set east_edge [snap [expr {$core_left + [snap $::env(WEST_COLUMN) 0.48] + 2 * $lane_width + $channel}] $gcell]
+set east_x [expr {$east_edge - $lane_width}]
+set west_x [expr {$east_x - $channel - $lane_width}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set north_y [expr {$core_bottom + 3.78 * floor(($core_top - $lane_height - $core_bottom) / 3.78)}]
-set south_y $core_bottom
+set south_y [snap [expr {$gcell * ceil(($core_bottom + $lane_height - $overhang) / $gcell) + $overhang - $lane_height}] 0.005]
+set north_y [snap [expr {$gcell * floor(($core_top - $lane_height + $overhang) / $gcell) - $overhang}] 0.005]
+puts [format "Lanes: west x %.3f, east x %.3f, south y %.3f, north y %.3f um" $west_x $east_x $south_y $north_y]
 
 place_macro -macro_name u_lane_nw -location [list $west_x $north_y] -orientation R0
 place_macro -macro_name u_lane_ne -location [list $east_x $north_y] -orientation MY
