@@ -22,11 +22,12 @@ include mk/eco.mk
 include mk/antenna.mk
 
 # Sign-off, one level at a time, the lane first because the top's levels check reads its run,
-# then the project's own checks of the layout: scan shift through every chain of both final
-# netlists, the four-state reset check, the idle power ratio at both levels, the PHY supply
-# straps' current, the flat timing across the hierarchy and the strict antenna ratios of both
-# GDS. Each runs even when an earlier one failed, and the target fails if any did.
-OWN_CHECKS := scan-shift xcheck power-lane power-top supply-current flat-timing antenna-strict
+# then the project's own checks of the layout: the lane's utilization on its final layout,
+# scan shift through every chain of both final netlists, the four-state reset check, the idle
+# power ratio at both levels, the PHY supply straps' current, the flat timing across the
+# hierarchy and the strict antenna ratios of both GDS. Each runs even when an earlier one
+# failed, and the target fails if any did.
+OWN_CHECKS := check-lane-utilization scan-shift xcheck power-lane power-top supply-current flat-timing antenna-strict
 
 # Each level's run records its figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= 4

@@ -212,6 +212,13 @@ check-floorplan: $(call STAMPS,parity_lane)/place.done $(call STAMPS,mirror_engi
 	done
 .PHONY: check-floorplan
 
+# The lane's utilization by the plan's definition, tree, repair and tie cells in, on its
+# final layout
+check-lane-utilization: $(LANE_FINAL_STAMP)
+	CHECK_LEVEL=parity_lane CHECK_STAGE=final CHECK_DB=$(abspath $(LANE_FINAL))/6_final.odb \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+.PHONY: check-lane-utilization
+
 # Whole stages, the lane ahead of the top
 synth: parity_lane-synth mirror_engine-synth
 floorplan: parity_lane-floorplan mirror_engine-floorplan

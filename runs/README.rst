@@ -249,6 +249,36 @@ did not produce that figure.
      - 0 (sign-off drc passes)
      - 318,840 (sign-off)
      - `16 <16-top-run-H-final.rst>`_
+   * - run H, complete sign-off run with ``--record``
+     - ``mirror_engine``
+     - sign-off OPEN, every miss listed
+     - -2.584 (sign-off)
+     - -95.84 (sign-off)
+     - -0.376 slow (func); -5.205 (shift)
+     - -
+     - 25 markers (sign-off drc), 9 shorts (lvs)
+     - 2,626,340 (sign-off)
+     - `17 <17-top-signoff-and-gcell-trial.rst>`_
+   * - next run's lane: ECO round with diodes moved
+     - ``parity_lane``
+     - ECO round, views (no sign-off run)
+     - -1.642 (ECO report); -1.470 before the round
+     - -174.3
+     - +0.054
+     - 0
+     - 0 (router)
+     - -
+     - `17 <17-top-signoff-and-gcell-trial.rst>`_
+   * - trial top, lanes on the gcell grid
+     - ``mirror_engine``
+     - global route
+     - -3.21 (global route, receive clock behind the mux wire)
+     - -64.74 (global route)
+     - -3.13 (global route, receive capture)
+     - 0
+     - not run
+     - -
+     - `17 <17-top-signoff-and-gcell-trial.rst>`_
 
 Function runs:
 
@@ -288,4 +318,5 @@ Function runs:
 
 Pictures: ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` and
-``mirror_engine.route.png`` (final layouts of run H, ``make route-pictures``).
+``mirror_engine.route.png`` (final layouts of run H, ``make route-pictures``),
+``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).

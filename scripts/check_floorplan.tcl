@@ -1,7 +1,8 @@
 # Floorplan and scan targets on a placed database
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl with CHECK_LEVEL (parity_lane or
 # mirror_engine), CHECK_DB (a placed .odb) and, for a database from global placement,
-# CHECK_STAGE=global. The level's flow settings are read from
+# CHECK_STAGE=global; CHECK_STAGE=final for the final layout, where alone the lane's
+# utilization is judged. The level's flow settings are read from
 # flow/LEVEL/config.mk. Prints one PASS or FAIL line a rule and exits 1 on any FAIL.
 
 set level $::env(CHECK_LEVEL)
@@ -14,6 +15,9 @@ set failures 0
 # After global placement only (CHECK_STAGE=global), cells still overlap and keep-outs are
 # left to the legalized database.
 set legalized [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
+# The plan's lane utilization counts the clock tree, repair and tie cells, so it is judged
+# on the final layout only (CHECK_STAGE=final); at earlier stages it is printed as SKIP.
+set final_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 
 proc keepout_result {count rule detail} {
   global legalized
@@ -244,8 +248,12 @@ if {$level eq "parity_lane"} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / $free}]
-  result [expr {abs($utilization - 52.0) <= 3.0}] utilization \
-    [format "%.1f%% of %.0f um2 outside the banks and halos (target 52%% within 3)" $utilization $free]
+  set detail [format "%.1f%% of %.0f um2 outside the banks and halos (target 52%% within 3)" $utilization $free]
+  if {$final_stage} {
+    result [expr {abs($utilization - 52.0) <= 3.0}] utilization $detail
+  } else {
+    puts [format "SKIP %-22s %s, before the tree and repairs; judged on the final layout" utilization $detail]
+  }
 
   # Banks: one column of facing pairs, MX below R0, 70 um pin channels, clear halos
   set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [macros]]

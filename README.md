@@ -11,8 +11,14 @@ The design has its full RTL, testbench and protocol models, and its RTL is froze
 lane is routed to GDS, repaired by an ECO round on its routed database, and has had a whole
 sign-off run, rebuilt twice from an empty build folder with the same figures (runs G and H).
 Run H's top is routed to a GDS with 260 routing violations left at one lane corner, and has had
-a sign-off run and the project's own checks ([runs/16](runs/16-top-run-H-final.rst)). Neither
-level is signed off.
+a complete sign-off run and the project's own checks ([runs/16](runs/16-top-run-H-final.rst),
+[runs/17](runs/17-top-signoff-and-gcell-trial.rst)). Neither level is signed off.
+
+The flow in this repository is the next run's, one step past the recorded layouts: the lane at
+the frozen outline, the ECO round's antenna diodes, the lane's views without the clock port's
+driving cell, and the lanes set on the gcell grid. It has built the lane to its repaired layout
+and a trial top through global route with no overflow ([runs/17](runs/17-top-signoff-and-gcell-trial.rst)).
+The layouts, pictures and figures below are run H's, made by commit 116545b's flow.
 
 ## Targets and results
 
@@ -25,12 +31,12 @@ level is signed off.
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | about 13,500 | 17,089 synthesized, 21,475 routed | [runs/01](runs/01-first-synthesis.rst), [runs/08](runs/08-lane-route.rst) |
 | top cells | about 20,000 (limit 40,000) | 77,614 synthesized, 92,726 placed (open) | [runs/10](runs/10-top-placement-3.rst), run E |
-| lane utilization | 52% | 52.4% placed (1,304.64 x 960.12 um) | [runs/03](runs/03-lane-placement.rst) |
+| lane utilization | 52% | 52.4% placed (1,304.64 x 960.12 um); 52.3% in the next run's final lane at the frozen 1,361.76 x 960.12 um, tree and repairs in | [runs/03](runs/03-lane-placement.rst), `make check-lane-utilization` ([runs/17](runs/17-top-signoff-and-gcell-trial.rst)) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | -0.930 ns at 13 clock-gate enables (open) | [runs/11](runs/11-top-layout.rst) |
-| top global route | no overflow | 20 edges over capacity at the north-east lane's corner, run H (none in run G) | [runs/15](runs/15-top-run-H.rst) |
+| top global route | no overflow | 20 edges over capacity at the north-east lane's corner, run H (none in run G); none in the trial top on the gcell-aligned floorplan, whose receive clock then misses setup by 3.21 ns and hold by 3.13 ns behind an unbuffered clock mux wire (open) | [runs/15](runs/15-top-run-H.rst), [runs/17](runs/17-top-signoff-and-gcell-trial.rst) |
 | top timing after global route | met | setup -2.08 ns (`scan_in` ports into link scan flops across clocks; -0.64 ns at the receive FIFO clock-gate enables), hold -0.12 ns slow and -0.01 ns fast, receive capture met, run H (open) | [runs/15](runs/15-top-run-H.rst) |
 | lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending`; the same figures from an empty build, runs G and H | [runs/12](runs/12-lane-eco.rst), [runs/15](runs/15-top-run-H.rst) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/12](runs/12-lane-eco.rst) |
@@ -39,7 +45,8 @@ level is signed off.
 | PHY analog straps | within the DC current limit | final top: 4.0 times the needed width, 3.84 at the PHY's VDD and VSS pieces (run H) | `make supply-current`, [runs/16](runs/16-top-run-H-final.rst) |
 | scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, every chain shifts (run H) | `make scan-shift`, [runs/16](runs/16-top-run-H-final.rst) |
 | top routing and GDS | no violation | run H: GDS with 260 violations after iteration 15; at sign-off 248 (210 short, 38 spacing), 231 of them at the north-east lane's corner (open) | [runs/16](runs/16-top-run-H-final.rst) |
-| top sign-off | `SIGNOFF PASS` | run H: FAIL in routing, lvs (9 shorts), antenna (375 nets), ir (1.83%), parasitics (33 serial nets), slack (func setup -2.584 ns from `scan_in`, func hold -0.376 ns, shift hold -5.205 ns), clocks and electrical; drc not finished within the session, so no `--record` | [runs/16](runs/16-top-run-H-final.rst) |
+| top sign-off | `SIGNOFF PASS` | run H, complete run with `--record`: OPEN, 19 groups pass; open: routing (248), drc (25 Metal spacing markers at the east lanes' corners), lvs (9 shorts), antenna (375 nets), ir (1.83%), parasitics (33 serial nets), slack (func setup -2.584 ns from `scan_in`, func hold -0.376 ns, shift hold -5.205 ns), clocks, electrical, size and levels | [runs/16](runs/16-top-run-H-final.rst), [runs/17](runs/17-top-signoff-and-gcell-trial.rst) |
+| top DRC, LVS | clean | run H: drc 25 markers (M2.b 9, M3.b 1, M4.b 13, M5.b 2), lvs 9 shorts (open) | [runs/17](runs/17-top-signoff-and-gcell-trial.rst) |
 | flat timing across the levels | met | run H: func setup -2.380 ns, hold -0.375 ns slow and -0.144 ns fast, shift hold -5.208 ns; PHY interface and receive capture met at both corners (open) | `make flat-timing`, [runs/16](runs/16-top-run-H-final.rst) |
 | antenna ratios, strict reading | at most 200 | run H: lane 14 SRAM input gates, worst 249.2; top 901 gates, worst 1,064.4 (open) | `make antenna-strict`, [runs/16](runs/16-top-run-H-final.rst) |
 
@@ -76,6 +83,7 @@ lane's area.
 
 The project's own checks of the layout:
 
+    make check-lane-utilization  # the lane's utilization by the plan's definition, final layout
     make scan-shift       # shift a pattern through every chain of each level's final netlist
     make xcheck           # four-state reset check of the top's netlist in Icarus
     make power-top        # idle against workload standard-cell power (power-lane for the lane)
@@ -86,7 +94,9 @@ The project's own checks of the layout:
 Each has a target that runs it on its bad input under `tests/cases/` and expects the failure
 (`scan-shift-faults`, `xcheck-faults`, `idle-power-bad-input`, `supply-current-bad-input`,
 `flat-timing-bad-input`, `antenna-strict-selftest`), and the ECO round refuses a database with an open net
-(`eco-bad-input`).
+(`eco-bad-input`). The script that writes the constraints of the lane's views refuses constraints
+without a driving cell on the clock port (`views-sdc-bad-input`, in CI). `scripts/grt_slack.tcl`
+prints a globally routed level's worst slacks, for judging a trial at that stage.
 
 `build/` holds every result and is not part of the repository.
 
@@ -120,35 +130,42 @@ timing across the levels, and antenna ratios where a driver joins only through a
 - Run H's top ([runs/16](runs/16-top-run-H-final.rst)) is routed with 260 violations left after
   detailed-route iteration 15, 205 of them in a 25 um square at the north-east lane's south-east
   corner, where global route already had its 20 edges over capacity. The lane's east edge ends
-  0.48 um short of the 7.2 um gcell grid there.
+  0.48 um short of the 7.2 um gcell grid there. The flow now sets the lanes' edges against that
+  grid, and the trial top's global route had no overflow; it has not been routed in detail.
 - Its sign-off run fails in routing, lvs, antenna, ir, parasitics, slack, clocks and electrical.
   Functional setup misses by 2.584 ns on hops from the `scan_in` ports on the west edge into the
   link's first scan flops, which the functional constraints bound at 8.0 ns as crossings, and
   functional hold by 0.376 ns in the receive path. In shift mode the link's registers get the
   scan clock about 5 ns after the core's (port skew 4.342 ns), so hold on the link crossings'
   data pins misses by 5.2 ns. The kit's scan flop checks its D pin whatever SCE is.
-- The top is still 4,107.84 x 2,567.46 um around the lane's earlier 1,304.64 um width, not
-  the frozen outline below.
+- Run H's top is still 4,107.84 x 2,567.46 um around the lane's earlier 1,304.64 um width. The
+  flow now builds the frozen outline below, which only the trial top has reached, to global route.
 - The top synthesizes to 77,614 cells, nearly four times the plan, most of it FIFO storage in
   flip-flops.
 - The lane's final layout is the ECO round's on the routed lane (`make parity_lane-eco`,
   [runs/12](runs/12-lane-eco.rst)). It misses setup by 0.695 ns at sign-off (-1.859 ns before
   the round) and hold by 0.030 ns at six SRAM data inputs, with 26 slew and 34 capacitance pins
   left at the slow corner and five SRAM outputs over their 64 fF limit at the fast one.
-- A scratch build of the lane at the frozen width, with a diode at each SRAM input that a signal
-  drives, routed clean and passed the strict antenna check, but its ECO round took setup from
-  -1.241 to -2.144 ns (sign-off -2.161 ns). The round's fanout repair moved a net's far gates to
-  a new buffer and left their antenna diodes on the old net (runs/16). That lane is not in the
-  repository's flow yet.
+- The lane at the frozen width, with a diode at each SRAM input that a signal drives, routes
+  clean in the repository's flow. Its ECO round now takes the diodes out for its repair and puts
+  them back at the pins, but still takes setup from -1.470 to -1.642 ns, since it repairs on
+  placement estimates for the nets it changes ([runs/17](runs/17-top-signoff-and-gcell-trial.rst)).
+  That lane has had no sign-off run.
+- In the trial top on the gcell-aligned floorplan the receive clock mux stands about 800 um from
+  its tree's root buffers and drives that wire alone (0.69 pF, 1.41 ns slew), so the receive
+  registers get their clock about 3 ns late: setup -3.21 ns, hold -3.13 ns at the capture
+  registers, recovery -3.19 ns at global route. The mux needs a fixed place beside the PHY's
+  clock pins and a buffered trunk before the next top is routed.
 - Idle power is 40.58% in the final lane and 47.09% at the final top against 15%.
-- The lane's timing views are written from constraints that give every input, the clock
-  included, a driving cell, so each arc carries that cell's delay and the top reads hold from
-  the lane more kindly than flat timing will. Sign-off's sdc check wants that driving cell in
-  the mode constraints, so the views need constraints of their own.
+- Run H's lane views were written from constraints with a driving cell on the clock port, so
+  their arcs carry that cell's delay. The flow now writes them without it
+  (`scripts/views_sdc.sh`); no top has been timed on such views yet.
 - The commit-retention reset is `core_rst_n | tx_rst_n` from two domains
   (`rtl/mirror_link.sv`). If the core reset is released on the edge where the transmit reset is
   asserted, the OR can pulse low and clear the commit number. Sign-off does not judge
   reset-domain crossings, and no testbench run drives that case.
-- `make signoff` has not run to its end from a clean checkout. Runs G and H ran its steps target
-  by target from an empty build folder. `signoff/pending` lists the open items with their
+- `make signoff` has not run to its end from a clean checkout: the lane takes about an hour, the
+  top about five hours to GDS at 12 threads and its sign-off an hour and a half, more than one
+  session. Runs G and H ran its steps target by target from an empty build folder, on commit
+  116545b's flow and before it. `signoff/pending` lists the open items with their
   figures.
