@@ -103,6 +103,12 @@ layout::
    PASS bank_halos             0 cells within 10 um of a bank
    check_floorplan parity_lane: PASS
 
+Judged as final, the same lane's placed database (before the tree) fails as it
+should::
+
+   FAIL utilization            47.8% of 608743 um2 outside the banks and halos (target 52% within 3)
+   check_floorplan parity_lane: FAIL (1)
+
 The next run's trial top
 ------------------------
 
@@ -157,10 +163,43 @@ PHY's clock pins, with the tree's trunk buffered from it, before the next top is
 routed. The picture of the trial at global route is
 ``runs/mirror_engine.trial-grt.png``.
 
+Second trial: buffers on the long clock wires
+---------------------------------------------
+
+``repair_clock_nets -max_wire_length 300`` after the tree, 300 um being the
+tree's own buffer distance, found 2,116 clock wires longer than that and put
+3,499 buffers into them (on placement parasitics it had taken setup from -0.71
+to -0.20 ns and hold from -1.21 to -0.60 ns). The trial top ran again from the
+clock tree, at 6 threads, on the same placement; global route took 39 minutes
+and ended::
+
+   Metal2          835917        443451           53.05%             0 /  2 / 10
+   Metal3         1443888        813069           56.31%             1 /  0 /  8
+   Metal4         1009126        261606           25.92%             0 /  1 /  1
+   Metal5         1511628        434890           28.77%             1 /  0 /  5
+   Total          4971280       1966404           39.56%             2 /  3 / 24
+
+``scripts/grt_slack.tcl``::
+
+                                      first trial   second trial
+   worst setup (ns)                   -3.21         -1.82  (u_rx_fifo entry 14 clock-gate enable)
+   setup TNS (ns)                    -64.74        -27.98
+   worst hold (ns)                    -3.13         -0.42
+   recovery at u_rx_reset_seen (ns)   -3.19         -0.73
+   edges over capacity                 0             24
+
+So the buffers mend most of the receive clock's lateness, but their wires bring
+back overflow. Of the 23 gcells in the congestion report, 16 are at the
+north-east lane's south-east corner (x 2,966 to 3,002 um, y 1,598 to 1,642 um),
+one is at the south-east lane's corner (2,988, 965 um), and 6 are at the PHY's
+corners. That setting is not in the flow on main. The next step is narrower: a
+fixed place for the two clock muxes and a buffered trunk from each to its tree,
+judged at global route again.
+
 What was not run
 ----------------
 
-The trial top was not routed. Neither the lane above nor the trial top had a
+Neither trial top was routed in detail. Neither the lane above nor the trial top had a
 sign-off run. ``make signoff`` has not run end to end from a clean checkout: the
 lane takes about an hour, the top about five hours to GDS at 12 threads (runs/16)
 and its sign-off an hour and a half, which is more than one session.

@@ -279,6 +279,16 @@ did not produce that figure.
      - not run
      - -
      - `17 <17-top-signoff-and-gcell-trial.rst>`_
+   * - trial top, long clock wires buffered (not in the flow)
+     - ``mirror_engine``
+     - global route
+     - -1.82 (global route, receive FIFO clock-gate enable)
+     - -27.98 (global route)
+     - -0.42 (global route)
+     - 24
+     - not run
+     - -
+     - `17 <17-top-signoff-and-gcell-trial.rst>`_
 
 Function runs:
 

@@ -154,8 +154,10 @@ timing across the levels, and antenna ratios where a driver joins only through a
 - In the trial top on the gcell-aligned floorplan the receive clock mux stands about 800 um from
   its tree's root buffers and drives that wire alone (0.69 pF, 1.41 ns slew), so the receive
   registers get their clock about 3 ns late: setup -3.21 ns, hold -3.13 ns at the capture
-  registers, recovery -3.19 ns at global route. The mux needs a fixed place beside the PHY's
-  clock pins and a buffered trunk before the next top is routed.
+  registers, recovery -3.19 ns at global route. Buffering every clock wire over 300 um after the tree
+  took that to setup -1.82 ns and hold -0.42 ns, but brought back 24 edges over capacity at the
+  lane and PHY corners, so it is not in the flow. The mux needs a fixed place and a buffered trunk
+  before the next top is routed.
 - Idle power is 40.58% in the final lane and 47.09% at the final top against 15%.
 - Run H's lane views were written from constraints with a driving cell on the clock port, so
   their arcs carry that cell's delay. The flow now writes them without it
