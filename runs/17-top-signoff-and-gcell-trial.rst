@@ -202,4 +202,4 @@ What was not run
 Neither trial top was routed in detail. Neither the lane above nor the trial top had a
 sign-off run. ``make signoff`` has not run end to end from a clean checkout: the
 lane takes about an hour, the top about five hours to GDS at 12 threads (runs/16)
-and its sign-off an hour and a half, which is more than one session.
+and its sign-off an hour and a half, about seven and a half hours in all.

@@ -167,7 +167,7 @@ timing across the levels, and antenna ratios where a driver joins only through a
   asserted, the OR can pulse low and clear the commit number. Sign-off does not judge
   reset-domain crossings, and no testbench run drives that case.
 - `make signoff` has not run to its end from a clean checkout: the lane takes about an hour, the
-  top about five hours to GDS at 12 threads and its sign-off an hour and a half, more than one
-  session. Runs G and H ran its steps target by target from an empty build folder, on commit
+  top about five hours to GDS at 12 threads and its sign-off an hour and a half, about
+  seven and a half hours in all. Runs G and H ran its steps target by target from an empty build folder, on commit
   116545b's flow and before it. `signoff/pending` lists the open items with their
   figures.
