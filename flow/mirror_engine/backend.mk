@@ -14,6 +14,13 @@ export LEGALIZE_ARGS = $(DETAIL_PLACEMENT_ARGS)
 # settings are the common ones (flow/backend.mk).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
   -distance_between_buffers 300 -apply_ndr none -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# The link clocks' trunks from their muxes to their trees get a buffer every 300 um
+# (flow/mirror_engine/clock_trunks.tcl).
+export CLOCK_TRUNK_LENGTH = 300
+# The link clock muxes stay where placement put them, beside the PHY's clock pins, through
+# the tree (flow/mirror_engine/pre_cts.tcl); one further than LINK_MUX_REACH um stops it.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_cts.tcl
+export LINK_MUX_REACH = 150
 
 # Repair after the tree and at global routing works on the worst 10% of the failing
 # endpoints, and after the tree stops after CTS_REPAIR_ITERATIONS moves, so that each
