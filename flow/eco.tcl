@@ -140,6 +140,10 @@ puts "ECO: $diodes_removed block antenna diodes taken out"
 # Repair on the extracted wires
 # Buffers are kept, because the incremental global router fails to merge the routes of
 # the two nets when one is removed (GRT-0703).
+# Slew and capacitance repair on placement estimates, with margins for the longer routes
+# (ECO_CAP_MARGIN, ECO_SLEW_MARGIN in mk/eco.mk)
+set ::env(CAP_MARGIN) $::env(ECO_CAP_MARGIN)
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold -skip_buffer_removal

@@ -21,6 +21,15 @@ ECO_CLOCK_SLEW = 0.18
 ECO_CLOCK_BUFFER = sg13g2_buf_4
 ECO_CLOCK_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
+# Margins of the round's slew and capacitance repair
+# The round repairs on placement estimates for the nets that it changes, and their routes
+# then come out longer: on the frozen-width lane it left fanout4753, a sg13g2_buf_1 of its
+# own, driving 586 fF of routed wire against the 300 fF limit with a 3.7 ns transition,
+# on the lane's worst setup path (-1.655 ns at sign-off, runs/18). Repair to 60% of the
+# capacitance limit and 70% of the slew limit leaves room for the routes.
+ECO_CAP_MARGIN = 40
+ECO_SLEW_MARGIN = 30
+
 eco_results = $(abspath $(BUILD))/$(1)/results/ihp-sg13g2/$(1)/$(2)
 eco_source_stamp = $(call STAMPS,$(1))/$(if $(filter base,$(ECO_FROM)),final,$(ECO_FROM)).done
 
@@ -29,6 +38,7 @@ eco_source_stamp = $(call STAMPS,$(1))/$(if $(filter base,$(ECO_FROM)),final,$(E
 eco_orfs = ECO_DB=$(2)/6_final.odb ECO_SDC=$(2)/6_final.sdc \
   ECO_RC_SLOW="$(ECO_RC_SLOW)" ECO_RC_FAST="$(ECO_RC_FAST)" ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
   ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) ECO_CLOCK_SIZES="$(ECO_CLOCK_SIZES)" \
+  ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   $(call orfs_stage,$(1),final) FLOW_VARIANT=$(3)
 
 # One round of one level: $(1) level
