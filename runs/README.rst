@@ -289,6 +289,46 @@ did not produce that figure.
      - not run
      - -
      - `17 <17-top-signoff-and-gcell-trial.rst>`_
+   * - lane from an empty build folder (commit 4b5ceab)
+     - ``parity_lane``
+     - ECO round, views, sign-off run (not recorded)
+     - -1.655 (sign-off)
+     - -168.5 (sign-off)
+     - +0.054 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 318,620 (sign-off)
+     - `18 <18-clock-mux-and-eco-margins.rst>`_
+   * - lane, ECO round with repair margins
+     - ``parity_lane``
+     - ECO round, views, sign-off run (not recorded)
+     - -0.517 (sign-off); -0.520 (ECO report)
+     - -40.67 (sign-off)
+     - +0.002 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 324,880 (sign-off)
+     - `18 <18-clock-mux-and-eco-margins.rst>`_
+   * - trial top, muxes FIRM, trunks and tree branches buffered
+     - ``mirror_engine``
+     - global route
+     - -3.33 (global route, receive capture to decode)
+     - -62.07 (global route)
+     - -1.31 (global route, receive FIFO)
+     - 0
+     - not run
+     - -
+     - `18 <18-clock-mux-and-eco-margins.rst>`_
+   * - trial top, muxes FIRM, trunks buffered (the flow)
+     - ``mirror_engine``
+     - global route
+     - -1.07 (global route, receive ``nak_seq``)
+     - -14.98 (global route)
+     - -0.29 (global route, scan ``SCD`` pins)
+     - 0
+     - not run
+     - -
+     - `18 <18-clock-mux-and-eco-margins.rst>`_
 
 Function runs:
 

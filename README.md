@@ -14,11 +14,14 @@ Run H's top is routed to a GDS with 260 routing violations left at one lane corn
 a complete sign-off run and the project's own checks ([runs/16](runs/16-top-run-H-final.rst),
 [runs/17](runs/17-top-signoff-and-gcell-trial.rst)). Neither level is signed off.
 
-The flow in this repository is the next run's, one step past the recorded layouts: the lane at
-the frozen outline, the ECO round's antenna diodes, the lane's views without the clock port's
-driving cell, and the lanes set on the gcell grid. It has built the lane to its repaired layout
-and a trial top through global route with no overflow ([runs/17](runs/17-top-signoff-and-gcell-trial.rst)).
-The layouts, pictures and figures below are run H's, made by commit 116545b's flow.
+The flow in this repository is one step past the recorded layouts: the lane at the frozen
+outline, the ECO round's antenna diodes and repair margins, the lane's views without the clock
+port's driving cell, the lanes set on the gcell grid, and the link clock muxes held beside the
+PHY with buffered trunks. It has built the lane to its repaired layout (setup -0.517 ns at
+sign-off) and a trial top through global route with no overflow, setup -1.07 ns and hold
+-0.29 ns ([runs/17](runs/17-top-signoff-and-gcell-trial.rst),
+[runs/18](runs/18-clock-mux-and-eco-margins.rst)). The layouts, pictures and figures below are
+run H's, made by commit 116545b's flow, unless a row names a later run.
 
 ## Targets and results
 
@@ -36,9 +39,9 @@ The layouts, pictures and figures below are run H's, made by commit 116545b's fl
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | -0.930 ns at 13 clock-gate enables (open) | [runs/11](runs/11-top-layout.rst) |
-| top global route | no overflow | 20 edges over capacity at the north-east lane's corner, run H (none in run G); none in the trial top on the gcell-aligned floorplan, whose receive clock then misses setup by 3.21 ns and hold by 3.13 ns behind an unbuffered clock mux wire (open) | [runs/15](runs/15-top-run-H.rst), [runs/17](runs/17-top-signoff-and-gcell-trial.rst) |
+| top global route | no overflow | 20 edges over capacity at the north-east lane's corner, run H (none in run G); none in the trial tops on the gcell-aligned floorplan; with the link clock muxes held beside the PHY and their trunks buffered, setup -1.07 ns and hold -0.29 ns there (open) | [runs/15](runs/15-top-run-H.rst), [runs/17](runs/17-top-signoff-and-gcell-trial.rst), [runs/18](runs/18-clock-mux-and-eco-margins.rst) |
 | top timing after global route | met | setup -2.08 ns (`scan_in` ports into link scan flops across clocks; -0.64 ns at the receive FIFO clock-gate enables), hold -0.12 ns slow and -0.01 ns fast, receive capture met, run H (open) | [runs/15](runs/15-top-run-H.rst) |
-| lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending`; the same figures from an empty build, runs G and H | [runs/12](runs/12-lane-eco.rst), [runs/15](runs/15-top-run-H.rst) |
+| lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending`; the same figures from an empty build, runs G and H. The flow's lane at the frozen outline, not recorded: setup -0.517 ns, hold met, 20 slew and 8 capacitance pins, one clock pin at 175 ps against 150 (clocks fails) | [runs/12](runs/12-lane-eco.rst), [runs/15](runs/15-top-run-H.rst), [runs/18](runs/18-clock-mux-and-eco-margins.rst) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/12](runs/12-lane-eco.rst) |
 | lane static IR drop | 1% | passes (sign-off ir, final layout) | [runs/12](runs/12-lane-eco.rst) |
 | idle standard-cell power | at most 15% of full load | final lane 40.58% (runs G and H), final top 47.09% (run H) (open) | [runs/14](runs/14-top-run-G.rst), [runs/16](runs/16-top-run-H-final.rst) |
@@ -147,17 +150,18 @@ timing across the levels, and antenna ratios where a driver joins only through a
   the round) and hold by 0.030 ns at six SRAM data inputs, with 26 slew and 34 capacitance pins
   left at the slow corner and five SRAM outputs over their 64 fF limit at the fast one.
 - The lane at the frozen width, with a diode at each SRAM input that a signal drives, routes
-  clean in the repository's flow. Its ECO round now takes the diodes out for its repair and puts
-  them back at the pins, but still takes setup from -1.470 to -1.642 ns, since it repairs on
-  placement estimates for the nets it changes ([runs/17](runs/17-top-signoff-and-gcell-trial.rst)).
-  That lane has had no sign-off run.
-- In the trial top on the gcell-aligned floorplan the receive clock mux stands about 800 um from
-  its tree's root buffers and drives that wire alone (0.69 pF, 1.41 ns slew), so the receive
-  registers get their clock about 3 ns late: setup -3.21 ns, hold -3.13 ns at the capture
-  registers, recovery -3.19 ns at global route. Buffering every clock wire over 300 um after the tree
-  took that to setup -1.82 ns and hold -0.42 ns, but brought back 24 edges over capacity at the
-  lane and PHY corners, so it is not in the flow. The mux needs a fixed place and a buffered trunk
-  before the next top is routed.
+  clean in the repository's flow. Its ECO round takes the diodes out for its repair and puts
+  them back at the pins, and repairs slew and capacitance with margins for the routes that its
+  estimates leave out: setup after the round -0.520 ns (against -1.642 ns without the margins),
+  and at sign-off (not recorded) setup -0.517 ns, hold met, 20 slew and 8 capacitance pins, and
+  one clock pin at 175 ps against 150 ps at the typical corner, which the round itself slowed
+  and which was not traced ([runs/18](runs/18-clock-mux-and-eco-margins.rst)).
+- The tree builder moved the receive clock mux about 800 um from the PHY's pin towards its
+  sinks, and the trial top of runs/17 missed setup by 3.21 ns and hold by 3.13 ns at global
+  route. The muxes are now held where placement put them, beside the PHY, and their trunks to
+  the trees get a buffer every 300 um: at global route setup -1.07 ns, hold -0.29 ns, recovery
+  met, no overflow ([runs/18](runs/18-clock-mux-and-eco-margins.rst)). No top with them has been
+  routed in detail yet.
 - Idle power is 40.58% in the final lane and 47.09% at the final top against 15%.
 - Run H's lane views were written from constraints with a driving cell on the clock port, so
   their arcs carry that cell's delay. The flow now writes them without it
@@ -166,8 +170,9 @@ timing across the levels, and antenna ratios where a driver joins only through a
   (`rtl/mirror_link.sv`). If the core reset is released on the edge where the transmit reset is
   asserted, the OR can pulse low and clear the commit number. Sign-off does not judge
   reset-domain crossings, and no testbench run drives that case.
-- `make signoff` has not run to its end from a clean checkout: the lane takes about an hour, the
-  top about five hours to GDS at 12 threads and its sign-off an hour and a half, about
-  seven and a half hours in all. Runs G and H ran its steps target by target from an empty build folder, on commit
-  116545b's flow and before it. `signoff/pending` lists the open items with their
-  figures.
+- `make signoff` has not run to its end from a clean checkout. A run of it from a fresh clone
+  and an empty build folder started on commit 7f6fc79 ([runs/18](runs/18-clock-mux-and-eco-margins.rst));
+  the lane takes about an hour at 4 threads and repeats bit for bit, the top about five hours to
+  GDS at 12 threads and its sign-off an hour and a half. Runs G and H ran its steps target by
+  target from an empty build folder, on commit 116545b's flow and before it. `signoff/pending`
+  lists the open items with their figures.
