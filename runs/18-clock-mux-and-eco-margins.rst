@@ -189,6 +189,25 @@ the transmit trunk, 6 on the receive one) and the worst paths are:
 Global route took 13 min 50 s with 21 extra iterations and ended without
 overflow.
 
+The trial top in detail
+-----------------------
+
+The flow's trial top of the previous part (muxes FIRM, trunks buffered, on the
+lane's views from before the ECO round's margins) went on from its global route
+through ORFS's ``do-5_2_route`` at 10 threads. Detailed routing ended with no
+violation after 14 iterations in 1 h 29 min 35 s; run H's took 3 h 40 min at
+12 threads and stopped after iteration 15 with 260, most of them at the
+north-east lane's corner. The violations after each iteration::
+
+   150,775  59,067  54,657  3,554  542  271  156  140  95  82  19  7  7  0
+
+against run H's 143,242, 54,438, 51,237, 3,787, 1,593, 1,177, 1,167 and so on
+(runs/15). The gcell-aligned lane edges of runs/17 therefore settled the corner
+windows in detailed routing too. The trial's routed database was not extracted
+or timed, its antennas were not checked, and it had no fill, GDS or ECO round:
+it served to judge the floorplan. ``mirror_engine.trial-route.png`` is its
+layout (``scripts/layout_picture.py`` on the DEF of ``5_2_route.odb``).
+
 The clean-checkout sign-off run
 -------------------------------
 
@@ -200,6 +219,36 @@ hold repair added 6,952 buffers and left -1.279 ns at the receive capture
 registers for the next stage's delay cells, and global route ended without
 overflow after 23 extra iterations (10 min 38 s). It was stopped in detailed
 routing's first iteration at 17:40, when the ECO round's margins changed the
-lane. The same clone, pulled to commit 7f6fc79, ran ``make signoff`` again
-from 17:41: the lane's ECO round and views again, then the top from its tree.
-The run's end is recorded in the next record.
+lane. The same clone, pulled to commit 7f6fc79, ran ``make signoff`` again from
+17:41. The lane's ECO round and views ran again (26 detailed-routing
+iterations, 0 violations, the same report as the trial above: setup -0.520 ns).
+Since the lane's views changed, the top ran again from synthesis: placement
+18:49 to 19:08, the tree in 3 min 17 s (the muxes FIRM 67.2 and 78.3 um from
+their pins, setup +0.007 ns after the tree's repair, whose hold repair added
+6,544 buffers and left -1.338 ns at the receive capture registers for the next
+stage's delay cells), and global route without overflow after 15 extra
+iterations (7 min 18 s). ``scripts/grt_slack.tcl`` on its ``5_1_grt.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - worst setup (ns)
+     - worst hold (ns)
+   * - ``core_clk``
+     - -0.44 (``u_ingest/spare[111]``)
+     - -0.35 (``u_tx_reset_seen/stage1`` ``SCD``)
+   * - ``rx_clk``
+     - -0.01 (receive FIFO clock-gate enable)
+     - -0.19 (receive FIFO ``SCD``)
+   * - ``tx_clk``
+     - +0.01 (data FIFO clock-gate enable)
+     - +0.02
+   * - recovery, removal
+     - +0.79 (``u_rx_reset_seen``), +2.56
+     - +0.19
+
+Setup TNS is -0.97 ns. The run was stopped at 19:33 in detailed routing's first
+iteration, since the landing ends every job before routing could end. Its build
+folder keeps every stage up to the tree, stamped by content, so ``make
+signoff`` in it goes on from the top's routing.

@@ -329,6 +329,26 @@ did not produce that figure.
      - not run
      - -
      - `18 <18-clock-mux-and-eco-margins.rst>`_
+   * - the same trial top, detailed route
+     - ``mirror_engine``
+     - detailed route (not extracted)
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router, 14 iterations)
+     - -
+     - `18 <18-clock-mux-and-eco-margins.rst>`_
+   * - clean-checkout run (commit 7f6fc79), top
+     - ``mirror_engine``
+     - global route (stopped in detailed route)
+     - -0.44 (global route, ``u_ingest``)
+     - -0.97 (global route)
+     - -0.35 (global route, scan ``SCD`` pin)
+     - 0
+     - not run
+     - -
+     - `18 <18-clock-mux-and-eco-margins.rst>`_
 
 Function runs:
 
@@ -366,7 +386,8 @@ Function runs:
        the last new frame is caught by ``rmw``
      - ``doc/specification.rst``, test plan
 
-Pictures: ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
+Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
+detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` and
 ``mirror_engine.route.png`` (final layouts of run H, ``make route-pictures``),
 ``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).

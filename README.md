@@ -47,7 +47,7 @@ run H's, made by commit 116545b's flow, unless a row names a later run.
 | idle standard-cell power | at most 15% of full load | final lane 40.58% (runs G and H), final top 47.09% (run H) (open) | [runs/14](runs/14-top-run-G.rst), [runs/16](runs/16-top-run-H-final.rst) |
 | PHY analog straps | within the DC current limit | final top: 4.0 times the needed width, 3.84 at the PHY's VDD and VSS pieces (run H) | `make supply-current`, [runs/16](runs/16-top-run-H-final.rst) |
 | scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, every chain shifts (run H) | `make scan-shift`, [runs/16](runs/16-top-run-H-final.rst) |
-| top routing and GDS | no violation | run H: GDS with 260 violations after iteration 15; at sign-off 248 (210 short, 38 spacing), 231 of them at the north-east lane's corner (open) | [runs/16](runs/16-top-run-H-final.rst) |
+| top routing and GDS | no violation | run H: GDS with 260 violations after iteration 15; at sign-off 248 (210 short, 38 spacing), 231 of them at the north-east lane's corner (open); the flow's trial top: detailed route with 0 violations after 14 iterations, no GDS yet | [runs/16](runs/16-top-run-H-final.rst), [runs/18](runs/18-clock-mux-and-eco-margins.rst) |
 | top sign-off | `SIGNOFF PASS` | run H, complete run with `--record`: OPEN, 19 groups pass; open: routing (248), drc (25 Metal spacing markers at the east lanes' corners), lvs (9 shorts), antenna (375 nets), ir (1.83%), parasitics (33 serial nets), slack (func setup -2.584 ns from `scan_in`, func hold -0.376 ns, shift hold -5.205 ns), clocks, electrical, size and levels | [runs/16](runs/16-top-run-H-final.rst), [runs/17](runs/17-top-signoff-and-gcell-trial.rst) |
 | top DRC, LVS | clean | run H: drc 25 markers (M2.b 9, M3.b 1, M4.b 13, M5.b 2), lvs 9 shorts (open) | [runs/17](runs/17-top-signoff-and-gcell-trial.rst) |
 | flat timing across the levels | met | run H: func setup -2.380 ns, hold -0.375 ns slow and -0.144 ns fast, shift hold -5.208 ns; PHY interface and receive capture met at both corners (open) | `make flat-timing`, [runs/16](runs/16-top-run-H-final.rst) |
@@ -160,8 +160,11 @@ timing across the levels, and antenna ratios where a driver joins only through a
   sinks, and the trial top of runs/17 missed setup by 3.21 ns and hold by 3.13 ns at global
   route. The muxes are now held where placement put them, beside the PHY, and their trunks to
   the trees get a buffer every 300 um: at global route setup -1.07 ns, hold -0.29 ns, recovery
-  met, no overflow ([runs/18](runs/18-clock-mux-and-eco-margins.rst)). No top with them has been
-  routed in detail yet.
+  met, no overflow ([runs/18](runs/18-clock-mux-and-eco-margins.rst)). That trial top then
+  routed in detail with no violation after 14 iterations in 1.5 hours at 10 threads (run H: 260
+  left after 15 iterations in 3 h 40 min); it was not extracted, timed or streamed. The
+  clean-checkout run's top, on the lane with the ECO round's margins, reached global route with
+  no overflow, setup -0.44 ns and hold -0.35 ns.
 - Idle power is 40.58% in the final lane and 47.09% at the final top against 15%.
 - Run H's lane views were written from constraints with a driving cell on the clock port, so
   their arcs carry that cell's delay. The flow now writes them without it
