@@ -222,6 +222,8 @@ routing's first iteration at 17:40, when the ECO round's margins changed the
 lane. The same clone, pulled to commit 7f6fc79, ran ``make signoff`` again from
 17:41. The lane's ECO round and views ran again (26 detailed-routing
 iterations, 0 violations, the same report as the trial above: setup -0.520 ns).
+``make check-lane-utilization`` on it reads 53.4% of 608,743 um2 outside the
+banks and halos (target 52% within 3), against 52.3% without the margins.
 Since the lane's views changed, the top ran again from synthesis: placement
 18:49 to 19:08, the tree in 3 min 17 s (the muxes FIRM 67.2 and 78.3 um from
 their pins, setup +0.007 ns after the tree's repair, whose hold repair added

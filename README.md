@@ -34,7 +34,7 @@ run H's, made by commit 116545b's flow, unless a row names a later run.
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | about 13,500 | 17,089 synthesized, 21,475 routed | [runs/01](runs/01-first-synthesis.rst), [runs/08](runs/08-lane-route.rst) |
 | top cells | about 20,000 (limit 40,000) | 77,614 synthesized, 92,726 placed (open) | [runs/10](runs/10-top-placement-3.rst), run E |
-| lane utilization | 52% | 52.4% placed (1,304.64 x 960.12 um); 52.3% in the next run's final lane at the frozen 1,361.76 x 960.12 um, tree and repairs in | [runs/03](runs/03-lane-placement.rst), `make check-lane-utilization` ([runs/17](runs/17-top-signoff-and-gcell-trial.rst)) |
+| lane utilization | 52% | 52.4% placed (1,304.64 x 960.12 um); 52.3% in the next run's final lane at the frozen 1,361.76 x 960.12 um, tree and repairs in, and 53.4% with the ECO round's margins (clean-checkout run, runs/18) | [runs/03](runs/03-lane-placement.rst), `make check-lane-utilization` ([runs/17](runs/17-top-signoff-and-gcell-trial.rst), [runs/18](runs/18-clock-mux-and-eco-margins.rst)) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
