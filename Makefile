@@ -21,23 +21,59 @@ include mk/xcheck.mk
 include mk/eco.mk
 include mk/antenna.mk
 
-# Sign-off, one level at a time, the lane first because the top's levels check reads its run,
-# then the project's own checks of the layout: the lane's utilization on its final layout,
-# scan shift through every chain of both final netlists, the four-state reset check, the idle
-# power ratio at both levels, the PHY supply straps' current, the flat timing across the
-# hierarchy and the strict antenna ratios of both GDS. Each runs even when an earlier one
-# failed, and the target fails if any did.
-OWN_CHECKS := check-lane-utilization scan-shift xcheck power-lane power-top supply-current flat-timing antenna-strict
+# Sign-off and the project's own checks of the layout
+# The lane's sign-off run comes first, because the top's levels check reads it; it and the
+# lane's own checks (utilization by the plan's definition on its final layout, idle power
+# ratio, strict antenna ratios of its GDS) run as soon as the lane's ECO round is done,
+# beside the top's layout. Once the top is final, its sign-off run and its own checks run
+# side by side: scan shift through every chain of both final netlists, the four-state reset
+# check, the top's idle power ratio, the PHY supply straps' current, the flat timing across
+# the hierarchy and the strict antenna ratios of the top's GDS. Each step leaves its exit
+# status in SIGNOFF_STATUS and runs even when an earlier one failed; the summary lists every
+# step, counts a step without a status as failed, and the target fails if any step did.
+LANE_CHECKS := check-lane-utilization power-lane antenna-strict-parity_lane
+TOP_CHECKS := scan-shift xcheck power-top supply-current flat-timing antenna-strict-mirror_engine
+SIGNOFF_STEPS := signoff-parity_lane $(LANE_CHECKS) signoff-mirror_engine $(TOP_CHECKS)
+SIGNOFF_STATUS = $(BUILD)/signoff_status
 
 # Each level's run records its figures in runs/signoff.csv.
 SIGNOFF_JOBS ?= 4
 
-signoff: final
-	status=0; \
-	signoff run signoff/parity_lane.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/mirror_engine.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+# step: command, step name
+signoff_step = @mkdir -p $(SIGNOFF_STATUS); echo "=== $(2) from $$(date +%T)"; \
+  $(1); status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(2); echo "=== $(2) exit $$status at $$(date +%T)"
+
+signoff-lane-steps: $(LANE_FINAL_STAMP)
+	$(call signoff_step,signoff run signoff/parity_lane.toml --record -j $(SIGNOFF_JOBS),signoff-parity_lane)
+	@for check in $(LANE_CHECKS); do \
+	  echo "=== $$check from $$(date +%T)"; $(MAKE) --no-print-directory $$check; status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/$$check; echo "=== $$check exit $$status at $$(date +%T)"; \
+	done
+
+signoff-top-run: final signoff-lane-steps
+	$(call signoff_step,signoff run signoff/mirror_engine.toml --record -j $(SIGNOFF_JOBS),signoff-mirror_engine)
+
+signoff-top-checks: final signoff-lane-steps
+	@for check in $(TOP_CHECKS); do \
+	  echo "=== $$check from $$(date +%T)"; $(MAKE) --no-print-directory $$check; status=$$?; \
+	  echo $$status > $(SIGNOFF_STATUS)/$$check; echo "=== $$check exit $$status at $$(date +%T)"; \
+	done
+
+.PHONY: signoff-lane-steps signoff-top-run signoff-top-checks signoff-summary
+
+# Three jobs: the lane's steps beside the top's layout, then the top's run beside its checks
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) -k -j3 signoff-top-run signoff-top-checks; $(MAKE) --no-print-directory signoff-summary
+
+signoff-summary:
+	@failed=0; echo "Sign-off and own checks (status in $(SIGNOFF_STATUS))"; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if [ -f $(SIGNOFF_STATUS)/$$step ]; then status=$$(cat $(SIGNOFF_STATUS)/$$step); else status="not run"; fi; \
+	  if [ "$$status" = 0 ]; then verdict=pass; else verdict="FAIL ($$status)"; failed=1; fi; \
+	  printf '  %-30s %s\n' $$step "$$verdict"; \
+	done; \
+	exit $$failed
 
 # The checks that every landing must pass (.ci/run)
 # The function checks and the physical ones run side by side, four cores each.

@@ -79,7 +79,7 @@ lane's area.
     make test         # what CI runs (.ci/run), about 12 minutes on 8 cores
     make place        # both levels through placement; make cts, route, final follow
     make pictures     # layout pictures of the placed levels into runs/
-    make signoff      # every level, then the sign-off command on each, then the own checks
+    make signoff      # every level, the sign-off command on each and the own checks, then a summary
     make parity_lane-eco  # ECO round on the routed lane (flow/eco.tcl), into the flow variant eco
     make outline      # lane and die outline from the final layouts' cell areas
     make route-pictures   # layout pictures of the final levels into runs/
@@ -100,6 +100,11 @@ Each has a target that runs it on its bad input under `tests/cases/` and expects
 (`eco-bad-input`). The script that writes the constraints of the lane's views refuses constraints
 without a driving cell on the clock port (`views-sdc-bad-input`, in CI). `scripts/grt_slack.tcl`
 prints a globally routed level's worst slacks, for judging a trial at that stage.
+
+`make signoff` runs the lane's sign-off and its own checks as soon as the lane's ECO round is
+done, beside the top's layout, and the top's sign-off beside its own checks once the top is
+final. Each step leaves its exit status in `build/signoff_status/`, and `make signoff-summary`
+lists them: a step without a status counts as failed, and the target fails if any step did.
 
 `build/` holds every result and is not part of the repository.
 
