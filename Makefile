@@ -36,8 +36,11 @@ TOP_CHECKS := scan-shift xcheck power-top supply-current flat-timing antenna-str
 SIGNOFF_STEPS := signoff-parity_lane $(LANE_CHECKS) signoff-mirror_engine $(TOP_CHECKS)
 SIGNOFF_STATUS = $(BUILD)/signoff_status
 
-# Each level's run records its figures in runs/signoff.csv.
+# Each level's run records its figures in runs/signoff.csv. The lane's run has four cores
+# beside the top's layout; the top's has ten, since its drc group is most of it (88 minutes
+# with ten in run H), beside its own checks at THREADS.
 SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 10
 
 # step: command, step name
 signoff_step = @mkdir -p $(SIGNOFF_STATUS); echo "=== $(2) from $$(date +%T)"; \
@@ -51,7 +54,7 @@ signoff-lane-steps: $(LANE_FINAL_STAMP)
 	done
 
 signoff-top-run: final signoff-lane-steps
-	$(call signoff_step,signoff run signoff/mirror_engine.toml --record -j $(SIGNOFF_JOBS),signoff-mirror_engine)
+	$(call signoff_step,signoff run signoff/mirror_engine.toml --record -j $(TOP_SIGNOFF_JOBS),signoff-mirror_engine)
 
 signoff-top-checks: final signoff-lane-steps
 	@for check in $(TOP_CHECKS); do \

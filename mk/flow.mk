@@ -9,10 +9,10 @@ FLOW_STAGES := synth floorplan place cts route final
 STAMPS = $(BUILD)/$(1)/stamps
 
 # Threads of each level's flow
-# The top runs alone on 12 of the machine's 15 cores, since its detailed route is most of
-# a build (3.5 hours at 8 threads in run F); the lane runs at THREADS beside other work.
-# Each count is fixed, so that a stage repeats exactly.
-TOP_THREADS ?= 12
+# The top runs on 14 of the machine's 15 cores, since its detailed route is most of a
+# build (3.5 hours at 8 threads in run F, 1.5 hours at 10 in runs/18); the lane runs at
+# THREADS beside other work. Each count is fixed, so that a stage repeats exactly.
+TOP_THREADS ?= 14
 level_threads = $(if $(filter mirror_engine,$(1)),$(TOP_THREADS),$(THREADS))
 
 # ORFS for one level, with its own work area under build/
