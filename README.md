@@ -34,16 +34,16 @@ run H's, made by commit 116545b's flow, unless a row names a later run.
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | about 13,500 | 17,089 synthesized, 21,475 routed | [runs/01](runs/01-first-synthesis.rst), [runs/08](runs/08-lane-route.rst) |
 | top cells | about 20,000 (limit 40,000) | 77,614 synthesized, 92,726 placed (open) | [runs/10](runs/10-top-placement-3.rst), run E |
-| lane utilization | 52% | 52.4% placed (1,304.64 x 960.12 um); 52.3% in the next run's final lane at the frozen 1,361.76 x 960.12 um, tree and repairs in, and 53.4% with the ECO round's margins (clean-checkout run, runs/18) | [runs/03](runs/03-lane-placement.rst), `make check-lane-utilization` ([runs/17](runs/17-top-signoff-and-gcell-trial.rst), [runs/18](runs/18-clock-mux-and-eco-margins.rst)) |
+| lane utilization | 52% | 53.4% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs and the ECO round in; 52.4% placed on the earlier 1,304.64 um width | `make check-lane-utilization` ([runs/19](runs/19-clean-checkout-signoff.rst)), [runs/03](runs/03-lane-placement.rst) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | -0.930 ns at 13 clock-gate enables (open) | [runs/11](runs/11-top-layout.rst) |
 | top global route | no overflow | 20 edges over capacity at the north-east lane's corner, run H (none in run G); none in the trial tops on the gcell-aligned floorplan; with the link clock muxes held beside the PHY and their trunks buffered, setup -1.07 ns and hold -0.29 ns there (open) | [runs/15](runs/15-top-run-H.rst), [runs/17](runs/17-top-signoff-and-gcell-trial.rst), [runs/18](runs/18-clock-mux-and-eco-margins.rst) |
 | top timing after global route | met | setup -2.08 ns (`scan_in` ports into link scan flops across clocks; -0.64 ns at the receive FIFO clock-gate enables), hold -0.12 ns slow and -0.01 ns fast, receive capture met, run H (open) | [runs/15](runs/15-top-run-H.rst) |
-| lane sign-off | `SIGNOFF PASS` | OPEN: 26 checks pass; setup -0.695 ns, hold -0.030 ns, 26 slew and 34 capacitance pins, listed in `signoff/pending`; the same figures from an empty build, runs G and H. The flow's lane at the frozen outline, not recorded: setup -0.517 ns, hold met, 20 slew and 8 capacitance pins, one clock pin at 175 ps against 150 (clocks fails) | [runs/12](runs/12-lane-eco.rst), [runs/15](runs/15-top-run-H.rst), [runs/18](runs/18-clock-mux-and-eco-margins.rst) |
-| lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/12](runs/12-lane-eco.rst) |
-| lane static IR drop | 1% | passes (sign-off ir, final layout) | [runs/12](runs/12-lane-eco.rst) |
+| lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 24 groups pass; setup -0.517 ns (207 of 5,467 endpoints), hold +0.002 ns, 20 slew and 8 capacitance pins, one clock pin at 175 ps against 150 (`coef_r[0]`, 689 um from its leaf buffer), listed in `signoff/pending` | clean-checkout `make signoff` ([runs/19](runs/19-clean-checkout-signoff.rst)) |
+| lane DRC, LVS | clean | clean (sign-off drc, 862 rules, and lvs, final layout) | [runs/19](runs/19-clean-checkout-signoff.rst) |
+| lane static IR drop | 1% | VSS 0.061%, VDD 0.032% (sign-off ir, final layout) | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | idle standard-cell power | at most 15% of full load | final lane 40.58% (runs G and H), final top 47.09% (run H) (open) | [runs/14](runs/14-top-run-G.rst), [runs/16](runs/16-top-run-H-final.rst) |
 | PHY analog straps | within the DC current limit | final top: 4.0 times the needed width, 3.84 at the PHY's VDD and VSS pieces (run H) | `make supply-current`, [runs/16](runs/16-top-run-H-final.rst) |
 | scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, every chain shifts (run H) | `make scan-shift`, [runs/16](runs/16-top-run-H-final.rst) |
