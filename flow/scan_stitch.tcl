@@ -120,6 +120,28 @@ foreach index $chains {
     lappend members $moved
   }
 
+  # Nor does a chain leave a clock branch on one: its Q would feed the lockup latch as
+  # well as its second stage, which a synchronizer's first stage must not (run of
+  # runs/19: u_tx_reset/stage1 ahead of scan_lockup_1). Such a flop is swapped with the
+  # nearest one before it on the same branch that is not a first stage.
+  for {set i 0} {$i < [llength $members] - 1} {incr i} {
+    set flop [lindex $members $i]
+    set root [clock_root $flop]
+    if {$root eq [clock_root [lindex $members [expr {$i + 1}]]] || ![string match *stage1* [$flop getName]]} continue
+    for {set swap [expr {$i - 1}]} {$swap >= 0} {incr swap -1} {
+      set other [lindex $members $swap]
+      if {[clock_root $other] ne $root} { set swap -1; break }
+      if {![string match *stage1* [$other getName]]} break
+    }
+    if {$swap < 0} {
+      utl::warn FLW 902 "scan chain $index leaves clock branch $root on [$flop getName], a synchronizer's first stage, with no other flop of the branch before it"
+      continue
+    }
+    set members [lreplace $members $swap $swap $flop]
+    set members [lreplace $members $i $i $other]
+    puts "scan chain $index: [$flop getName] swapped with [$other getName], so that the chain leaves $root on a flop that is not a first stage"
+  }
+
   set port [$block findBTerm "scan_in\[$index\]"]
   set previous [$port getNet]
   if {$previous eq "NULL"} {
