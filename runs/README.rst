@@ -349,6 +349,36 @@ did not produce that figure.
      - not run
      - -
      - `18 <18-clock-mux-and-eco-margins.rst>`_
+   * - clean-checkout ``make signoff`` (commit 186c0a0), lane
+     - ``parity_lane``
+     - ECO round, GDS, sign-off run recorded (OPEN)
+     - -0.517 (sign-off)
+     - -40.67 (sign-off)
+     - +0.002 (sign-off)
+     - 0
+     - 0 (sign-off drc, lvs)
+     - 324,881 (sign-off)
+     - `19 <19-clean-checkout-signoff.rst>`_
+   * - the same lane, far clock pins moved (not in the flow)
+     - ``parity_lane``
+     - global route
+     - -0.21 (global route); -0.14 without
+     - -1.43; -0.33 without
+     - +0.01; -0.09 without
+     - 0
+     - not run
+     - -
+     - `19 <19-clean-checkout-signoff.rst>`_
+   * - clean-checkout ``make signoff`` (commit 186c0a0), top
+     - ``mirror_engine``
+     - final, GDS, sign-off run recorded (FAIL in crossings)
+     - -2.065 (sign-off, receive capture)
+     - -124.6 (sign-off)
+     - -0.294 (sign-off, slow, scan ``SCD``)
+     - 0
+     - 31 after 15 iterations; sign-off drc 2 M2.b
+     - 2,635,500 (sign-off)
+     - `19 <19-clean-checkout-signoff.rst>`_
 
 Function runs:
 
@@ -389,5 +419,5 @@ Function runs:
 Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
 detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` and
-``mirror_engine.route.png`` (final layouts of run H, ``make route-pictures``),
+``mirror_engine.route.png`` (final layouts of the clean-checkout run of runs/19, ``make route-pictures``),
 ``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).

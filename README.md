@@ -7,21 +7,17 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 
 ![routed top](runs/mirror_engine.route.small.png)
 
-The design has its full RTL, testbench and protocol models, and its RTL is frozen. The parity
-lane is routed to GDS, repaired by an ECO round on its routed database, and has had a whole
-sign-off run, rebuilt twice from an empty build folder with the same figures (runs G and H).
-Run H's top is routed to a GDS with 260 routing violations left at one lane corner, and has had
-a complete sign-off run and the project's own checks ([runs/16](runs/16-top-run-H-final.rst),
-[runs/17](runs/17-top-signoff-and-gcell-trial.rst)). Neither level is signed off.
-
-The flow in this repository is one step past the recorded layouts: the lane at the frozen
-outline, the ECO round's antenna diodes and repair margins, the lane's views without the clock
-port's driving cell, the lanes set on the gcell grid, and the link clock muxes held beside the
-PHY with buffered trunks. It has built the lane to its repaired layout (setup -0.517 ns at
-sign-off) and a trial top through global route with no overflow, setup -1.07 ns and hold
--0.29 ns ([runs/17](runs/17-top-signoff-and-gcell-trial.rst),
-[runs/18](runs/18-clock-mux-and-eco-margins.rst)). The layouts, pictures and figures below are
-run H's, made by commit 116545b's flow, unless a row names a later run.
+The design has its full RTL, testbench and protocol models, and its RTL is frozen. `make signoff`
+has run to its end from a fresh clone with an empty build folder (commit 186c0a0,
+[runs/19](runs/19-clean-checkout-signoff.rst)): both levels from synthesis to GDS, the sign-off
+command on each with `--record`, and the project's own checks, in 5 hours 39 minutes. The parity lane routes
+clean and is repaired by an ECO round on its routed database; its sign-off run is OPEN, with
+setup, slew and one clock pin on `signoff/pending`. The top is routed to a GDS with 31 violations
+left beside the PHY's receive data pins; its sign-off run fails in crossings (a scan lockup latch
+behind a synchronizer's first stage, which the flow's stitching avoids since commit 4c1d847) and
+has routing, lvs, drc (2 Metal2 spacing markers there), antenna, ir, parasitics, slack, clocks, electrical and size open.
+Neither level is signed off. The layouts, pictures and figures below are runs/19's unless a row
+names another run.
 
 ## Targets and results
 
@@ -33,25 +29,25 @@ run H's, made by commit 116545b's flow, unless a row names a later run.
 | mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 18 of 20, lane 28 of 30 / 19 of 20 | `make test` (CI) |
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | about 13,500 | 17,089 synthesized, 21,475 routed | [runs/01](runs/01-first-synthesis.rst), [runs/08](runs/08-lane-route.rst) |
-| top cells | about 20,000 (limit 40,000) | 77,614 synthesized, 92,726 placed (open) | [runs/10](runs/10-top-placement-3.rst), run E |
+| top cells | about 20,000 (limit 40,000) | 77,614 synthesized, 72,592 at sign-off without buffers and ties (open) | [runs/10](runs/10-top-placement-3.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
 | lane utilization | 52% | 53.4% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs and the ECO round in; 52.4% placed on the earlier 1,304.64 um width | `make check-lane-utilization` ([runs/19](runs/19-clean-checkout-signoff.rst)), [runs/03](runs/03-lane-placement.rst) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
-| top setup after the clock tree | met | -0.930 ns at 13 clock-gate enables (open) | [runs/11](runs/11-top-layout.rst) |
-| top global route | no overflow | 20 edges over capacity at the north-east lane's corner, run H (none in run G); none in the trial tops on the gcell-aligned floorplan; with the link clock muxes held beside the PHY and their trunks buffered, setup -1.07 ns and hold -0.29 ns there (open) | [runs/15](runs/15-top-run-H.rst), [runs/17](runs/17-top-signoff-and-gcell-trial.rst), [runs/18](runs/18-clock-mux-and-eco-margins.rst) |
-| top timing after global route | met | setup -2.08 ns (`scan_in` ports into link scan flops across clocks; -0.64 ns at the receive FIFO clock-gate enables), hold -0.12 ns slow and -0.01 ns fast, receive capture met, run H (open) | [runs/15](runs/15-top-run-H.rst) |
+| top setup after the clock tree | met | +0.007 ns after the tree stage's repair (hold repair then left -1.338 ns at the receive capture registers for the delay cells of global route) | [runs/19](runs/19-clean-checkout-signoff.rst) |
+| top global route | no overflow | no overflow (7 min 52 s at 14 threads); run H had 20 edges over capacity at the north-east lane's corner | [runs/19](runs/19-clean-checkout-signoff.rst), [runs/15](runs/15-top-run-H.rst) |
+| top timing after global route | met | setup -0.44 ns (`u_ingest/spare[111]`), TNS -0.97 ns, hold -0.35 ns at scan `SCD` pins, recovery met (`scripts/grt_slack.tcl`) (open) | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 24 groups pass; setup -0.517 ns (207 of 5,467 endpoints), hold +0.002 ns, 20 slew and 8 capacitance pins, one clock pin at 175 ps against 150 (`coef_r[0]`, 689 um from its leaf buffer), listed in `signoff/pending` | clean-checkout `make signoff` ([runs/19](runs/19-clean-checkout-signoff.rst)) |
 | lane DRC, LVS | clean | clean (sign-off drc, 862 rules, and lvs, final layout) | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | lane static IR drop | 1% | VSS 0.061%, VDD 0.032% (sign-off ir, final layout) | [runs/19](runs/19-clean-checkout-signoff.rst) |
-| idle standard-cell power | at most 15% of full load | final lane 40.58% (runs G and H), final top 47.09% (run H) (open) | [runs/14](runs/14-top-run-G.rst), [runs/16](runs/16-top-run-H-final.rst) |
-| PHY analog straps | within the DC current limit | final top: 4.0 times the needed width, 3.84 at the PHY's VDD and VSS pieces (run H) | `make supply-current`, [runs/16](runs/16-top-run-H-final.rst) |
-| scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, every chain shifts (run H) | `make scan-shift`, [runs/16](runs/16-top-run-H-final.rst) |
-| top routing and GDS | no violation | run H: GDS with 260 violations after iteration 15; at sign-off 248 (210 short, 38 spacing), 231 of them at the north-east lane's corner (open); the flow's trial top: detailed route with 0 violations after 14 iterations, no GDS yet | [runs/16](runs/16-top-run-H-final.rst), [runs/18](runs/18-clock-mux-and-eco-margins.rst) |
-| top sign-off | `SIGNOFF PASS` | run H, complete run with `--record`: OPEN, 19 groups pass; open: routing (248), drc (25 Metal spacing markers at the east lanes' corners), lvs (9 shorts), antenna (375 nets), ir (1.83%), parasitics (33 serial nets), slack (func setup -2.584 ns from `scan_in`, func hold -0.376 ns, shift hold -5.205 ns), clocks, electrical, size and levels | [runs/16](runs/16-top-run-H-final.rst), [runs/17](runs/17-top-signoff-and-gcell-trial.rst) |
-| top DRC, LVS | clean | run H: drc 25 markers (M2.b 9, M3.b 1, M4.b 13, M5.b 2), lvs 9 shorts (open) | [runs/17](runs/17-top-signoff-and-gcell-trial.rst) |
-| flat timing across the levels | met | run H: func setup -2.380 ns, hold -0.375 ns slow and -0.144 ns fast, shift hold -5.208 ns; PHY interface and receive capture met at both corners (open) | `make flat-timing`, [runs/16](runs/16-top-run-H-final.rst) |
-| antenna ratios, strict reading | at most 200 | run H: lane 14 SRAM input gates, worst 249.2; top 901 gates, worst 1,064.4 (open) | `make antenna-strict`, [runs/16](runs/16-top-run-H-final.rst) |
+| idle standard-cell power | at most 15% of full load | final lane 40.38%, final top 46.76% (open) | `make power-lane`, `make power-top`, [runs/19](runs/19-clean-checkout-signoff.rst) |
+| PHY analog straps | within the DC current limit | final top: 4.0 times the needed width on VDDA and VSSA, 3.84 at the PHY's VDD and VSS pieces | `make supply-current`, [runs/19](runs/19-clean-checkout-signoff.rst) |
+| scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, lane 2 chains of 856 and 855, every chain shifts | `make scan-shift`, [runs/19](runs/19-clean-checkout-signoff.rst) |
+| top routing and GDS | no violation | GDS with 31 violations after the flow's 15 iterations (30 shorts, 1 spacing), all in a 17 x 39 um window beside the PHY's receive data pins (open); run H: 260 | [runs/19](runs/19-clean-checkout-signoff.rst), [runs/16](runs/16-top-run-H-final.rst) |
+| top sign-off | `SIGNOFF PASS` | complete run with `--record`: FAIL in crossings (a scan lockup latch behind a synchronizer's first stage, stitching fixed since), 17 groups pass; open: routing (31), drc (2), lvs (8 shorts), antenna (376 nets), ir (1.758%), parasitics (33 serial nets), slack (func setup -2.065 ns, hold -0.294 ns, shift hold -5.977 ns), clocks, electrical, size and levels | [runs/19](runs/19-clean-checkout-signoff.rst) |
+| top DRC, LVS | clean | drc 2 M2.b markers at (3,570.7, 1,785.2) um in the routing window beside the PHY, lvs 8 shorts beside the PHY's receive data pins (open) | [runs/19](runs/19-clean-checkout-signoff.rst) |
+| flat timing across the levels | met | func setup -2.057 ns, hold -0.295 ns slow and -0.152 ns fast, the north-west lane's outputs -0.719 ns, PHY receive hold -0.172 ns slow (met fast), PHY transmit met; shift hold -5.979 ns (open) | `make flat-timing`, [runs/19](runs/19-clean-checkout-signoff.rst) |
+| antenna ratios, strict reading | at most 200 | lane 8 items at 2 places, worst 200.6; top 3,979 items at 879 places, worst 941.3 (open) | `make antenna-strict`, [runs/19](runs/19-clean-checkout-signoff.rst) |
 
 ## RTL freeze
 
@@ -135,52 +131,38 @@ timing across the levels, and antenna ratios where a driver joins only through a
 
 ## Open
 
-- Run H's top ([runs/16](runs/16-top-run-H-final.rst)) is routed with 260 violations left after
-  detailed-route iteration 15, 205 of them in a 25 um square at the north-east lane's south-east
-  corner, where global route already had its 20 edges over capacity. The lane's east edge ends
-  0.48 um short of the 7.2 um gcell grid there. The flow now sets the lanes' edges against that
-  grid, and the trial top's global route had no overflow; it has not been routed in detail.
-- Its sign-off run fails in routing, lvs, antenna, ir, parasitics, slack, clocks and electrical.
-  Functional setup misses by 2.584 ns on hops from the `scan_in` ports on the west edge into the
-  link's first scan flops, which the functional constraints bound at 8.0 ns as crossings, and
-  functional hold by 0.376 ns in the receive path. In shift mode the link's registers get the
-  scan clock about 5 ns after the core's (port skew 4.342 ns), so hold on the link crossings'
-  data pins misses by 5.2 ns. The kit's scan flop checks its D pin whatever SCE is.
-- Run H's top is still 4,107.84 x 2,567.46 um around the lane's earlier 1,304.64 um width. The
-  flow now builds the frozen outline below, which only the trial top has reached, to global route.
-- The top synthesizes to 77,614 cells, nearly four times the plan, most of it FIFO storage in
-  flip-flops.
-- The lane's final layout is the ECO round's on the routed lane (`make parity_lane-eco`,
-  [runs/12](runs/12-lane-eco.rst)). It misses setup by 0.695 ns at sign-off (-1.859 ns before
-  the round) and hold by 0.030 ns at six SRAM data inputs, with 26 slew and 34 capacitance pins
-  left at the slow corner and five SRAM outputs over their 64 fF limit at the fast one.
-- The lane at the frozen width, with a diode at each SRAM input that a signal drives, routes
-  clean in the repository's flow. Its ECO round takes the diodes out for its repair and puts
-  them back at the pins, and repairs slew and capacitance with margins for the routes that its
-  estimates leave out: setup after the round -0.520 ns (against -1.642 ns without the margins),
-  and at sign-off (not recorded) setup -0.517 ns, hold met, 20 slew and 8 capacitance pins, and
-  one clock pin at 175 ps against 150 ps at the typical corner, which the round itself slowed
-  and which was not traced ([runs/18](runs/18-clock-mux-and-eco-margins.rst)).
-- The tree builder moved the receive clock mux about 800 um from the PHY's pin towards its
-  sinks, and the trial top of runs/17 missed setup by 3.21 ns and hold by 3.13 ns at global
-  route. The muxes are now held where placement put them, beside the PHY, and their trunks to
-  the trees get a buffer every 300 um: at global route setup -1.07 ns, hold -0.29 ns, recovery
-  met, no overflow ([runs/18](runs/18-clock-mux-and-eco-margins.rst)). That trial top then
-  routed in detail with no violation after 14 iterations in 1.5 hours at 10 threads (run H: 260
-  left after 15 iterations in 3 h 40 min); it was not extracted, timed or streamed. The
-  clean-checkout run's top, on the lane with the ECO round's margins, reached global route with
-  no overflow, setup -0.44 ns and hold -0.35 ns.
-- Idle power is 40.58% in the final lane and 47.09% at the final top against 15%.
-- Run H's lane views were written from constraints with a driving cell on the clock port, so
-  their arcs carry that cell's delay. The flow now writes them without it
-  (`scripts/views_sdc.sh`); no top has been timed on such views yet.
+- The top (runs/19) stops detailed routing after the flow's 15 iterations with 31 violations, all
+  in a 17 x 39 um window beside the PHY's west edge where the PHY's `rx_data` nets meet the
+  receive capture registers and their 864 hold delay cells; sign-off's lvs reads 8 shorts there.
+  The trial top of runs/18, on the lane's views from before the ECO round's margins, routed clean.
+- The top has no ECO round on its routed database yet (`make mirror_engine-eco` exists, `final`
+  does not take it). Its sign-off run reads functional setup -2.065 ns in the receive path, where
+  a capture register drives 335 fF with a 2.1 ns transition, functional hold -0.294 ns at scan
+  `SCD` pins, recovery -0.421 ns at `u_rx_reset_seen`, 199 slew and 118 capacitance pins, clock
+  slew up to 546 ps on 569 of the lane FIFO's clock pins, and 376 antenna nets.
+- In shift the link's registers get the scan clock through the muxes beside the PHY about 4.5 ns
+  after the core's (port skew 4.522 ns), so hold on the link crossings' data pins misses by
+  5.98 ns and removal at `u_rx_reset` by 3.72 ns. The kit's scan flop checks its D pin whatever
+  SCE is.
+- Flat timing (runs/19) adds the north-west lane's outputs at -0.719 ns and the PHY's receive
+  hold at -0.172 ns against the 0.6 ns turn at the slow corner (met at the fast one).
+- Sign-off's crossings check fails on the top of runs/19: the scan chain left the transmit clock
+  branch on `u_tx_reset/stage1`, whose output then fed a lockup latch too. The stitching swaps
+  such a flop away since commit 4c1d847; no full run has taken that yet.
+- Static IR drop at the PHY is 1.758% against 1%, and the 33 serial and reference-clock nets
+  have no parasitics (drawn as special nets on TopMetal2, which extraction skips).
+- The top synthesizes to 77,614 cells (72,592 at sign-off without buffers and ties), nearly four
+  times the plan, most of it FIFO storage in flip-flops.
+- The lane misses setup by 0.517 ns (`load_q` to the Q coefficient matrix) and has 20 slew and
+  8 capacitance pins. One clock pin, `coef_r[0]`, reads 175 ps against 150: the tree builder put
+  it on a leaf whose buffer stands 689 um away, and the ECO round's reroute lengthened that wire.
+  A trial that moves such pins to nearer or new leaves (`scripts/clock_far_sinks.tcl`) cost setup
+  at global route, so the flow does not use it.
+- Idle power is 40.38% in the final lane and 46.76% at the final top against 15%.
+- The strict antenna reading finds 8 items at 2 places in the lane (worst 200.6 against 200) and
+  3,979 at 879 places in the top (worst 941.3).
 - The commit-retention reset is `core_rst_n | tx_rst_n` from two domains
   (`rtl/mirror_link.sv`). If the core reset is released on the edge where the transmit reset is
   asserted, the OR can pulse low and clear the commit number. Sign-off does not judge
   reset-domain crossings, and no testbench run drives that case.
-- `make signoff` has not run to its end from a clean checkout. A run of it from a fresh clone
-  and an empty build folder started on commit 7f6fc79 ([runs/18](runs/18-clock-mux-and-eco-margins.rst));
-  the lane takes about an hour at 4 threads and repeats bit for bit, the top about five hours to
-  GDS at 12 threads and its sign-off an hour and a half. Runs G and H ran its steps target by
-  target from an empty build folder, on commit 116545b's flow and before it. `signoff/pending`
-  lists the open items with their figures.
+- `signoff/pending` lists every open item with its figure.
