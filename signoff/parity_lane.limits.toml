@@ -21,3 +21,7 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz
 uncertainty_ns = [0.05, 1.2]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 1,361.76 x 960.12 um, 52% utilization
+max = 1307454
