@@ -94,6 +94,21 @@ foreach scope $::env(SCOPES) {
               [llength $macros] [expr {1000.0 * $macro_total}] $annotated_pct]
   puts $line
   puts $result $line
+
+  # Power of each cell, for the breakdown by group (scripts/power_groups.py)
+  if {[info exists ::env(INSTANCES)] && $::env(INSTANCES) ne ""} {
+    set table [open $::env(INSTANCES).[string map {/ .} $scope].tsv w]
+    puts $table "instance\tcell\ttotal_w"
+    foreach inst [sta::network_leaf_instances] {
+      set cell [$inst liberty_cell]
+      if {$cell eq "NULL" || [lsearch -exact $macros $inst] >= 0} {
+        continue
+      }
+      puts $table [join [list [get_full_name $inst] [get_name $cell] \
+                           [lindex [sta::instance_power $inst $scene] 3]] \t]
+    }
+    close $table
+  }
 }
 puts $result "parasitics $parasitics"
 close $result
