@@ -88,14 +88,15 @@ test:
 	$(MAKE) -j2 ci-function ci-physical
 
 ci-function:
-	signoff run signoff/parity_lane.toml --only lock,design,bench,mutants --out $(CI)/parity_lane -j 4
-	signoff run signoff/mirror_engine.toml --only lock,design,bench,mutants --out $(CI)/mirror_engine -j 4
+	signoff run signoff/parity_lane.toml --only lock,design,bench,mutants,coverage --out $(CI)/parity_lane -j 4
+	signoff run signoff/mirror_engine.toml --only lock,design,bench,mutants,coverage --out $(CI)/mirror_engine -j 4
 
 # The lane through global placement with the flow's own checks, then placed for the
 # top's early abstract; the top is synthesized and judged on its netlist
 ci-physical:
 	$(MAKE) ci-flow THREADS=4
 	$(MAKE) views-sdc-bad-input
+	$(MAKE) scan-trace-bad-input
 	$(MAKE) parity_lane-place parity_lane-early-abstract THREADS=4
 	signoff run signoff/parity_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI)/parity_lane.early -j 4
 	$(MAKE) mirror_engine-synth THREADS=4 TOP_THREADS=4 LANE_VIEWS_STAMP=$(BUILD)/parity_lane/stamps/early_abstract.done

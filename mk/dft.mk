@@ -112,4 +112,17 @@ scan-shift-faults: $(foreach fault,$(SCAN_FAULTS),$(SCAN_DIR)/faults/$(fault)/pa
 	  echo "scan fault $$fault: failed as expected"; \
 	done
 
-.PHONY: scan-shift scan-shift-parity_lane scan-shift-mirror_engine scan-shift-faults
+# A chain that leaves a clock branch on a synchronizer's first stage, which the trace must refuse
+SCAN_FIRST_STAGE_CASE := tests/cases/scan_first_stage
+
+scan-trace-bad-input: $(SCAN_CELLS)
+	@mkdir -p $(SCAN_DIR)/faults/first-stage
+	@if /usr/bin/python3 scripts/scan_chains.py $(SCAN_FIRST_STAGE_CASE)/netlist.v --top first_stage_case \
+	    --models $(SCAN_MODELS) --out $(SCAN_DIR)/faults/first-stage/chains.txt > $(SCAN_DIR)/faults/first-stage/trace.log 2>&1; then \
+	  cat $(SCAN_DIR)/faults/first-stage/trace.log; echo "scan-trace-bad-input: passed, but must fail"; exit 1; \
+	fi
+	@grep "synchronizer's first stage" $(SCAN_DIR)/faults/first-stage/trace.log \
+	  || { cat $(SCAN_DIR)/faults/first-stage/trace.log; echo "scan-trace-bad-input: failed for another reason"; exit 1; }
+	@echo "scan-trace-bad-input: failed as expected"
+
+.PHONY: scan-shift scan-shift-parity_lane scan-shift-mirror_engine scan-shift-faults scan-trace-bad-input

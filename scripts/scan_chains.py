@@ -10,6 +10,7 @@ BUFFERS = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTERS = re.compile(r"sg13g2_inv_\d+$")
 LOCKUP_CELL = "sg13g2_dllrq_1"
 LOCKUP_PREFIX = "scan_lockup_"
+FIRST_STAGE = re.compile(r"(^|[./\\])stage1($|[$\s\[])")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=]")
 DECLARATION = re.compile(r"\b(input|output|inout)\b\s*(?:wire|logic|reg)?\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)", re.S)
@@ -201,6 +202,7 @@ class Chain:
         self.inverted = False
         self.path = []
         self.error = None
+        self.first_stages = []
 
 
 def trace(netlist, index, blocks, visited):
@@ -208,6 +210,11 @@ def trace(netlist, index, blocks, visited):
     module = netlist.module
     chain = Chain()
     net = "scan_out[%d]" % index
+
+    # Walking back, the first flop met after the chain's end or after a lockup latch is
+    # where the chain leaves its clock branch. A synchronizer's first stage must not be
+    # there, since its output would then feed more than its second stage.
+    leaving = True
     while chain.error is None:
         if net == "scan_in[%d]" % index:
             break
@@ -243,11 +250,15 @@ def trace(netlist, index, blocks, visited):
             net = netlist.pin_net(instance, "scan_in[%s]" % match.group(1))
         elif "SCD" in netlist.library[cell].ports and pin in ("Q", "Q_N"):
             chain.flops.append(instance)
+            if leaving and FIRST_STAGE.search(instance):
+                chain.first_stages.append(instance)
+            leaving = False
             chain.length += 1
             chain.inverted ^= pin == "Q_N"
             net = netlist.pin_net(instance, "SCD")
         elif cell == LOCKUP_CELL and instance.startswith(LOCKUP_PREFIX) and pin == "Q":
             chain.latches += 1
+            leaving = True
             chain.path.append(instance)
             net = netlist.pin_net(instance, "D")
         elif BUFFERS.match(cell) and pin == "X":
@@ -302,6 +313,9 @@ def main():
                 if chain.error:
                     print("block %s chain %d: broken, %s" % (name, index, chain.error))
                     failed = True
+                for flop in chain.first_stages:
+                    print("block %s chain %d: leaves a clock branch on %s, a synchronizer's first stage" % (name, index, flop))
+                    failed = True
 
     modules = parse_modules(arguments.netlist, True)
     if arguments.top not in modules:
@@ -322,6 +336,9 @@ def main():
                 index, chain.length, chain.latches, ", inverting" if chain.inverted else "", through, status))
             out.write("%d %d %d %d\n" % (index, -1 if chain.error else chain.length, chain.inverted, chain.latches))
             failed |= chain.error is not None
+            for flop in chain.first_stages:
+                print("chain %d: leaves a clock branch on %s, a synchronizer's first stage" % (index, flop))
+                failed = True
     print("%d scan flops in %s, %d on no chain" % (len(scan_flops), arguments.top, len(missing)))
     for name in missing[:10]:
         print("  not on a chain: %s" % name)
