@@ -17,6 +17,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # The link clocks' trunks from their muxes to their trees get a buffer every 300 um
 # (flow/mirror_engine/clock_trunks.tcl).
 export CLOCK_TRUNK_LENGTH = 300
+# The scan clock reaches the muxes' test inputs through its own trunk from the core_clk
+# port, a buffer every 300 um (flow/mirror_engine/scan_clock_trunk.tcl).
+export SCAN_TRUNK_LENGTH = 300
+export SCAN_TRUNK_DELAY_CELLS = 0
 # The link clock muxes stay where placement put them, beside the PHY's clock pins, through
 # the tree (flow/mirror_engine/pre_cts.tcl); one further than LINK_MUX_REACH um stops it.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_cts.tcl
@@ -45,3 +49,8 @@ export RX_CAPTURE_DELAY_CELLS = 3
 # sign-off.
 export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final stage
+# The serial and reference clock nets become ordinary TopMetal2 wires ahead of the final
+# database, so that extraction gives them parasitics (flow/mirror_engine/serial_wires.tcl).
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/mirror_engine/serial_wires.tcl

@@ -79,9 +79,10 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/mirror_engine/corner_blockages.tcl
 export PLACE_REPAIR_ITERATIONS = 4000
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_resize.tcl
-# Legalization may move a cell up to 1,500 um across and 1,000 um up or down, since repair
-# can put buffers deep inside a lane (flow/mirror_engine/legalize.tcl).
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 1000}
+# Cells that repair puts inside a lane are first moved out of it, so legalization keeps
+# a normal reach (flow/mirror_engine/legalize.tcl).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {300 200}
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/post_detail_place.tcl
 
 # Routing

@@ -1,16 +1,67 @@
 # Legalization at the top
-# Repair before global routing buffers each long net along its straight line, and at the
-# top that line often crosses a lane, so a new buffer can land up to 650 um inside one.
-# The legalizer's default reach (500 sites across, 100 rows up or down) left 59 such
-# buffers unplaced at the fourth placement (DPL-0036). Every legalization at the top
-# therefore gets DETAIL_PLACEMENT_ARGS (flow/mirror_engine/config.mk), which the stock
-# flow passes only to the placement stage's own call. The stock command is kept under
-# another name and called with the wider reach unless a call gives its own.
+# Repair buffers each long net along its straight line, and at the top that line often
+# crosses a lane, so a new buffer can land up to 650 um inside one. The legalizer then
+# moved such cells up to 1,500 um (runs/19), and they were timed where repair had put them.
+# Before each legalization, every movable cell inside a block's outline and halo is moved
+# to the nearest point outside it within the core, and legalization keeps its reach to
+# DETAIL_PLACEMENT_ARGS (flow/mirror_engine/config.mk), which the stock flow passes only
+# to the placement stage's own call (later stages read it as LEGALIZE_ARGS). The stock command is kept under another name.
+proc ::move_out_of_blocks {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set core [$block getCoreArea]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend outlines [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  set farthest 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set width [$box getDX]
+    set height [$box getDY]
+    set x [$box xMin]
+    set y [$box yMin]
+    foreach outline $outlines {
+      lassign $outline x0 y0 x1 y1
+      if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+      set best ""
+      foreach candidate [list [list [expr {$x0 - $width}] $y] [list $x1 $y] \
+                              [list $x [expr {$y0 - $height}]] [list $x $y1]] {
+        lassign $candidate cx cy
+        if {$cx < [$core xMin] || $cy < [$core yMin] || $cx + $width > [$core xMax] || $cy + $height > [$core yMax]} continue
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $cx $cy]
+        }
+      }
+      if {$best ne ""} {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        set farthest [expr {max($farthest, [lindex $best 0])}]
+        incr moved
+      }
+      break
+    }
+  }
+  puts [format "legalize: %d cells moved out of block outlines, farthest %.1f um" $moved [expr {$farthest / double($dbu)}]]
+}
+
 if {[info commands ::stock_detailed_placement] eq ""} {
   rename ::detailed_placement ::stock_detailed_placement
   proc ::detailed_placement {args} {
+    ::move_out_of_blocks
     if {[lsearch -exact $args -max_displacement] < 0} {
-      lappend args {*}$::env(DETAIL_PLACEMENT_ARGS)
+      if {[info exists ::env(LEGALIZE_ARGS)]} {
+        lappend args {*}$::env(LEGALIZE_ARGS)
+      } else {
+        lappend args {*}$::env(DETAIL_PLACEMENT_ARGS)
+      }
     }
     ::stock_detailed_placement {*}$args
   }

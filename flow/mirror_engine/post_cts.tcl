@@ -19,6 +19,9 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_max_delay 28.0 -from [get_ports scan_in*]
 set_max_delay 28.0 -to [get_ports scan_out*]
+# Scan clock trunk to the link clock muxes (flow/mirror_engine/scan_clock_trunk.tcl)
+source [file join $top_flow_dir mirror_engine scan_clock_trunk.tcl]
+
 # Trunks of the link clocks from their muxes beside the PHY
 # (flow/mirror_engine/clock_trunks.tcl)
 source [file join $top_flow_dir mirror_engine clock_trunks.tcl]
