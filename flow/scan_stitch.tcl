@@ -4,9 +4,9 @@
 # grouped by the clock branch that they hang on (the core clock port, or a clock mux in
 # front of a PHY clock's domain), ordered along a serpentine of 40 um rows within each
 # group, so that each chain covers a compact strip, and cut into chains of equal length.
-# Where a chain passes from one branch to the next, a lockup latch clocked by the
-# launching flop's clock (transparent while it is low) holds the shifted bit for half a
-# cycle, so that skew between the branches cannot break hold in shift.
+# Where a chain passes from one rising-edge branch to the next, a lockup latch clocked by
+# the launching flop's clock (transparent while it is low) holds the shifted bit for half
+# a cycle, so that skew between the branches cannot break hold in shift.
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -45,19 +45,35 @@ proc clock_root {inst} {
   return none
 }
 
+# A branch behind an inverter takes the falling edge
+proc falling_root {root} {
+  set inst [[ord::get_db_block] findInst $root]
+  return [expr {$inst ne "NULL" && [string match sg13g2_inv* [[$inst getMaster] getName]]}]
+}
+
 # Scan flops by clock branch, each along the serpentine
+# Falling-edge branches come first, so that they stand at the head of their chains. A
+# bit then goes from a falling-edge flop to a rising-edge one half a cycle later, while
+# the other way round it would pass two flops in one cycle.
 set row_height [expr {40 * [$block getDbUnitsPerMicron]}]
 set flops {}
 set roots {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
   set root [clock_root $inst]
-  if {[lsearch -exact $roots $root] < 0} { lappend roots $root }
+  if {[lsearch -exact $roots $root] < 0} {
+    if {[falling_root $root]} {
+      set roots [linsert $roots 0 $root]
+    } else {
+      lappend roots $root
+    }
+  }
   set box [$inst getBBox]
   set row [expr {[$box yMin] / $row_height}]
   set x [expr {$row % 2 == 0 ? [$box xMin] : -[$box xMin]}]
-  lappend flops [list $row $x $inst [lsearch -exact $roots $root]]
+  lappend flops [list $row $x $inst $root]
 }
+set flops [lmap entry $flops {lreplace $entry 3 3 [lsearch -exact $roots [lindex $entry 3]]}]
 set flops [lmap entry [lsort -integer -index 3 [lsort -integer -index 0 [lsort -integer -index 1 $flops]]] {lindex $entry 2}]
 foreach root $roots {
   puts "scan flops on clock branch $root: [llength [lsearch -all -exact [lmap inst $flops {clock_root $inst}] $root]]"
@@ -149,8 +165,11 @@ foreach index $chains {
     $port connect $previous
   }
   set previous_inst NULL
+  # From a falling-edge branch the next flop captures half a cycle after the launch, so no
+  # latch goes there; a latch clocked by the inverted clock would close as the bit changes.
   foreach inst $members {
-    if {$previous_inst ne "NULL" && [clock_root $previous_inst] ne [clock_root $inst]} {
+    if {$previous_inst ne "NULL" && [clock_root $previous_inst] ne [clock_root $inst]
+        && ![falling_root [clock_root $previous_inst]]} {
       set previous [lockup_latch $previous_inst $previous]
     }
     [$inst findITerm SCD] connect $previous

@@ -33,11 +33,6 @@ export LINK_MUX_REACH = 150
 export TNS_END_PERCENT = 10
 export CTS_REPAIR_ITERATIONS = 3000
 
-# Receive capture
-# Delay cells added ahead of each receive capture register before global routing
-# (flow/mirror_engine/rx_capture_hold.tcl)
-export RX_CAPTURE_DELAY_CELLS = 3
-
 # Detailed routing
 # Run F's detailed route still had 138 violations after 14 iterations and 3.5 hours, and
 # each round of antenna repair after it routes the whole top again, as would the ECO round

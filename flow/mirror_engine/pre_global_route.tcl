@@ -1,7 +1,6 @@
 # Before the top's global route: the top's legalization reach for the repairs of this stage
-# (flow/mirror_engine/legalize.tcl), the routing capacity, delay cells at the receive
-# capture and hold repair, then antenna diodes at the edges of the lanes and the PHY,
-# whose abstracts carry no antenna areas.
+# (flow/mirror_engine/legalize.tcl), the routing capacity and hold repair, then antenna
+# diodes at the edges of the lanes and the PHY, whose abstracts carry no antenna areas.
 set top_flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set ::env(DETAIL_PLACEMENT_ARGS) $::env(LEGALIZE_ARGS)
 source [file join $top_flow_dir mirror_engine legalize.tcl]
@@ -32,11 +31,7 @@ proc ::repair_timing_helper {args} {
   puts "repair_timing: left to the ECO round on the routed top"
 }
 
-# Receive capture hold, then hold repair
-# With the capture registers mended, the repair that stopped on them after the tree
-# reaches the remaining hold misses (18 endpoints, -0.25 ns at the slow corner, in a
-# scratch session on run H's tree).
-source [file join $top_flow_dir mirror_engine rx_capture_hold.tcl]
+# Hold repair
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
