@@ -254,6 +254,30 @@ foreach {name pins query} [list transmit $transmit -to receive $receive -through
   note "$line  on [llength $pins] pins, [dict size $tied] tied"
 }
 
+# Receive at the PHY clock's duty cycle limits
+# The receive data are captured on the falling edge of rx_clk, which the PHY's views allow
+# from 45% to 55% of the period, 0.4 ns either side of the constraints' 50%. That edge is
+# taken 0.4 ns early for setup and 0.4 ns late for hold, on top of the constraints'
+# uncertainty of rx_clk (0.240 and 0.050 ns).
+if {$mode eq "func"} {
+  set duty_shift 0.4
+  set_clock_uncertainty -rise_from rx_clk -fall_to rx_clk -setup [expr {0.240 + $duty_shift}]
+  set_clock_uncertainty -rise_from rx_clk -fall_to rx_clk -hold [expr {0.050 + $duty_shift}]
+  set line [format "%-12s" "PHY receive"]
+  foreach {check side} {setup max hold min} {
+    set end [worst_path "PHY receive $check at the duty cycle limit" -through $receive -path_delay $side]
+    if {$end eq ""} {
+      fail "PHY receive at the duty cycle limit: no $check path"
+      continue
+    }
+    append line [format "  %s %6s" $check [ns [$end slack]]]
+    if {[$end slack] < 0} { fail "PHY receive $check at the duty cycle limit [ns [$end slack]]" }
+  }
+  note "$line  at 45% and 55% duty"
+  unset_clock_uncertainty -rise_from rx_clk -fall_to rx_clk -setup
+  unset_clock_uncertainty -rise_from rx_clk -fall_to rx_clk -hold
+}
+
 # Registers on ports
 # The clock and the static test controls are left out, and so are the PHY's analog pins.
 set clock_ports {}

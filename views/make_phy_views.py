@@ -20,6 +20,13 @@ TX_HOLD = 0.5
 RX_EARLY = 0.6
 RX_LATE = 2.4
 
+# Link clocks at the PHY's pins
+# The receive data are captured on the falling edge of rx_clk, so the views state the duty
+# cycle that the PHY must hold; the design's receive margins are given at both ends.
+CLOCK_PERIOD = 8.0
+DUTY_MIN = 45
+DUTY_MAX = 55
+
 # Supply currents in mA
 ANALOG_MA = 80.0
 DIGITAL_MA = 25.0
@@ -91,7 +98,8 @@ def rect(box):
 
 
 def write_lef(path):
-    lines = [f"# {BANNER}", "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', ""]
+    lines = [f"# {BANNER}", f"# tx_clk and rx_clk: {CLOCK_PERIOD} ns period, high for {DUTY_MIN}% to {DUTY_MAX}% of it",
+             "VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', ""]
     lines += [f"MACRO {NAME}", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", f"  FOREIGN {NAME} 0 0 ;",
               f"  SIZE {WIDTH:.3f} BY {HEIGHT:.3f} ;", "  SYMMETRY X Y ;"]
 
@@ -239,7 +247,8 @@ def write_liberty(path, corner, figures, receive_delays):
 
     # Clocks from the PHY
     for clock in ("tx_clk", "rx_clk"):
-        lines += [f"    pin ({clock}) {{", "      direction : output;", "      max_capacitance : 0.3;",
+        lines += [f"    /* {clock}: {CLOCK_PERIOD} ns period, high for {DUTY_MIN}% to {DUTY_MAX}% of it */",
+                  f"    pin ({clock}) {{", "      direction : output;", "      max_capacitance : 0.3;",
                   "      related_power_pin : VDD;", "      related_ground_pin : VSS;", "    }"]
 
     # Transmit data, checked against tx_clk at the pin
