@@ -154,6 +154,7 @@ module scheduler
   stripe_table u_stripe_table (
     .core_clk             (core_clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .segment_start        (segment_start),
     .segment_bank         (segment_bank),
     .segment_slot         (segment_slot),
