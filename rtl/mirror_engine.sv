@@ -491,6 +491,7 @@ module mirror_engine
   register_block u_register_block (
     .core_clk          (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

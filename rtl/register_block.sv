@@ -2,6 +2,7 @@
 module register_block (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Register port
   input  logic        reg_req,
@@ -91,31 +92,56 @@ module register_block (
 
   assign events = {segment_error, restart, rx_overflow, control_crc_error, timeout, replay, nak_received, nak_sent, crc_error};
 
-  // A clear and an event in the same cycle leave the count at one
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        counters[index] <= '0;
-      end
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (write && counter_hit && (counter_index == 5'(index))) begin
-          counters[index] <= 32'(events[index]);
-        end else if (events[index] && (counters[index] != '1)) begin
-          counters[index] <= counters[index] + 32'd1;
-        end
+  // A clock gate for each counter, the configuration and the read data
+  // The reset also opens every gate here. A reset that is already low at power-on has
+  // no falling edge, and simulation applies it only at a clock edge.
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic [31:0] value;
+    logic        clear;
+    logic        count;
+    logic        counter_clk;
+
+    assign clear = write && counter_hit && (counter_index == 5'(index));
+    assign count = events[index] && (value != '1);
+
+    clock_gate u_counter_gate (
+      .clk         (core_clk),
+      .enable      (clear || count || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    // A clear and an event in the same cycle leave the count at one
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (clear) begin
+        value <= 32'(events[index]);
+      end else begin
+        value <= value + 32'd1;
       end
     end
+
+    assign counters[index] = value;
   end
 
   // Configuration registers
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_enable <= 1'b1;
       replay_timeout <= 16'd1024;
       window <= 6'd32;
       pause_mark <= 5'd10;
-    end else if (write) begin
+    end else begin
       case (addr_q)
         ADDR_CONTROL: begin
           link_enable <= wdata_q[0];
@@ -170,15 +196,28 @@ module register_block (
     endcase
   end
 
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (core_clk),
+    .enable      (access || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       reg_ack <= access;
-      if (access) begin
-        reg_rdata <= write_q ? '0 : read_value;
-      end
+    end
+  end
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= write_q ? '0 : read_value;
     end
   end
 
