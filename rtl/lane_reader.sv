@@ -13,6 +13,7 @@ module lane_reader
 (
   input  logic                         core_clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         flush,
 
   // Jobs in frame order
@@ -77,7 +78,19 @@ module lane_reader
   assign job_empty = (job_write == job_read);
   assign job_space = (job_write - job_read) != 3'(JOBS);
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // Queue pointers
+  // The reset also opens the gates of flops that have one. A reset that is already low
+  // at power-on has no falling edge, and simulation applies it only at a clock edge.
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (flush || job_push || take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       job_write <= '0;
       job_read <= '0;
@@ -95,7 +108,7 @@ module lane_reader
   end
 
   // Occupied queue rows, kept apart for the acknowledge check
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       queued <= '0;
     end else begin
@@ -111,10 +124,23 @@ module lane_reader
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (job_push) begin
-      jobs[job_write[1:0]] <= {job_load, job_pass, job_entry, job_set, job_bank, job_index, job_seq};
+  // Queue rows
+  for (genvar row = 0; row < JOBS; row++) begin : g_job
+    logic [JOB_BITS-1:0] job;
+    logic                job_clk;
+
+    clock_gate u_job_gate (
+      .clk         (core_clk),
+      .enable      (job_push && (job_write[1:0] == 2'(row))),
+      .test_enable (scan_en),
+      .gated_clk   (job_clk)
+    );
+
+    always_ff @(posedge job_clk) begin
+      job <= {job_load, job_pass, job_entry, job_set, job_bank, job_index, job_seq};
     end
+
+    assign jobs[row] = job;
   end
 
   // Next job
@@ -179,8 +205,6 @@ module lane_reader
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      active_load <= 1'b0;
-      active_pass <= 1'b0;
       outstanding <= '0;
       gap <= '0;
     end else begin
@@ -188,8 +212,6 @@ module lane_reader
         active <= 1'b0;
       end else if (take) begin
         active <= 1'b1;
-        active_load <= next_load;
-        active_pass <= next_pass;
       end else if (last_step) begin
         active <= 1'b0;
       end
@@ -218,15 +240,46 @@ module lane_reader
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Job taken, then its position as it steps
+  logic take_clk;
+  logic step_clk;
+
+  clock_gate u_take_gate (
+    .clk         (core_clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (take_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (core_clk),
+    .enable      (take || step_read || step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_load <= 1'b0;
+      active_pass <= 1'b0;
+    end else begin
+      active_load <= next_load;
+      active_pass <= next_pass;
+    end
+  end
+
+  always_ff @(posedge take_clk) begin
+    active_entry <= next_entry;
+    active_set <= next_set;
+    active_bank <= next_bank;
+    active_seq <= next_seq;
+  end
+
+  always_ff @(posedge step_clk) begin
     if (take) begin
-      active_entry <= next_entry;
-      active_set <= next_set;
-      active_bank <= next_bank;
       active_word <= next_word;
       active_left <= next_left;
       active_source <= '0;
-      active_seq <= next_seq;
     end else begin
       if (step_read) begin
         active_word <= active_word + 1'b1;
@@ -261,28 +314,53 @@ module lane_reader
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (step_read) begin
-      plan_pass <= active_pass;
-      plan_set <= active_set;
-      plan_bank <= active_bank;
-      plan_slots <= lookup_slots;
-      plan_word <= active_word;
-    end
-    if (read_next) begin
-      read_pass <= plan_pass;
-      read_set <= plan_set;
-      read_bank <= plan_bank;
-      read_slots <= plan_slots;
-      read_word <= plan_word;
-    end
-    if (step_load) begin
-      coef_set <= active_set;
-      coef_source <= active_source;
-      coef_used <= lookup_used;
-      coef_q <= lookup_q;
-      coef_r <= lookup_r;
-    end
+  logic plan_clk;
+  logic request_clk;
+  logic coef_clk;
+
+  clock_gate u_plan_gate (
+    .clk         (core_clk),
+    .enable      (step_read),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  clock_gate u_request_gate (
+    .clk         (core_clk),
+    .enable      (read_next),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  clock_gate u_coef_gate (
+    .clk         (core_clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    plan_pass <= active_pass;
+    plan_set <= active_set;
+    plan_bank <= active_bank;
+    plan_slots <= lookup_slots;
+    plan_word <= active_word;
+  end
+
+  always_ff @(posedge request_clk) begin
+    read_pass <= plan_pass;
+    read_set <= plan_set;
+    read_bank <= plan_bank;
+    read_slots <= plan_slots;
+    read_word <= plan_word;
+  end
+
+  always_ff @(posedge coef_clk) begin
+    coef_set <= active_set;
+    coef_source <= active_source;
+    coef_used <= lookup_used;
+    coef_q <= lookup_q;
+    coef_r <= lookup_r;
   end
 
   assign idle = !active && job_empty && (outstanding == '0);
@@ -304,10 +382,17 @@ module lane_reader
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (last_step && !active_load) begin
-      tail_seq <= active_seq;
-    end
+  logic tail_clk;
+
+  clock_gate u_tail_gate (
+    .clk         (core_clk),
+    .enable      (last_step && !active_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_seq <= active_seq;
   end
 
   for (genvar row = 0; row < JOBS; row++) begin : g_check

@@ -245,6 +245,7 @@ module scheduler
   lane_reader u_lane_reader (
     .core_clk      (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .flush         (!link_up),
     .job_push      (job_push),
     .job_load      (load_push),
