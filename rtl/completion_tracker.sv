@@ -48,9 +48,11 @@ module completion_tracker
   assign write_index = write_pointer[4:0];
   assign read_tag = tags[read_index];
 
+  // The reset also opens the gates, so that the flops with a reset behind them take it
+  // in simulation from a reset that is already low at power-on and has no falling edge.
   clock_gate u_tag_gate (
     .clk         (core_clk),
-    .enable      (push),
+    .enable      (push || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (tag_clk)
   );
@@ -59,52 +61,71 @@ module completion_tracker
     tags[write_pointer[4:0]] <= push_tag;
   end
 
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= '0;
+      write_pointer <= '0;
+    end else begin
+      last[write_pointer[4:0]] <= push_last;
+      write_pointer <= write_pointer + 6'd1;
+    end
+  end
+
   // Released stripes and their status, one bit per stripe in release order
   logic [ENTRIES-1:0] status;
   logic [5:0]         release_pointer;
   logic [5:0]         finish_pointer;
   logic               released;
+  logic               status_clk;
 
   assign released = (release_pointer != finish_pointer);
+
+  clock_gate u_status_gate (
+    .clk         (core_clk),
+    .enable      (release_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= '0;
+      release_pointer <= '0;
+    end else begin
+      status[release_pointer[4:0]] <= release_status;
+      release_pointer <= release_pointer + 6'd1;
+    end
+  end
 
   // Output register
   logic out_valid;
   logic take;
   logic load;
+  logic out_enable;
+  logic out_clk;
 
   assign cpl_valid = out_valid && !hold;
   assign take = cpl_valid && cpl_ready;
   assign load = (!out_valid || take) && released && (read_pointer != write_pointer);
 
+  // The gate's enable leaves out hold, which a link reset raises at any time, so it
+  // opens for every load and a few more, and load still selects behind it.
+  assign out_enable = (!out_valid || cpl_ready) && released && (read_pointer != write_pointer);
+
+  clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (out_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      last <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
-      status <= '0;
-      release_pointer <= '0;
-      finish_pointer <= '0;
       out_valid <= 1'b0;
-      cpl_status <= 1'b0;
       used <= '0;
     end else begin
-      if (push) begin
-        last[write_pointer[4:0]] <= push_last;
-        write_pointer <= write_pointer + 6'd1;
-      end
-
-      if (release_valid) begin
-        status[release_pointer[4:0]] <= release_status;
-        release_pointer <= release_pointer + 6'd1;
-      end
-
       if (load) begin
         out_valid <= 1'b1;
-        cpl_status <= status[finish_pointer[4:0]];
-        read_pointer <= read_pointer + 6'd1;
-        if (last[read_pointer[4:0]]) begin
-          finish_pointer <= finish_pointer + 6'd1;
-        end
       end else if (take) begin
         out_valid <= 1'b0;
       end
@@ -113,7 +134,21 @@ module completion_tracker
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      finish_pointer <= '0;
+      cpl_status <= 1'b0;
+    end else if (load) begin
+      cpl_status <= status[finish_pointer[4:0]];
+      read_pointer <= read_pointer + 6'd1;
+      if (last[read_pointer[4:0]]) begin
+        finish_pointer <= finish_pointer + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge out_clk) begin
     if (load) begin
       cpl_tag <= tags[read_pointer[4:0]];
     end
