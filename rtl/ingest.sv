@@ -161,11 +161,31 @@ module ingest
   assign pop = drop || write;
   assign write_pending = head_valid && in_segment && (!data_valid || data_ready);
 
+  // The reset also opens the state gate. A reset that is already low at power-on has
+  // no falling edge, and simulation applies it only at a clock edge.
+  logic state_clk;
+
+  clock_gate u_state_gate (
+    .clk         (core_clk),
+    .enable      (start || drop || write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= 1'b0;
+    end else if (start) begin
+      live <= link_up && !head_parity_only;
+    end else begin
+      live <= live && link_up;
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_segment <= 1'b0;
       dropping <= 1'b0;
-      live <= 1'b0;
       closes <= 1'b0;
       position <= '0;
       slot <= '0;
@@ -174,12 +194,10 @@ module ingest
       if (start) begin
         in_segment <= 1'b1;
         dropping <= 1'b0;
-        live <= link_up && !head_parity_only;
         closes <= head_stripe_last || (position == BANK_BITS'(SOURCES - 1));
         slot <= position_slot;
         beat_count <= '0;
       end else begin
-        live <= live && link_up;
         if (drop) begin
           dropping <= 1'b1;
         end
@@ -207,27 +225,38 @@ module ingest
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (start) begin
-      segment_bank <= position;
-      segment_slot <= position_slot;
-      segment_tag <= head_tag;
-      segment_q <= head_q;
-      segment_r <= head_r;
-      segment_source <= head_source;
-      segment_parity_only <= head_parity_only;
-      segment_last <= head_stripe_last || (position == BANK_BITS'(SOURCES - 1));
-      segment_live <= link_up && !head_parity_only;
-    end
-    if (write) begin
-      segment_written_bank <= position;
-    end
+  logic segment_clk;
+
+  clock_gate u_segment_gate (
+    .clk         (core_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    segment_bank <= position;
+    segment_slot <= position_slot;
+    segment_tag <= head_tag;
+    segment_q <= head_q;
+    segment_r <= head_r;
+    segment_source <= head_source;
+    segment_parity_only <= head_parity_only;
+    segment_last <= head_stripe_last || (position == BANK_BITS'(SOURCES - 1));
+    segment_live <= link_up && !head_parity_only;
   end
 
   // Lane write and data FIFO push
   // The data FIFO beat is dropped when the link goes down, because link_tx
   // discards the FIFO during the restart and waits for us to stop pushing.
   logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,22 +272,11 @@ module ingest
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (write) begin
-      write_bank <= position;
-      write_addr <= {slot, beat_count};
-    end
-  end
-
-  clock_gate u_beat_gate (
-    .clk         (core_clk),
-    .enable      (write),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
   always_ff @(posedge beat_clk) begin
+    write_bank <= position;
+    write_addr <= {slot, beat_count};
     write_beat <= head_data;
+    segment_written_bank <= position;
   end
 
 endmodule
