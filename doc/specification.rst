@@ -1103,6 +1103,47 @@ their enables come straight from registers and not from deep logic. The idle
 ratio is measured on the testbench's idle run against the workload run
 (measured: see ``runs/``).
 
+In the core modules every register that holds its value between events sits
+behind a gate for its group (a table entry, a register, a pipeline stage),
+and the group's load condition is the enable. A gate in front of flops with an
+asynchronous reset is also open during reset, because a reset that is low from
+power-on gives simulation no edge to act on. The completion tracker's output
+gate leaves ``hold`` out of its enable, because a link reset raises it at any
+time, and the load still selects behind the gate. What stays on the free clock
+changes in most cycles, counts, or takes the register port's late inputs at
+the pins.
+
+.. list-table:: Core flops by clock after synthesis
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - module
+     - gated
+     - free
+     - on the free clock
+   * - ``stripe_table``
+     - 566
+     - 1
+     - ``release_valid``
+   * - ``register_block``
+     - 348
+     - 48
+     - request, write, address and write data registers at the pins, ``reg_ack``
+   * - ``lane_reader``
+     - 190
+     - 27
+     - active flag, reservation count, gap, set-read shift registers, tail
+       timer, request strobes
+   * - ``completion_tracker``
+     - 617
+     - 7
+     - ``out_valid``, ``used``
+   * - ``ingest``
+     - 936
+     - 9
+     - input slice flags and ready, ``live``, event strobes, lane write and
+       data FIFO valid
+
 
 Floorplan
 =========
