@@ -135,6 +135,15 @@ module stripe_table
     end
   end
 
+  // Release strobe
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= release_now;
+    end
+  end
+
   // Ring and slots, which move only at a segment start or a release
   // The reset also opens the gates of flops that have one. A reset that is already low
   // at power-on has no falling edge, and simulation applies it only at a clock edge.
@@ -146,14 +155,6 @@ module stripe_table
     .test_enable (scan_en),
     .gated_clk   (ring_clk)
   );
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_valid <= 1'b0;
-    end else begin
-      release_valid <= release_now;
-    end
-  end
 
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
