@@ -1291,14 +1291,19 @@ Transmit
    (*estimate*) and covers the 5% OCV on the whole path.
 
 Receive
-   The PHY's outputs change between 0.6 and 2.4 ns after ``rx_clk`` at every
-   corner, because the PHY gives a window and not a corner. Setup is timed
-   against 2.4 ns and hold against 0.6 ns at both the slow and the fast
-   corner, in the flow's repair and at signoff. At the slow corner a capture
-   branch of a mux and three buffer levels is about 0.84 ns with derate, so
-   hold misses by about 0.35 ns. The capture branch is kept shallow, and about
-   0.4 ns of delay cells (slow corner) is budgeted at each capture register.
-   Setup then has about 8.0 - 2.4 - 0.4 - 0.24 = 5 ns to spare. If one view per
+   The PHY's outputs change between 0.6 and 2.4 ns after ``rx_clk`` rises, at
+   every corner, because the PHY gives a window and not a corner. Setup is
+   timed against 2.4 ns and hold against 0.6 ns at both the slow and the fast
+   corner, in the flow's repair and at signoff. The capture registers
+   (``capture_fall``) take the data on the falling edge of ``rx_clk``, in the
+   middle of the window, and the retime registers (``capture_retime``) take it
+   on to the next rising edge. The decode stage therefore sees each beat at the
+   same edge as it would behind a rising-edge capture. With a capture branch of
+   a mux and two buffer levels (about 0.63 ns at the slow corner) and a 50% duty
+   cycle, setup has about 1.6 ns and hold about 3.8 ns to spare at the slow
+   corner (*estimate*), so the capture needs no delay cells. The retime path
+   has half a cycle, less the capture register's clock-to-output. In shift the
+   capture registers run on the falling edge of ``scan_clk``. If one view per
    corner cannot give the timer both ends of the window, the flow reads a
    second view for hold, and the project's flat timing script checks both ends
    at both corners on the placed and the routed design (measured: see

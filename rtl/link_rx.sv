@@ -1,9 +1,10 @@
 // Receive side of the link, one 288-bit beat per rx_clk from the PHY.
-// A capture register and a decode stage (symbol check, control CRC, data term of the frame
-// CRC) feed the frame logic, which forwards the payload of the expected frame cut-through
-// into the receive FIFO, one beat behind so that the last beat can be closed with the
-// result of the frame CRC. It keeps the expected sequence, the acknowledge and the
-// repeated negative acknowledge, and passes the partner's control fields on.
+// A capture register on the falling edge of rx_clk, its retime register on the rising edge
+// and a decode stage (symbol check, control CRC, data term of the frame CRC) feed the frame
+// logic, which forwards the payload of the expected frame cut-through into the receive
+// FIFO, one beat behind so that the last beat can be closed with the result of the frame
+// CRC. It keeps the expected sequence, the acknowledge and the repeated negative
+// acknowledge, and passes the partner's control fields on.
 module link_rx
   import mirror_engine_pkg::*;
   import crc32_pkg::*;
@@ -71,11 +72,20 @@ module link_rx
 
   localparam int FIFO_DEPTH = 16;
 
-  // Capture register at the PHY
-  logic [PHY_BITS-1:0] capture;
+  // Capture at the PHY
+  // The PHY turns its data 0.6 to 2.4 ns after rx_clk rises, so the capture bank takes it
+  // on the falling edge, in the middle of the window, and the retime bank takes it on to
+  // the rising edge. Keep the capture bank a plain register with nothing in front of it,
+  // since the flow places it in rows along the PHY's receive pins.
+  logic [PHY_BITS-1:0] capture_fall;
+  logic [PHY_BITS-1:0] capture_retime;
+
+  always_ff @(negedge rx_clk) begin
+    capture_fall <= phy_rx_data;
+  end
 
   always_ff @(posedge rx_clk) begin
-    capture <= phy_rx_data;
+    capture_retime <= capture_fall;
   end
 
   // Decode
@@ -87,8 +97,8 @@ module link_rx
   logic                 capture_control_good;
 
   for (genvar s = 0; s < SYMBOLS; s++) begin : g_symbol
-    assign capture_bytes[8*s+7:8*s] = capture[9*s+7:9*s];
-    assign capture_k[s] = capture[9*s+8];
+    assign capture_bytes[8*s+7:8*s] = capture_retime[9*s+7:9*s];
+    assign capture_k[s] = capture_retime[9*s+8];
   end
 
   assign capture_known_code = (capture_bytes[7:0] == CODE_IDLE) | (capture_bytes[7:0] == CODE_START)
