@@ -12,6 +12,7 @@ module value_cross #(
   input  logic             dst_clk,
   input  logic             dst_rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic [WIDTH-1:0] src_value,
   output logic             src_active,
@@ -46,19 +47,36 @@ module value_cross #(
   logic             acknowledge;
   logic             request;
   logic             acknowledge_at_src;
+  logic             src_load;
+  logic             held_clk;
   logic [WIDTH-1:0] held_value;
+
+  assign src_load = src_active & (request == acknowledge_at_src);
 
   always_ff @(posedge src_clk or negedge src_side_rst_n) begin
     if (!src_side_rst_n) begin
       src_active <= 1'b0;
       request <= 1'b0;
-      held_value <= RESET_VALUE;
     end else begin
       src_active <= 1'b1;
-      if (src_active && (request == acknowledge_at_src)) begin
+      if (src_load) begin
         request <= ~request;
-        held_value <= src_value;
       end
+    end
+  end
+
+  clock_gate u_held_gate (
+    .clk         (src_clk),
+    .enable      (src_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge src_side_rst_n) begin
+    if (!src_side_rst_n) begin
+      held_value <= RESET_VALUE;
+    end else begin
+      held_value <= src_value;
     end
   end
 
@@ -79,19 +97,35 @@ module value_cross #(
     .q     (request_at_dst)
   );
 
+  logic dst_load;
+  logic dst_value_clk;
+
+  assign dst_load = (request_at_dst != acknowledge);
+
   always_ff @(posedge dst_clk or negedge dst_side_rst_n) begin
     if (!dst_side_rst_n) begin
       dst_active <= 1'b0;
       acknowledge <= 1'b0;
       dst_update <= 1'b0;
-      dst_value <= RESET_VALUE;
     end else begin
       dst_active <= 1'b1;
       acknowledge <= request_at_dst;
-      dst_update <= (request_at_dst != acknowledge);
-      if (request_at_dst != acknowledge) begin
-        dst_value <= held_value;
-      end
+      dst_update <= dst_load;
+    end
+  end
+
+  clock_gate u_dst_gate (
+    .clk         (dst_clk),
+    .enable      (dst_load),
+    .test_enable (scan_en),
+    .gated_clk   (dst_value_clk)
+  );
+
+  always_ff @(posedge dst_value_clk or negedge dst_side_rst_n) begin
+    if (!dst_side_rst_n) begin
+      dst_value <= RESET_VALUE;
+    end else begin
+      dst_value <= held_value;
     end
   end
 
