@@ -99,18 +99,12 @@ module partner_port
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_last <= 1'b0;
-      out_error <= 1'b0;
-      out_seq <= '0;
       packet_open <= 1'b0;
       packet_epoch <= '0;
       close_owed <= 1'b1;
     end else begin
       if (load) begin
         out_valid <= 1'b1;
-        out_last <= send_close | fifo_last;
-        out_error <= send_close | fifo_error;
-        out_seq <= fifo_seq;
       end else if (accepted) begin
         out_valid <= 1'b0;
       end
@@ -141,7 +135,7 @@ module partner_port
     end
   end
 
-  // Output data
+  // Output beat
   logic out_clk;
 
   clock_gate u_out_gate (
@@ -150,6 +144,18 @@ module partner_port
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+      out_error <= 1'b0;
+      out_seq <= '0;
+    end else begin
+      out_last <= send_close | fifo_last;
+      out_error <= send_close | fifo_error;
+      out_seq <= fifo_seq;
+    end
+  end
 
   always_ff @(posedge out_clk) begin
     out_data <= send_close ? '0 : fifo_data;
