@@ -100,19 +100,29 @@ module link_tx
   // can still wait in the receive FIFO. The low two bits of the epoch are the restart round
   // sent in RESYNC beats, so a round also survives a single reset.
   logic [SEQ_BITS-1:0] commit_copy;
+  logic                commit_clk;
   logic                round_entry;
+
+  clock_gate u_commit_gate (
+    .clk         (tx_clk),
+    .enable      (core_update),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge commit_rst_n) begin
+    if (!commit_rst_n) begin
+      commit_copy <= '1;
+    end else begin
+      commit_copy <= core_commit;
+    end
+  end
 
   always_ff @(posedge tx_clk or negedge commit_rst_n) begin
     if (!commit_rst_n) begin
-      commit_copy <= '1;
       epoch <= '0;
-    end else begin
-      if (core_update) begin
-        commit_copy <= core_commit;
-      end
-      if (round_entry) begin
-        epoch <= epoch + 1'b1;
-      end
+    end else if (round_entry) begin
+      epoch <= epoch + 1'b1;
     end
   end
 
@@ -336,7 +346,9 @@ module link_tx
 
   // Stage 1: beat bytes without the CRC fields
   logic [7:0]          code;
+  logic [SEQ_BITS-1:0] commit_byte;
   logic [63:0]         control_bytes;
+  logic [63:0]         idle_bytes;
   logic [63:0]         header_bytes;
   logic                resync_beat;
   logic [15:0]         round_bytes;
@@ -354,10 +366,12 @@ module link_tx
     endcase
   end
 
+  assign commit_byte = (up | ~drained) ? commit_copy : restart_commit;
+
   assign control_bytes = {
     (resync_beat & heard) ? partner_expected : 8'h00,
     resync_beat ? my_expected : 8'h00,
-    (up | ~drained) ? commit_copy : restart_commit,
+    commit_byte,
     core_window,
     {3'b000, resync_beat & up, ~resync_beat & rx_ack_valid, resync_beat & heard, rx_pause, ~resync_beat & rx_nak_valid},
     rx_nak_seq,
@@ -383,9 +397,59 @@ module link_tx
     desc_seq
   };
 
+  // Beat stage gates
+  // Between frames the link sends IDLE beats that repeat until a control field moves. The
+  // stage 1 gate opens for any other beat, and for an IDLE beat that differs from the
+  // IDLE beat it holds; everything in its enable comes from registers. Stage 2 and the
+  // output register load one and two cycles behind it, so each stage that stops holds
+  // the same IDLE beat as the one ahead of it, and the PHY sees every beat.
+  logic beat_other;
+  logic stage1_enable;
+  logic stage1_loaded;
+  logic stage2_loaded;
+  logic stage1_clk;
+  logic stage2_clk;
+  logic output_clk;
+
+  assign idle_bytes = {16'h0000, commit_byte, core_window,
+                       {4'b0000, rx_ack_valid, 1'b0, rx_pause, rx_nak_valid}, rx_nak_seq, rx_ack_seq, CODE_IDLE};
+  assign beat_other = up ? (in_frame | owe_reply | ~desc_empty) : drained;
+  assign stage1_enable = beat_other | (stage1_kind != BEAT_IDLE) | (stage1_word[63:0] != idle_bytes);
+
+  always_ff @(posedge tx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_loaded <= 1'b1;
+      stage2_loaded <= 1'b1;
+    end else begin
+      stage1_loaded <= stage1_enable;
+      stage2_loaded <= stage1_loaded;
+    end
+  end
+
+  clock_gate u_stage1_gate (
+    .clk         (tx_clk),
+    .enable      (stage1_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (tx_clk),
+    .enable      (stage1_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk         (tx_clk),
+    .enable      (stage2_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
   // The beat stages reset to an all-zero payload beat. It carries no K code, so
   // nothing stale with a good control CRC reaches the partner during a tx reset.
-  always_ff @(posedge tx_clk or negedge rst_n) begin
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_kind <= BEAT_PAYLOAD;
       stage1_word <= '0;
@@ -406,7 +470,7 @@ module link_tx
   logic [31:0]          stage2_data_term;
   logic                 data_term_clk;
 
-  always_ff @(posedge tx_clk or negedge rst_n) begin
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_kind <= BEAT_PAYLOAD;
       stage2_word <= '0;
@@ -473,7 +537,7 @@ module link_tx
     end
   end
 
-  always_ff @(posedge tx_clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       phy_tx_data <= '0;
     end else begin
