@@ -100,29 +100,19 @@ module link_tx
   // can still wait in the receive FIFO. The low two bits of the epoch are the restart round
   // sent in RESYNC beats, so a round also survives a single reset.
   logic [SEQ_BITS-1:0] commit_copy;
-  logic                commit_clk;
   logic                round_entry;
-
-  clock_gate u_commit_gate (
-    .clk         (tx_clk),
-    .enable      (core_update),
-    .test_enable (scan_en),
-    .gated_clk   (commit_clk)
-  );
-
-  always_ff @(posedge commit_clk or negedge commit_rst_n) begin
-    if (!commit_rst_n) begin
-      commit_copy <= '1;
-    end else begin
-      commit_copy <= core_commit;
-    end
-  end
 
   always_ff @(posedge tx_clk or negedge commit_rst_n) begin
     if (!commit_rst_n) begin
+      commit_copy <= '1;
       epoch <= '0;
-    end else if (round_entry) begin
-      epoch <= epoch + 1'b1;
+    end else begin
+      if (core_update) begin
+        commit_copy <= core_commit;
+      end
+      if (round_entry) begin
+        epoch <= epoch + 1'b1;
+      end
     end
   end
 
