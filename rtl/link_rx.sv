@@ -76,16 +76,55 @@ module link_rx
   // The PHY turns its data 0.6 to 2.4 ns after rx_clk rises, so the capture bank takes it
   // on the falling edge, in the middle of the window, and the retime bank takes it on to
   // the rising edge. Keep the capture bank a plain register with nothing in front of it,
-  // since the flow places it in rows along the PHY's receive pins.
+  // since the flow places it in rows along the PHY's receive pins. Its clock comes from
+  // one inverter cell, because synthesis would otherwise give each flop an inverter of
+  // its own.
+  logic                capture_clk;
   logic [PHY_BITS-1:0] capture_fall;
-  logic [PHY_BITS-1:0] capture_retime;
+  logic [PHY_BITS-1:0] retimed;
 
-  always_ff @(negedge rx_clk) begin
+  sg13g2_inv_4 u_capture_clock_invert (
+    .A (rx_clk),
+    .Y (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_fall <= phy_rx_data;
   end
 
-  always_ff @(posedge rx_clk) begin
-    capture_retime <= capture_fall;
+  // Retime, one gate a PHY lane
+  // A lane's retime register loads only when its capture bits differ from those it holds,
+  // which between frames is rare. The compare has half a cycle, from the falling edge to
+  // the rising one, and each lane's stays beside its own 36 capture registers. The retime
+  // registers are reset so that the compare never stays unknown in a four-state run.
+  localparam int LANE_BITS = PHY_BITS / PHY_LANES;
+  localparam int LANE_BYTES = BEAT_BITS / PHY_LANES;
+
+  logic [PHY_LANES-1:0] retime_change;
+  logic [PHY_LANES-1:0] retime_loaded;
+
+  for (genvar l = 0; l < PHY_LANES; l++) begin : g_retime
+    logic                 retime_clk;
+    logic [LANE_BITS-1:0] capture_retime;
+
+    assign retime_change[l] = (capture_fall[LANE_BITS*l +: LANE_BITS] != capture_retime);
+
+    clock_gate u_retime_gate (
+      .clk         (rx_clk),
+      .enable      (retime_change[l]),
+      .test_enable (scan_en),
+      .gated_clk   (retime_clk)
+    );
+
+    always_ff @(posedge retime_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        capture_retime <= '0;
+      end else begin
+        capture_retime <= capture_fall[LANE_BITS*l +: LANE_BITS];
+      end
+    end
+
+    assign retimed[LANE_BITS*l +: LANE_BITS] = capture_retime;
   end
 
   // Decode
@@ -97,8 +136,8 @@ module link_rx
   logic                 capture_control_good;
 
   for (genvar s = 0; s < SYMBOLS; s++) begin : g_symbol
-    assign capture_bytes[8*s+7:8*s] = capture_retime[9*s+7:9*s];
-    assign capture_k[s] = capture_retime[9*s+8];
+    assign capture_bytes[8*s+7:8*s] = retimed[9*s+7:9*s];
+    assign capture_k[s] = retimed[9*s+8];
   end
 
   assign capture_known_code = (capture_bytes[7:0] == CODE_IDLE) | (capture_bytes[7:0] == CODE_START)
@@ -108,10 +147,15 @@ module link_rx
   assign capture_control_good = capture_control & capture_known_code
                               & (crc32_control(capture_bytes[95:0]) == capture_bytes[127:96]);
 
+  // Stage 1
+  // The beat's flags load in every cycle, so a beat that repeats the one before still
+  // counts as a beat. Each lane's bytes load only one cycle after its retime register did.
   logic                 stage1_payload;
   logic                 stage1_k_error;
   logic                 stage1_control_good;
   logic                 stage1_control_bad;
+  logic                 stage1_fresh;
+  logic                 control_good_before;
   logic [BEAT_BITS-1:0] stage1_word;
   logic [31:0]          stage1_data_term;
   logic                 data_term_clk;
@@ -122,16 +166,36 @@ module link_rx
       stage1_k_error <= 1'b0;
       stage1_control_good <= 1'b0;
       stage1_control_bad <= 1'b0;
+      retime_loaded <= '1;
+      stage1_fresh <= 1'b1;
+      control_good_before <= 1'b0;
     end else begin
       stage1_payload <= capture_payload;
       stage1_k_error <= ~capture_payload & ~capture_k[0];
       stage1_control_good <= capture_control_good;
       stage1_control_bad <= capture_k[0] & ~capture_control_good;
+      retime_loaded <= retime_change;
+      stage1_fresh <= |retime_loaded;
+      control_good_before <= stage1_control_good;
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    stage1_word <= capture_bytes;
+  for (genvar l = 0; l < PHY_LANES; l++) begin : g_stage1
+    logic                  stage1_clk;
+    logic [LANE_BYTES-1:0] bytes;
+
+    clock_gate u_stage1_gate (
+      .clk         (rx_clk),
+      .enable      (retime_loaded[l]),
+      .test_enable (scan_en),
+      .gated_clk   (stage1_clk)
+    );
+
+    always_ff @(posedge stage1_clk) begin
+      bytes <= capture_bytes[LANE_BYTES*l +: LANE_BYTES];
+    end
+
+    assign stage1_word[LANE_BYTES*l +: LANE_BYTES] = bytes;
   end
 
   clock_gate u_data_term_gate (
@@ -252,12 +316,7 @@ module link_rx
       expected <= '0;
       in_frame <= 1'b0;
       frame_written <= 1'b0;
-      beat_count <= '0;
-      beat_target <= '0;
-      frame_meta <= '0;
-      frame_epoch <= '0;
       hold_valid <= 1'b0;
-      hold_first <= 1'b0;
       ack_valid <= 1'b0;
       ack_seq <= '0;
       nak_valid <= 1'b0;
@@ -278,9 +337,7 @@ module link_rx
 
       // Payload
       if (payload_taken) begin
-        beat_count <= beat_count + 1'b1;
         hold_valid <= 1'b1;
-        hold_first <= ~hold_valid;
         if (hold_valid) begin
           frame_written <= 1'b1;
         end
@@ -291,10 +348,6 @@ module link_rx
         in_frame <= 1'b1;
         frame_written <= 1'b0;
         hold_valid <= 1'b0;
-        beat_count <= '0;
-        beat_target <= start_beats;
-        frame_meta <= start_meta;
-        frame_epoch <= enable_epoch;
       end
 
       // Acknowledge state
@@ -327,6 +380,28 @@ module link_rx
 
   assign nak_seq = expected;
 
+  // Frame header
+  logic frame_open_clk;
+
+  clock_gate u_frame_open_gate (
+    .clk         (rx_clk),
+    .enable      (open_frame),
+    .test_enable (scan_en),
+    .gated_clk   (frame_open_clk)
+  );
+
+  always_ff @(posedge frame_open_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_target <= '0;
+      frame_meta <= '0;
+      frame_epoch <= '0;
+    end else begin
+      beat_target <= start_beats;
+      frame_meta <= start_meta;
+      frame_epoch <= enable_epoch;
+    end
+  end
+
   // Held beat
   logic hold_clk;
 
@@ -337,11 +412,19 @@ module link_rx
     .gated_clk   (hold_clk)
   );
 
+  always_ff @(posedge hold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_first <= 1'b0;
+    end else begin
+      hold_first <= ~hold_valid;
+    end
+  end
+
   always_ff @(posedge hold_clk) begin
     hold_data <= stage1_word;
   end
 
-  // Frame CRC
+  // Frame CRC and beat count
   logic frame_crc_clk;
 
   clock_gate u_frame_crc_gate (
@@ -350,6 +433,16 @@ module link_rx
     .test_enable (scan_en),
     .gated_clk   (frame_crc_clk)
   );
+
+  always_ff @(posedge frame_crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+    end else if (open_frame) begin
+      beat_count <= '0;
+    end else begin
+      beat_count <= beat_count + 1'b1;
+    end
+  end
 
   always_ff @(posedge frame_crc_clk) begin
     if (open_frame) begin
@@ -360,11 +453,25 @@ module link_rx
   end
 
   // Partner's control fields, from beats with a good control CRC only
+  // Between frames the partner repeats one IDLE beat, so a good beat loads the fields only
+  // if stage 1 took new bytes or the beat before was not good. Otherwise they already
+  // hold its fields, and it cannot count a new negative acknowledge.
   logic partner_nak_new;
+  logic partner_load;
+  logic partner_clk;
+  logic resync_clk;
 
   assign partner_nak_new = flags[0] & (~partner_nak_valid | (partner_nak_seq != stage1_word[23:16]));
+  assign partner_load = stage1_control_good & (stage1_fresh | ~control_good_before);
 
-  always_ff @(posedge rx_clk or negedge rst_n) begin
+  clock_gate u_partner_gate (
+    .clk         (rx_clk),
+    .enable      (partner_load),
+    .test_enable (scan_en),
+    .gated_clk   (partner_clk)
+  );
+
+  always_ff @(posedge partner_clk or negedge rst_n) begin
     if (!rst_n) begin
       partner_seen <= 1'b0;
       partner_ack_valid <= 1'b0;
@@ -374,6 +481,31 @@ module link_rx
       partner_pause <= 1'b0;
       partner_credit <= '0;
       partner_commit <= '0;
+      nak_received_count <= '0;
+    end else begin
+      partner_seen <= 1'b1;
+      partner_ack_seq <= stage1_word[15:8];
+      partner_nak_seq <= stage1_word[23:16];
+      partner_nak_valid <= flags[0];
+      partner_pause <= flags[1];
+      partner_ack_valid <= flags[3];
+      partner_credit <= stage1_word[39:32];
+      partner_commit <= stage1_word[47:40];
+      if (partner_nak_new) begin
+        nak_received_count <= nak_received_count + 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_resync_gate (
+    .clk         (rx_clk),
+    .enable      (is_resync),
+    .test_enable (scan_en),
+    .gated_clk   (resync_clk)
+  );
+
+  always_ff @(posedge resync_clk or negedge rst_n) begin
+    if (!rst_n) begin
       resync_count <= '0;
       resync_expected <= '0;
       resync_heard <= 1'b0;
@@ -381,34 +513,22 @@ module link_rx
       resync_round <= '0;
       resync_echo_round <= '0;
       resync_up <= 1'b0;
-      control_error_count <= '0;
-      nak_received_count <= '0;
     end else begin
-      if (stage1_control_good) begin
-        partner_seen <= 1'b1;
-        partner_ack_seq <= stage1_word[15:8];
-        partner_nak_seq <= stage1_word[23:16];
-        partner_nak_valid <= flags[0];
-        partner_pause <= flags[1];
-        partner_ack_valid <= flags[3];
-        partner_credit <= stage1_word[39:32];
-        partner_commit <= stage1_word[47:40];
-        if (partner_nak_new) begin
-          nak_received_count <= nak_received_count + 1'b1;
-        end
-      end
-      if (is_resync) begin
-        resync_count <= resync_count + 1'b1;
-        resync_expected <= stage1_word[55:48];
-        resync_echo <= stage1_word[63:56];
-        resync_heard <= flags[2];
-        resync_up <= flags[4];
-        resync_round <= stage1_word[65:64];
-        resync_echo_round <= stage1_word[73:72];
-      end
-      if (stage1_control_bad) begin
-        control_error_count <= control_error_count + 1'b1;
-      end
+      resync_count <= resync_count + 1'b1;
+      resync_expected <= stage1_word[55:48];
+      resync_echo <= stage1_word[63:56];
+      resync_heard <= flags[2];
+      resync_up <= flags[4];
+      resync_round <= stage1_word[65:64];
+      resync_echo_round <= stage1_word[73:72];
+    end
+  end
+
+  always_ff @(posedge rx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control_error_count <= '0;
+    end else if (stage1_control_bad) begin
+      control_error_count <= control_error_count + 1'b1;
     end
   end
 
