@@ -989,6 +989,17 @@ checks, and are not fixed yet.
 * The reset check (``make xcheck``) runs idle inputs only, so unknown values
   that need traffic or a register access to reach an output are not looked
   for.
+* The scan stitcher puts a lockup latch, clocked like the launching flop,
+  wherever a chain leaves a clock branch. Behind the falling-edge capture
+  registers that latch holds the bit until the next rising edge, so a chain
+  that passes from them to a rising-edge branch shifts one bit late. No latch
+  is needed there, because the rising edge follows half a cycle later.
+* A value crossing's held and destination registers load only through their
+  clock gates, which stay shut while the crossing is in reset. An RTL run whose
+  reset is low from time zero makes no reset edge, so they start from zero and
+  not from ``RESET_VALUE`` until the first transfer. Only the pause mark has
+  another reset value, and the first few IDLE beats of such a run carry the
+  pause flag.
 
 
 Clocks, resets and modes
@@ -1102,6 +1113,61 @@ enable). The lane's gates sit at the lane's clock root and see early clock, so
 their enables come straight from registers and not from deep logic. The idle
 ratio is measured on the testbench's idle run against the workload run
 (measured: see ``runs/``).
+
+The PHY's ``tx_clk`` and ``rx_clk`` run in idle, and both link directions then
+carry IDLE beats that repeat until a control field moves. The link's datapath
+registers therefore load only when a beat brings something new, as listed
+below. Every gate's enable comes from registers of its own domain, except the
+retime compare, which runs from the falling edge to the rising edge and has
+about 1.9 ns to spare in logic alone at the slow corner (*estimate*). A stage
+that stops holds the same beat as the one ahead of it, so the PHY still sees
+every beat and every received beat is still counted. The capture registers,
+the link's state registers, the crossing FIFOs' pointers, read selects and
+synchronizers, the value crossings' request and acknowledge toggles and the
+reset synchronizers run on every cycle, because they must see each beat or the
+other side's pointer.
+
+.. list-table:: Link registers behind clock gates
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - registers
+     - loaded when
+     - flops
+   * - ``link_tx`` stage 1
+     - a frame is open, a reply or RESYNC beat is due, a descriptor waits, or
+       the IDLE beat held differs from the next
+     - 259
+   * - ``link_tx`` stage 2
+     - stage 1 loaded in the cycle before
+     - 291
+   * - ``link_tx`` output register
+     - stage 2 loaded in the cycle before
+     - 288
+   * - ``link_rx`` retime, one gate a PHY lane
+     - the lane's captured bits differ from those held
+     - 8 x 36
+   * - ``link_rx`` stage 1 bytes, one gate a PHY lane
+     - the lane's retime register loaded in the cycle before
+     - 8 x 32
+   * - ``link_rx`` frame header
+     - a frame opens
+     - 42
+   * - ``link_rx`` first-beat flag and beat count
+     - with the held beat and the frame CRC
+     - 7
+   * - ``link_rx`` partner's control fields
+     - a good beat with new bytes, or one after a beat that was not good
+     - 39
+   * - ``link_rx`` RESYNC fields
+     - a good RESYNC beat
+     - 26
+   * - value crossings, held and destination values
+     - a transfer
+     - 304
+   * - ``partner_port`` tlast, error flag and sequence
+     - with the output data
+     - 10
 
 
 Floorplan
