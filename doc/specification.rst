@@ -989,6 +989,17 @@ checks, and are not fixed yet.
 * The reset check (``make xcheck``) runs idle inputs only, so unknown values
   that need traffic or a register access to reach an output are not looked
   for.
+* The scan stitcher puts a lockup latch, clocked like the launching flop,
+  wherever a chain leaves a clock branch. Behind the falling-edge capture
+  registers that latch holds the bit until the next rising edge, so a chain
+  that passes from them to a rising-edge branch shifts one bit late. No latch
+  is needed there, because the rising edge follows half a cycle later.
+* A value crossing's held and destination registers load only through their
+  clock gates, which stay shut while the crossing is in reset. An RTL run whose
+  reset is low from time zero makes no reset edge, so they start from zero and
+  not from ``RESET_VALUE`` until the first transfer. Only the pause mark has
+  another reset value, and the first few IDLE beats of such a run carry the
+  pause flag.
 
 
 Clocks, resets and modes
@@ -1143,6 +1154,61 @@ the pins.
      - 9
      - input slice flags and ready, ``live``, event strobes, lane write and
        data FIFO valid
+
+The PHY's ``tx_clk`` and ``rx_clk`` run in idle, and both link directions then
+carry IDLE beats that repeat until a control field moves. The link's datapath
+registers therefore load only when a beat brings something new, as listed
+below. Every gate's enable comes from registers of its own domain, except the
+retime compare, which runs from the falling edge to the rising edge and has
+about 1.9 ns to spare in logic alone at the slow corner (*estimate*). A stage
+that stops holds the same beat as the one ahead of it, so the PHY still sees
+every beat and every received beat is still counted. The capture registers,
+the link's state registers, the crossing FIFOs' pointers, read selects and
+synchronizers, the value crossings' request and acknowledge toggles and the
+reset synchronizers run on every cycle, because they must see each beat or the
+other side's pointer.
+
+.. list-table:: Link registers behind clock gates
+   :header-rows: 1
+   :widths: 34 50 16
+
+   * - registers
+     - loaded when
+     - flops
+   * - ``link_tx`` stage 1
+     - a frame is open, a reply or RESYNC beat is due, a descriptor waits, or
+       the IDLE beat held differs from the next
+     - 259
+   * - ``link_tx`` stage 2
+     - stage 1 loaded in the cycle before
+     - 291
+   * - ``link_tx`` output register
+     - stage 2 loaded in the cycle before
+     - 288
+   * - ``link_rx`` retime, one gate a PHY lane
+     - the lane's captured bits differ from those held
+     - 8 x 36
+   * - ``link_rx`` stage 1 bytes, one gate a PHY lane
+     - the lane's retime register loaded in the cycle before
+     - 8 x 32
+   * - ``link_rx`` frame header
+     - a frame opens
+     - 42
+   * - ``link_rx`` first-beat flag and beat count
+     - with the held beat and the frame CRC
+     - 7
+   * - ``link_rx`` partner's control fields
+     - a good beat with new bytes, or one after a beat that was not good
+     - 39
+   * - ``link_rx`` RESYNC fields
+     - a good RESYNC beat
+     - 26
+   * - value crossings, held and destination values
+     - a transfer
+     - 304
+   * - ``partner_port`` tlast, error flag and sequence
+     - with the output data
+     - 10
 
 
 Floorplan
@@ -1332,14 +1398,19 @@ Transmit
    (*estimate*) and covers the 5% OCV on the whole path.
 
 Receive
-   The PHY's outputs change between 0.6 and 2.4 ns after ``rx_clk`` at every
-   corner, because the PHY gives a window and not a corner. Setup is timed
-   against 2.4 ns and hold against 0.6 ns at both the slow and the fast
-   corner, in the flow's repair and at signoff. At the slow corner a capture
-   branch of a mux and three buffer levels is about 0.84 ns with derate, so
-   hold misses by about 0.35 ns. The capture branch is kept shallow, and about
-   0.4 ns of delay cells (slow corner) is budgeted at each capture register.
-   Setup then has about 8.0 - 2.4 - 0.4 - 0.24 = 5 ns to spare. If one view per
+   The PHY's outputs change between 0.6 and 2.4 ns after ``rx_clk`` rises, at
+   every corner, because the PHY gives a window and not a corner. Setup is
+   timed against 2.4 ns and hold against 0.6 ns at both the slow and the fast
+   corner, in the flow's repair and at signoff. The capture registers
+   (``capture_fall``) take the data on the falling edge of ``rx_clk``, in the
+   middle of the window, and the retime registers (``capture_retime``) take it
+   on to the next rising edge. The decode stage therefore sees each beat at the
+   same edge as it would behind a rising-edge capture. With a capture branch of
+   a mux and two buffer levels (about 0.63 ns at the slow corner) and a 50% duty
+   cycle, setup has about 1.6 ns and hold about 3.8 ns to spare at the slow
+   corner (*estimate*), so the capture needs no delay cells. The retime path
+   has half a cycle, less the capture register's clock-to-output. In shift the
+   capture registers run on the falling edge of ``scan_clk``. If one view per
    corner cannot give the timer both ends of the window, the flow reads a
    second view for hold, and the project's flat timing script checks both ends
    at both corners on the placed and the routed design (measured: see
