@@ -98,7 +98,16 @@ module mirror_engine_tb;
     .phy_refclk    (phy_refclk)
   );
 
-  partner_model partner ();
+  // The partner's own domain resets
+  logic partner_core_rst_n = 1'b1;
+  logic partner_tx_rst_n = 1'b1;
+  logic partner_rx_rst_n = 1'b1;
+
+  partner_model partner (
+    .core_rst_n (partner_core_rst_n),
+    .tx_rst_n   (partner_tx_rst_n),
+    .rx_rst_n   (partner_rx_rst_n)
+  );
 
   // Core clock at +period_ns
   initial begin

@@ -1,12 +1,21 @@
 `timescale 1ns/1ps
 // Far-end engine's link as seen from behind the PHY
-module partner_model;
+module partner_model (
+  input logic core_rst_n,
+  input logic tx_rst_n,
+  input logic rx_rst_n
+);
 
   import mirror_ref_pkg::*;
 
+  localparam realtime BEAT_NS = 8.0;
   localparam realtime PAUSE_SLACK_NS = 320.0;
   localparam int WINDOW_LIMIT = 32;
   localparam realtime REPLY_SLACK_NS = 1500.0;
+
+  // After our last domain leaves reset we send IDLE beats while the core stops issuing and
+  // our commit reaches the transmitter, and RESYNC only then
+  localparam int RESYNC_SETTLE_BEATS = 8;
 
   // link_tx pops a descriptor as it sends the START, and the descriptor FIFO holds four, so
   // the scheduler chose a frame after the START five frames earlier had left. The margin
@@ -36,6 +45,8 @@ module partner_model;
   int in_blind_naks = 0;
   int in_target_key = -1;
   int in_target_mode = 0;
+  int in_target_count = 0;
+  realtime target_starts[$];
 
   // Faults on beats to the engine, by frame id, first sending only
   int out_corrupt_start_at[$];
@@ -48,6 +59,10 @@ module partner_model;
   bit restart_quiet = 1'b0;
   int release_on_stripe = -1;
   realtime released_at = -1.0;
+
+  // Beats toward the engine wait this many beats on the line
+  int line_delay = 0;
+  link_beat_t line[$];
 
   // Our acknowledge held at one value while the engine's frames keep arriving
   bit ack_hold = 1'b0;
@@ -72,6 +87,7 @@ module partner_model;
   int header_errors = 0;
   int partner_starts = 0;
   int window_peak = 0;
+  int starts_repeated = 0;
   realtime our_resync_at = -1.0;
   int up_epoch = 0;
   longint in_count = 0;
@@ -87,6 +103,26 @@ module partner_model;
   bit owe_reply = 1'b0;
   logic [1:0] round = 2'd0;
   logic [1:0] peer_round = 2'd0;
+  realtime restart_at = -1.0;
+
+  // Our own domains in reset
+  bit in_reset = 1'b0;
+  bit commit_cleared = 1'b0;
+  int settle_beats = 0;
+  bit frames_lost = 1'b0;
+  int power_ons = 0;
+
+  // The engine's frames after our power-on. It sends again every frame it still holds,
+  // so a frame delivered before may come once more, and all come in the order in which
+  // the engine first sent them.
+  int key_ordinal[int];
+  int new_frames = 0;
+  bit redelivering = 1'b0;
+  int redeliver_epoch = 0;
+  bit redeliverable[int];
+  int redeliver_last = -1;
+  int redeliver_next = -1;
+  int redelivered = 0;
 
   // Receiver of the engine's frames
   logic [7:0] rx_expected = 8'h00;
@@ -168,14 +204,43 @@ module partner_model;
     return rx_commit + 8'd1;
   endfunction
 
+  // The acknowledge byte is only read with ack_valid, and it names the frame before the
+  // expected one, which also gives the window's base when no frame was accepted yet
   function automatic void hold_acks();
     ack_hold = 1'b1;
-    ack_held = rx_ack;
+    ack_held = rx_expected - 8'd1;
     ack_held_valid = rx_ack_valid;
     hold_first_start_at = -1.0;
     hold_repeat_at = -1.0;
     hold_first_start_beat = -1;
     ack_window_peak = 0;
+  endfunction
+
+  // Test controls back to their starting values, between the scenarios of one run
+  function automatic void controls_reset();
+    check_dry_out = 1'b0;
+    line_faults = 1'b0;
+    credit_out = 8'd32;
+    pause_out = 1'b0;
+    deliver_delay = 24;
+    deliver_hold = 1'b0;
+    hold_engine_acks = 1'b0;
+    frame_gap = 0;
+    in_corrupt_start_at.delete();
+    in_corrupt_payload_at.delete();
+    in_blind_naks = 0;
+    in_target_key = -1;
+    in_target_mode = 0;
+    in_target_count = 0;
+    out_corrupt_start_at.delete();
+    out_corrupt_payload_at.delete();
+    out_k_payload_at.delete();
+    out_blind_naks = 0;
+    out_blind_nak_hold = 1'b0;
+    release_on_stripe = -1;
+    ack_hold = 1'b0;
+    ack_release_on_repeat = 1'b0;
+    ack_release_after = -1;
   endfunction
 
   function automatic bit take_ordinal(ref int list[$], input int ordinal);
@@ -205,6 +270,7 @@ module partner_model;
     tx_open = 1'b0;
     goback = -1;
     restarts++;
+    restart_at = $realtime;
     // A restart flushes frames that never reach us and are then sent for the first time
     // as replays, which would pass for new ones, unless the test took the link down quiet
     order_lost = order_lost || !restart_quiet;
@@ -216,6 +282,21 @@ module partner_model;
     up = 1'b1;
     rx_expected = my_expected();
     if (!ever_up) begin
+      seq_base_id = tx_base;
+      seq_base = peer_expected;
+    end else if (frames_lost) begin
+      // Our core reset lost the frames that the engine had not delivered, and new frames
+      // take their places from the engine's expected number
+      id = id_of(peer_expected);
+      if (checks_on && id != partner_frames_delivered) begin
+        fail($sformatf("engine announced expected %0d (frame %0d) after delivering %0d frames",
+                       peer_expected, id, partner_frames_delivered));
+      end
+      while (partner_frame.size() > partner_frames_delivered) begin
+        void'(partner_frame.pop_back());
+        void'(partner_frame_offset.pop_back());
+      end
+      tx_base = partner_frames_delivered;
       seq_base_id = tx_base;
       seq_base = peer_expected;
     end else begin
@@ -240,11 +321,12 @@ module partner_model;
     progress_at = out_count;
     engine_open = 1'b0;
     ever_up = 1'b1;
+    frames_lost = 1'b0;
     up_epoch = epoch;
   endfunction
 
   function automatic void try_up();
-    if (!up && peer_heard && echo_confirmed && heard_beats_sent >= 4) begin
+    if (!up && !in_reset && settle_beats == 0 && peer_heard && echo_confirmed && heard_beats_sent >= 4) begin
       come_up();
     end
   endfunction
@@ -267,6 +349,10 @@ module partner_model;
     if (heard && echo_round != round) begin
       return;
     end
+    // The first RESYNC of a round already carries the final expected number
+    if (checks_on && !line_faults && peer_heard && bytes[8][1:0] == peer_round && bytes[6] != peer_expected) begin
+      fail($sformatf("engine RESYNC of round %0d announced expected %0d after %0d", peer_round, bytes[6], peer_expected));
+    end
     peer_heard = 1'b1;
     peer_expected = bytes[6];
     peer_round = bytes[8][1:0];
@@ -274,6 +360,82 @@ module partner_model;
       echo_confirmed = 1'b1;
     end
     try_up();
+  endfunction
+
+  // A power-on clears our commit, so frames that we delivered before may come again
+  function automatic void power_on();
+    power_ons++;
+    rx_commit = 8'hFF;
+    redelivering = 1'b1;
+    redeliver_epoch = epoch;
+    redeliver_next = -1;
+    redeliver_last = -1;
+    redeliverable.delete();
+    foreach (key_ordinal[key]) begin
+      if (key_delivered(key)) begin
+        redeliverable[key] = 1'b1;
+        if (key_ordinal[key] > redeliver_last) begin
+          redeliver_last = key_ordinal[key];
+        end
+      end
+    end
+  endfunction
+
+  // Our domains' resets. The first beat with any of them low restarts the link, one restart
+  // for overlapping resets. The commit is cleared only while the core and tx domains are
+  // both in reset.
+  function automatic void follow_resets();
+    bit any;
+    any = !core_rst_n || !tx_rst_n || !rx_rst_n;
+    if (any && !in_reset) begin
+      in_reset = 1'b1;
+      enter_restart();
+    end
+    if (any) begin
+      settle_beats = RESYNC_SETTLE_BEATS;
+    end
+    if (!core_rst_n) begin
+      frames_lost = 1'b1;
+    end
+    if (!core_rst_n && !tx_rst_n && !commit_cleared) begin
+      commit_cleared = 1'b1;
+      power_on();
+    end
+    if (!any && in_reset) begin
+      in_reset = 1'b0;
+      commit_cleared = 1'b0;
+    end
+  endfunction
+
+  // Frames delivered after our power-on follow the engine's first-sending order, from a
+  // frame no later than the one after the last we had delivered
+  function automatic void deliver_in_order(int key);
+    int ordinal;
+    ordinal = key_ordinal.exists(key) ? key_ordinal[key] : -1;
+    if (redeliver_next < 0 && ordinal > redeliver_last + 1) begin
+      fail($sformatf("first engine frame delivered after our power-on is %s, which leaves out a frame the engine held",
+                     key_name(key)));
+    end else if (redeliver_next >= 0 && ordinal != redeliver_next) begin
+      fail($sformatf("engine %s delivered after our power-on out of the order in which it was first sent", key_name(key)));
+    end
+    redeliver_next = ordinal + 1;
+    if (redeliverable.exists(key)) begin
+      redeliverable.delete(key);
+      redelivered++;
+    end else begin
+      key_deliver(key);
+    end
+  endfunction
+
+  function automatic int resyncs_on_line();
+    int count;
+    count = 0;
+    foreach (line[i]) begin
+      if (link_k_flags(line[i]) == 32'h1 && link_bytes(line[i])[0] == CODE_RESYNC) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // Control fields from a beat with a good control CRC
@@ -434,12 +596,14 @@ module partner_model;
     logic [31:0] k;
     beat_bytes_t bytes;
     bit zero_tail;
+    logic [7:0] past_commit;
+    logic [7:0] past_ack;
     k = link_k_flags(beat);
     bytes = link_bytes(beat);
     if (k == 32'h0) begin
       if (!engine_open && !line_faults) fail("engine payload beat outside a frame");
       if (!pace_allows(engine_tokens)) fail($sformatf("engine payload beat with %0d tokens stored", engine_tokens));
-      if (pause_out && pause_sent_time >= 0.0 && $realtime - pause_sent_time > PAUSE_SLACK_NS) begin
+      if (pause_out && pause_sent_time >= 0.0 && $realtime - pause_sent_time > PAUSE_SLACK_NS + BEAT_NS * line_delay) begin
         fail("engine payload beat while paused");
       end
       engine_payload_beats++;
@@ -463,18 +627,21 @@ module partner_model;
           engine_open = 1'b1;
           engine_header = bytes;
           engine_payload_beats = 0;
-          if (up && !line_faults && (bytes[16] - rx_commit) < 8'd128) begin
-            if (int'(bytes[16] - rx_commit) > window_peak) begin
-              window_peak = int'(bytes[16] - rx_commit);
+          // Distances are taken modulo 256 before they are compared
+          past_commit = bytes[16] - rx_commit;
+          past_ack = bytes[16] - ack_held;
+          if (up && !line_faults && past_commit < 8'd128) begin
+            if (int'(past_commit) > window_peak) begin
+              window_peak = int'(past_commit);
             end
-            if (int'(bytes[16] - rx_commit) > ((credit_out > 8'(WINDOW_LIMIT)) ? WINDOW_LIMIT : int'(credit_out))) begin
+            if (int'(past_commit) > ((credit_out > 8'(WINDOW_LIMIT)) ? WINDOW_LIMIT : int'(credit_out))) begin
               fail($sformatf("engine frame %0d beyond the window (commit %0d, credit %0d)",
                              bytes[16], rx_commit, credit_out));
             end
           end
-          if (up && !line_faults && ack_hold && (bytes[16] - ack_held) < 8'd128) begin
-            if (int'(bytes[16] - ack_held) > ack_window_peak) begin
-              ack_window_peak = int'(bytes[16] - ack_held);
+          if (up && !line_faults && ack_hold && past_ack < 8'd128) begin
+            if (int'(past_ack) > ack_window_peak) begin
+              ack_window_peak = int'(past_ack);
             end
           end
         end
@@ -505,7 +672,8 @@ module partner_model;
           engine_open = 1'b0;
           if (bytes[3][FLAG_NAK] || bytes[3][FLAG_ACK]) fail("engine RESYNC with ack_valid or nak_valid");
           // An answer with the up flag only follows a RESYNC of ours
-          if (bytes[3][FLAG_UP] && !line_faults && (our_resync_at < 0.0 || $realtime - our_resync_at > REPLY_SLACK_NS)) begin
+          if (bytes[3][FLAG_UP] && !line_faults
+              && (our_resync_at < 0.0 || $realtime - our_resync_at > REPLY_SLACK_NS + BEAT_NS * line_delay)) begin
             fail($sformatf("engine RESYNC with the up flag %0.0f ns after our last RESYNC", $realtime - our_resync_at));
           end
         end
@@ -562,8 +730,12 @@ module partner_model;
         key = header_key(bytes, reason);
         first_time = 1'b0;
         if (key >= 0) begin
+          if (key == in_target_key) begin
+            target_starts.push_back($realtime);
+          end
           if (key_starts.exists(key)) begin
             key_starts[key]++;
+            starts_repeated++;
             stripe_sent_twice[key_stripe(key)] = 1'b1;
             if (ack_hold && hold_repeat_at < 0.0) begin
               hold_repeat_at = $realtime;
@@ -573,6 +745,8 @@ module partner_model;
           end else begin
             key_starts[key] = 1;
             first_time = 1'b1;
+            key_ordinal[key] = new_frames;
+            new_frames++;
             order_new(key);
             if (ack_hold && hold_first_start_at < 0.0) begin
               hold_first_start_at = $realtime;
@@ -590,6 +764,10 @@ module partner_model;
         end
         if (first_time && key == in_target_key && in_target_mode == 1) begin
           target_end_pending = 1'b1;
+        end
+        if (key == in_target_key && in_target_mode == 3 && in_target_count > 0) begin
+          target_end_pending = 1'b1;
+          in_target_count--;
         end
         if (take_ordinal(in_corrupt_payload_at, engine_starts)) begin
           payload_fault_pending = 1'b1;
@@ -779,6 +957,21 @@ module partner_model;
     out_count++;
     header = '0;
     payload = 1'b0;
+
+    // Our domains in reset or settling after it
+    if (in_reset || settle_beats > 0) begin
+      if (!in_reset) begin
+        settle_beats--;
+      end
+      tx_open = 1'b0;
+      if (!tx_rst_n) begin
+        tx_tokens = 0;
+        return '0;
+      end
+      tx_tokens = pace_next(tx_tokens, 1'b0, PACE_CAP);
+      return our_control(CODE_IDLE, header);
+    end
+
     if (restart_now && up) begin
       enter_restart();
       restart_now = 1'b0;
@@ -879,13 +1072,17 @@ module partner_model;
 
   // Deliveries on our own m_axis, and the commits that follow
   function automatic void deliver();
-    if (deliver_hold || delivery_due.size() == 0) begin
+    if (deliver_hold || !core_rst_n || delivery_due.size() == 0) begin
       return;
     end
     if (delivery_due[0] <= in_count) begin
       rx_commit = 8'(delivery_seq[0]);
       if (checks_on && delivery_key[0] >= 0) begin
-        key_deliver(delivery_key[0]);
+        if (redelivering && redeliver_epoch == epoch) begin
+          deliver_in_order(delivery_key[0]);
+        end else begin
+          key_deliver(delivery_key[0]);
+        end
       end
       void'(delivery_seq.pop_front());
       void'(delivery_key.pop_front());
@@ -900,6 +1097,7 @@ module partner_model;
     while (link_channel_pkg::to_partner.size() > 0) begin
       original = link_channel_pkg::to_partner.pop_front();
       in_count++;
+      follow_resets();
       // The engine sends all-zero beats during a tx reset and until its first beat after it
       if (engine_tx_reset || (engine_quiet && original == '0)) begin
         engine_quiet = 1'b1;
@@ -911,14 +1109,22 @@ module partner_model;
         end
         pace_engine(original);
         faulted = fault_in(original);
-        receive(faulted, faulted != original);
+        if (rx_rst_n) begin
+          receive(faulted, faulted != original);
+        end
       end
     end
   end
 
-  // Our beats on rx_clk
+  // Our beats on rx_clk, through the line
   always @(posedge link_channel_pkg::rx_clock) begin
-    link_channel_pkg::to_engine.push_back(partner_beat());
+    follow_resets();
+    line.push_back(partner_beat());
+    if (line.size() > line_delay) begin
+      link_channel_pkg::to_engine.push_back(line.pop_front());
+    end else begin
+      link_channel_pkg::to_engine.push_back('0);
+    end
     deliver();
   end
 
