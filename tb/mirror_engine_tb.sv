@@ -126,6 +126,7 @@ module mirror_engine_tb;
   // Bench state
   bit checking = 1'b0;
   bit faults_expected = 1'b0;
+  int clean_from_stripe = -1;
   bit core_reset_check = 1'b0;
   bit tx_reset_check = 1'b0;
   bit rx_reset_check = 1'b0;
@@ -147,6 +148,20 @@ module mirror_engine_tb;
   bit host_dropping = 1'b0;
   int tag_next = 0;
 
+  // A host stall at one beat of the segment with this tag
+  int stall_tag = -1;
+  int stall_beat = 0;
+  int stall_cycles = 0;
+  longint stall_begin = -1;
+  longint stall_end = -1;
+  bit host_holding;
+
+  // The first cycle in which s_axis_tready is high after a reset, and the cycle in which the
+  // segment with this tag had its first beat taken
+  int watch_tag = -1;
+  longint ready_after_reset = -1;
+  longint watch_taken = -1;
+
   always @(negedge core_clk) begin
     if (!host_active && host_gap > 0) begin
       host_gap--;
@@ -158,15 +173,28 @@ module mirror_engine_tb;
       host_segment = -1;
       host_data = random_beat();
     end
-    s_axis_tvalid = host_active;
+    host_holding = host_active && int'(host_command.tag) == stall_tag && host_beat == stall_beat && stall_cycles > 0;
+    if (host_holding) begin
+      if (stall_begin < 0) stall_begin = cycle;
+      stall_cycles--;
+      if (stall_cycles == 0) begin
+        stall_end = cycle;
+        stall_tag = -1;
+      end
+    end
+    if (s_axis_tready && ready_after_reset < 0 && reset_released_cycle >= 0) begin
+      ready_after_reset = cycle;
+    end
+    s_axis_tvalid = host_active && !host_holding;
     s_axis_tdata = host_data;
     s_axis_tuser = host_active ? command_word(host_command, host_beat == 0) : '0;
     s_axis_tlast = host_active && host_beat == SEGMENT_BEATS - 1;
-    if (host_active && s_axis_tready) begin
+    if (host_active && !host_holding && s_axis_tready) begin
       if (core_reset_check) fail("s_axis beat taken during a core reset");
       host_beats_taken++;
       if (host_beat == 0) begin
         host_segment = segment_open(host_command);
+        if (int'(host_command.tag) == watch_tag) watch_taken = cycle;
       end
       if (host_segment >= 0) begin
         segment_beat(host_segment, host_beat, host_data);
@@ -383,6 +411,10 @@ module mirror_engine_tb;
     end
     if (!faults_expected && status) begin
       fail($sformatf("completion of tag %04h with status 1 in a run without faults", tag));
+    end
+    if (faults_expected && status && clean_from_stripe >= 0 && stripe >= clean_from_stripe && !stripe_sent_twice[stripe]) begin
+      fail($sformatf("completion of tag %04h with status 1, but stripe %0d came after the faults and no frame of it was sent twice",
+                     tag, stripe));
     end
     stripe_tags_returned[stripe]++;
     if (stripe_tags_returned[stripe] == stripe_size[stripe]) begin
@@ -627,6 +659,7 @@ module mirror_engine_tb;
     tx_reset_check = 1'b0;
     rx_reset_check = 1'b0;
     reset_released_cycle = cycle;
+    ready_after_reset = -1;
     if (domain == "core") begin
       reg_req = 1'b1;
       reg_write = 1'b0;
@@ -646,6 +679,32 @@ module mirror_engine_tb;
     wait_link_up(5000);
     wait_cycles(40);
     partner.line_faults = 1'b0;
+  endtask
+
+  // Resets of the partner's own domains, asserted and released together
+  task automatic partner_reset(bit core, bit tx, bit rx, int length);
+    @(negedge core_clk);
+    faults_expected = 1'b1;
+    $display("partner reset (core %0d, tx %0d, rx %0d) asserted at %0.1f ns", core, tx, rx, $realtime);
+    partner_core_rst_n = !core;
+    partner_tx_rst_n = !tx;
+    partner_rx_rst_n = !rx;
+    wait_cycles(length);
+    partner_core_rst_n = 1'b1;
+    partner_tx_rst_n = 1'b1;
+    partner_rx_rst_n = 1'b1;
+    $display("partner reset released at %0.1f ns", $realtime);
+  endtask
+
+  // Waits until the engine has sent this many frames for the first time in all
+  task automatic wait_new_frames(int count, int limit);
+    int waited;
+    waited = 0;
+    while (partner.new_frames < count && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (partner.new_frames < count) fail($sformatf("the engine sent %0d new frames, expected %0d", partner.new_frames, count));
   endtask
 
   // Waits until every stripe has completed and every partner frame is delivered
@@ -1271,21 +1330,446 @@ module mirror_engine_tb;
     reg_write_value(REG_REPLAY_TIMEOUT, 32'd1024);
   endtask
 
-  initial begin
-    self_test();
-    if ($test$plusargs("test=")) begin
-      void'($value$plusargs("test=%s", test_name));
+  // Partner power-on: its core and tx domains reset together while the engine holds frames of
+  // several stripes. Frames acknowledged but not delivered, and frames delivered whose commit
+  // has not reached the engine, are all held.
+  localparam int POWER_ON_HOLD_AFTER = 45;
+  localparam int POWER_ON_HELD_CYCLES = 1500;
+  localparam int POWER_ON_DELIVER_BEATS = 6;
+  localparam int POWER_ON_CLEARANCE = 40;
+
+  task automatic test_partner_power_on();
+    logic [31:0] restarts;
+    int waited;
+    int first_new;
+    reg_read(REG_RESTARTS, restarts);
+    partner.frames_wanted = partner_frame.size() + 150;
+    first_new = partner.new_frames;
+    for (int s = 0; s < 4; s++) begin
+      queue_stripe(SOURCES, 1'b1);
     end
-    case (test_name)
-      "workload": watchdog_us = 150.0;
-      "idle": watchdog_us = 150.0;
-      "bad_start": watchdog_us = 1000.0;
-      default: watchdog_us = 250.0;
+
+    // Our commit 0xFF after the reset must not fall among the engine's frames in flight, so
+    // the reset waits until they are well past it
+    wait_new_frames(first_new + POWER_ON_HOLD_AFTER, 20000);
+    waited = 0;
+    while (8'(partner.engine_header[16] - 8'hFF) <= 8'(POWER_ON_CLEARANCE) && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    partner.deliver_hold = 1'b1;
+    wait_cycles(POWER_ON_HELD_CYCLES);
+    waited = 0;
+    while (!packet_open && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    partner.deliver_hold = 1'b0;
+    repeat (POWER_ON_DELIVER_BEATS) @(posedge link_channel_pkg::rx_clock);
+    if (!packet_open) note("partner power-on without an m_axis packet open");
+    $display("at the partner power-on: engine frames sent %0d, waiting for delivery %0d, m_axis packet open %0d",
+             partner.new_frames - first_new, partner.delivery_seq.size(), packet_open);
+    partner_reset(1'b1, 1'b1, 1'b0, 20);
+    wait_link_up(5000);
+    if (partner.power_ons != 1) fail($sformatf("%0d partner power-ons, expected 1", partner.power_ons));
+
+    // A stripe after the restart has no frame sent twice and completes with status 0
+    clean_from_stripe = stripe_size.size();
+    queue_stripe(SOURCES, 1'b1);
+    wait_quiet(60000);
+    $display("engine frames delivered again after the partner power-on %0d", partner.redelivered);
+    reg_exactly(REG_RESTARTS, int'(restarts) + 1, "RESTARTS after a partner power-on");
+  endtask
+
+  // Replay timer against a partner pause and a host stall
+  localparam int TIMER_SHORT = 200;
+  localparam int STALL_CYCLES = 5 * TIMER_SHORT;
+
+  task automatic test_partner_pause();
+    logic [31:0] timeouts;
+    int repeats;
+    int waited;
+    logic [7:0] seq;
+    reg_read(REG_TIMEOUTS, timeouts);
+    repeats = partner.starts_repeated;
+    reg_write_value(REG_REPLAY_TIMEOUT, TIMER_SHORT);
+    queue_stripe(SOURCES, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+
+    // Once inside a data frame and once inside a delta frame
+    for (int kind = 0; kind < 2; kind++) begin
+      waited = 0;
+      while (!(partner.engine_open && partner.engine_header[17] == 8'(kind) && partner.engine_payload_beats >= 12)
+             && waited < 20000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      seq = partner.engine_header[16];
+      partner.pause_out = 1'b1;
+      wait_cycles(STALL_CYCLES);
+      if (!partner.engine_open || partner.engine_header[16] != seq) begin
+        fail($sformatf("engine frame %0d did not wait open through a pause of %0d cycles", seq, STALL_CYCLES));
+      end
+      partner.pause_out = 1'b0;
+    end
+    wait_quiet(40000);
+    reg_exactly(REG_TIMEOUTS, int'(timeouts), "TIMEOUTS after partner pauses");
+    if (partner.starts_repeated != repeats) begin
+      fail($sformatf("engine sent %0d frames again around partner pauses", partner.starts_repeated - repeats));
+    end
+  endtask
+
+  task automatic test_host_stall();
+    logic [31:0] timeouts;
+    int repeats;
+    int waited;
+    int stall_at[2];
+    command_t commands[SOURCES];
+    reg_read(REG_TIMEOUTS, timeouts);
+    repeats = partner.starts_repeated;
+    reg_write_value(REG_REPLAY_TIMEOUT, TIMER_SHORT);
+    for (int k = 0; k < SOURCES; k++) begin
+      commands[k] = new_command(1'b0, k == SOURCES - 1);
+      queue_segment(commands[k], 0);
+    end
+
+    // In the second segment's first frame, then in the last segment's third frame
+    stall_at = '{20, 2 * DATA_FRAME_BEATS + 20};
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      stall_begin = -1;
+      stall_end = -1;
+      stall_beat = stall_at[attempt];
+      stall_cycles = STALL_CYCLES;
+      stall_tag = int'(commands[attempt == 0 ? 1 : SOURCES - 1].tag);
+      waited = 0;
+      while (stall_begin < 0 && waited < 20000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (stall_begin < 0) begin
+        fail("the host never reached the beat of its stall");
+        break;
+      end
+      wait_cycles(STALL_CYCLES - 20);
+      if (!partner.engine_open || partner.engine_header[17] != 8'd0
+          || {partner.engine_header[19], partner.engine_header[18]} != 16'(stall_tag)
+          || partner.engine_header[21][3:0] != 4'(stall_beat / DATA_FRAME_BEATS)) begin
+        fail($sformatf("the engine's data frame %0d of tag %04h was not waiting open at the end of a host stall",
+                       stall_beat / DATA_FRAME_BEATS, stall_tag));
+      end
+      wait (stall_end >= 0);
+    end
+    wait_quiet(40000);
+    reg_exactly(REG_TIMEOUTS, int'(timeouts), "TIMEOUTS after host stalls");
+    if (partner.starts_repeated != repeats) begin
+      fail($sformatf("engine sent %0d frames again around host stalls", partner.starts_repeated - repeats));
+    end
+  endtask
+
+  // REPLAY_TIMEOUT 0: no timer, while negative acknowledges still go back
+  localparam int TIMER_OFF_HOLD_CYCLES = 8000;
+  localparam int NAK_REPEAT_CYCLES = 1024;
+
+  task automatic test_timer_off();
+    logic [31:0] timeouts;
+    logic [31:0] replays;
+    logic [31:0] naks;
+    int repeats;
+    int starts;
+    int waited;
+    int key;
+    real gap;
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'h0);
+    reg_expect(REG_REPLAY_TIMEOUT, 32'hFFFF_FFFF, 32'h0, "REPLAY_TIMEOUT write of 0");
+    reg_read(REG_TIMEOUTS, timeouts);
+    repeats = partner.starts_repeated;
+
+    // Acknowledge held over two stripes: the engine stops 32 frames past it and waits
+    partner.hold_acks();
+    queue_stripe(SOURCES, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    waited = 0;
+    while (partner.ack_window_peak < 32 && waited < TIMER_OFF_HOLD_CYCLES) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    starts = partner.engine_starts;
+    wait_cycles(TIMER_OFF_HOLD_CYCLES - waited);
+    if (partner.ack_window_peak != 32) begin
+      fail($sformatf("engine sent %0d frames past the partner's held acknowledge, expected the window of 32",
+                     partner.ack_window_peak));
+    end
+    if (partner.engine_starts != starts) begin
+      fail($sformatf("engine sent %0d frames while stopped at the window with REPLAY_TIMEOUT 0", partner.engine_starts - starts));
+    end
+    if (partner.starts_repeated != repeats) begin
+      fail($sformatf("engine sent %0d frames again with REPLAY_TIMEOUT 0 and the acknowledge held",
+                     partner.starts_repeated - repeats));
+    end
+    partner.ack_hold = 1'b0;
+    wait_quiet(40000);
+    reg_exactly(REG_TIMEOUTS, int'(timeouts), "TIMEOUTS with REPLAY_TIMEOUT 0");
+
+    // A data frame that fails its CRC once is sent again once, by the negative acknowledge
+    faults_expected = 1'b1;
+    reg_read(REG_REPLAYS, replays);
+    reg_read(REG_NAKS_RECEIVED, naks);
+    key = segment_command.size() * DATA_FRAMES + 1;
+    partner.target_starts.delete();
+    partner.in_target_key = key;
+    partner.in_target_mode = 3;
+    partner.in_target_count = 1;
+    queue_stripe(1, 1'b1);
+    wait_quiet(30000);
+    if (partner.target_starts.size() != 2) begin
+      fail($sformatf("a frame that failed once was sent %0d times with REPLAY_TIMEOUT 0", partner.target_starts.size()));
+    end
+    reg_exactly(REG_REPLAYS, int'(replays) + 1, "REPLAYS after one negative acknowledge");
+    reg_exactly(REG_NAKS_RECEIVED, int'(naks) + 1, "NAKS_RECEIVED after one negative acknowledge");
+
+    // A stripe's last frame failing twice, with nothing behind it. The negative acknowledge
+    // that names it again is ignored for the reset value's window after the replay started.
+    reg_read(REG_REPLAYS, replays);
+    key = DELTA_KEY_BASE + stripe_size.size() * DELTA_FRAMES + DELTA_FRAMES - 1;
+    partner.target_starts.delete();
+    partner.in_target_key = key;
+    partner.in_target_count = 2;
+    queue_stripe(1, 1'b1);
+    wait_quiet(30000);
+    if (partner.target_starts.size() != 3) begin
+      fail($sformatf("a frame that failed twice was sent %0d times with REPLAY_TIMEOUT 0", partner.target_starts.size()));
+    end else begin
+      gap = (partner.target_starts[2] - partner.target_starts[1]) / period_ns;
+      $display("second replay %0.1f cycles after the first with REPLAY_TIMEOUT 0", gap);
+      if (gap < real'(NAK_REPEAT_CYCLES) - 50.0 || gap > real'(NAK_REPEAT_CYCLES) + 100.0) begin
+        fail($sformatf("second replay of a frame named again %0.1f cycles after the first, expected %0d", gap, NAK_REPEAT_CYCLES));
+      end
+    end
+    reg_exactly(REG_REPLAYS, int'(replays) + 2, "REPLAYS after a negative acknowledge named again");
+    reg_exactly(REG_TIMEOUTS, int'(timeouts), "TIMEOUTS with REPLAY_TIMEOUT 0 after negative acknowledges");
+  endtask
+
+  // Second reset while RESYNC beats of the first handshake are still arriving (model variant
+  // no-round). A long line toward the engine keeps them in flight long enough.
+  localparam int LONG_LINE_BEATS = 200;
+  localparam realtime LINK_BEAT_NS = 8.0;
+
+  task automatic test_no_round();
+    logic [31:0] restarts;
+    logic [31:0] status;
+    int waited;
+    int accepted;
+    int delivered;
+    int partner_restarts;
+    int first_new;
+    realtime earliest;
+    faults_expected = 1'b1;
+    partner.line_delay = LONG_LINE_BEATS;
+    wait_cycles(LONG_LINE_BEATS + 100);
+
+    // Engine tx reset, then its core reset once the partner has accepted a frame after the
+    // restart, with the partner's RESYNC beats still on the line
+    first_new = partner.new_frames;
+    queue_stripe(SOURCES, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    wait_new_frames(first_new + 6, 20000);
+    partner_restarts = partner.restarts;
+    reset_pulse("tx", 12);
+    waited = 0;
+    while (!(partner.restarts > partner_restarts && partner.up) && waited < 5000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    accepted = partner.frames_accepted;
+    waited = 0;
+    while (partner.frames_accepted == accepted && waited < 5000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (partner.frames_accepted == accepted) fail("the partner accepted no frame after the tx reset's restart");
+    if (partner.resyncs_on_line() == 0) fail("no RESYNC of the first handshake was still on the line at the core reset");
+    $display("core reset with %0d RESYNC beats of the first handshake on the line", partner.resyncs_on_line());
+    partner_restarts = partner.restarts;
+    reset_pulse("core", 12);
+    wait (!first_cycle_read);
+
+    // The engine comes up only on a RESYNC of the new handshake, which the partner sends once
+    // it has heard the engine's new round, a line's length before it can arrive
+    status = 32'h0;
+    waited = 0;
+    while (!status[0] && waited < 8000) begin
+      reg_read(REG_STATUS, status);
+      waited += 3;
+    end
+    if (partner.restarts == partner_restarts) begin
+      fail("engine up after its core reset before the partner heard its new round");
+    end else begin
+      earliest = partner.restart_at + LINK_BEAT_NS * LONG_LINE_BEATS;
+      if ($realtime < earliest) begin
+        fail($sformatf("engine up after its core reset %0.1f ns before any RESYNC of the new handshake could reach it",
+                       earliest - $realtime));
+      end
+    end
+    queue_stripe(SOURCES, 1'b1);
+    clear_line_faults_when_up();
+    wait_quiet(40000);
+
+    // The core reset cleared the counters, and its own restart began in reset
+    reg_exactly(REG_RESTARTS, 0, "RESTARTS after a tx reset and a core reset");
+
+    // The partner's own resets: tx, then core right after the engine delivered one of its frames
+    reg_read(REG_RESTARTS, restarts);
+    partner.frames_wanted = partner_frame.size() + 30;
+    first_new = partner.new_frames;
+    queue_stripe(SOURCES, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    wait_new_frames(first_new + 6, 20000);
+    partner_reset(1'b0, 1'b1, 1'b0, 12);
+    wait_link_up(5000);
+    accepted = partner.frames_accepted;
+    delivered = partner_frames_delivered;
+    waited = 0;
+    while (!(partner.frames_accepted > accepted && partner_frames_delivered > delivered) && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 5000) fail("no frame accepted and delivered in both directions after the partner's tx reset");
+    partner_reset(1'b1, 1'b0, 1'b0, 12);
+    wait_link_up(5000);
+    wait_quiet(40000);
+    reg_exactly(REG_RESTARTS, int'(restarts) + 2, "RESTARTS after the partner's tx and core resets");
+  endtask
+
+  // A core reset in mid-traffic, and a first beat waiting through it that is taken in the first
+  // cycle s_axis_tready allows, with the lane write it causes
+  task automatic test_reset_access();
+    command_t first;
+    int waited;
+    longint taken;
+    partner.frames_wanted = partner_frame.size() + 30;
+    taken = host_beats_taken;
+    for (int s = 0; s < 3; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    waited = 0;
+    while (!(host_beats_taken > taken + 2 * SEGMENT_BEATS + 40 && host_beat > 20) && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    first = new_command(1'b0, 1'b0);
+    watch_tag = int'(first.tag);
+    watch_taken = -1;
+    fork
+      reset_pulse("core", 12);
+      begin
+        wait_cycles(3);
+        host_command = first;
+        host_beat = 0;
+        host_data = random_beat();
+        host_gap = 0;
+        host_active = 1'b1;
+      end
+    join
+    wait (!first_cycle_read);
+    waited = 0;
+    while (watch_taken < 0 && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (watch_taken < 0) begin
+      fail("the first beat offered through the core reset was not taken");
+    end else begin
+      $display("first beat after the core reset taken %0d cycles after the release", watch_taken - reset_released_cycle);
+      if (watch_taken != ready_after_reset) begin
+        fail($sformatf("the first beat after the core reset was taken %0d cycles after s_axis_tready rose",
+                       watch_taken - ready_after_reset));
+      end
+    end
+    queue_stripe(SOURCES - 1, 1'b1);
+    queue_stripe(SOURCES, 1'b1);
+    clear_line_faults_when_up();
+    wait_quiet(40000);
+    watch_tag = -1;
+  endtask
+
+  // A long idle stretch with the link up, then one segment, and after another one partner frame
+  localparam int IDLE_WAKE_CYCLES = 3000;
+
+  task automatic test_idle_wake();
+    int starts;
+    int delivered;
+    int stripe;
+    partner.frames_wanted = partner_frame.size() + 4;
+    queue_stripe(SOURCES, 1'b1);
+    wait_quiet(30000);
+    for (int direction = 0; direction < 2; direction++) begin
+      starts = partner.engine_starts;
+      delivered = partner_frames_delivered;
+      wait_cycles(IDLE_WAKE_CYCLES);
+      if (partner.engine_starts != starts || partner_frames_delivered != delivered || !partner.up) begin
+        fail("traffic or a link restart during the idle stretch");
+      end
+      if (direction == 0) begin
+        stripe = stripe_size.size();
+        queue_segment(new_command(1'b0, 1'b1), 0);
+        wait_quiet(20000);
+        if (partner.engine_starts != starts + DATA_FRAMES + DELTA_FRAMES) begin
+          fail($sformatf("one segment after the idle stretch took %0d frames, expected %0d", partner.engine_starts - starts,
+                         DATA_FRAMES + DELTA_FRAMES));
+        end
+        if (cpl_stripe != stripe + 1) fail("the segment after the idle stretch did not complete");
+      end else begin
+        partner.frames_wanted = partner_frame.size() + 1;
+        wait_quiet(20000);
+        if (partner_frames_delivered != delivered + 1) fail("the partner frame after the idle stretch was not delivered");
+      end
+    end
+  endtask
+
+  // Scenarios of a run, separated by commas, run one after another on one bring-up
+  string scenarios[$];
+
+  function automatic void split_scenarios(string text);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        scenarios.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic real scenario_watchdog_us(string name);
+    case (name)
+      "workload": return 150.0;
+      "idle": return 150.0;
+      "bad_start": return 1000.0;
+      default: return 250.0;
     endcase
-    tag_next = $urandom_range(16'h7000, 0);
-    $display("test %s, core period %0.3f ns, SOURCES %0d", test_name, period_ns, SOURCES);
-    bring_up();
-    case (test_name)
+  endfunction
+
+  // Controls and registers back to their starting values before the next scenario
+  task automatic scenario_settle();
+    faults_expected = 1'b0;
+    clean_from_stripe = -1;
+    tready_mode = 0;
+    tready_force_low = 1'b0;
+    cpl_mode = 0;
+    partner.controls_reset();
+    reg_write_value(REG_CONTROL, 32'h1);
+    reg_write_value(REG_REPLAY_TIMEOUT, 32'd1024);
+    reg_write_value(REG_WINDOW, 32'd32);
+    reg_write_value(REG_PAUSE_MARK, 32'd10);
+    wait_link_up(5000);
+    wait_cycles(300);
+  endtask
+
+  task automatic run_scenario(string name);
+    if (scenarios.size() > 1) begin
+      $display("scenario %s from %0.1f ns", name, $realtime);
+    end
+    case (name)
       "workload": test_workload();
       "idle": test_idle();
       "rmw": test_rmw();
@@ -1298,8 +1782,36 @@ module mirror_engine_tb;
       "partner_stream": test_partner_stream();
       "tready_bursts": test_tready_bursts();
       "flow_control": test_flow_control();
-      default: fail($sformatf("unknown test %s", test_name));
+      "partner_power_on": test_partner_power_on();
+      "partner_pause": test_partner_pause();
+      "host_stall": test_host_stall();
+      "timer_off": test_timer_off();
+      "no_round": test_no_round();
+      "reset_access": test_reset_access();
+      "idle_wake": test_idle_wake();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    self_test();
+    if ($test$plusargs("test=")) begin
+      void'($value$plusargs("test=%s", test_name));
+    end
+    split_scenarios(test_name);
+    watchdog_us = 0.0;
+    foreach (scenarios[i]) begin
+      watchdog_us += scenario_watchdog_us(scenarios[i]);
+    end
+    tag_next = $urandom_range(16'h7000, 0);
+    $display("test %s, core period %0.3f ns, SOURCES %0d", test_name, period_ns, SOURCES);
+    bring_up();
+    foreach (scenarios[i]) begin
+      if (i > 0) begin
+        scenario_settle();
+      end
+      run_scenario(scenarios[i]);
+    end
     finish_run();
   end
 
