@@ -1070,6 +1070,53 @@ module mirror_engine_tb;
     reg_exactly(REG_RESTARTS, 1, "RESTARTS");
   endtask
 
+  // The host stops a few words into a segment's third frame. The segment started while the
+  // link was down, so its frames are read from the banks, and once the link is up the frame
+  // before the stalled one fails its CRC. The go-back then reaches words that ingest has not
+  // written yet (model variant early-replay).
+  localparam int REPLAY_STALL_CYCLES = 1500;
+
+  task automatic bad_start_stall();
+    command_t commands[SOURCES];
+    int segment;
+    int stalled;
+    int waited;
+    partner.restart_quiet = 1'b1;
+    reg_write_value(REG_CONTROL, 32'h0);
+    wait_engine_down(200);
+    segment = segment_command.size() + 1;
+    for (int k = 0; k < SOURCES; k++) begin
+      commands[k] = new_command(1'b0, k == SOURCES - 1);
+      queue_segment(commands[k], 0);
+    end
+    partner.target_starts.delete();
+    partner.in_target_key = segment * DATA_FRAMES + 1;
+    partner.in_target_mode = 1;
+    stall_begin = -1;
+    stall_end = -1;
+    stall_beat = 2 * DATA_FRAME_BEATS + 4;
+    stall_cycles = REPLAY_STALL_CYCLES;
+    stall_tag = int'(commands[1].tag);
+    waited = 0;
+    while (stall_begin < 0 && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    reg_write_value(REG_CONTROL, 32'h1);
+    wait_quiet(30000);
+    stalled = segment * DATA_FRAMES + 2;
+    if (partner.target_starts.size() < 2 || stall_end < 0 || !partner.key_first_at.exists(stalled)) begin
+      fail("no replay of the frame before the stalled one");
+    end else begin
+      if (partner.target_starts[1] > real'(stall_end) * period_ns) begin
+        fail("the replay of the frame before the stalled one did not start during the host stall");
+      end
+      if (partner.key_first_at[stalled] < real'(stall_end) * period_ns) begin
+        fail("the stalled frame was sent before the host had written it");
+      end
+    end
+  endtask
+
   task automatic test_bad_start();
     int last_stripe;
     int waited;
@@ -1091,6 +1138,7 @@ module mirror_engine_tb;
     reg_at_least(REG_NAKS_RECEIVED, 1, "NAKS_RECEIVED");
     reg_at_least(REG_REPLAYS, 2, "REPLAYS");
     reg_at_least(REG_TIMEOUTS, 1, "TIMEOUTS");
+    bad_start_stall();
 
     // Largest REPLAY_TIMEOUT, with the partner's acknowledge held from before two stripes.
     // Its commit then leads the acknowledge, and the window counts from the acknowledge.
@@ -1213,6 +1261,42 @@ module mirror_engine_tb;
     reg_at_least(REG_NAKS_RECEIVED, 1, "NAKS_RECEIVED");
     reg_read(REG_TIMEOUTS, data);
     if (data != 0) fail("the delta replay came from the timer, not from the negative acknowledge");
+    delta_nak_held_commit();
+  endtask
+
+  // A stripe acknowledged with its commit held while the next stripes arrive (model variant
+  // free-at-ack). Its slots stay taken, so a fifth stripe cannot start, and its tags wait
+  // for the commit. A partner rx reset then loses the acknowledged frames, which come again
+  // from the banks.
+  localparam int HELD_COMMIT_CYCLES = 3000;
+
+  task automatic delta_nak_held_commit();
+    int held;
+    int accepted;
+    int waited;
+    held = stripe_size.size();
+    accepted = partner.frames_accepted;
+    partner.deliver_hold = 1'b1;
+    for (int s = 0; s < SLOTS + 1; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    waited = 0;
+    while (partner.frames_accepted < accepted + DATA_FRAMES * SOURCES + DELTA_FRAMES && waited < 20000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (partner.frames_accepted < accepted + DATA_FRAMES * SOURCES + DELTA_FRAMES) begin
+      fail("the stripe with its commit held was not acknowledged");
+    end
+    wait_cycles(HELD_COMMIT_CYCLES);
+    if (stripe_size.size() > held + SLOTS) begin
+      fail($sformatf("stripe %0d started while the %0d stripes before it held every slot", held + SLOTS, SLOTS));
+    end
+    if (cpl_stripe > held) fail("tags of a stripe returned before its commit");
+    partner_reset(1'b0, 1'b0, 1'b1, 12);
+    partner.deliver_hold = 1'b0;
+    wait_link_up(5000);
+    wait_quiet(60000);
   endtask
 
   task automatic test_partner_stream();
