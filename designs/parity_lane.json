@@ -56,15 +56,15 @@
       "+test=workload",
       "+test=idle",
       "+test=rmw",
-      "+test=core_reset",
-      "+test=tx_reset",
-      "+test=rx_reset",
+      "+test=core_reset,reset_access",
+      "+test=tx_reset,no_round",
+      "+test=rx_reset,partner_power_on",
       "+test=bad_start",
-      "+test=bad_nak",
+      "+test=bad_nak,timer_off",
       "+test=delta_nak",
-      "+test=partner_stream",
+      "+test=partner_stream,idle_wake",
       "+test=tready_bursts",
-      "+test=flow_control"
+      "+test=flow_control,partner_pause,host_stall"
     ]
   },
   "spec": "doc/specification.rst",
