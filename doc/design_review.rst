@@ -141,8 +141,8 @@ Every S and M case is fixed in the RTL. The test plan is in the specification
      - high
      - Restart round sent and echoed in RESYNC beats. A heard RESYNC counts
        only if it echoes the side's own round.
-     - Fixed. Variant ``no-round``. ``tx_reset`` runs one restart, and the
-       scenario with a second reset during the handshake is not run.
+     - Fixed. Variant ``no-round``, ``no_round`` (a core reset while RESYNC
+       beats of the first handshake are still on the line).
    * - M2
      - A side comes up on the partner's first RESYNC before sending a heard
        RESYNC of its own, so the partner never comes up.

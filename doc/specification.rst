@@ -766,28 +766,32 @@ counterexample maps to a testbench run.
    * - ``early-resync``
      - commit of a frame never sent
      - ``core_reset``: the first RESYNC after the reset must announce every
-       frame delivered before it.
+       frame delivered before it. ``no_round``: the same after the partner's
+       core reset right after a delivery.
    * - ``no-flush``
      - packet merged into an unterminated one
      - ``core_reset``: an ``m_axis`` packet open at the reset must be closed
        with ``tlast`` and the error flag before the resent frame.
+       ``partner_power_on``: the same for a packet open at the partner's
+       reset.
    * - ``no-round``
      - ack of a frame never sent
-     - ``tx_reset``: one restart after bring-up. The failing scenario needs a
-       second reset while RESYNC beats of the first handshake are still
-       arriving, and no run does that.
+     - ``no_round``: a core reset after a tx reset's restart, while RESYNC
+       beats of the first handshake are still on the line, must not bring the
+       engine up.
    * - ``set-overwrite``
      - pass read used another stripe's coefficients
      - ``delta_nak``: a delta frame replayed while a later stripe's pass runs
        must match the reference model.
    * - ``free-at-ack``
      - tags returned out of stripe order
-     - ``delta_nak``: a stripe's tags must return only at the commit of its
-       last frame.
+     - ``delta_nak``: a stripe acknowledged with its commit held keeps its
+       slots while the next stripes arrive, and its tags return only at the
+       commit of its last frame.
    * - ``early-replay``
      - read of a word never written
-     - ``bad_start``: a go-back that reaches a segment still being written
-       must read only words that ingest has written.
+     - ``bad_start``: a go-back while the host stalls in a segment must read
+       only words that ingest has written.
 
 
 Verification
@@ -795,9 +799,14 @@ Verification
 
 The testbench (``tb/``) runs the engine in Verilator with a partner model
 behind a PHY model. The partner runs the same link protocol, checks every beat
-the engine sends and injects line faults by rule. A reference model computes
-the expected data and delta frames. ``make sim`` runs twelve runs, selected
-with ``+test=NAME``.
+the engine sends and injects line faults by rule. The bench also resets the
+partner's own core, tx and rx domains, and the partner then follows the
+restart rules above. A reference model computes the expected data and delta
+frames. ``make sim`` runs nineteen runs, selected with ``+test=NAME``. A run
+may name several, separated by commas, which then follow one another after one
+bring-up, each from the registers' reset values. Sign-off takes at most twelve
+runs, so its bench runs the last seven behind others, for example
+``+test=tx_reset,no_round`` (``designs/mirror_engine.json``).
 
 .. list-table:: Test plan
    :header-rows: 1
@@ -853,8 +862,12 @@ with ``+test=NAME``.
        acknowledge over two stripes while it goes on committing. The engine
        must stop exactly 32 frames past the held acknowledge, and it must send
        the first of them again between 65435 and 65835 cycles after first
-       sending it, counted once in ``TIMEOUTS``.
-     - R3
+       sending it, counted once in ``TIMEOUTS``. Before that, with the link
+       down, the host stops a few words into a segment's third frame. Once the
+       link is up the frame before it fails its CRC, its replay starts during
+       the stall, and the stalled frame leaves only after its words are
+       written.
+     - R3, M6
    * - ``bad_nak``
      - Corrupted payload, a payload beat with a K flag, lost negative
        acknowledges and a commit byte changed in an idle beat. Then, with
@@ -867,8 +880,11 @@ with ``+test=NAME``.
    * - ``delta_nak``
      - A delta frame negatively acknowledged, with the negative acknowledge
        held back until the next stripe's pass runs. The replay must come from
-       the negative acknowledge, not the timer.
-     - R5
+       the negative acknowledge, not the timer. Then a full stripe is
+       acknowledged with its commit held while four more arrive. The fifth
+       cannot start and no tag returns before the commit, and after a partner
+       rx reset the acknowledged frames come again from the banks.
+     - R4, R5, S3
    * - ``partner_stream``
      - Paced back-to-back partner frames with ``m_axis_tready`` high. No
        overflow, error packet or negative acknowledge.
@@ -886,6 +902,56 @@ with ``+test=NAME``.
        held while the commit goes on must stop it exactly 32 frames past the
        acknowledge.
      - R2
+   * - ``partner_power_on``
+     - The partner's core and tx domains are reset together while the engine
+       holds frames of several stripes, some acknowledged and waiting for
+       delivery, some delivered with the commit not yet back, and while a
+       partner frame is open on ``m_axis``. After the restart every held frame
+       is delivered once, in the order in which it was first sent and from no
+       later than the frame after the partner's last delivery, with the right
+       content. ``RESTARTS`` rises by exactly 1, and a stripe started after the
+       restart completes with status 0.
+     - S3, M3
+   * - ``partner_pause``
+     - With ``REPLAY_TIMEOUT`` at 200, the partner holds its pause flag for
+       1,000 cycles inside a data frame and again inside a delta frame. The
+       frame waits open, no frame is sent twice, ``TIMEOUTS`` does not count
+       and every stripe completes with status 0.
+     - R2, R3
+   * - ``host_stall``
+     - With ``REPLAY_TIMEOUT`` at 200, the host stops ``s_axis_tvalid`` for
+       1,000 cycles in the middle of a data frame that is being sent, twice.
+       Checks as in ``partner_pause``.
+     - R3
+   * - ``timer_off``
+     - ``REPLAY_TIMEOUT`` written as 0. The partner holds its acknowledge for
+       8,000 cycles over two stripes, and the engine stops exactly 32 frames
+       past it, sends nothing more and resumes when it comes. A data frame that
+       fails its CRC once is sent exactly twice, with one replay and one
+       negative acknowledge counted. A stripe's last frame that fails twice is
+       sent the third time 1,024 cycles (-50 to +100) after the second.
+       ``TIMEOUTS`` stays 0.
+     - R3
+   * - ``no_round``
+     - On a line that delays the partner's beats by 200 beats, a tx reset
+       restarts the link, and once the partner has accepted a frame the
+       engine's core is reset while RESYNC beats of the first handshake are
+       still on the line. The engine must not come up before a RESYNC of the
+       new handshake can have reached it. Then the partner's own tx reset, and
+       its core reset right after the engine delivered one of its frames, with
+       exactly two restarts counted.
+     - M1, M4
+   * - ``reset_access``
+     - Core reset in mid-traffic with a first beat offered through it. The beat
+       is taken in the first cycle in which ``s_axis_tready`` is high, and its
+       segment, read from the banks after the restart, and its stripe's deltas
+       match the reference model.
+     - R6, S5
+   * - ``idle_wake``
+     - 3,000 idle cycles with the link up, then one segment, which is sent as
+       16 frames and completes with status 0. Then 3,000 more and one partner
+       frame, which is delivered.
+     - none (clock gating)
 
 Every run also checks that:
 

@@ -70,7 +70,7 @@ lane's area.
 
 ## Building
 
-    make sim          # the twelve testbench runs in Verilator
+    make sim          # every testbench run in Verilator
     make model        # the Murphi models (rumur, outside CI, about 7 minutes)
     make test         # what CI runs (.ci/run), about 12 minutes on 8 cores
     make place        # both levels through placement; make cts, route, final follow
