@@ -610,9 +610,18 @@ review table). It is held in a core register in the ``m_axis`` stage that is
 cleared only while the core and tx domains are both in reset, and it is never
 restored from the copy in ``link_tx``. A restore from the tx copy would lose
 commits still in the crossing, and those frames would be delivered twice. The
-copy in ``link_tx`` is on the same reset and follows the core register
-through the crossing. Both reset to 0xFF, so after a power-on a side announces
-expected 0.
+copy in ``link_tx`` follows the core register through the crossing. Both reset
+to 0xFF, so after a power-on a side announces expected 0.
+
+The core sees the tx domain's reset through a synchronizer, whose view stays
+in reset for up to three core cycles after the tx domain has left it. The core
+register is therefore cleared only after the core has seen both domains in
+reset for four core cycles in a row, so a tx domain that leaves reset as the
+core domain enters it never clears the commit. The copy in ``link_tx`` is
+cleared only while the tx domain is in reset and sees the core register's
+clear through a synchronizer in ``tx_clk``. No OR of the two domains' resets
+drives a reset pin, because it would glitch when one domain leaves reset as
+the other enters it.
 
 After a reset of one side of a crossing, the first value that arrives only
 sets a baseline. ``link_tx`` records the RESYNC count it sees then and acts on

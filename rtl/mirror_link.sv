@@ -78,25 +78,60 @@ module mirror_link
   localparam int RX_ENTRY_BITS = 3 + SEQ_BITS + 4 + 32 + BEAT_BITS;
 
   // Commit retention resets, asserted only while core and tx are both in reset
-  logic commit_rst_in_n;
-  logic commit_core_rst_n;
+  // Each side samples its own reset and a synchronized view from the other side through
+  // two flops, because an OR of the two domains' resets glitches low when one releases as
+  // the other asserts. In test mode the domain's own reset drives them, as the port would.
+  logic       core_sees_tx_rst_n;
+  logic       core_both_in_reset;
+  logic [2:0] core_both_history;
+  logic       core_commit_keep;
+  logic       commit_core_rst_n;
+
+  reset_sync u_commit_core_sees_tx (
+    .clk       (core_clk),
+    .rst_n_in  (tx_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_sees_tx_rst_n)
+  );
+
+  sync_bit u_commit_core_both (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (~core_rst_n & ~core_sees_tx_rst_n),
+    .q     (core_both_in_reset)
+  );
+
+  // The view of tx stays in reset for up to three core cycles after tx leaves it, so the
+  // core clears only after four cycles of both in a row and never on that tail.
+  always_ff @(posedge core_clk) begin
+    core_both_history <= {core_both_history[1:0], core_both_in_reset};
+    core_commit_keep <= ~(core_both_in_reset & (&core_both_history));
+  end
+
+  assign commit_core_rst_n = test_mode ? core_rst_n : core_commit_keep;
+
+  // The tx copy is cleared only with the core register
+  logic tx_sees_core_keep;
+  logic tx_commit_keep;
   logic commit_tx_rst_n;
 
-  assign commit_rst_in_n = core_rst_n | tx_rst_n;
-
-  reset_sync u_commit_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (commit_rst_in_n),
-    .test_mode (test_mode),
-    .rst_n_out (commit_core_rst_n)
-  );
-
-  reset_sync u_commit_tx_reset (
+  reset_sync u_commit_tx_sees_core (
     .clk       (tx_clk),
-    .rst_n_in  (commit_rst_in_n),
+    .rst_n_in  (commit_core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (commit_tx_rst_n)
+    .rst_n_out (tx_sees_core_keep)
   );
+
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_commit_tx_keep (
+    .clk   (tx_clk),
+    .rst_n (1'b1),
+    .d     (tx_rst_n | tx_sees_core_keep),
+    .q     (tx_commit_keep)
+  );
+
+  assign commit_tx_rst_n = test_mode ? tx_rst_n : tx_commit_keep;
 
   // Core to tx: descriptors
   logic                 desc_full;

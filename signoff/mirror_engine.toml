@@ -87,9 +87,9 @@ reason = "the reset ports assert asynchronously and are released through reset_s
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "u_tx_reset.stage2", "u_rx_reset.stage2"]
+from = ["u_core_reset.stage2", "u_tx_reset.stage2", "u_rx_reset.stage2", "u_link.core_commit_keep"]
 modes = ["func"]
-reason = "each domain's synchronized reset also clears the far side of every FIFO and value crossing it touches, and the commit retention reset, through a reset_sync in the far clock"
+reason = "each domain's synchronized reset also clears the far side of every FIFO and value crossing it touches through a reset_sync in the far clock, and the tx reset reaches the core's view for the commit retention the same way. The core's commit retention reset, a flop, reaches the tx copy's through a reset_sync in tx_clk"
 
 # Qualified data
 [[crossing]]
