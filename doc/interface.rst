@@ -366,7 +366,9 @@ request still high then starts a new access.
      - ``REPLAY_TIMEOUT``
      - RW
      - 1024
-     - [15:0] core cycles without acknowledge progress before a replay
+     - [15:0] core cycles without acknowledge progress before a replay. 0
+       turns the replay timer off, and a repeated negative acknowledge is
+       then ignored for 1,024 cycles.
    * - 0x010
      - ``WINDOW``
      - RW
@@ -621,7 +623,8 @@ Where requests meet
      - They are different segments and take banks *k* and *k* + 1, so both
        are in the deltas.
    * - Negative acknowledge of *n* while a replay from *n* runs
-     - Ignored until ``REPLAY_TIMEOUT`` cycles after that replay started.
+     - Ignored until ``REPLAY_TIMEOUT`` cycles (1,024 while it is 0) after that
+       replay started.
    * - Negative acknowledge of a later frame *m* while a replay from *n* runs
      - A new go-back to *m*, counted in ``NAKS_RECEIVED`` and ``REPLAYS``.
    * - Negative acknowledge and timer expiry in the same cycle

@@ -501,7 +501,8 @@ Go-back-N
    *n* again, rebuilt from the banks through the lanes. Data frames are rebuilt
    by data reads and delta frames by passes with the stripe's own coefficients.
    A repeated negative acknowledge of the same *n* is ignored for
-   ``REPLAY_TIMEOUT`` core cycles after the replay from *n* started.
+   ``REPLAY_TIMEOUT`` core cycles after the replay from *n* started, or for
+   1,024 cycles while ``REPLAY_TIMEOUT`` is 0.
 
 Replay timer
    If frames are outstanding and the acknowledge has not advanced for
@@ -510,7 +511,9 @@ Replay timer
    pause flag is set. The default is about six times the worst acknowledge
    delay: a 37-beat frame, the round trip of about 100 beats and up to 36
    beats until the partner's next non-payload beat make about 175 link beats,
-   or 160 core cycles (*estimate*).
+   or 160 core cycles (*estimate*). A ``REPLAY_TIMEOUT`` of 0 turns the timer
+   off, so that only negative acknowledges and restarts cause go-backs and
+   ``TIMEOUTS`` stays 0.
 
 Commit
    A frame is committed when its last beat leaves ``m_axis`` with ``tlast``
@@ -980,7 +983,6 @@ checks, and are not fixed yet.
   data frame waits for host beats. A host that stalls mid-frame for longer
   than ``REPLAY_TIMEOUT`` makes the engine send the frame again (the partner
   drops the copy, and the stripe completes with status 1).
-* ``REPLAY_TIMEOUT`` = 0 fires the timer at once rather than turning it off.
 * The partner model never resets its own domains, so the scenarios of the
   message model that need a partner reset are covered only by the engine's
   own resets. The second reset during a handshake (model variant

@@ -313,7 +313,9 @@ module scheduler
 
   // Go-back
   logic [15:0]         timer;
+  logic                timer_on;
   logic                timer_expired;
+  logic [15:0]         repeat_window;
   logic                timer_fire;
   logic [15:0]         goback_age;
   logic [SEQ_BITS-1:0] goback_last;
@@ -324,7 +326,10 @@ module scheduler
 
   assign ack_take = ack_valid && known && (ack_offset != '0) && (ack_offset < ack_span);
   assign commit_take = commit_valid && known && (commit_offset != '0) && (commit_offset < commit_span);
-  assign nak_repeat = ((nak_seq == goback_last) && (goback_age < replay_timeout)) || (goback && (nak_seq == goback_seq));
+  // A timeout of 0 turns the timer off, and a repeated NAK then waits out the reset value
+  assign timer_on = (replay_timeout != '0);
+  assign repeat_window = timer_on ? replay_timeout : 16'd1024;
+  assign nak_repeat = ((nak_seq == goback_last) && (goback_age < repeat_window)) || (goback && (nak_seq == goback_seq));
   assign nak_take = nak_valid && running && (nak_offset != '0) && (nak_offset <= ack_span) && !nak_repeat;
   assign outstanding = (ack_span > 8'd1);
   assign timer_fire = timer_expired && running && outstanding && !goback;
@@ -344,7 +349,7 @@ module scheduler
       end else if (timer != '1) begin
         timer <= timer + 16'd1;
       end
-      timer_expired <= !timer_fire && (timer >= replay_timeout);
+      timer_expired <= !timer_fire && timer_on && (timer >= replay_timeout);
 
       goback <= nak_take || timer_fire;
       goback_timer <= !nak_take && timer_fire;
