@@ -366,9 +366,9 @@ request still high then starts a new access.
      - ``REPLAY_TIMEOUT``
      - RW
      - 1024
-     - [15:0] core cycles without acknowledge progress before a replay. 0
-       turns the replay timer off, and a repeated negative acknowledge is
-       then ignored for 1,024 cycles.
+     - [15:0] core cycles in which the transmitter could send without
+       acknowledge progress, before a replay. 0 turns the replay timer off,
+       and a repeated negative acknowledge is then ignored for 1,024 cycles.
    * - 0x010
      - ``WINDOW``
      - RW

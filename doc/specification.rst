@@ -507,13 +507,19 @@ Go-back-N
 Replay timer
    If frames are outstanding and the acknowledge has not advanced for
    ``REPLAY_TIMEOUT`` core cycles (reset 1,024), the transmitter goes back to
-   the first unacknowledged frame. The timer also runs while the partner's
-   pause flag is set. The default is about six times the worst acknowledge
-   delay: a 37-beat frame, the round trip of about 100 beats and up to 36
-   beats until the partner's next non-payload beat make about 175 link beats,
-   or 160 core cycles (*estimate*). A ``REPLAY_TIMEOUT`` of 0 turns the timer
-   off, so that only negative acknowledges and restarts cause go-backs and
-   ``TIMEOUTS`` stays 0.
+   the first unacknowledged frame. The default is about six times the worst
+   acknowledge delay: a 37-beat frame, the round trip of about 100 beats and
+   up to 36 beats until the partner's next non-payload beat make about 175
+   link beats, or 160 core cycles (*estimate*).
+
+   The timer counts only cycles in which the transmitter can make progress.
+   It stops while the partner's pause flag is set, and while the frame being
+   sent, or the next one due to start, is a data frame that waits for host
+   beats in the data FIFO. A partner pause or a host stall longer than
+   ``REPLAY_TIMEOUT`` therefore causes no replay. The transmitter's state
+   reaches the timer through the tx-to-core value crossing, a few cycles late.
+   A ``REPLAY_TIMEOUT`` of 0 turns the timer off, so that only negative
+   acknowledges and restarts cause go-backs and ``TIMEOUTS`` stays 0.
 
 Commit
    A frame is committed when its last beat leaves ``m_axis`` with ``tlast``
@@ -979,10 +985,6 @@ checks, and are not fixed yet.
   number it announces and do not renumber our frames. Replay rows are indexed
   by the low sequence bits, so the frames resent would not be the ones held.
   No run covers it.
-* The replay timer runs while the partner's pause flag is set, and while a
-  data frame waits for host beats. A host that stalls mid-frame for longer
-  than ``REPLAY_TIMEOUT`` makes the engine send the frame again (the partner
-  drops the copy, and the stripe completes with status 1).
 * The partner model never resets its own domains, so the scenarios of the
   message model that need a partner reset are covered only by the engine's
   own resets. The second reset during a handshake (model variant

@@ -71,6 +71,7 @@ module link_tx
   output logic [2:0]            restart_count,
   output logic                  rx_enable,
   output logic [SEQ_BITS-1:0]   rx_expected,
+  output logic                  data_wait,
 
   output logic [PHY_BITS-1:0]   phy_tx_data
 );
@@ -201,6 +202,10 @@ module link_tx
   assign source_ready = (start_level >= start_need);
   assign send_reply = up & ~in_frame & owe_reply;
   assign send_start = up & ~in_frame & ~owe_reply & ~desc_empty & source_ready;
+
+  // Held up by the host: a data frame from the data FIFO, open or due to start
+  assign data_wait = up & (in_frame ? (~from_lanes & (remaining != '0) & data_empty)
+                                    : (~desc_empty & ~desc_from_lanes & ~source_ready));
 
   // RESYNC only once the core commit has crossed for this round, so that the expected
   // sequence in the first RESYNC is already final

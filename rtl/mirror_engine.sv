@@ -150,6 +150,7 @@ module mirror_engine
   logic                         commit_valid;
   logic [SEQ_BITS-1:0]          commit_seq;
   logic [7:0]                   credit;
+  logic                         transmit_stalled;
   logic                         core_quiet;
 
   // Ingest to the lanes, the scheduler and the data FIFO
@@ -323,6 +324,7 @@ module mirror_engine
     .commit_valid        (commit_valid),
     .commit_seq          (commit_seq),
     .credit              (credit),
+    .transmit_stalled    (transmit_stalled),
     .lane_free           (lane_free),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),
@@ -552,6 +554,7 @@ module mirror_engine
     .commit_valid      (commit_valid),
     .commit_seq        (commit_seq),
     .credit            (credit),
+    .transmit_stalled  (transmit_stalled),
     .core_quiet        (core_quiet),
     .m_axis_tdata      (m_axis_tdata),
     .m_axis_tuser      (m_axis_tuser),

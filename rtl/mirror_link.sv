@@ -47,6 +47,7 @@ module mirror_link
   output logic                     commit_valid,
   output logic [SEQ_BITS-1:0]      commit_seq,
   output logic [7:0]               credit,
+  output logic                     transmit_stalled,
   input  logic                     core_quiet,
 
   // Partner mirror writes
@@ -279,6 +280,8 @@ module mirror_link
   logic [3:0]          tx_epoch;
   logic [SEQ_BITS-1:0] tx_resume_seq;
   logic [2:0]          tx_restart_count;
+  logic                tx_data_wait;
+  logic                tx_stalled;
   logic                tx_to_core_src_active;
   logic                tx_to_core_dst_active;
   logic                tx_to_core_update;
@@ -287,16 +290,16 @@ module mirror_link
   logic [2:0]          core_restart_count;
 
   value_cross #(
-    .WIDTH (16)
+    .WIDTH (17)
   ) u_tx_to_core (
     .src_clk    (tx_clk),
     .src_rst_n  (tx_rst_n),
     .dst_clk    (core_clk),
     .dst_rst_n  (core_rst_n),
     .test_mode  (test_mode),
-    .src_value  ({tx_link_up, tx_epoch, tx_resume_seq, tx_restart_count}),
+    .src_value  ({tx_link_up, tx_epoch, tx_resume_seq, tx_restart_count, tx_stalled}),
     .src_active (tx_to_core_src_active),
-    .dst_value  ({core_link_up, core_epoch, core_resume_seq, core_restart_count}),
+    .dst_value  ({core_link_up, core_epoch, core_resume_seq, core_restart_count, transmit_stalled}),
     .dst_update (tx_to_core_update),
     .dst_active (tx_to_core_dst_active)
   );
@@ -381,6 +384,9 @@ module mirror_link
                         & tx_core_enable;
   assign tx_rx_active = rx_to_tx_dst_active & tx_to_rx_src_active;
 
+  // The transmitter makes no progress while the partner pauses it or the host holds it up
+  assign tx_stalled = tx_partner_pause | tx_data_wait;
+
   link_tx u_link_tx (
     .tx_clk            (tx_clk),
     .rst_n             (tx_rst_n),
@@ -431,6 +437,7 @@ module mirror_link
     .restart_count     (tx_restart_count),
     .rx_enable         (rx_enable),
     .rx_expected       (rx_enable_expected),
+    .data_wait         (tx_data_wait),
     .phy_tx_data       (phy_tx_data)
   );
 

@@ -66,6 +66,7 @@ module scheduler
   input  logic                         commit_valid,
   input  logic [SEQ_BITS-1:0]          commit_seq,
   input  logic [7:0]                   credit,
+  input  logic                         transmit_stalled,
   input  logic [5:0]                   lane_free,
   output logic                         desc_valid,
   input  logic                         desc_ready,
@@ -344,9 +345,10 @@ module scheduler
       goback_seq <= '0;
       goback_timer <= 1'b0;
     end else begin
+      // The timer counts only cycles in which the transmitter can make progress
       if (!running || !outstanding || ack_step || timer_fire) begin
         timer <= '0;
-      end else if (timer != '1) begin
+      end else if (timer != '1 && !transmit_stalled) begin
         timer <= timer + 16'd1;
       end
       timer_expired <= !timer_fire && timer_on && (timer >= replay_timeout);
