@@ -321,9 +321,10 @@ stripe, which means all data and delta frames of the stripe have been
 delivered. Tags return in stripe order, and within a stripe in segment order,
 one per accepted cycle. Parity-only segments return their tags too.
 ``cpl_status`` is 1 when any frame of the stripe was sent more than once (a
-negative acknowledge, a timeout or a link restart), and 0 otherwise. It is for
-information only. Tags of stripes that were in the engine at a core reset
-never return.
+negative acknowledge, a timeout or a link restart), and 0 otherwise. A frame
+sent again with a new number to a partner that has lost its commit counts as
+sent once. It is for information only. Tags of stripes that were in the
+engine at a core reset never return.
 
 
 Register port (``reg``)

@@ -644,9 +644,17 @@ beat with no K code, so nothing stale with a good control CRC reaches the
 partner (interface specification, Link beats).
 
 After a core reset the scheduler holds no frames and starts new ones at the
-partner's expected number. A transmitter whose partner announces an expected
-number outside its uncommitted frames resumes at that number all the same and
-does not renumber the frames it holds.
+partner's expected number.
+
+A partner whose core and tx domains were reset together, as at its power-on,
+has lost its commit and announces an expected number *n* that need not be
+among our uncommitted frames. When it is not, the transmitter renumbers the
+frames it holds. The oldest uncommitted frame becomes *n*, the next *n* + 1,
+and so on, and all of them are sent again from the banks, in order. The replay
+rows, the stripe table, the acknowledge and commit points and the completions
+follow the new numbers, and the window stays 32 frames. A frame sent for the
+first time since the partner lost its commit does not count as sent twice, so
+its stripe completes with status 0 unless a later go-back sends it again.
 
 
 Scheduler
@@ -686,9 +694,12 @@ Replays
 
 A go-back (negative acknowledge, replay timer or link restart) sets the next
 sequence number back, and the frames from there up to the newest are rebuilt
-from their replay table rows. Data frames are rebuilt by data reads and never
-use the data FIFO. Delta frames are rebuilt by passes with the stripe's own
-coefficients. A frame that the acknowledge has passed meanwhile is skipped. A
+from their replay table rows. A row is selected by the number its frame was
+first sent with, which the scheduler keeps as an offset from the sequence
+number, so a renumbering (Link restart) moves only the offset. Data frames are
+rebuilt by data reads and never use the data FIFO. Delta frames are rebuilt by
+passes with the stripe's own coefficients. A frame that the acknowledge has
+passed meanwhile is skipped. A
 go-back to the frame already in hand keeps that frame, so a timer that keeps
 expiring while the frame waits cannot keep throwing it away.
 
@@ -980,11 +991,19 @@ Known weaknesses
 These were found by reasoning, by probes on the RTL or by the project's own
 checks, and are not fixed yet.
 
-* When the partner loses its commit (its core and tx domains reset together,
-  as at its power-on) while we hold uncommitted frames, we resume at the
-  number it announces and do not renumber our frames. Replay rows are indexed
-  by the low sequence bits, so the frames resent would not be the ones held.
-  No run covers it.
+* A partner that loses its commit announces expected 0. If our uncommitted
+  frames include frame 0, this cannot be told from a normal restart in which
+  the partner has committed up to frame 255, so we resume at 0 without
+  renumbering and take the frames before it as committed. Their stripes then
+  complete although the partner no longer holds them. This happens whenever
+  the held frames span the wrap from 255 to 0. A flag in the RESYNC beat for
+  a commit cleared since the last handshake would tell the two apart.
+* In the same way, a partner that loses its commit again before it has
+  committed anything announces exactly our commit plus one. We resend from
+  there as after a normal restart, and the stripes of frames already sent
+  once since the first loss complete with status 1.
+* The message model resets one domain at a time, so a partner that loses its
+  commit and the renumbering that follows are not model-checked.
 * The partner model never resets its own domains, so the scenarios of the
   message model that need a partner reset are covered only by the engine's
   own resets. The second reset during a handshake (model variant

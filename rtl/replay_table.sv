@@ -1,4 +1,4 @@
-// Replay table: what each sequence number in the window carried, to rebuild it
+// Replay table: what each frame in the window carried, to rebuild it
 module replay_table
   import mirror_engine_pkg::*;
 (
@@ -7,22 +7,23 @@ module replay_table
 
   // Written when a frame is first sent
   input  logic                 write,
-  input  logic [4:0]           write_seq,
+  input  logic [4:0]           write_row,
   input  logic [SLOT_BITS-1:0] write_entry,
   input  logic                 write_kind,
   input  logic [3:0]           write_index,
   input  logic [BANK_BITS-1:0] write_bank,
 
-  // Read by the sequence number being resent
-  input  logic [4:0]           read_seq,
+  // Read for the frame being resent
+  input  logic [4:0]           read_row,
   output logic [SLOT_BITS-1:0] read_entry,
   output logic                 read_kind,
   output logic [3:0]           read_index,
   output logic [BANK_BITS-1:0] read_bank
 );
 
-  // The window is at most 32 frames beyond the commit, so the low five bits of the
-  // sequence number select a row that no unsent or uncommitted frame shares.
+  // A row is the low five bits of the number the frame was first sent with, which a
+  // renumbering leaves alone. The window is at most 32 frames beyond the commit, so no
+  // unsent or uncommitted frame shares it.
   localparam int ROWS = 32;
   localparam int ROW_BITS = SLOT_BITS + 1 + 4 + BANK_BITS;
 
@@ -38,10 +39,10 @@ module replay_table
   );
 
   always_ff @(posedge row_clk) begin
-    rows[write_seq] <= {write_entry, write_kind, write_index, write_bank};
+    rows[write_row] <= {write_entry, write_kind, write_index, write_bank};
   end
 
-  assign row = rows[read_seq];
+  assign row = rows[read_row];
   assign {read_entry, read_kind, read_index, read_bank} = row;
 
 endmodule

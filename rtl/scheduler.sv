@@ -109,6 +109,23 @@ module scheduler
   logic [SEQ_BITS-1:0] commit_point;
   logic [SEQ_BITS-1:0] commit_target;
 
+  // Frame numbers
+  // Replay rows and the stripe table's last-frame marks keep the number a frame was first
+  // sent with, which is its sequence number plus number_offset, so a renumbering moves
+  // only the offset. Frames from fresh_seq on have not been sent since the partner last
+  // lost its commit, so sending them is not a replay.
+  logic [SEQ_BITS-1:0] number_offset;
+  logic [SEQ_BITS-1:0] next_number;
+  logic [SEQ_BITS-1:0] commit_number;
+  logic [SEQ_BITS-1:0] fresh_seq;
+  logic [SEQ_BITS-1:0] fresh_distance;
+  logic                resent;
+
+  assign next_number = next_seq + number_offset;
+  assign commit_number = commit_point + number_offset;
+  assign fresh_distance = next_seq - fresh_seq;
+  assign resent = fresh_distance[SEQ_BITS-1];
+
   // Frame being issued
   logic                 frame_new;
   logic [SLOT_BITS-1:0] frame_entry;
@@ -192,8 +209,8 @@ module scheduler
     .mark_replayed_entry  (frame_entry),
     .mark_last            (mark_last),
     .mark_last_entry      (frame_entry),
-    .mark_last_seq        (next_seq),
-    .commit_seq           (commit_point),
+    .mark_last_seq        (next_number),
+    .commit_seq           (commit_number),
     .release_valid        (release_valid),
     .release_entry        (release_entry),
     .release_status       (release_status)
@@ -209,19 +226,19 @@ module scheduler
 
   assign fire = desc_valid && desc_ready;
   assign record = fire && frame_new;
-  assign mark_replayed = fire && !frame_new;
+  assign mark_replayed = fire && resent;
   assign mark_last = record && frame_kind && (frame_index == LAST_DELTA_FRAME);
 
   replay_table u_replay_table (
     .core_clk    (core_clk),
     .scan_en     (scan_en),
     .write       (record),
-    .write_seq   (next_seq[4:0]),
+    .write_row   (next_number[4:0]),
     .write_entry (frame_entry),
     .write_kind  (frame_kind),
     .write_index (frame_index),
     .write_bank  (frame_bank),
-    .read_seq    (next_seq[4:0]),
+    .read_row    (next_number[4:0]),
     .read_entry  (replay_entry),
     .read_kind   (replay_kind),
     .read_index  (replay_index),
@@ -398,6 +415,18 @@ module scheduler
     end
   end
 
+  // Resume outside the frames held
+  // A partner whose core and tx domains were reset together announces an expected number
+  // that need not be among our uncommitted frames. The oldest frame held then takes that
+  // number, the others follow it, and all are sent again from their rows.
+  logic [SEQ_BITS-1:0] held;
+  logic [SEQ_BITS-1:0] resume_step;
+  logic                renumber;
+
+  assign held = new_seq - commit_point - 8'd1;
+  assign resume_step = resume_seq - commit_point - 8'd1;
+  assign renumber = known && (resume_step > held);
+
   // Coefficient sets
   // A delta frame uses the set that holds its stripe. Otherwise it loads a set that no
   // stripe in the table owns, or else the set the last delta frame did not use. The
@@ -498,6 +527,8 @@ module scheduler
       ack_target <= '0;
       commit_point <= '0;
       commit_target <= '0;
+      number_offset <= '0;
+      fresh_seq <= '0;
       frame_new <= 1'b0;
       frame_entry <= '0;
       frame_kind <= 1'b0;
@@ -535,6 +566,9 @@ module scheduler
       // Sent frame
       if (fire) begin
         next_seq <= next_seq + 8'd1;
+        if (!resent) begin
+          fresh_seq <= next_seq + 8'd1;
+        end
         if (frame_new) begin
           new_seq <= new_seq + 8'd1;
           last_new_delta <= frame_kind;
@@ -666,6 +700,12 @@ module scheduler
         commit_target <= resume_seq - 8'd1;
         if (!known) begin
           new_seq <= resume_seq;
+          fresh_seq <= resume_seq;
+        end
+        if (renumber) begin
+          new_seq <= new_seq + resume_step;
+          number_offset <= number_offset - resume_step;
+          fresh_seq <= resume_seq;
         end
       end
     end
