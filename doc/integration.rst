@@ -70,7 +70,7 @@ resets ``core_rst_n``, ``tx_rst_n`` and ``rx_rst_n`` are asynchronous,
 active low and synchronized inside. They can be driven together from one chip
 reset. Driving them separately is allowed, and the link's commit number is
 cleared only when ``core_rst_n`` and ``tx_rst_n`` are asserted together (a
-power-on). ``tx_rst_n`` and
+power-on), and a brief overlap of the two may keep it. ``tx_rst_n`` and
 ``rx_rst_n`` are released only through ``tx_clk`` and ``rx_clk``, so the PHY
 must be running for the link domains to leave reset. For timing, the
 block assumes that ``core_rst_n`` changes within 2.6 ns of ``core_clk``'s

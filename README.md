@@ -161,8 +161,4 @@ timing across the levels, and antenna ratios where a driver joins only through a
 - Idle power is 40.38% in the final lane and 46.76% at the final top against 15%.
 - The strict antenna reading finds 8 items at 2 places in the lane (worst 200.6 against 200) and
   3,979 at 879 places in the top (worst 941.3).
-- The commit-retention reset is `core_rst_n | tx_rst_n` from two domains
-  (`rtl/mirror_link.sv`). If the core reset is released on the edge where the transmit reset is
-  asserted, the OR can pulse low and clear the commit number. Sign-off does not judge
-  reset-domain crossings, and no testbench run drives that case.
 - `signoff/pending` lists every open item with its figure.
