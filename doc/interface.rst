@@ -321,9 +321,10 @@ stripe, which means all data and delta frames of the stripe have been
 delivered. Tags return in stripe order, and within a stripe in segment order,
 one per accepted cycle. Parity-only segments return their tags too.
 ``cpl_status`` is 1 when any frame of the stripe was sent more than once (a
-negative acknowledge, a timeout or a link restart), and 0 otherwise. It is for
-information only. Tags of stripes that were in the engine at a core reset
-never return.
+negative acknowledge, a timeout or a link restart), and 0 otherwise. A frame
+sent again with a new number to a partner that has lost its commit counts as
+sent once. It is for information only. Tags of stripes that were in the
+engine at a core reset never return.
 
 
 Register port (``reg``)
@@ -366,7 +367,9 @@ request still high then starts a new access.
      - ``REPLAY_TIMEOUT``
      - RW
      - 1024
-     - [15:0] core cycles without acknowledge progress before a replay
+     - [15:0] core cycles in which the transmitter could send without
+       acknowledge progress, before a replay. 0 turns the replay timer off,
+       and a repeated negative acknowledge is then ignored for 1,024 cycles.
    * - 0x010
      - ``WINDOW``
      - RW
@@ -621,7 +624,8 @@ Where requests meet
      - They are different segments and take banks *k* and *k* + 1, so both
        are in the deltas.
    * - Negative acknowledge of *n* while a replay from *n* runs
-     - Ignored until ``REPLAY_TIMEOUT`` cycles after that replay started.
+     - Ignored until ``REPLAY_TIMEOUT`` cycles (1,024 while it is 0) after that
+       replay started.
    * - Negative acknowledge of a later frame *m* while a replay from *n* runs
      - A new go-back to *m*, counted in ``NAKS_RECEIVED`` and ``REPLAYS``.
    * - Negative acknowledge and timer expiry in the same cycle

@@ -501,16 +501,25 @@ Go-back-N
    *n* again, rebuilt from the banks through the lanes. Data frames are rebuilt
    by data reads and delta frames by passes with the stripe's own coefficients.
    A repeated negative acknowledge of the same *n* is ignored for
-   ``REPLAY_TIMEOUT`` core cycles after the replay from *n* started.
+   ``REPLAY_TIMEOUT`` core cycles after the replay from *n* started, or for
+   1,024 cycles while ``REPLAY_TIMEOUT`` is 0.
 
 Replay timer
    If frames are outstanding and the acknowledge has not advanced for
    ``REPLAY_TIMEOUT`` core cycles (reset 1,024), the transmitter goes back to
-   the first unacknowledged frame. The timer also runs while the partner's
-   pause flag is set. The default is about six times the worst acknowledge
-   delay: a 37-beat frame, the round trip of about 100 beats and up to 36
-   beats until the partner's next non-payload beat make about 175 link beats,
-   or 160 core cycles (*estimate*).
+   the first unacknowledged frame. The default is about six times the worst
+   acknowledge delay: a 37-beat frame, the round trip of about 100 beats and
+   up to 36 beats until the partner's next non-payload beat make about 175
+   link beats, or 160 core cycles (*estimate*).
+
+   The timer counts only cycles in which the transmitter can make progress.
+   It stops while the partner's pause flag is set, and while the frame being
+   sent, or the next one due to start, is a data frame that waits for host
+   beats in the data FIFO. A partner pause or a host stall longer than
+   ``REPLAY_TIMEOUT`` therefore causes no replay. The transmitter's state
+   reaches the timer through the tx-to-core value crossing, a few cycles late.
+   A ``REPLAY_TIMEOUT`` of 0 turns the timer off, so that only negative
+   acknowledges and restarts cause go-backs and ``TIMEOUTS`` stays 0.
 
 Commit
    A frame is committed when its last beat leaves ``m_axis`` with ``tlast``
@@ -610,9 +619,18 @@ review table). It is held in a core register in the ``m_axis`` stage that is
 cleared only while the core and tx domains are both in reset, and it is never
 restored from the copy in ``link_tx``. A restore from the tx copy would lose
 commits still in the crossing, and those frames would be delivered twice. The
-copy in ``link_tx`` is on the same reset and follows the core register
-through the crossing. Both reset to 0xFF, so after a power-on a side announces
-expected 0.
+copy in ``link_tx`` follows the core register through the crossing. Both reset
+to 0xFF, so after a power-on a side announces expected 0.
+
+The core sees the tx domain's reset through a synchronizer, whose view stays
+in reset for up to three core cycles after the tx domain has left it. The core
+register is therefore cleared only after the core has seen both domains in
+reset for four core cycles in a row, so a tx domain that leaves reset as the
+core domain enters it never clears the commit. The copy in ``link_tx`` is
+cleared only while the tx domain is in reset and sees the core register's
+clear through a synchronizer in ``tx_clk``. No OR of the two domains' resets
+drives a reset pin, because it would glitch when one domain leaves reset as
+the other enters it.
 
 After a reset of one side of a crossing, the first value that arrives only
 sets a baseline. ``link_tx`` records the RESYNC count it sees then and acts on
@@ -626,9 +644,17 @@ beat with no K code, so nothing stale with a good control CRC reaches the
 partner (interface specification, Link beats).
 
 After a core reset the scheduler holds no frames and starts new ones at the
-partner's expected number. A transmitter whose partner announces an expected
-number outside its uncommitted frames resumes at that number all the same and
-does not renumber the frames it holds.
+partner's expected number.
+
+A partner whose core and tx domains were reset together, as at its power-on,
+has lost its commit and announces an expected number *n* that need not be
+among our uncommitted frames. When it is not, the transmitter renumbers the
+frames it holds. The oldest uncommitted frame becomes *n*, the next *n* + 1,
+and so on, and all of them are sent again from the banks, in order. The replay
+rows, the stripe table, the acknowledge and commit points and the completions
+follow the new numbers, and the window stays 32 frames. A frame sent for the
+first time since the partner lost its commit does not count as sent twice, so
+its stripe completes with status 0 unless a later go-back sends it again.
 
 
 Scheduler
@@ -668,9 +694,12 @@ Replays
 
 A go-back (negative acknowledge, replay timer or link restart) sets the next
 sequence number back, and the frames from there up to the newest are rebuilt
-from their replay table rows. Data frames are rebuilt by data reads and never
-use the data FIFO. Delta frames are rebuilt by passes with the stripe's own
-coefficients. A frame that the acknowledge has passed meanwhile is skipped. A
+from their replay table rows. A row is selected by the number its frame was
+first sent with, which the scheduler keeps as an offset from the sequence
+number, so a renumbering (Link restart) moves only the offset. Data frames are
+rebuilt by data reads and never use the data FIFO. Delta frames are rebuilt by
+passes with the stripe's own coefficients. A frame that the acknowledge has
+passed meanwhile is skipped. A
 go-back to the frame already in hand keeps that frame, so a timer that keeps
 expiring while the frame waits cannot keep throwing it away.
 
@@ -1028,16 +1057,19 @@ Known weaknesses
 These were found by reasoning, by probes on the RTL or by the project's own
 checks, and are not fixed yet.
 
-* When the partner loses its commit (its core and tx domains reset together,
-  as at its power-on) while we hold uncommitted frames, we resume at the
-  number it announces and do not renumber our frames. Replay rows are indexed
-  by the low sequence bits, so the frames resent would not be the ones held.
-  No run covers it.
-* The replay timer runs while the partner's pause flag is set, and while a
-  data frame waits for host beats. A host that stalls mid-frame for longer
-  than ``REPLAY_TIMEOUT`` makes the engine send the frame again (the partner
-  drops the copy, and the stripe completes with status 1).
-* ``REPLAY_TIMEOUT`` = 0 fires the timer at once rather than turning it off.
+* A partner that loses its commit announces expected 0. If our uncommitted
+  frames include frame 0, this cannot be told from a normal restart in which
+  the partner has committed up to frame 255, so we resume at 0 without
+  renumbering and take the frames before it as committed. Their stripes then
+  complete although the partner no longer holds them. This happens whenever
+  the held frames span the wrap from 255 to 0. A flag in the RESYNC beat for
+  a commit cleared since the last handshake would tell the two apart.
+* In the same way, a partner that loses its commit again before it has
+  committed anything announces exactly our commit plus one. We resend from
+  there as after a normal restart, and the stripes of frames already sent
+  once since the first loss complete with status 1.
+* The message model resets one domain at a time, so a partner that loses its
+  commit and the renumbering that follows are not model-checked.
 * The partner model never resets its own domains, so the scenarios of the
   message model that need a partner reset are covered only by the engine's
   own resets. The second reset during a handshake (model variant

@@ -47,6 +47,7 @@ module mirror_link
   output logic                     commit_valid,
   output logic [SEQ_BITS-1:0]      commit_seq,
   output logic [7:0]               credit,
+  output logic                     transmit_stalled,
   input  logic                     core_quiet,
 
   // Partner mirror writes
@@ -78,25 +79,60 @@ module mirror_link
   localparam int RX_ENTRY_BITS = 3 + SEQ_BITS + 4 + 32 + BEAT_BITS;
 
   // Commit retention resets, asserted only while core and tx are both in reset
-  logic commit_rst_in_n;
-  logic commit_core_rst_n;
+  // Each side samples its own reset and a synchronized view from the other side through
+  // two flops, because an OR of the two domains' resets glitches low when one releases as
+  // the other asserts. In test mode the domain's own reset drives them, as the port would.
+  logic       core_sees_tx_rst_n;
+  logic       core_both_in_reset;
+  logic [2:0] core_both_history;
+  logic       core_commit_keep;
+  logic       commit_core_rst_n;
+
+  reset_sync u_commit_core_sees_tx (
+    .clk       (core_clk),
+    .rst_n_in  (tx_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_sees_tx_rst_n)
+  );
+
+  sync_bit u_commit_core_both (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (~core_rst_n & ~core_sees_tx_rst_n),
+    .q     (core_both_in_reset)
+  );
+
+  // The view of tx stays in reset for up to three core cycles after tx leaves it, so the
+  // core clears only after four cycles of both in a row and never on that tail.
+  always_ff @(posedge core_clk) begin
+    core_both_history <= {core_both_history[1:0], core_both_in_reset};
+    core_commit_keep <= ~(core_both_in_reset & (&core_both_history));
+  end
+
+  assign commit_core_rst_n = test_mode ? core_rst_n : core_commit_keep;
+
+  // The tx copy is cleared only with the core register
+  logic tx_sees_core_keep;
+  logic tx_commit_keep;
   logic commit_tx_rst_n;
 
-  assign commit_rst_in_n = core_rst_n | tx_rst_n;
-
-  reset_sync u_commit_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (commit_rst_in_n),
-    .test_mode (test_mode),
-    .rst_n_out (commit_core_rst_n)
-  );
-
-  reset_sync u_commit_tx_reset (
+  reset_sync u_commit_tx_sees_core (
     .clk       (tx_clk),
-    .rst_n_in  (commit_rst_in_n),
+    .rst_n_in  (commit_core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (commit_tx_rst_n)
+    .rst_n_out (tx_sees_core_keep)
   );
+
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_commit_tx_keep (
+    .clk   (tx_clk),
+    .rst_n (1'b1),
+    .d     (tx_rst_n | tx_sees_core_keep),
+    .q     (tx_commit_keep)
+  );
+
+  assign commit_tx_rst_n = test_mode ? tx_rst_n : tx_commit_keep;
 
   // Core to tx: descriptors
   logic                 desc_full;
@@ -245,6 +281,8 @@ module mirror_link
   logic [3:0]          tx_epoch;
   logic [SEQ_BITS-1:0] tx_resume_seq;
   logic [2:0]          tx_restart_count;
+  logic                tx_data_wait;
+  logic                tx_stalled;
   logic                tx_to_core_src_active;
   logic                tx_to_core_dst_active;
   logic                tx_to_core_update;
@@ -253,7 +291,7 @@ module mirror_link
   logic [2:0]          core_restart_count;
 
   value_cross #(
-    .WIDTH (16)
+    .WIDTH (17)
   ) u_tx_to_core (
     .src_clk    (tx_clk),
     .src_rst_n  (tx_rst_n),
@@ -261,9 +299,9 @@ module mirror_link
     .dst_rst_n  (core_rst_n),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .src_value  ({tx_link_up, tx_epoch, tx_resume_seq, tx_restart_count}),
+    .src_value  ({tx_link_up, tx_epoch, tx_resume_seq, tx_restart_count, tx_stalled}),
     .src_active (tx_to_core_src_active),
-    .dst_value  ({core_link_up, core_epoch, core_resume_seq, core_restart_count}),
+    .dst_value  ({core_link_up, core_epoch, core_resume_seq, core_restart_count, transmit_stalled}),
     .dst_update (tx_to_core_update),
     .dst_active (tx_to_core_dst_active)
   );
@@ -350,6 +388,9 @@ module mirror_link
                         & tx_core_enable;
   assign tx_rx_active = rx_to_tx_dst_active & tx_to_rx_src_active;
 
+  // The transmitter makes no progress while the partner pauses it or the host holds it up
+  assign tx_stalled = tx_partner_pause | tx_data_wait;
+
   link_tx u_link_tx (
     .tx_clk            (tx_clk),
     .rst_n             (tx_rst_n),
@@ -400,6 +441,7 @@ module mirror_link
     .restart_count     (tx_restart_count),
     .rx_enable         (rx_enable),
     .rx_expected       (rx_enable_expected),
+    .data_wait         (tx_data_wait),
     .phy_tx_data       (phy_tx_data)
   );
 
