@@ -938,8 +938,8 @@ runs, so its bench runs the last seven behind others, for example
        partner frame is open on ``m_axis``. After the restart every held frame
        is delivered once, in the order in which it was first sent and from no
        later than the frame after the partner's last delivery, with the right
-       content. ``RESTARTS`` rises by exactly 1, and a stripe started after the
-       restart completes with status 0.
+       content. ``RESTARTS`` rises by exactly 1. A frame sent again with a new
+       number counts as sent once, so every stripe completes with status 0.
      - S3, M3
    * - ``partner_pause``
      - With ``REPLAY_TIMEOUT`` at 200, the partner holds its pause flag for

@@ -413,8 +413,7 @@ module mirror_engine_tb;
       fail($sformatf("completion of tag %04h with status 1 in a run without faults", tag));
     end
     if (faults_expected && status && clean_from_stripe >= 0 && stripe >= clean_from_stripe && !stripe_sent_twice[stripe]) begin
-      fail($sformatf("completion of tag %04h with status 1, but stripe %0d came after the faults and no frame of it was sent twice",
-                     tag, stripe));
+      fail($sformatf("completion of tag %04h with status 1, but no frame of stripe %0d was sent twice", tag, stripe));
     end
     stripe_tags_returned[stripe]++;
     if (stripe_tags_returned[stripe] == stripe_size[stripe]) begin
@@ -1416,7 +1415,8 @@ module mirror_engine_tb;
 
   // Partner power-on: its core and tx domains reset together while the engine holds frames of
   // several stripes. Frames acknowledged but not delivered, and frames delivered whose commit
-  // has not reached the engine, are all held.
+  // has not reached the engine, are all held. The engine sends them again with new numbers,
+  // which count as sent once, so every stripe of the run completes with status 0.
   localparam int POWER_ON_HOLD_AFTER = 45;
   localparam int POWER_ON_HELD_CYCLES = 1500;
   localparam int POWER_ON_DELIVER_BEATS = 6;
@@ -1429,6 +1429,7 @@ module mirror_engine_tb;
     reg_read(REG_RESTARTS, restarts);
     partner.frames_wanted = partner_frame.size() + 150;
     first_new = partner.new_frames;
+    clean_from_stripe = stripe_size.size();
     for (int s = 0; s < 4; s++) begin
       queue_stripe(SOURCES, 1'b1);
     end
@@ -1457,8 +1458,7 @@ module mirror_engine_tb;
     wait_link_up(5000);
     if (partner.power_ons != 1) fail($sformatf("%0d partner power-ons, expected 1", partner.power_ons));
 
-    // A stripe after the restart has no frame sent twice and completes with status 0
-    clean_from_stripe = stripe_size.size();
+    // One more stripe after the restart
     queue_stripe(SOURCES, 1'b1);
     wait_quiet(60000);
     $display("engine frames delivered again after the partner power-on %0d", partner.redelivered);

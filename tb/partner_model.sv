@@ -124,6 +124,15 @@ module partner_model (
   int redeliver_next = -1;
   int redelivered = 0;
 
+  // Numbering of the engine's frames
+  // A frame sent again with a new number after our power-on counts as sent once. The
+  // engine's first RESYNC after the power-on starts the new numbering, since a frame it
+  // sends during our reset still has its old number and is renumbered with the rest.
+  int numbering = 0;
+  bit numbering_due = 1'b0;
+  int key_numbering[int];
+  logic [7:0] key_seq[int];
+
   // Receiver of the engine's frames
   logic [7:0] rx_expected = 8'h00;
   logic [7:0] rx_ack = 8'h00;
@@ -365,6 +374,7 @@ module partner_model (
   // A power-on clears our commit, so frames that we delivered before may come again
   function automatic void power_on();
     power_ons++;
+    numbering_due = 1'b1;
     rx_commit = 8'hFF;
     redelivering = 1'b1;
     redeliver_epoch = epoch;
@@ -721,6 +731,10 @@ module partner_model (
     k = link_k_flags(beat);
     bytes = link_bytes(beat);
     if (k == 32'h1 && control_crc_good(beat)) begin
+      if (bytes[0] == CODE_RESYNC && numbering_due) begin
+        numbering++;
+        numbering_due = 1'b0;
+      end
       if (bytes[0] == CODE_START) begin
         engine_starts++;
         start_times.push_back($realtime);
@@ -736,7 +750,9 @@ module partner_model (
           if (key_starts.exists(key)) begin
             key_starts[key]++;
             starts_repeated++;
-            stripe_sent_twice[key_stripe(key)] = 1'b1;
+            if (key_numbering[key] == numbering || bytes[16] == key_seq[key]) begin
+              stripe_sent_twice[key_stripe(key)] = 1'b1;
+            end
             if (ack_hold && hold_repeat_at < 0.0) begin
               hold_repeat_at = $realtime;
               ack_hold = !ack_release_on_repeat;
@@ -753,6 +769,8 @@ module partner_model (
               hold_first_start_beat = out_count;
             end
           end
+          key_numbering[key] = numbering;
+          key_seq[key] = bytes[16];
           if (release_on_stripe >= 0 && bytes[17] == 8'd1 && key_stripe(key) == release_on_stripe) begin
             out_blind_nak_hold = 1'b0;
             release_on_stripe = -1;
