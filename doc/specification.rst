@@ -226,6 +226,13 @@ set number down the pipeline, so a pass of the next stripe, or a delta replay
 of an older one, loads the other set while the last reads of the current set
 are still in flight. How a set is chosen is described under Scheduler.
 
+A coefficient load is taken by the lane's request register at edge 1. At edge 2
+the load register takes the source's Q and R matrices, expanded from the
+coefficients in the cycle before (zero for an absent source), and a select bit
+for the set and source. At edge 3 the selected set takes the matrices straight
+from the load register. A pass read issued in the same cycle as the load is
+then in its read-data stage, so it already uses the new coefficients.
+
 
 Transmit path and pacing
 ========================

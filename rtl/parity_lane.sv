@@ -99,8 +99,12 @@ module parity_lane
   logic [SETS-1:0][SOURCES-1:0] coef_decode;
   logic [SETS-1:0][SOURCES-1:0] coef_select;
   logic                         load_used;
-  logic [7:0]                   load_q;
-  logic [7:0]                   load_r;
+  logic [7:0]                   used_q;
+  logic [7:0]                   used_r;
+  logic [7:0][7:0]              coef_q_expanded;
+  logic [7:0][7:0]              coef_r_expanded;
+  logic [7:0][7:0]              load_q_matrix;
+  logic [7:0][7:0]              load_r_matrix;
 
   for (genvar set_index = 0; set_index < SETS; set_index++) begin : g_decode_set
     for (genvar source = 0; source < SOURCES; source++) begin : g_decode_source
@@ -117,25 +121,27 @@ module parity_lane
   end
 
   // An absent source gets zero Q and R as well as zero P
-  always_ff @(posedge core_clk) begin
-    load_used <= coef_used;
-    load_q <= coef_used ? coef_q : 8'h00;
-    load_r <= coef_used ? coef_r : 8'h00;
-  end
+  assign used_q = coef_used ? coef_q : 8'h00;
+  assign used_r = coef_used ? coef_r : 8'h00;
 
   // Matrix expansion
-  logic [7:0][7:0] load_q_matrix;
-  logic [7:0][7:0] load_r_matrix;
-
+  // We expand the matrices ahead of the load register, so that the broadcast into the
+  // sets starts at a register and not behind the expansion's XOR levels.
   gf_matrix u_q_matrix (
-    .coefficient (load_q),
-    .matrix      (load_q_matrix)
+    .coefficient (used_q),
+    .matrix      (coef_q_expanded)
   );
 
   gf_matrix u_r_matrix (
-    .coefficient (load_r),
-    .matrix      (load_r_matrix)
+    .coefficient (used_r),
+    .matrix      (coef_r_expanded)
   );
+
+  always_ff @(posedge core_clk) begin
+    load_used <= coef_used;
+    load_q_matrix <= coef_q_expanded;
+    load_r_matrix <= coef_r_expanded;
+  end
 
   // Coefficient sets
   // A load reaches its set on the third edge after the request, when a read issued
