@@ -6,6 +6,11 @@ create_clock -name core_clk -period 8.695 [get_ports core_clk]
 set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
 
+# Functional reset
+# test_mode low makes the lane's reset synchronizer drive its flops' resets, so rst_n
+# reaches only the synchronizer's two flops.
+set_case_analysis 0 [get_ports test_mode]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

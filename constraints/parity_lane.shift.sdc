@@ -8,6 +8,8 @@ set_clock_uncertainty -hold 0.050 [get_clocks scan_clk]
 
 # Shift holds the scan enable, which also opens every clock gate
 set_case_analysis 1 [get_ports scan_en]
+# test_mode passes rst_n straight to every flop's reset, past the lane's synchronizer
+set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
 set_timing_derate -early 0.95

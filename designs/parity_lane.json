@@ -6,6 +6,7 @@
     "rtl/bank_sram.sv",
     "rtl/gf_matrix.sv",
     "rtl/lane_mac.sv",
+    "rtl/reset_sync.sv",
     "rtl/parity_lane.sv"
   ],
   "inc": [],
@@ -26,7 +27,6 @@
     "files": [
       "rtl/crc32_pkg.sv",
       "rtl/sync_bit.sv",
-      "rtl/reset_sync.sv",
       "rtl/clock_mux.sv",
       "rtl/async_fifo.sv",
       "rtl/value_cross.sv",

@@ -525,8 +525,9 @@ protocol rules are in the specification (Link protocol).
 Resets
 ======
 
-Each reset port is asserted asynchronously and released inside the block two
-cycles of its own clock after it rises. The core sees a tx or rx reset through
+Each reset port is asserted asynchronously and released inside the block after
+it rises, ``tx_rst_n`` and ``rx_rst_n`` two cycles of their own clock later and
+``core_rst_n`` four core cycles later. The core sees a tx or rx reset through
 a synchronized in-reset status, 2 to 4 core cycles late at each end. The
 host-side ports stay not ready as long as any domain is in reset. The link
 comes up again after a RESYNC exchange with the partner, which the host ports
@@ -669,7 +670,11 @@ inside the lane. A request is sampled by the lane's request register at edge
    * - ``rst_n``
      - 1
      - in
-     - synchronized core reset
+     - synchronized core reset, released again by the lane's own synchronizer
+   * - ``test_mode``
+     - 1
+     - in
+     - 1 in scan, passes ``rst_n`` straight to the lane's flops
    * - ``scan_en``
      - 1
      - in

@@ -986,10 +986,6 @@ checks, and are not fixed yet.
   ``delta_nak`` does not hold the commit back.
 * A delta frame can directly follow its own stripe's last data frame when no
   other data frame is ready.
-* The lane's ``rst_n`` reaches its flops' reset pins straight from the port,
-  so the removal and recovery paths run from the top's reset synchronizer
-  across the spine into every lane flop. In a development run of the flat
-  timing on an older placed top this path missed recovery by 1.54 ns.
 * The ``bad_nak`` run reaches the scheduler's two "frame behind the
   acknowledge" branches only with its present latencies. A change of pipeline
   depth can leave them uncovered without any run failing.
@@ -1044,6 +1040,16 @@ synchronized "peer in reset" status, because a FIFO with one pointer reset and
 the other not would deliver stale or repeated entries (Design review of the
 architecture plan, R6). While any domain behind a port is in reset, the port
 accepts no transfer.
+
+The core reset is released in two steps. ``u_core_reset`` gives
+``core_reset_n``, which goes to the four lanes, and each lane releases it again
+through a synchronizer of its own (``u_reset``) beside its pins, so no lane
+flop's reset crosses the spine. The rest of the core domain takes
+``core_reset_n`` through ``u_core_reset_aligned``, of the same depth. The top's
+core logic and the lanes therefore leave reset at the same edge, the fourth
+core edge after ``core_rst_n`` rises, and a request issued in the first cycle
+after the release finds the lanes running. An assertion in the lane checks
+that no request arrives while the lane is still in reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1

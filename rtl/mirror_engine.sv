@@ -112,6 +112,20 @@ module mirror_engine
     .rst_n_out (rx_reset_n)
   );
 
+  // Core logic reset
+  // Each lane releases core_reset_n through a synchronizer of its own, so the rest of
+  // the core domain takes it through one of the same depth. Both release at the same
+  // edge, and a request issued in the first cycle after the release finds the lanes
+  // out of reset.
+  logic core_aligned_reset_n;
+
+  reset_sync u_core_reset_aligned (
+    .clk       (core_clk),
+    .rst_n_in  (core_reset_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_aligned_reset_n)
+  );
+
   // Link domain resets as seen in the core domain
   // They assert at once with the port and release two core cycles after it, so
   // s_axis and cpl_ stay closed until the other domain is out of reset.
@@ -180,7 +194,7 @@ module mirror_engine
 
   ingest u_ingest (
     .core_clk            (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (core_aligned_reset_n),
     .scan_en             (scan_en),
     .hold                (hold),
     .link_up             (link_up),
@@ -225,7 +239,7 @@ module mirror_engine
 
   completion_tracker u_completion_tracker (
     .core_clk       (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (core_aligned_reset_n),
     .scan_en        (scan_en),
     .hold           (hold),
     .push           (segment_start),
@@ -276,7 +290,7 @@ module mirror_engine
 
   scheduler u_scheduler (
     .core_clk            (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (core_aligned_reset_n),
     .scan_en             (scan_en),
     .replay_timeout      (replay_timeout),
     .segment_start       (segment_start),
@@ -345,6 +359,7 @@ module mirror_engine
   parity_lane u_lane_nw (
     .core_clk        (core_clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[1:0]),
     .scan_out        (scan_out[1:0]),
@@ -371,6 +386,7 @@ module mirror_engine
   parity_lane u_lane_ne (
     .core_clk        (core_clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:2]),
     .scan_out        (scan_out[3:2]),
@@ -397,6 +413,7 @@ module mirror_engine
   parity_lane u_lane_sw (
     .core_clk        (core_clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[5:4]),
     .scan_out        (scan_out[5:4]),
@@ -423,6 +440,7 @@ module mirror_engine
   parity_lane u_lane_se (
     .core_clk        (core_clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:6]),
     .scan_out        (scan_out[7:6]),
@@ -461,8 +479,8 @@ module mirror_engine
 
   assign response_due = read_history[4] || pass_history[5] || pass_history[6];
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clk or negedge core_aligned_reset_n) begin
+    if (!core_aligned_reset_n) begin
       read_history <= '0;
       pass_history <= '0;
     end else begin
@@ -490,7 +508,7 @@ module mirror_engine
 
   register_block u_register_block (
     .core_clk          (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (core_aligned_reset_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),
@@ -519,7 +537,7 @@ module mirror_engine
   // Link
   mirror_link u_link (
     .core_clk          (core_clk),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (core_aligned_reset_n),
     .tx_clk            (tx_clk),
     .tx_rst_n          (tx_reset_n),
     .rx_clk            (rx_clk),

@@ -9,6 +9,7 @@ module parity_lane
 (
   input  logic                          core_clk,
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic                          scan_en,
   input  logic [LANE_SCAN_CHAINS-1:0]   scan_in,
   output logic [LANE_SCAN_CHAINS-1:0]   scan_out,
@@ -45,6 +46,26 @@ module parity_lane
   // Scan chains are stitched by the flow
   assign scan_out = '0;
 
+  // Reset synchronizer
+  // The port's reset comes across the spine from the top's synchronizer, so we release
+  // it again here and only these two flops see the port. The top holds its own core
+  // logic in reset for the same two cycles.
+  logic reset_n;
+
+  reset_sync u_reset (
+    .clk       (core_clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (reset_n)
+  );
+
+  // No request while the lane is in reset
+  // The port term keeps the check quiet at the first edge of simulations that start
+  // from random flop values.
+  always_ff @(posedge core_clk) begin
+    assert (!rst_n || reset_n || !(req_write || req_read || req_coef_load));
+  end
+
   // Request register
   logic                              write_valid;
   logic                              read_valid;
@@ -63,8 +84,8 @@ module parity_lane
   logic [7:0]                        coef_q;
   logic [7:0]                        coef_r;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       write_valid <= 1'b0;
       read_valid <= 1'b0;
       read_pass <= 1'b0;
@@ -112,8 +133,8 @@ module parity_lane
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       coef_select <= '0;
     end else begin
       coef_select <= coef_decode;
@@ -207,8 +228,8 @@ module parity_lane
   logic                 sram_set;
   logic [BANK_BITS-1:0] sram_bank;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       sram_read <= '0;
       sram_valid <= 1'b0;
       sram_pass <= 1'b0;
@@ -253,8 +274,8 @@ module parity_lane
   logic               data_set;
   logic [SOURCES-1:0] data_select;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       data_valid <= 1'b0;
       data_pass <= 1'b0;
     end else begin
@@ -327,8 +348,8 @@ module parity_lane
   logic send_q;
   logic response_load;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge core_clk or negedge reset_n) begin
+    if (!reset_n) begin
       result_valid <= 1'b0;
       result_pass <= 1'b0;
       send_q <= 1'b0;

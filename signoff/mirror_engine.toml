@@ -87,9 +87,9 @@ reason = "the reset ports assert asynchronously and are released through reset_s
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stage2", "u_tx_reset.stage2", "u_rx_reset.stage2"]
+from = ["u_core_reset_aligned.stage2", "u_tx_reset.stage2", "u_rx_reset.stage2"]
 modes = ["func"]
-reason = "each domain's synchronized reset also clears the far side of every FIFO and value crossing it touches, and the commit retention reset, through a reset_sync in the far clock"
+reason = "each domain's synchronized reset also clears the far side of every FIFO and value crossing it touches, and the commit retention reset, through a reset_sync in the far clock; in the core domain that is the reset of its logic, released by u_core_reset_aligned after u_core_reset"
 
 # Qualified data
 [[crossing]]

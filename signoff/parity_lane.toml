@@ -40,6 +40,13 @@ output_pct = [0, 30]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through u_reset on core_clk, which drives every other lane flop's reset; test_mode, low in func, bypasses it in shift"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -11,6 +11,7 @@ module parity_lane_scan_tb #(
   parity_lane dut (
     .core_clk        (core_clk),
     .rst_n           (1'b1),
+    .test_mode       (1'b1),
     .scan_en         (1'b1),
     .scan_in         (scan_in),
     .scan_out        (scan_out),
