@@ -177,7 +177,9 @@ Parity lane pipeline
 ====================
 
 Every lane port is registered inside the lane. Edges are counted from the
-scheduler's read request register (edge 0).
+scheduler's read request register (edge 0). The stages behind the lane's
+request register run on its gated clock (Scan and clock gating), which adds no
+stage.
 
 .. list-table:: Read latency from the scheduler to the transmit lane FIFO
    :header-rows: 1
@@ -1115,6 +1117,17 @@ enable). The lane's gates sit at the lane's clock root and see early clock, so
 their enables come straight from registers and not from deep logic. The idle
 ratio is measured on the testbench's idle run against the workload run
 (measured: see ``runs/``).
+
+The lane gates its own clock as a whole. Its reset synchronizer and the valid
+bits of its request register run on ``core_clk`` itself. The request fields
+load through ``u_request_gate``, which the request ports' valid bits open,
+since they are read only beside a valid bit. Everything else, the banks'
+clocks included, runs on ``lane_clk`` from ``u_lane_gate``. Its enable is the
+OR of the request valid bits and every valid bit down the pipeline, so the gate
+is open from the edge after a request is taken through the edge that ends its
+last response. The gates of the coefficient sets, the read-data registers and
+the result and response registers hang below it. An idle lane clocks five
+flops and its two root gates.
 
 
 Floorplan

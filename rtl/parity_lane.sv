@@ -4,6 +4,8 @@
 // and sends P, Q and R on three cycles, while a data read sends one bank's word once.
 // We keep the Q and R coefficients as 8x8 bit matrices in two sets, expanded when a set
 // is loaded, so the read path is only the multiply-accumulate array between two registers.
+// Everything behind the request register runs on a clock that is gated off while the lane
+// has no request in flight.
 module parity_lane
   import mirror_engine_pkg::*;
 (
@@ -88,19 +90,40 @@ module parity_lane
     if (!reset_n) begin
       write_valid <= 1'b0;
       read_valid <= 1'b0;
-      read_pass <= 1'b0;
-      read_set <= 1'b0;
       coef_load <= 1'b0;
     end else begin
       write_valid <= req_write;
       read_valid <= req_read;
-      read_pass <= req_read_pass;
-      read_set <= req_read_set;
       coef_load <= req_coef_load;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Request fields
+  // They are read only beside their valid bits, so they load only in a cycle with a
+  // request. The enable comes straight from the top's request registers.
+  logic request_enable;
+  logic request_clk;
+
+  assign request_enable = req_write || req_read || req_coef_load;
+
+  clock_gate u_request_gate (
+    .clk         (core_clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge reset_n) begin
+    if (!reset_n) begin
+      read_pass <= 1'b0;
+      read_set <= 1'b0;
+    end else begin
+      read_pass <= req_read_pass;
+      read_set <= req_read_set;
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
     write_bank <= req_write_bank;
     write_addr <= req_write_addr;
     write_data <= req_write_data;
@@ -113,6 +136,21 @@ module parity_lane
     coef_q <= req_coef_q;
     coef_r <= req_coef_r;
   end
+
+  // Lane clock
+  // The gate opens for every edge at which a request or anything in flight acts, from
+  // the edge after the request register takes it to the edge that clears rsp_valid.
+  // It stands at the lane's clock root and sees early clock, so its enable is only an
+  // OR of registers (lane_busy, below).
+  logic lane_busy;
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk         (core_clk),
+    .enable      (lane_busy),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
 
   // Coefficient load stage
   // The load is decoded into one flop per set and source because each flop
@@ -133,7 +171,7 @@ module parity_lane
     end
   end
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always_ff @(posedge lane_clk or negedge reset_n) begin
     if (!reset_n) begin
       coef_select <= '0;
     end else begin
@@ -158,7 +196,7 @@ module parity_lane
     .matrix      (coef_r_expanded)
   );
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge lane_clk) begin
     load_used <= coef_used;
     load_q_matrix <= coef_q_expanded;
     load_r_matrix <= coef_r_expanded;
@@ -179,7 +217,7 @@ module parity_lane
       logic [7:0][7:0] r_matrix;
 
       clock_gate u_coef_gate (
-        .clk         (core_clk),
+        .clk         (lane_clk),
         .enable      (coef_select[set_index][source]),
         .test_enable (scan_en),
         .gated_clk   (coef_clk)
@@ -212,7 +250,7 @@ module parity_lane
     assign bank_addr = bank_write[bank] ? write_addr : {read_slots[bank], read_word};
 
     bank_sram u_bank (
-      .clk    (core_clk),
+      .clk    (lane_clk),
       .enable (bank_write[bank] || bank_read[bank]),
       .write  (bank_write[bank]),
       .addr   (bank_addr),
@@ -228,7 +266,7 @@ module parity_lane
   logic                 sram_set;
   logic [BANK_BITS-1:0] sram_bank;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always_ff @(posedge lane_clk or negedge reset_n) begin
     if (!reset_n) begin
       sram_read <= '0;
       sram_valid <= 1'b0;
@@ -240,7 +278,7 @@ module parity_lane
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge lane_clk) begin
     sram_set <= read_set;
     sram_bank <= read_bank;
   end
@@ -255,7 +293,7 @@ module parity_lane
     logic [SLICE_BITS-1:0] word;
 
     clock_gate u_read_gate (
-      .clk         (core_clk),
+      .clk         (lane_clk),
       .enable      (sram_read[bank]),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
@@ -274,7 +312,7 @@ module parity_lane
   logic               data_set;
   logic [SOURCES-1:0] data_select;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always_ff @(posedge lane_clk or negedge reset_n) begin
     if (!reset_n) begin
       data_valid <= 1'b0;
       data_pass <= 1'b0;
@@ -284,7 +322,7 @@ module parity_lane
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge lane_clk) begin
     data_set <= sram_set;
     for (int bank = 0; bank < SOURCES; bank++) begin
       data_select[bank] <= !sram_pass && (sram_bank == BANK_BITS'(bank));
@@ -318,14 +356,14 @@ module parity_lane
   logic [SLICE_BITS-1:0] result_r;
 
   clock_gate u_p_gate (
-    .clk         (core_clk),
+    .clk         (lane_clk),
     .enable      (data_valid),
     .test_enable (scan_en),
     .gated_clk   (p_clk)
   );
 
   clock_gate u_qr_gate (
-    .clk         (core_clk),
+    .clk         (lane_clk),
     .enable      (data_pass),
     .test_enable (scan_en),
     .gated_clk   (qr_clk)
@@ -348,7 +386,7 @@ module parity_lane
   logic send_q;
   logic response_load;
 
-  always_ff @(posedge core_clk or negedge reset_n) begin
+  always_ff @(posedge lane_clk or negedge reset_n) begin
     if (!reset_n) begin
       result_valid <= 1'b0;
       result_pass <= 1'b0;
@@ -368,7 +406,7 @@ module parity_lane
   logic response_clk;
 
   clock_gate u_response_gate (
-    .clk         (core_clk),
+    .clk         (lane_clk),
     .enable      (response_load),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
@@ -383,5 +421,10 @@ module parity_lane
       rsp_data <= result_r;
     end
   end
+
+  // Lane busy
+  assign lane_busy = write_valid || read_valid || coef_load || (|coef_select)
+                     || (|sram_read) || sram_valid || sram_pass || data_valid || data_pass
+                     || result_valid || result_pass || send_q || response_load || rsp_valid;
 
 endmodule
