@@ -177,7 +177,9 @@ Parity lane pipeline
 ====================
 
 Every lane port is registered inside the lane. Edges are counted from the
-scheduler's read request register (edge 0).
+scheduler's read request register (edge 0). The stages behind the lane's
+request register run on its gated clock (Scan and clock gating), which adds no
+stage.
 
 .. list-table:: Read latency from the scheduler to the transmit lane FIFO
    :header-rows: 1
@@ -225,6 +227,13 @@ The Q and R matrices are held in two coefficient sets. Each read carries its
 set number down the pipeline, so a pass of the next stripe, or a delta replay
 of an older one, loads the other set while the last reads of the current set
 are still in flight. How a set is chosen is described under Scheduler.
+
+A coefficient load is taken by the lane's request register at edge 1. At edge 2
+the load register takes the source's Q and R matrices, expanded from the
+coefficients in the cycle before (zero for an absent source), and a select bit
+for the set and source. At edge 3 the selected set takes the matrices straight
+from the load register. A pass read issued in the same cycle as the load is
+then in its read-data stage, so it already uses the new coefficients.
 
 
 Transmit path and pacing
@@ -1007,7 +1016,7 @@ limits the commit point to the acknowledge point and only such a partner
 reaches that path.
 
 Over the twelve runs, line and branch coverage of the RTL is 100% at both
-levels (1114 lines and 451 branches at the top, 92 and 21 in the lane). One
+levels (1114 lines and 451 branches at the top, 107 and 27 in the lane). One
 item is excluded: the default item of the scheduler's issue state, whose
 fourth code no reset or assignment produces. ``make sim`` takes about 13 s for
 all runs, half of it in the 65535-cycle timer of ``bad_start``.
@@ -1077,10 +1086,6 @@ checks, and are not fixed yet.
   ``delta_nak`` does not hold the commit back.
 * A delta frame can directly follow its own stripe's last data frame when no
   other data frame is ready.
-* The lane's ``rst_n`` reaches its flops' reset pins straight from the port,
-  so the removal and recovery paths run from the top's reset synchronizer
-  across the spine into every lane flop. In a development run of the flat
-  timing on an older placed top this path missed recovery by 1.54 ns.
 * The ``bad_nak`` run reaches the scheduler's two "frame behind the
   acknowledge" branches only with its present latencies. A change of pipeline
   depth can leave them uncovered without any run failing.
@@ -1146,6 +1151,16 @@ synchronized "peer in reset" status, because a FIFO with one pointer reset and
 the other not would deliver stale or repeated entries (Design review of the
 architecture plan, R6). While any domain behind a port is in reset, the port
 accepts no transfer.
+
+The core reset is released in two steps. ``u_core_reset`` gives
+``core_reset_n``, which goes to the four lanes, and each lane releases it again
+through a synchronizer of its own (``u_reset``) beside its pins, so no lane
+flop's reset crosses the spine. The rest of the core domain takes
+``core_reset_n`` through ``u_core_reset_aligned``, of the same depth. The top's
+core logic and the lanes therefore leave reset at the same edge, the fourth
+core edge after ``core_rst_n`` rises, and a request issued in the first cycle
+after the release finds the lanes running. An assertion in the lane checks
+that no request arrives while the lane is still in reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -1307,6 +1322,17 @@ other side's pointer.
    * - ``partner_port`` tlast, error flag and sequence
      - with the output data
      - 10
+
+The lane gates its own clock as a whole. Its reset synchronizer and the valid
+bits of its request register run on ``core_clk`` itself. The request fields
+load through ``u_request_gate``, which the request ports' valid bits open,
+since they are read only beside a valid bit. Everything else, the banks'
+clocks included, runs on ``lane_clk`` from ``u_lane_gate``. Its enable is the
+OR of the request valid bits and every valid bit down the pipeline, so the gate
+is open from the edge after a request is taken through the edge that ends its
+last response. The gates of the coefficient sets, the read-data registers and
+the result and response registers hang below it. An idle lane clocks five
+flops and its two root gates.
 
 
 Floorplan
