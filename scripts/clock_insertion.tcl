@@ -70,3 +70,19 @@ dict for {group times} $arrivals {
   puts [format "%-8s %7d %8.3f %8.3f %8.3f %8.3f" $group [llength $times] $low \
           [expr {$sum / [llength $times]}] $high [expr {$high - $low}]]
 }
+
+# PHY interface
+# The receive window's setup and hold at the PHY's data pins, and the transmit checks at its
+# inputs, in this mode and corner
+foreach {name query} [list receive [list -through [get_pins u_phy/rx_data*]] transmit [list -to [get_pins u_phy/tx_data*]]] {
+  set line [format "PHY %-9s" $name]
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths {*}$query -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+      append line "  $check none"
+      continue
+    }
+    append line [format "  %s %7.3f" $check [sta::time_sta_ui [[lindex $ends 0] slack]]]
+  }
+  puts $line
+}
