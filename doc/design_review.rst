@@ -181,3 +181,61 @@ Every S and M case is fixed in the RTL. The test plan is in the specification
      - high
      - A data replay waits until its own frame's words are written.
      - Fixed. Variant ``early-replay``, ``bad_start``
+
+
+Corrections after the first full pass
+=====================================
+
+The first full pass (runs/19) led to a round of RTL corrections, and these
+were read again against the requirements (Design review of the architecture
+plan, Review of the corrections after the first full pass). Cases C1 to C3 are
+the faults found in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Receive capture on the rising edge of ``rx_clk`` needs the clock mux
+       and two buffer levels to reach 288 registers with a fanout of 8, about
+       0.63 ns at the slow corner, against a hold bar of about 0.48 ns, and
+       the registers need about 4,840 um of row beside the PHY.
+     - high
+     - The PHY's data are captured on the falling edge (``capture_fall``,
+       clocked through ``u_capture_clock_invert``) and retimed per PHY lane
+       on the next rising edge, so downstream latency is unchanged. The PHY's
+       views state a duty cycle of 45% to 55%. The capture registers stand in
+       a fence along the PHY's receive pins (``flow/mirror_engine/capture_rows.tcl``),
+       and the delay cells of the rising-edge capture are gone.
+     - PHY receive setup and hold at both corners at global route
+       (``scripts/clock_insertion.tcl``) and in ``make flat-timing``, also at
+       the duty cycle limits; every bench run passes through the capture.
+   * - C2
+     - Idle gates as first proposed lose requests: a lane gate open only with
+       a read in flight drops bank writes and coefficient loads, a gate at the
+       lane's clock pin starves its reset synchronizer, and a FIFO side gated
+       while empty or full never sees the other side's pointer.
+     - high
+     - The lane's gate (``u_lane_gate``) is opened by the valid bits of its
+       request register, which runs on ``core_clk``, and by every valid bit down
+       its pipeline, through the edge of the last response. The lane's reset
+       synchronizer runs on ``core_clk``. The FIFOs gate only storage, prefetch
+       and data registers.
+     - ``reset_access`` (a host beat in the first cycle after a core reset,
+       and the lane access it causes), ``idle_wake`` (3,000 idle cycles ended
+       by one segment), the lane's assertion that no request arrives while it
+       is in reset, ``make power-lane`` and ``make power-top``.
+   * - C3
+     - A register in the lane FIFO's write port, offered for the north-west
+       lane's -0.719 ns, moves R from edge 8 to edge 9 against the 8-cycle
+       bound.
+     - medium
+     - Withdrawn. The lane FIFO is still written at edges 6 to 8, and the
+       path is left to placement and repeaters.
+     - The read-to-FIFO latency assertion in ``rtl/mirror_engine.sv`` (every
+       bench run) and ``make flat-timing`` (``u_lane_nw`` outputs).
