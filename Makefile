@@ -125,9 +125,9 @@ pictures:
 route-pictures:
 	DEF=$(LANE_FINAL)/6_final.def PNG=runs/parity_lane.route.png \
 	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
-	DEF=$(TOP_RESULTS)/6_final.def PNG=runs/mirror_engine.route.png \
+	DEF=$(TOP_FINAL)/6_final.def PNG=runs/mirror_engine.route.png \
 	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
-	DEF=$(TOP_RESULTS)/6_final.def PNG=runs/mirror_engine.route.small.png WIDTH=480 HEIGHT=300 \
+	DEF=$(TOP_FINAL)/6_final.def PNG=runs/mirror_engine.route.small.png WIDTH=480 HEIGHT=300 \
 	  EXTRA_LEFS="$(PICTURE_LEFS)" klayout -b -r scripts/layout_picture.py
 
 .PHONY: pictures route-pictures

@@ -47,7 +47,7 @@ eco_orfs = ECO_DB=$(2)/6_final.odb ECO_SDC=$(2)/6_final.sdc \
 # round's 6_1_fill.odb, and its constraints go on unchanged as 6_final.sdc.
 define eco_round
 $(call STAMPS,$(1))/$(ECO_TO).sum: content-check $(call SETTINGS,$(1)) flow/backend.mk flow/eco.tcl mk/eco.mk \
-    flow/block_antennas.tcl $(call stage_files,$(1),final) $(call eco_source_stamp,$(1))
+    flow/block_antennas.tcl $$($(1)_final_inputs) $(call stage_files,$(1),final) $(call eco_source_stamp,$(1))
 	@mkdir -p $$(@D)
 	@sha256sum $$(filter-out content-check,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

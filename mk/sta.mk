@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLAT_TIMING_DIR ?= $(BUILD)/flat_timing
 FLAT_TIMING_SUMMARY ?= $(FLAT_TIMING_DIR)/summary.txt
 FLAT_LANE_RESULTS = $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco
-FLAT_TOP_RESULTS = $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/base
+FLAT_TOP_RESULTS = $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/eco
 
 # Views by corner
 FLAT_KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -37,7 +37,7 @@ FLAT_CASE_shift =
 # times the top's placed database (FLAT_TOP_PLACED_DB) with parasitics estimated from
 # placement and ideal clocks, which is no result for sign-off.
 FLAT_TIMING_TOP ?= final
-FLAT_TOP_PLACED_DB ?= $(FLAT_TOP_RESULTS)/3_place.odb
+FLAT_TOP_PLACED_DB ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/base/3_place.odb
 ifeq ($(FLAT_TIMING_TOP),final)
 FLAT_TOP_SPEF_slow = $(FLAT_TIMING_DIR)/parasitics/mirror_engine.slow.spef
 FLAT_TOP_SPEF_fast = $(FLAT_TIMING_DIR)/parasitics/mirror_engine.fast.spef

@@ -46,6 +46,7 @@ export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final stage
-# The serial and reference clock nets become ordinary TopMetal2 wires ahead of the final
-# database, so that extraction gives them parasitics (flow/mirror_engine/serial_wires.tcl).
+# The serial and reference clock nets become ordinary TopMetal2 wires ahead of the ECO
+# round's final database, so that extraction gives them parasitics
+# (flow/mirror_engine/serial_wires.tcl).
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/mirror_engine/serial_wires.tcl

@@ -1,7 +1,13 @@
 # Serial and reference clock nets as routed signal wires
 # flow/mirror_engine/pins.tcl draws these nets as special TopMetal2 stripes, so that the
 # router, which stops at TopMetal1, leaves them alone. Extraction skips special nets, so
-# before the final database each stripe becomes an ordinary wire of the same shape.
+# before the final database each stripe becomes an ordinary wire of the same shape. The
+# routed top stays as drawn for its ECO round, which routes again, and the round's final
+# stage converts them (mk/eco.mk).
+if {$::env(FLOW_VARIANT) eq "base"} {
+  puts "serial wires: left special for the ECO round"
+  return
+}
 
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer TopMetal2]
