@@ -33,7 +33,7 @@ odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region capture_rows]
 set count 0
 foreach inst [$block getInsts] {
-  if {[string match {u_link/u_link_rx/capture_fall*} [$inst getName]]} {
+  if {[string match {u_link/u_link_rx/capture_fall*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
     $group addInst $inst
     incr count
   }
