@@ -2,9 +2,10 @@
 # The 288 falling-edge capture registers stand in a fence along the PHY's receive data pins,
 # just outside its keep-out, so that each PHY pin reaches its register over a short wire
 # and the capture clock's tree stays small. At 16.8 um a register they need about 4,840 um
-# of row, so a band CAPTURE_BAND_WIDTH wide over the pins' 362 um holds them at about
-# 60% (the retime registers and their compares stand beside it). Like the other fences,
-# it steers global placement only (flow/release_fences.tcl).
+# of row (18,300 um2), so a band CAPTURE_BAND_WIDTH wide over the pins' 372 um holds them
+# at about 40%, under the placement density. At 80 um (62%) global placement diverged
+# (GPL-0307). The retime registers and their compares stand beside it. Like the other
+# fences, it steers global placement only (flow/release_fences.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set phy [$block findInst u_phy]

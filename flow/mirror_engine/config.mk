@@ -78,7 +78,7 @@ export GPL_TIMING_DRIVEN = 1
 # (flow/mirror_engine/corner_blockages.tcl), and the receive capture registers are fenced
 # along the PHY's receive pins (flow/mirror_engine/capture_rows.tcl).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_global_place.tcl
-export CAPTURE_BAND_WIDTH = 80
+export CAPTURE_BAND_WIDTH = 120
 export PLACE_REPAIR_ITERATIONS = 4000
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_resize.tcl
 # Cells that repair puts inside a lane are first moved out of it, so legalization keeps
