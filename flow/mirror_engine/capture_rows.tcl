@@ -29,7 +29,6 @@ set y0 [expr {$low - round(5 * $dbu)}]
 set y1 [expr {$high + round(5 * $dbu)}]
 
 set region [odb::dbRegion_create $block capture_rows]
-$region setRegionType EXCLUSIVE
 odb::dbBox_create $region $x0 $y0 $x1 $y1
 set group [odb::dbGroup_create $region capture_rows]
 set count 0
