@@ -75,10 +75,10 @@ export SKIP_REPORT_METRICS = 1
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 # The east lanes' inner corners are kept at half the density during global placement
-# (flow/mirror_engine/corner_blockages.tcl), and the receive capture registers are fenced
-# along the PHY's receive pins (flow/mirror_engine/capture_rows.tcl).
+# (flow/mirror_engine/corner_blockages.tcl), and the receive capture registers stand in
+# rows along the PHY's receive pins (flow/mirror_engine/capture_rows.tcl).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_global_place.tcl
-export CAPTURE_BAND_WIDTH = 120
+export CAPTURE_COLUMN = 40
 export PLACE_REPAIR_ITERATIONS = 4000
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_resize.tcl
 # Cells that repair puts inside a lane are first moved out of it, so legalization keeps

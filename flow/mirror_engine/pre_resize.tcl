@@ -13,6 +13,16 @@ foreach blockage [$block getBlockages] {
 }
 puts "pre_resize: $partial partial blockages removed"
 
+# The receive capture registers, FIRM through global placement (flow/mirror_engine/capture_rows.tcl)
+set released 0
+foreach inst [$block getInsts] {
+  if {[string match {u_link/u_link_rx/capture_fall*} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "pre_resize: $released capture registers released"
+
 # test_mode's net
 # The functional constraints hold test_mode by case analysis, and the resizer leaves a net
 # with a constant value alone. Run G's placement left the port driving both clock muxes
