@@ -39,6 +39,10 @@ integrator must replace them with the PHY's released views and re-run timing
 across the PHY boundary. The Liberty holds transmit setup 2.0 ns and hold
 0.5 ns to ``tx_clk`` and receive outputs 0.6 to 2.4 ns after ``rx_clk`` at
 every corner. Both ends of the receive window must be timed at both corners.
+The block captures the receive data on the falling edge of ``rx_clk``, so the
+views also state the duty cycle that the PHY must hold on its clocks: high for
+45% to 55% of the 8.0 ns period. ``make flat-timing`` gives the receive setup
+and hold at both ends of that range.
 
 
 Clocks and resets
@@ -77,7 +81,9 @@ block assumes that ``core_rst_n`` changes within 2.6 ns of ``core_clk``'s
 edge at its registers, and ``tx_rst_n`` and ``rx_rst_n`` within 2.4 ns of
 ``tx_clk``'s and ``rx_clk``'s (30% of each period,
 ``constraints/mirror_engine.func.sdc``); a release outside that window costs
-at most one more cycle in the synchronizer. In shift mode
+at most one more cycle in the synchronizer. Each lane releases its reset
+through a synchronizer of its own, two cycles after the top's, and the top's
+core logic waits for the same edge. In shift mode
 ``test_mode`` and ``scan_en`` are 1 and all flops are clocked from
 ``core_clk``.
 
@@ -102,7 +108,7 @@ measured cell areas (README, RTL freeze). The top of run G (``runs/14``) is stil
      - up to TopMetal1
    * - east
      - ``phy_txp``, ``phy_txn``, ``phy_rxp``, ``phy_rxn``, ``phy_refclk``,
-       ``VDDA``, ``VSSA``
+       ``VDDA``, ``VSSA``, and ``VDD`` and ``VSS`` beside the PHY
      - TopMetal2
    * - north, south
      - ``VDD``, ``VSS``
@@ -118,7 +124,9 @@ must route nothing over the PHY, whose abstract is obstructed on all layers.
 Power
 =====
 
-``VDD`` and ``VSS`` feed TopMetal2 straps at the north and south edges.
+``VDD`` and ``VSS`` feed TopMetal2 straps at the north and south edges. Each
+of the PHY's two ``VDD`` and two ``VSS`` strips also reaches the east edge as a
+10 um pin, so that the chip feeds the PHY's 25 mA from both ends of its strips.
 ``VDDA`` and ``VSSA`` (1.2 V analog, 80 mA) come from east-edge pins on
 20 um TopMetal2 straps, four times the width that the layer's DC current
 limit needs. The PHY also draws 25 mA from ``VDD``. The block's static drop limit is
