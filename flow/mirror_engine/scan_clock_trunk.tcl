@@ -15,14 +15,14 @@ if {!$found} {
   error "scan_clock_trunk: core_clk has no pin location"
 }
 
-# Test inputs onto the port's net
+# Test inputs onto the port's net, through the timer so that its parasitics stay consistent
 set loads {}
 set sum_x 0
 set sum_y 0
 foreach mux {u_tx_clock_mux/u_mux u_rx_clock_mux/u_mux} {
   set test_input [[$block findInst $mux] findITerm A1]
-  $test_input disconnect
-  $test_input connect $root
+  disconnect_pin [[$test_input getNet] getName] $mux/A1
+  connect_pin [$root getName] $mux/A1
   lappend loads $mux/A1
   lassign [$test_input getAvgXY] found x y
   incr sum_x $x
