@@ -41,7 +41,9 @@ proc clock_trunk_buffer {net_name limit} {
       incr ::clock_trunk_count
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
         -location [list $x $y] -buffer_name $name -net_name ${name}_net
-      set pins [get_pins $name/A]
+      # insert_buffer appends a number to the name that it is given
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+      set pins [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
       incr added
     }
     puts [format "clock_trunks: %s to %s, %.0f um, %d buffers" $net_name [$inst getName] $length $count]

@@ -30,6 +30,14 @@ foreach mux {u_tx_clock_mux/u_mux u_rx_clock_mux/u_mux} {
 }
 set end_x [expr {$sum_x / 2}]
 set end_y [expr {$sum_y / 2}]
+estimate_parasitics -placement
+
+# Input of the buffer just put ahead of these pins; insert_buffer appends a number to the
+# name that it is given
+proc new_buffer_input {pins} {
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  return [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+}
 
 # Buffers from the muxes back to the port, each inserted ahead of the previous one
 set length [ord::dbu_to_microns [expr {abs($end_x - $root_x) + abs($end_y - $root_y)}]]
@@ -41,7 +49,7 @@ for {set k $count} {$k >= 1} {incr k -1} {
   set y [ord::dbu_to_microns [expr {round($root_y + ($end_y - $root_y) * $fraction)}]]
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
     -buffer_name scan_trunk_$k -net_name scan_trunk_${k}_net
-  set pins [get_pins scan_trunk_$k/A]
+  set pins [new_buffer_input $pins]
 }
 
 # Latency set at the trunk's head
@@ -50,7 +58,7 @@ set head_y [ord::dbu_to_microns [expr {$root_y + ($end_y - $root_y) / ($count + 
 for {set k 1} {$k <= $::env(SCAN_TRUNK_DELAY_CELLS)} {incr k} {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins -location [list $head_x $head_y] \
     -buffer_name scan_trunk_delay_$k -net_name scan_trunk_delay_${k}_net
-  set pins [get_pins scan_trunk_delay_$k/A]
+  set pins [new_buffer_input $pins]
 }
 puts [format "scan_clock_trunk: %.0f um from core_clk to the link clock muxes, %d buffers, %d delay cells" \
   $length $count $::env(SCAN_TRUNK_DELAY_CELLS)]
