@@ -74,7 +74,8 @@ mirror_engine_place_inputs = $(PLACE_HOOKS) flow/share_ties.tcl flow/mirror_engi
   flow/mirror_engine/corner_blockages.tcl flow/mirror_engine/pre_global_place.tcl flow/mirror_engine/capture_rows.tcl \
   flow/mirror_engine/post_detail_place.tcl flow/mirror_engine/legalize.tcl
 mirror_engine_cts_inputs = $(LANE_LIBS) flow/backend.mk flow/post_cts.tcl flow/mirror_engine/post_cts.tcl flow/mirror_engine/legalize.tcl \
-  flow/mirror_engine/pre_cts.tcl flow/mirror_engine/clock_trunks.tcl flow/mirror_engine/scan_clock_trunk.tcl
+  flow/mirror_engine/pre_cts.tcl flow/mirror_engine/clock_trunks.tcl flow/mirror_engine/scan_clock_trunk.tcl \
+  flow/mirror_engine/capture_clock.tcl
 mirror_engine_route_inputs = flow/backend.mk flow/global_route.tcl flow/mirror_engine/pre_global_route.tcl \
   flow/block_antennas.tcl flow/mirror_engine/legalize.tcl
 mirror_engine_final_inputs = flow/backend.mk flow/mirror_engine/serial_wires.tcl

@@ -25,6 +25,9 @@ source [file join $top_flow_dir mirror_engine scan_clock_trunk.tcl]
 # Trunks of the link clocks from their muxes beside the PHY
 # (flow/mirror_engine/clock_trunks.tcl)
 source [file join $top_flow_dir mirror_engine clock_trunks.tcl]
+
+# Clock of the receive capture registers (flow/mirror_engine/capture_clock.tcl)
+source [file join $top_flow_dir mirror_engine capture_clock.tcl]
 # Slew and load first: legalization after the tree can stretch a net, and the first tree
 # left reset nets with 12.8 ns transitions that setup repair does not touch.
 estimate_parasitics -placement
