@@ -4,9 +4,10 @@
 # grouped by the clock branch that they hang on (the core clock port, or a clock mux in
 # front of a PHY clock's domain), ordered along a serpentine of 40 um rows within each
 # group, so that each chain covers a compact strip, and cut into chains of equal length.
-# Where a chain passes from one rising-edge branch to the next, a lockup latch clocked by
-# the launching flop's clock (transparent while it is low) holds the shifted bit for half
-# a cycle, so that skew between the branches cannot break hold in shift.
+# Where a chain passes from one rising-edge clock group (a clock gate's flops, or a
+# branch's ungated ones) to the next, a lockup latch clocked by the launching flop's clock
+# (transparent while it is low) holds the shifted bit for half a cycle, so that skew
+# between the groups cannot break hold in shift.
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -45,19 +46,46 @@ proc clock_root {inst} {
   return none
 }
 
+# A synchronizer's first stage: a flop named stage1 in its module (reset_sync, sync_bit),
+# not a pipeline stage such as stage1_word
+proc first_stage {inst} {
+  return [regexp {(^|/|\.)stage1(\$|$)} [$inst getName]]
+}
+
+# Clock group of a flop: its innermost clock gate, or its branch's root where it has none
+proc clock_group {inst} {
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+        return [[$driver getInst] getName]
+      }
+    }
+  }
+  return [clock_root $inst]
+}
+
 # A branch behind an inverter takes the falling edge
 proc falling_root {root} {
   set inst [[ord::get_db_block] findInst $root]
   return [expr {$inst ne "NULL" && [string match sg13g2_inv* [[$inst getMaster] getName]]}]
 }
 
-# Scan flops by clock branch, each along the serpentine
+# Scan flops by clock branch, then by clock group, each along the serpentine
 # Falling-edge branches come first, so that they stand at the head of their chains. A
 # bit then goes from a falling-edge flop to a rising-edge one half a cycle later, while
-# the other way round it would pass two flops in one cycle.
+# the other way round it would pass two flops in one cycle. Within a branch the flops of
+# one clock gate stay together, in the order of the groups' centres along the serpentine,
+# since the tree builder balances gated subtrees only coarsely: stitched by location
+# alone, the top's chains crossed between subtrees at most hops, and hold repair after
+# the tree put in 10,925 buffers, 95% of what was left at the scan inputs.
 set row_height [expr {40 * [$block getDbUnitsPerMicron]}]
 set flops {}
 set roots {}
+set group_sum [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
   set root [clock_root $inst]
@@ -68,13 +96,35 @@ foreach inst [$block getInsts] {
       lappend roots $root
     }
   }
+  set group [clock_group $inst]
   set box [$inst getBBox]
+  if {![dict exists $group_sum $group]} { dict set group_sum $group {0 0 0} }
+  lassign [dict get $group_sum $group] sum_x sum_y count
+  dict set group_sum $group [list [expr {$sum_x + [$box xMin]}] [expr {$sum_y + [$box yMin]}] [expr {$count + 1}]]
   set row [expr {[$box yMin] / $row_height}]
   set x [expr {$row % 2 == 0 ? [$box xMin] : -[$box xMin]}]
-  lappend flops [list $row $x $inst $root]
+  lappend flops [list $row $x $inst $root $group]
 }
-set flops [lmap entry $flops {lreplace $entry 3 3 [lsearch -exact $roots [lindex $entry 3]]}]
-set flops [lmap entry [lsort -integer -index 3 [lsort -integer -index 0 [lsort -integer -index 1 $flops]]] {lindex $entry 2}]
+
+# Rank of each group: its branch, then its centre along the serpentine
+set ranked {}
+dict for {group sums} $group_sum {
+  lassign $sums sum_x sum_y count
+  set row [expr {($sum_y / $count) / $row_height}]
+  lappend ranked [list $group $row [expr {$row % 2 == 0 ? $sum_x / $count : -$sum_x / $count}]]
+}
+set group_rank [dict create]
+set rank 0
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $ranked]] {
+  dict set group_rank [lindex $entry 0] $rank
+  incr rank
+}
+set flops [lmap entry $flops {
+  list [lindex $entry 0] [lindex $entry 1] [lindex $entry 2] \
+    [lsearch -exact $roots [lindex $entry 3]] [dict get $group_rank [lindex $entry 4]]
+}]
+set flops [lmap entry [lsort -integer -index 3 [lsort -integer -index 4 [lsort -integer -index 0 [lsort -integer -index 1 $flops]]]] {lindex $entry 2}]
+puts "scan clock groups: [dict size $group_sum]"
 foreach root $roots {
   puts "scan flops on clock branch $root: [llength [lsearch -all -exact [lmap inst $flops {clock_root $inst}] $root]]"
 }
@@ -129,33 +179,33 @@ foreach index $chains {
   # A chain never ends on a synchronizer's first stage, so its last flop is swapped with
   # the nearest one before it that is not a first stage.
   set last [expr {[llength $members] - 1}]
-  for {set swap $last} {$swap > 0 && [string match *stage1* [[lindex $members $swap] getName]]} {incr swap -1} {}
+  for {set swap $last} {$swap > 0 && [first_stage [lindex $members $swap]]} {incr swap -1} {}
   if {$swap != $last} {
     set moved [lindex $members $swap]
     set members [lreplace $members $swap $swap]
     lappend members $moved
   }
 
-  # Nor does a chain leave a clock branch on one: its Q would feed the lockup latch as
+  # Nor does a chain leave a clock group on one: its Q would feed the lockup latch as
   # well as its second stage, which a synchronizer's first stage must not (run of
   # runs/19: u_tx_reset/stage1 ahead of scan_lockup_1). Such a flop is swapped with the
-  # nearest one before it on the same branch that is not a first stage.
+  # nearest one before it in the same group that is not a first stage.
   for {set i 0} {$i < [llength $members] - 1} {incr i} {
     set flop [lindex $members $i]
-    set root [clock_root $flop]
-    if {$root eq [clock_root [lindex $members [expr {$i + 1}]]] || ![string match *stage1* [$flop getName]]} continue
+    set root [clock_group $flop]
+    if {$root eq [clock_group [lindex $members [expr {$i + 1}]]] || ![first_stage $flop]} continue
     for {set swap [expr {$i - 1}]} {$swap >= 0} {incr swap -1} {
       set other [lindex $members $swap]
-      if {[clock_root $other] ne $root} { set swap -1; break }
-      if {![string match *stage1* [$other getName]]} break
+      if {[clock_group $other] ne $root} { set swap -1; break }
+      if {![first_stage $other]} break
     }
     if {$swap < 0} {
-      utl::warn FLW 902 "scan chain $index leaves clock branch $root on [$flop getName], a synchronizer's first stage, with no other flop of the branch before it"
+      utl::warn FLW 902 "scan chain $index leaves clock group $root on [$flop getName], a synchronizer's first stage, with no other flop of the group before it"
       continue
     }
     set members [lreplace $members $swap $swap $flop]
     set members [lreplace $members $i $i $other]
-    puts "scan chain $index: [$flop getName] swapped with [$other getName], so that the chain leaves $root on a flop that is not a first stage"
+    puts "scan chain $index: [$flop getName] swapped with [$other getName], so that the chain leaves group $root on a flop that is not a first stage"
   }
 
   set port [$block findBTerm "scan_in\[$index\]"]
@@ -168,7 +218,7 @@ foreach index $chains {
   # From a falling-edge branch the next flop captures half a cycle after the launch, so no
   # latch goes there; a latch clocked by the inverted clock would close as the bit changes.
   foreach inst $members {
-    if {$previous_inst ne "NULL" && [clock_root $previous_inst] ne [clock_root $inst]
+    if {$previous_inst ne "NULL" && [clock_group $previous_inst] ne [clock_group $inst]
         && ![falling_root [clock_root $previous_inst]]} {
       set previous [lockup_latch $previous_inst $previous]
     }
