@@ -52,8 +52,12 @@ proc first_stage {inst} {
   return [regexp {(^|/|\.)stage1(\$|$)} [$inst getName]]
 }
 
-# Clock group of a flop: its innermost clock gate, or its branch's root where it has none
+# Clock group of a flop: its innermost clock gate where the level sets SCAN_CLOCK_GROUPS
+# to 1 (the top), or else its branch's root
 proc clock_group {inst} {
+  if {![info exists ::env(SCAN_CLOCK_GROUPS)] || !$::env(SCAN_CLOCK_GROUPS)} {
+    return [clock_root $inst]
+  }
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
   if {$net ne "NULL"} {

@@ -79,6 +79,11 @@ export GPL_TIMING_DRIVEN = 1
 # rows along the PHY's receive pins (flow/mirror_engine/capture_rows.tcl).
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_global_place.tcl
 export CAPTURE_COLUMN = 40
+# Scan chains keep each clock gate's flops together, with lockup latches between the
+# groups (flow/scan_stitch.tcl). The lane's chains group by branch alone: its hold repair
+# after the tree took 194 buffers, and with gate groups its global placement diverged
+# (GPL-0307).
+export SCAN_CLOCK_GROUPS = 1
 export PLACE_REPAIR_ITERATIONS = 4000
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/pre_resize.tcl
 # Cells that repair puts inside a lane are first moved out of it, so legalization keeps
