@@ -71,7 +71,7 @@ mirror_engine_floorplan_inputs = $(LANE_LEF) flow/make_tracks.tcl flow/fastroute
   flow/scan_replace.tcl $(wildcard flow/mirror_engine/macros.tcl flow/mirror_engine/pdn.tcl \
   flow/mirror_engine/phy_supply.tcl)
 mirror_engine_place_inputs = $(PLACE_HOOKS) flow/share_ties.tcl flow/mirror_engine/pre_resize.tcl $(wildcard flow/mirror_engine/pins.tcl) \
-  flow/mirror_engine/corner_blockages.tcl flow/mirror_engine/pre_global_place.tcl flow/mirror_engine/capture_rows.tcl \
+  flow/mirror_engine/corner_blockages.tcl flow/mirror_engine/pre_global_place.tcl flow/mirror_engine/capture_rows.tcl flow/mirror_engine/clock_muxes.tcl \
   flow/mirror_engine/post_detail_place.tcl flow/mirror_engine/legalize.tcl
 mirror_engine_cts_inputs = $(LANE_LIBS) flow/backend.mk flow/post_cts.tcl flow/mirror_engine/post_cts.tcl flow/mirror_engine/legalize.tcl \
   flow/mirror_engine/pre_cts.tcl flow/mirror_engine/clock_trunks.tcl flow/mirror_engine/scan_clock_trunk.tcl \

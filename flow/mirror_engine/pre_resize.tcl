@@ -13,15 +13,17 @@ foreach blockage [$block getBlockages] {
 }
 puts "pre_resize: $partial partial blockages removed"
 
-# The receive capture registers, FIRM through global placement (flow/mirror_engine/capture_rows.tcl)
+# The receive capture registers and the link clock muxes, FIRM through global placement
+# (flow/mirror_engine/capture_rows.tcl, flow/mirror_engine/clock_muxes.tcl)
 set released 0
 foreach inst [$block getInsts] {
-  if {[string match {u_link/u_link_rx/capture_fall*} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+  if {([string match {u_link/u_link_rx/capture_fall*} [$inst getName]] || [string match {u_*_clock_mux/u_mux} [$inst getName]])
+      && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-puts "pre_resize: $released capture registers released"
+puts "pre_resize: $released capture registers and clock muxes released"
 
 # test_mode's net
 # The functional constraints hold test_mode by case analysis, and the resizer leaves a net
