@@ -158,8 +158,6 @@ module parity_lane
   logic [SETS-1:0][SOURCES-1:0] coef_decode;
   logic [SETS-1:0][SOURCES-1:0] coef_select;
   logic                         load_used;
-  logic [7:0]                   used_q;
-  logic [7:0]                   used_r;
   logic [7:0][7:0]              coef_q_expanded;
   logic [7:0][7:0]              coef_r_expanded;
   logic [7:0][7:0]              load_q_matrix;
@@ -179,27 +177,26 @@ module parity_lane
     end
   end
 
-  // An absent source gets zero Q and R as well as zero P
-  assign used_q = coef_used ? coef_q : 8'h00;
-  assign used_r = coef_used ? coef_r : 8'h00;
-
   // Matrix expansion
   // We expand the matrices ahead of the load register, so that the broadcast into the
   // sets starts at a register and not behind the expansion's XOR levels.
   gf_matrix u_q_matrix (
-    .coefficient (used_q),
+    .coefficient (coef_q),
     .matrix      (coef_q_expanded)
   );
 
   gf_matrix u_r_matrix (
-    .coefficient (used_r),
+    .coefficient (coef_r),
     .matrix      (coef_r_expanded)
   );
 
+  // An absent source gets zero Q and R as well as zero P
+  // The zero is applied behind the expansion, which keeps coef_used's fanout out of
+  // the path through the XOR levels.
   always_ff @(posedge lane_clk) begin
     load_used <= coef_used;
-    load_q_matrix <= coef_q_expanded;
-    load_r_matrix <= coef_r_expanded;
+    load_q_matrix <= coef_used ? coef_q_expanded : '0;
+    load_r_matrix <= coef_used ? coef_r_expanded : '0;
   end
 
   // Coefficient sets
