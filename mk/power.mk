@@ -136,6 +136,25 @@ power-lane: $(foreach test,$(POWER_TESTS),$(foreach result,$(POWER_RESULTS_lane)
 power-top: $(foreach test,$(POWER_TESTS),$(foreach result,$(POWER_RESULTS_top),$(POWER_DIR)/top/$(test).$(result).txt))
 	$(call power_ratio,top)
 
+# Idle against workload power by module and by clock, register and logic cells, from
+# each cell's power in the top's runs (scripts/power_groups.py)
+POWER_GROUPS = $(POWER_DIR)/groups
+
+$(POWER_GROUPS)/%.top.$(subst /,.,$(POWER_SCOPE)).tsv: $(POWER_DIR)/top/%.saif $(POWER_TOP_DB) scripts/cell_power.tcl
+	mkdir -p $(@D)
+	DB=$(POWER_TOP_DB) SDC=$(POWER_TOP_SDC) SPEF=$(POWER_TOP_SPEF) LIBERTY="$(POWER_TOP_LIBERTY)" \
+	  LAYER_RC=$(POWER_PLATFORM)/setRC.tcl SAIF=$< SCOPES="$(POWER_SCOPE)" RESULT=$(POWER_GROUPS)/$*.top.txt \
+	  MIN_ANNOTATED=$(POWER_MIN_ANNOTATED_PCT) INSTANCES=$(POWER_GROUPS)/$*.top \
+	  openroad -exit -no_init -threads $(THREADS) scripts/cell_power.tcl > $(POWER_GROUPS)/$*.top.log 2>&1 \
+	  || (tail -20 $(POWER_GROUPS)/$*.top.log; exit 1)
+
+power-groups: $(foreach test,$(POWER_TESTS),$(POWER_GROUPS)/$(test).top.$(subst /,.,$(POWER_SCOPE)).tsv)
+	/usr/bin/python3 scripts/power_groups.py --rtl rtl/*.sv --depth 2 --top 30 \
+	  --idle $(POWER_GROUPS)/idle.top.$(subst /,.,$(POWER_SCOPE)).tsv \
+	  --workload $(POWER_GROUPS)/workload.top.$(subst /,.,$(POWER_SCOPE)).tsv | tee $(POWER_GROUPS)/summary.txt
+
+.PHONY: power-groups
+
 # Analog supply straps
 # Each VDDA and VSSA strap is held to the PHY's whole 80 mA, and the pieces that join the
 # grid to the PHY's VDD and VSS pins to its 25 mA (the specification's PHY figures).
