@@ -1227,6 +1227,57 @@ their enables come straight from registers and not from deep logic. The idle
 ratio is measured on the testbench's idle run against the workload run
 (measured: see ``runs/``).
 
+In idle only ``core_clk``, ``tx_clk`` and ``rx_clk`` themselves must run. The
+link sends and receives IDLE beats, which carry the acknowledge, commit and
+pause fields, so its capture registers, state registers, FIFO pointers and
+synchronizers see every beat. Everything that holds data between events stops
+behind its gate. Before the gates below, the final top of runs/19 spent its
+idle power on ungated clock trees and on the clock pins of registers that
+load every cycle (``make power-groups``, typical corner):
+
+.. list-table:: Top's own cells, idle against full load, runs/19 (before the gates)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - group
+     - idle (mW)
+     - full load (mW)
+     - idle share
+   * - clock trees (``core_clk`` 7.8, ``tx_clk`` 4.0, ``rx_clk`` 3.8 mW idle)
+     - 15.70
+     - 22.72
+     - 69%
+   * - registers: ``link_tx`` and ``link_rx``
+     - 8.43
+     - 12.56
+     - 67%
+   * - registers: stripe table, register block, scheduler, lane reader,
+       completion tracker
+     - 7.56
+     - 7.05
+     - 107%
+   * - registers: value crossings
+     - 2.02
+     - 1.96
+     - 103%
+   * - registers: FIFOs, ingest, partner port and the rest
+     - 2.27
+     - 20.51
+     - 11%
+   * - logic
+     - 2.70
+     - 14.67
+     - 18%
+   * - total
+     - 38.68
+     - 79.47
+     - 49%
+
+A lane's own cells took 2.38 mW idle against 5.90 mW at full load in the same
+run, 1.49 mW of it in its ungated clock tree and 0.83 mW in register clock
+pins. The table is measured again on the gated design in the run that
+follows the gates.
+
 In the core modules every register that holds its value between events sits
 behind a gate for its group (a table entry, a register, a pipeline stage),
 and the group's load condition is the enable. A gate in front of flops with an
