@@ -1,0 +1,162 @@
+The RTL round after the first full pass, and the top's trials on it
+===================================================================
+
+The first full pass (runs/19) left both levels open. This record covers the one
+round of RTL corrections that followed, the flow changes that the new netlist
+needed, and the trials of the top up to global route on it. No clean-checkout
+``make signoff`` ran on this RTL yet, so nothing here is recorded in
+``runs/signoff.csv``.
+
+The RTL round
+-------------
+
+Each change answers a report line or a listed weakness of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason and test
+   * - lane: expanded Q and R matrices registered in the load stage, the
+       absent source's zero applied behind the expansion
+     - lane setup -0.517 ns from ``load_q[4]`` to ``coef_q_matrix[189]``
+       (runs/19); the set is still loaded on the third edge
+   * - lane: own reset synchronizer (``u_reset``) on the ungated clock, with a
+       ``test_mode`` pin; the top's core logic released on the same edge
+       (``u_core_reset_aligned``)
+     - lane recovery and removal ran from the top's synchronizer across the
+       spine; run ``reset_access`` and the lane's assertion that no request
+       arrives in reset
+   * - lane: clock gated inside the lane (``u_lane_gate``, ``u_request_gate``)
+     - idle power 40.38% (runs/19); runs ``reset_access`` and ``idle_wake``
+   * - core modules: state registers behind clock gates (55 gates, 1,279
+       flops)
+     - idle power 46.76% at the top (runs/19)
+   * - link: beat stages, retime, control fields and the value crossings'
+       values behind clock gates (34 gates, 1,810 flops)
+     - the same
+   * - link: receive data captured on the falling edge of ``rx_clk``
+       (``capture_fall``) and retimed per PHY lane on the next rising edge
+     - design review C1: 288 registers and 864 delay cells in a 17 x 39 um
+       window, 31 routing violations, func setup -2.065 ns and PHY receive
+       hold -0.172 ns (runs/19)
+   * - scheduler: frames renumbered when the partner announces a number
+       outside our uncommitted frames
+     - known weakness; run ``partner_power_on``
+   * - scheduler: replay timer held during a partner pause and while a data
+       frame waits for host beats; ``REPLAY_TIMEOUT`` = 0 turns it off
+     - known weaknesses; runs ``partner_pause``, ``host_stall``, ``timer_off``
+   * - link: commit retention reset from each domain's own synchronized reset
+     - the OR of two domains' resets could glitch; crossing entry rewritten
+   * - partner model: resets of its own domains
+     - runs ``no_round``, ``bad_start`` with an ``s_axis`` stall, ``delta_nak``
+       with a held commit
+
+``make sim`` passes all 19 runs (``stripe_cycles`` 897). Sign-off allows 12
+bench runs, so the seven new ones run chained behind existing ones in the
+sign-off bench (``designs/*.json``). ``signoff run signoff/mirror_engine.toml
+--only lock,design,bench,coverage,mutants``: all five PASS. Mutants leave five
+survivors, each still to get a better test: ``u_lane_sw.u_reset.stage2`` stuck
+at 1, a FIFO read-pointer synchronizer's first stage never reset,
+``send_head`` stuck at 1 in ``partner_port``, ``bank_read`` stuck at 1 in the
+lane, and ``resync_count[2]`` inverted in ``link_rx``. The top synthesizes to
+75,601 cells, and sign-off's size check passes against the new limit of 80,000
+(``signoff/pending`` no longer lists it).
+
+Idle power before the gates
+---------------------------
+
+``scripts/power_groups.py`` sums each cell's power from ``cell_power.tcl`` by
+module and by clock, register and logic cells. On runs/19's final top the
+idle run took 38.68 mW of the top's own cells against 79.47 mW at full load:
+15.70 mW in the clock trees (all three ungated at their leaves), 8.43 mW in the
+registers of ``link_tx`` and ``link_rx``, 7.56 mW in the scheduler's tables,
+the register block and the completion tracker, which loaded as often in idle
+as at full load, and 2.02 mW in the value crossings. The specification holds
+the table. The gates above stop those registers; the gated design's figure
+needs its final netlists and was not measured here.
+
+Flow changes checked on runs/19's databases
+-------------------------------------------
+
+- IR at the PHY: sign-off draws the PHY's current at the middle of its supply
+  strips, 270 um from their west ends. Each strip now reaches the east edge as
+  a block pin as well (``flow/mirror_engine/phy_supply.tcl``). Sign-off's VDD
+  drop script of runs/19, rerun on that top with the pieces and pins added,
+  read 0.87% (1.189534 V) at the PHY against 1.758%. A 2 um pin alone changed
+  nothing, since the solver found no grid node in it.
+- Serial nets: ``flow/mirror_engine/serial_wires.tcl`` turns each special
+  TopMetal2 stripe into an ordinary wire of the same shape in the ECO round's
+  final stage. On runs/19's top OpenRCX then wrote parasitics for all 33 nets
+  (``phy_txp[0]``: 0.94 fF, 77 mohm).
+- Scan trace: ``scripts/scan_chains.py`` fails a chain that leaves a clock
+  branch on a synchronizer's first stage. On runs/19's netlist it names
+  ``u_tx_reset/stage1`` ahead of ``scan_lockup_1``, and it refuses
+  ``tests/cases/scan_first_stage`` in CI.
+- Clock insertion by group (``scripts/clock_insertion.tcl``) on runs/19's
+  final top at the slow corner: core registers 4.507 ns mean, transmit link
+  2.092 ns, receive link 3.620 ns in func; in shift the link's registers took
+  ``scan_clk`` at 8.80 and 10.92 ns, 4.3 and 6.4 ns after the core's.
+
+The top's trials
+----------------
+
+All trials ran in a clone of the working tree on the placed lane's views.
+
+First trial. The fence for the capture registers stopped global placement
+twice: at 80 um wide the registers filled 62% of it, and at 120 um the placer
+still saw no free area in it (GPL-0302 adjusted the density to -0.01) and
+diverged (GPL-0307). The registers are now placed FIRM in rows level with their
+pins before global placement (``flow/mirror_engine/capture_rows.tcl``), three
+to a row, and released before repair. Moving repair's cells out of the lanes
+then sent some into the hard blockages of the channels between the lanes, and
+65 cells failed to legalize within 300 x 200 um (DPL-0036). The move now treats
+hard blockages as obstacles too (921 cells moved, farthest 566 um, all legal).
+
+Placed setup was +0.060 ns after the placement repair. At the tree stage the
+scan trunk stopped with EST-0104: the muxes' test inputs were moved in the
+database directly, and ``insert_buffer`` appends a number to the name that it
+is given, so the trunks found no buffer after their first. Both are fixed
+(connect_pin, and the new buffer found through the net it drives). The same
+naming had left the link clock trunks of runs/19 with one buffer each.
+
+With the tree built:
+
+- setup -2.19 ns before repair, -1.19 ns after, at the retime gates' enables:
+  the tree builder had hung the capture clock's inverter on a receive leaf
+  and built nothing below it, so it drove all 288 registers (1.25 pF, 1.95 ns
+  slew, 1.44 ns). ``flow/mirror_engine/capture_clock.tcl`` moves it onto the
+  mux's output and builds 36 leaves and 5 branches below it. On that tree
+  (placement estimates): retime enables +1.77 ns, PHY receive setup +1.36 ns
+  and hold +3.62 ns, against -1.25 ns before.
+- hold repair inserted 10,925 buffers (6,544 in runs/19) and left -0.835 ns;
+  of the 533 endpoints left, 507 were scan inputs. Chains stitched by location
+  crossed between gated subtrees at most hops. The top's chains now keep each
+  clock gate's flops together, with a lockup latch between groups (178 groups,
+  176 latches; ``SCAN_CLOCK_GROUPS``). The lane keeps its chains by branch: its
+  tree needed 194 hold buffers, and with groups its global placement diverged.
+- global routing ran into extra iterations to remove overflow; the trial was
+  stopped there for the next one.
+
+Second trial. With the chains grouped, placement left the transmit clock mux
+533 um from its PHY pin, and the tree stage stopped on its reach check. The
+muxes are now placed FIRM beside the PHY's clock pins before global placement
+(``flow/mirror_engine/clock_muxes.tcl``).
+
+The lane
+--------
+
+The lane's first full pass on the new RTL (before the absent-source zero
+moved behind the expansion) routed clean with setup -0.91 ns and TNS -12.11
+ns at the final report, against -1.47 and -145.4 ns for runs/19's routed lane.
+Its ECO round stopped in incremental global routing with GRT-0232 (1,653 nets
+to route again), although the lane's own global route had no overflow. The
+round's global route now goes on past overflow and reports it, and detailed
+routing, which must end clean, settles it.
+
+Not run
+-------
+
+No sign-off run of either level on the new RTL, no flat timing, scan shift,
+idle power, strict antenna or strap current on it, and no top detailed route.
