@@ -921,7 +921,7 @@ limits the commit point to the acknowledge point and only such a partner
 reaches that path.
 
 Over the twelve runs, line and branch coverage of the RTL is 100% at both
-levels (1114 lines and 451 branches at the top, 107 and 27 in the lane). One
+levels (1114 lines and 451 branches at the top, 105 and 27 in the lane). One
 item is excluded: the default item of the scheduler's issue state, whose
 fourth code no reset or assignment produces. ``make sim`` takes about 13 s for
 all runs, half of it in the 65535-cycle timer of ``bad_start``.
