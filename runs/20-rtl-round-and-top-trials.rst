@@ -155,6 +155,20 @@ to route again), although the lane's own global route had no overflow. The
 round's global route now goes on past overflow and reports it, and detailed
 routing, which must end clean, settles it.
 
+A second lane, built from the same RTL with the absent-source zero already
+behind the expansion, in a working copy of its own (place, tree, route, ECO
+round), routed clean and its ECO round stopped the same way (601 buffers,
+GRT-0232). On its routed layout before the round, at the slow corner: into the
+coefficient sets +5.21 ns (was -0.517 ns), into the load registers +1.76 ns,
+the enables of ``u_request_gate`` +1.10 ns and of ``u_lane_gate`` +1.76 ns,
+``u_reset`` recovery +2.95 ns, and the worst setup -2.17 ns (TNS -13.86 ns) on
+the multiply-accumulate path into ``result_q[19]`` through weak buffers, which
+the ECO round's repair is there for; worst hold -0.07 ns. ``make power-lane``
+on that layout: idle standard-cell power 7.23% of full load, IDLE POWER PASS
+(40.38% in runs/19). The tree balances the five ungated flops against the
+gated subtrees with a chain of about 25 ``sg13g2_buf_8`` on ``core_clk``,
+which still toggle in idle.
+
 Not run
 -------
 
