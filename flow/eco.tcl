@@ -183,12 +183,7 @@ dict for {name pins} [net_contents] {
 }
 puts "ECO: $rerouted nets to route again"
 
-# The routed lane after the RTL round left no room for the round's buffers in global
-# routing's eyes (GRT-0232 with 1,653 nets to route again), while its own global route
-# had none over. Global routing therefore goes on past overflow and reports it, and
-# detailed routing, which must end without a violation, settles it.
-log_cmd global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 
 # Detailed routing with the flow's own settings (detail_route.tcl)
 # Every net keeps its guides, so the router routes the whole level again. With guides
