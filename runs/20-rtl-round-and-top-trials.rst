@@ -144,16 +144,110 @@ Second trial. With the chains grouped, placement left the transmit clock mux
 muxes are now placed FIRM beside the PHY's clock pins before global placement
 (``flow/mirror_engine/clock_muxes.tcl``).
 
+Third trial, with every fix above (commit 2e0b5be with the mux placement on
+top, at 10 threads). Placement moved 190 cells out of the lanes and blockages
+(farthest 971 um before legalization) and legalized them all within 300 x
+200 um; the muxes ended 56 and 59 um from their PHY pins. The tree stage left
+setup -0.685 ns after its repair and inserted 2,114 hold buffers (10,925 in the
+first trial, 6,544 in runs/19); the scan chains have 178 clock groups and 176
+lockup latches. Global routing ended with no overflow after six extra passes.
+``scripts/grt_slack.tcl`` on the globally routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - runs/19
+     - third trial
+   * - setup WNS, TNS (ns)
+     - -0.44, -0.97
+     - -0.66, -11.10
+   * - hold WNS (ns)
+     - -0.35
+     - -0.73
+   * - overflow
+     - 0
+     - 0
+
+``scripts/clock_insertion.tcl`` on the same database (placement estimates),
+mean clock arrival at the registers in ns and the PHY window's slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - core
+     - lanes' clock pins
+     - transmit link
+     - receive link
+     - PHY receive setup, hold
+     - PHY transmit setup, hold
+   * - func, slow
+     - 6.948
+     - 2.315
+     - 2.267
+     - 3.312
+     - 1.688, 3.657
+     - 2.503, 1.518
+   * - func, fast
+     - 3.334
+     - 1.316
+     - 1.059
+     - 1.680
+     - 1.332, 4.145
+     - 4.204, 0.333
+   * - shift, slow
+     - 6.948
+     - 2.315
+     - 4.520
+     - 6.288
+     - 4.986, none
+     - 4.748, none
+
+The receive window now has 1.33 ns of setup and 3.66 ns of hold at its worst
+corner, close to the review's 1.6 and 3.8 ns, and in shift the link's
+registers take the scan clock within 2.4 ns of the core's mean, against 4.3
+and 6.4 ns in runs/19 (the receive group's maximum of 23.3 ns is the falling-edge
+capture registers, timed from the scan clock's falling edge at 20 ns). The
+misses that are left have three causes, each seen on its worst path:
+
+- The core tree's mean insertion grew from 4.5 to 6.9 ns at the slow corner:
+  the tree builder balanced about 180 gated subtrees with 481 delay buffers
+  (CTS-0036). The lanes' clock pins stayed at 2.3 ns, so a lane's registers
+  run about 3 ns ahead of the top's. That gives the hold miss of -0.73 ns
+  from ``u_lane_se`` into ``u_link/u_lane_fifo/g_entry[23].value[247]`` and
+  costs the top's requests into the lanes the same time. The lane's views
+  carry its clock tree path (``max_clock_tree_path``), which the tree builder
+  can take into its balancing (``-insertion_delay``) once the views are the
+  routed lane's; the placed lane's views of these trials gave it as 0 to
+  4.6 ns.
+- ``u_link/u_rx_fifo/full`` at -0.66 ns: 7.4 ns of logic from the receive
+  stage 1 through the decode and the receive FIFO's push into ``full`` within
+  the 8 ns ``rx_clk`` cycle, launched from a gated subtree 0.7 ns later than
+  the ungated capture (a ``sg13g2_nor3_1`` drives 60 fF with a 1.15 ns slew on
+  it). The tree stage repairs the worst tenth of the endpoints only; the
+  top's ECO round, which repairs on routed parasitics, has not run on it.
+- ``u_link/u_partner_port/packet_open`` at -0.60 ns from ``m_axis_tready``,
+  whose port budget follows the core tree's mean arrival.
+
+Detailed routing was not started: the rule is no overflow and timing within
+about 0.1 ns.
+
 The lane
 --------
 
 The lane's first full pass on the new RTL (before the absent-source zero
 moved behind the expansion) routed clean with setup -0.91 ns and TNS -12.11
 ns at the final report, against -1.47 and -145.4 ns for runs/19's routed lane.
-Its ECO round stopped in incremental global routing with GRT-0232 (1,653 nets
-to route again), although the lane's own global route had no overflow. The
-round's global route now goes on past overflow and reports it, and detailed
-routing, which must end clean, settles it.
+Its ECO round stopped in incremental global routing with GRT-0232 (583 buffers
+from slew and capacitance repair, 1,653 nets to route again), although the
+lane's own global route had no overflow (Metal2 61% used). A second attempt
+let global routing go on past overflow: detailed routing then fell from
+29,582 violations to 2,510 in four passes and only to 2,136 in the next nine,
+about five minutes a pass, and was stopped; the round again stops on
+overflow. The round's repair margins (60% of the capacitance limit, 70% of the
+slew limit) ask for more buffers than the multiply-accumulate array's area can
+route since the RTL round, which is the next thing to look at.
 
 A second lane, built from the same RTL with the absent-source zero already
 behind the expansion, in a working copy of its own (place, tree, route, ECO
