@@ -379,6 +379,26 @@ did not produce that figure.
      - 31 after 15 iterations; sign-off drc 2 M2.b
      - 2,635,500 (sign-off)
      - `19 <19-clean-checkout-signoff.rst>`_
+   * - RTL round, lane's first pass (not recorded)
+     - ``parity_lane``
+     - route, final report; ECO round stopped (GRT-0232, then not converging)
+     - -0.91 (final report)
+     - -12.11 (final report)
+     - -
+     - 0
+     - 0 after detailed route
+     - -
+     - `20 <20-rtl-round-and-top-trials.rst>`_
+   * - RTL round, third top trial (commit 2e0b5be and the mux placement)
+     - ``mirror_engine``
+     - global route
+     - -0.66 (global route, ``u_rx_fifo/full``)
+     - -11.10 (global route)
+     - -0.73 (global route, lane FIFO entry)
+     - 0
+     - not run
+     - -
+     - `20 <20-rtl-round-and-top-trials.rst>`_
 
 Function runs:
 
@@ -415,6 +435,10 @@ Function runs:
      - top control mutants 18 of 20 (CI): the scheduler's never-loaded kind of
        the last new frame is caught by ``rmw``
      - ``doc/specification.rst``, test plan
+   * - RTL round: nineteen bench runs
+     - all pass, ``stripe_cycles`` 897; sign-off's lock, design, bench,
+       coverage and mutants pass at the top, five mutant survivors listed
+     - `20 <20-rtl-round-and-top-trials.rst>`_
 
 Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
 detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
