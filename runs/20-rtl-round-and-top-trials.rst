@@ -102,7 +102,8 @@ Flow changes checked on runs/19's databases
 The top's trials
 ----------------
 
-All trials ran in a clone of the working tree on the placed lane's views.
+All trials ran in a clone of the working tree, the first three on the placed
+lane's views.
 
 First trial. The fence for the capture registers stopped global placement
 twice: at 80 um wide the registers filled 62% of it, and at 120 um the placer
@@ -232,6 +233,49 @@ misses that are left have three causes, each seen on its worst path:
 
 Detailed routing was not started: the rule is no overflow and timing within
 about 0.1 ns.
+
+Fourth trial: the same placement, with the views of the lane's routed layout
+(before its ECO round) in place of the placed lane's, and no other change. The
+placed lane's views give the lane's clock tree path as 0 to 4.6 ns, since the
+placed lane has no tree, and the tree builder balances the top's registers
+against that path: it padded them to 6.9 ns. The routed lane's views give 2.07
+to 2.59 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route
+     - third trial (placed lane's views)
+     - fourth trial (routed lane's views)
+   * - delay buffers in the tree (CTS-0036)
+     - 481
+     - 360
+   * - hold buffers after the tree
+     - 2,114
+     - 879
+   * - core registers' mean insertion, slow (ns)
+     - 6.948
+     - 5.789
+   * - lanes' clock pins, slow (ns), with the lane's own 2.6 ns
+     - 2.315
+     - 2.667
+   * - setup WNS, TNS (ns)
+     - -0.66, -11.10
+     - -0.75, -8.74
+   * - hold WNS (ns)
+     - -0.73
+     - -0.22
+   * - overflow
+     - 0
+     - 0
+
+The lane's registers now run about 0.5 ns ahead of the top's, against 3 ns.
+What is left at global route is ``u_partner_port/packet_open`` at -0.75 ns from
+``m_axis_tready`` and the receive domain's ``u_rx_fifo/full`` at -0.69 ns,
+with hold at -0.22 ns; the PHY window is unchanged (+1.33 ns setup, +3.66 ns
+hold). So the top's trials must use the routed lane's views, as the flow's own
+top does (``LANE_VIEWS_STAMP``); CI's early views serve synthesis and the early
+checks only.
 
 The lane
 --------

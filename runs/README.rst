@@ -399,6 +399,16 @@ did not produce that figure.
      - not run
      - -
      - `20 <20-rtl-round-and-top-trials.rst>`_
+   * - the same top with the routed lane's views
+     - ``mirror_engine``
+     - global route
+     - -0.75 (global route, ``u_partner_port/packet_open``)
+     - -8.74 (global route)
+     - -0.22 (global route)
+     - 0
+     - not run
+     - -
+     - `20 <20-rtl-round-and-top-trials.rst>`_
 
 Function runs:
 

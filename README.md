@@ -16,7 +16,7 @@ followed ([runs/20](runs/20-rtl-round-and-top-trials.rst)): the lane registers i
 coefficient matrices and has its own reset synchronizer, both levels gate their idle clocks, the
 receive data are captured on the falling edge of `rx_clk`, and four protocol weaknesses are fixed,
 each with its testbench run. On that RTL the top reaches global route with no overflow, setup
--0.66 ns and hold -0.73 ns, and the lane's ECO round does not converge yet; no clean-checkout run
+-0.75 ns and hold -0.22 ns, and the lane's ECO round does not converge yet; no clean-checkout run
 has been made on it.
 
 ## Targets and results
@@ -36,7 +36,7 @@ has been made on it.
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | +0.007 ns after the tree stage's repair (hold repair then left -1.338 ns at the receive capture registers for the delay cells of global route) | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | top global route | no overflow | no overflow (7 min 52 s at 14 threads); run H had 20 edges over capacity at the north-east lane's corner | [runs/19](runs/19-clean-checkout-signoff.rst), [runs/15](runs/15-top-run-H.rst) |
-| top timing after global route | met | after the RTL round: setup -0.66 ns (`u_rx_fifo/full`), TNS -11.10 ns, hold -0.73 ns from a lane into the lane FIFO (open); runs/19: -0.44, -0.97, -0.35 ns | [runs/20](runs/20-rtl-round-and-top-trials.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
+| top timing after global route | met | after the RTL round, on the routed lane's views: setup -0.75 ns (`u_partner_port/packet_open`, and -0.69 ns at `u_rx_fifo/full`), TNS -8.74 ns, hold -0.22 ns (open); runs/19: -0.44, -0.97, -0.35 ns | [runs/20](runs/20-rtl-round-and-top-trials.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
 | PHY receive window at global route | setup against 2.4 ns, hold against 0.6 ns | falling-edge capture: setup +1.33 ns (fast) and +1.69 ns (slow), hold +3.66 ns (slow) | `scripts/clock_insertion.tcl`, [runs/20](runs/20-rtl-round-and-top-trials.rst) |
 | lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 24 groups pass; setup -0.517 ns (207 of 5,467 endpoints), hold +0.002 ns, 20 slew and 8 capacitance pins, one clock pin at 175 ps against 150 (`coef_r[0]`, 689 um from its leaf buffer), listed in `signoff/pending` | clean-checkout `make signoff` ([runs/19](runs/19-clean-checkout-signoff.rst)) |
 | lane DRC, LVS | clean | clean (sign-off drc, 862 rules, and lvs, final layout) | [runs/19](runs/19-clean-checkout-signoff.rst) |
@@ -142,12 +142,11 @@ timing across the levels, and antenna ratios where a driver joins only through a
 - The lane's ECO round on the RTL round's lane stops in incremental global routing (GRT-0232,
   583 buffers, 1,653 nets to route again); let past overflow, its detailed route stalled at about
   2,140 violations. Until it routes, the lane has no final layout or views on the new RTL.
-- The top on the new RTL (third trial of runs/20, global route): the core tree's insertion rose to
-  6.9 ns at the slow corner as the tree builder balanced about 180 gated subtrees with 481 delay
-  buffers, while the lanes' clock pins stay at 2.3 ns, so hold misses by 0.73 ns from the lanes
-  into the lane FIFO; setup misses by 0.66 ns in the receive domain (`u_rx_fifo/full`, a long
-  decode path launched from a gated subtree) and by 0.60 ns at `u_partner_port/packet_open`.
-  No detailed route has run on it.
+- The top on the new RTL (fourth trial of runs/20, global route, on the routed lane's views):
+  setup misses by 0.75 ns at `u_partner_port/packet_open` from `m_axis_tready` and by 0.69 ns in
+  the receive domain (`u_rx_fifo/full`, a long decode path launched from a gated subtree), hold by
+  0.22 ns. On the placed lane's views the tree builder took the lane's clock tree path as 4.6 ns
+  and padded the top's registers to 6.9 ns. No detailed route has run on the new RTL.
 - The top's ECO round is a stage of `make final` now; it has not run on a top yet.
 - Everything measured on the final layouts of runs/19 stays open until a clean-checkout run on
   the new RTL: routing, lvs and drc beside the PHY (the capture that caused them is redesigned),
