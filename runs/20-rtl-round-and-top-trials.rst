@@ -277,6 +277,13 @@ hold). So the top's trials must use the routed lane's views, as the flow's own
 top does (``LANE_VIEWS_STAMP``); CI's early views serve synthesis and the early
 checks only.
 
+The miss at ``packet_open`` runs through a chain of 25 ``rebuffer*`` cells
+(``sg13g2_buf_1``, about 2.9 ns) that setup repair strung after
+``m_axis_tready``'s input. Taking out all 37 ``rebuffer*`` cells of the tree
+stage's database in a scratch session made that stage worse on placement
+estimates (setup -0.91 to -1.07 ns, TNS -2.81 to -6.67 ns), so the flow keeps
+them; the chain itself is still to be dealt with.
+
 The lane
 --------
 
