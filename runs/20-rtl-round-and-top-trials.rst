@@ -298,7 +298,15 @@ let global routing go on past overflow: detailed routing then fell from
 about five minutes a pass, and was stopped; the round again stops on
 overflow. The round's repair margins (60% of the capacitance limit, 70% of the
 slew limit) ask for more buffers than the multiply-accumulate array's area can
-route since the RTL round, which is the next thing to look at.
+route since the RTL round. A third attempt with margins of 20% and 15% still
+found 86 slew, 405 capacitance and 123 fanout violations and put in 502
+buffers (1,306 nets to route again); its incremental global route had run for
+over 20 minutes on one core when the session's work was landed, so its
+outcome is not known. The fanout misses sit on the repair's own
+``fanout*`` buffers in and around ``u_mac`` (up to 29 loads against 8), and the
+routed lane carries about 2.6 times the antenna diodes of runs/19's (1,090
+against 422 mentions of ``ANTENNA_`` in the final DEF), each a load on those
+nets. That is the lead for the next attempt.
 
 A second lane, built from the same RTL with the absent-source zero already
 behind the expansion, in a working copy of its own (place, tree, route, ECO
