@@ -300,9 +300,8 @@ overflow. The round's repair margins (60% of the capacitance limit, 70% of the
 slew limit) ask for more buffers than the multiply-accumulate array's area can
 route since the RTL round. A third attempt with margins of 20% and 15% still
 found 86 slew, 405 capacitance and 123 fanout violations and put in 502
-buffers (1,306 nets to route again); its incremental global route had run for
-over 20 minutes on one core when the session's work was landed, so its
-outcome is not known. The fanout misses sit on the repair's own
+buffers (1,306 nets to route again), and its incremental global route stopped
+with GRT-0232 again after 30 minutes on one core. The fanout misses sit on the repair's own
 ``fanout*`` buffers in and around ``u_mac`` (up to 29 loads against 8), and the
 routed lane carries about 2.6 times the antenna diodes of runs/19's (1,090
 against 422 mentions of ``ANTENNA_`` in the final DEF), each a load on those
