@@ -142,8 +142,8 @@ timing across the levels, and antenna ratios where a driver joins only through a
 - The lane's ECO round on the RTL round's lane stops in incremental global routing (GRT-0232,
   583 buffers, 1,653 nets to route again); let past overflow, its detailed route stalled at about
   2,140 violations, and with smaller repair margins it stopped with GRT-0232 again. The routed
-  lane carries 2.6 times the antenna diodes of runs/19's on the nets that the round repairs. Until
-  it routes, the lane has no final layout or views on the new RTL.
+  lane carries 2.6 times the antenna diodes of runs/19's, and they stand among the round's slew
+  misses. Until it routes, the lane has no final layout or views on the new RTL.
 - The top on the new RTL (fourth trial of runs/20, global route, on the routed lane's views):
   setup misses by 0.75 ns at `u_partner_port/packet_open` from `m_axis_tready` and by 0.69 ns in
   the receive domain (`u_rx_fifo/full`, a long decode path launched from a gated subtree), hold by
