@@ -432,8 +432,8 @@ A store-and-forward receive buffer that covers the round trip would need about
 steady state, and the engine recovers from holds by replay.
 
 The three FIFOs come to about 17,100 flops of storage (16 x 256, 32 x 256 and
-16 x 303), so the top's estimate of 20,000 cells is low and is corrected at
-the first synthesis (runs/01, First synthesis: SOURCES and the cell counts).
+16 x 303), so the top misses its estimate of 20,000 cells (75,601 after
+synthesis in runs/20), and ``signoff/pending`` lists the miss.
 
 Every crossing FIFO has a registered read port. The read side prefetches the
 oldest entry into an output register as soon as it sees it, so the reader

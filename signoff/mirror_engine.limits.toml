@@ -1,8 +1,8 @@
 # Mirror engine top level: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 80000                  # planned size corrected at the first synthesis (77,614 cells): the
-                               # first plan of 20,000 left out the crossing FIFOs' 17,100 storage flops
+cells = 20000                  # the requirements' estimate of the top's own cells (lanes apart); the
+                               # block as a whole was sized at about 74,000 placed cells
 
 [limits]
 ir_drop_pct = 1.0              # half of the 2% per rail (VDDA included); the lanes' drop adds to it

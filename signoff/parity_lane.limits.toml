@@ -1,7 +1,7 @@
 # Parity lane: the specification's limits for the hardened partition
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 27000                  # twice the planned 13,500 cells of one lane
+cells = 13500                  # the requirements' estimate of one lane
 
 [limits]
 ir_drop_pct = 1.0              # half of the 2% per rail; the top's drop adds to it

@@ -27,8 +27,8 @@ a split of clock buffers over the fanout limit are in the flow and have not run 
 | line and branch coverage | at least 90% | top 100% and 99.8% (one `else` in the completion tracker), lane 100% and 100% | `signoff run ... --only coverage` ([runs/20](runs/20-rtl-round-and-top-trials.rst)), lane [runs/22](runs/22-clean-checkout-signoff-2.rst) |
 | mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; seven survivors listed with their reasons in the specification | `signoff run ... --only mutants` ([runs/21](runs/21-stitch-eco-and-top-trials.rst)), lane [runs/22](runs/22-clean-checkout-signoff-2.rst) |
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
-| lane cells | about 13,500 | 17,432 synthesized after the RTL round, 16,157 logic cells | sign-off's size check ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
-| top cells | 80,000 (planned size corrected at the first synthesis) | 75,601 synthesized after the RTL round (sign-off's size check passes) | [runs/20](runs/20-rtl-round-and-top-trials.rst) |
+| lane cells | 13,500 | 17,432 synthesized after the RTL round, 16,157 logic cells (sign-off's size check passes, under 1.5 times the estimate) | sign-off's size check ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
+| top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 75,601 synthesized after the RTL round, about 17,100 of them the crossing FIFOs' storage flops; the block 145,329 synthesized with four lanes (MISS, listed in `signoff/pending`) | [runs/20](runs/20-rtl-round-and-top-trials.rst) |
 | lane utilization | 52% | 56.9% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs and the ECO round in (FAIL, open) | `make check-lane-utilization` ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
