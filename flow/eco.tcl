@@ -206,18 +206,31 @@ puts "ECO: router antenna diodes put back, $diodes_moved of them on the new net 
 repair_timing_helper -setup -skip_buffer_removal
 repair_timing_helper -hold -skip_buffer_removal
 
+# Repair buffers out of the blocks
+# A level with its own legalization (ECO_LEGALIZE_TCL) moves cells out of its blocks and
+# hard blockages before each legalization. The resizer puts a buffer on the straight line
+# of its net, which at the top often crosses a lane, and legalization then moved 915 such
+# cells, one of them 970 um, after the round had timed them (setup -1.288 to -3.651 ns on
+# the routed top of bb8607c). So they are moved out here and the repairs run again where
+# they stand, for up to three rounds.
+if {[env_var_exists_and_non_empty ECO_LEGALIZE_TCL]} {
+  source $::env(ECO_LEGALIZE_TCL)
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[::move_out_of_blocks] == 0} break
+    repair_design_helper
+    repair_timing_helper -setup -skip_buffer_removal
+    repair_timing_helper -hold -skip_buffer_removal
+  }
+}
+
 if {$diodes_removed > 0} {
   set block_antennas_legalize 0
   source [file join [file dirname [file normalize [info script]]] block_antennas.tcl]
 }
 
 # Legalize the new and resized cells only
-# A level with its own legalization (ECO_LEGALIZE_TCL) moves cells out of its blocks and
-# hard blockages first: on the top of bb8607c two of the round's 393 clock pin buffers,
-# put down beside their registers, found no legal site within reach (DPL-0036).
-if {[env_var_exists_and_non_empty ECO_LEGALIZE_TCL]} {
-  source $::env(ECO_LEGALIZE_TCL)
-}
+# On the top of bb8607c two of the round's 393 clock pin buffers, put down beside their
+# registers, found no legal site within reach (DPL-0036) without the level's legalization.
 # The block antenna diodes are new cells too, although they take their old names again.
 set locked {}
 foreach inst [$block getInsts] {

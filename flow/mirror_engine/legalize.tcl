@@ -73,6 +73,7 @@ proc ::move_out_of_blocks {} {
     }
   }
   puts [format "legalize: %d cells moved out of blocks and blockages, farthest %.1f um" $moved [expr {$farthest / double($dbu)}]]
+  return $moved
 }
 
 proc ::obstacle_at {obstacles x y width height} {
