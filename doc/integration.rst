@@ -348,10 +348,10 @@ domain.
 
 The core domain sees ``tx_rst_n`` and ``rx_rst_n`` through two more
 synchronizers (``u_tx_reset_seen``, ``u_rx_reset_seen``), which assert with the
-port and release at the second ``core_clk`` edge. ``s_axis_tready`` and
-``cpl_valid`` stay low while either of them shows reset. Each crossing FIFO and
-value crossing is reset on both sides while either of its domains is in
-reset.
+port and release at the second ``core_clk`` edge. ``cpl_valid`` is low while
+either of them shows reset, and ``s_axis_tready`` from the next ``core_clk``
+edge until the edge after the release. Each crossing FIFO and value crossing is
+reset on both sides while either of its domains is in reset.
 
 The three resets can be driven from one chip reset, or separately in any order.
 The link comes up again after a RESYNC exchange with the partner, which the host

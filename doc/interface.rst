@@ -246,22 +246,24 @@ Segment rules
    flag on any other beat, ``tlast`` on a beat other than 128, and a missing
    ``tlast`` on beat 128 do not change the framing, and such a beat is written
    as data. Each run of dropped beats and each wrongly flagged beat adds one to
-   ``SEGMENT_ERRORS``. The host must not abandon a segment part-way except by a
-   core reset.
+   ``SEGMENT_ERRORS``. A run ends only at a beat that is not dropped. The host
+   must not abandon a segment part-way except by a core reset.
 
 Ready
    ``s_axis_tready`` comes from a flop behind a two-beat input register slice.
-   It is low while the core is in reset and for one cycle after, while the
-   core's view of ``tx_rst_n`` or ``rx_rst_n`` shows reset (Resets), and while
-   the slice is full. The slice stops draining at a first beat while bank *k*
-   has no free slot, while four stripes are held (bank 0 only) or while the
-   completion tracker holds 32 tags. Inside a segment it stops while the data
-   FIFO is full and in the cycles in which the lanes are read. The engine can
-   take one beat per cycle, and in steady state the link sets the pace. A full
-   stripe took 897 cycles in the workload run (runs/02, Workload throughput:
-   from 920 to 897 core cycles a stripe). While the link is down, beats are
-   still taken into the banks, and the data frames of a segment that was open
-   or started then are read from the banks once the link is up.
+   It is low while the core is in reset and for one cycle after, from the first
+   core edge after ``tx_rst_n`` or ``rx_rst_n`` falls (a beat can still be
+   taken at that edge) until the third core edge after it rises (Resets), and
+   while the slice is full. The slice stops draining at a first beat while
+   bank *k* has no free slot, while four stripes are held (bank 0 only) or
+   while the completion tracker holds 32 tags. Inside a segment it stops while
+   the data FIFO is full and in the cycles in which the lanes are read.
+   Otherwise the engine takes one beat per cycle inside a segment, and each
+   segment's first beat costs one more cycle. In steady state the link sets the
+   pace. A full stripe took 897 cycles in the workload run (runs/02, Workload
+   throughput: from 920 to 897 core cycles a stripe). While the link is down,
+   beats are still taken into the banks, and the data frames of a segment that
+   was open or started then are read from the banks once the link is up.
 
 Data frames
    A normal segment is sent as four data frames, frame *f* carrying beats
@@ -327,11 +329,11 @@ that still finds the FIFO full is closed with the error flag and resent after
 the pause. A hold costs time and never data.
 
 After a core reset the first beat on ``m_axis`` is a closing beat, because the
-sink may hold a packet open. After an rx reset, and at every link restart, a
-closing beat is sent first only if a packet was open. ``m_axis_tvalid`` falls
-at the first ``core_clk`` edge after ``rx_rst_n`` is asserted, even with a beat
-on offer that the sink has not accepted. That beat's frame is resent by the
-partner.
+sink may hold a packet open. The cycle in which it is first offered is not
+fixed. After an rx reset, and at every link restart, a closing beat is sent
+first only if a packet was open. ``m_axis_tvalid`` falls at the first
+``core_clk`` edge after ``rx_rst_n`` is asserted, even with a beat on offer
+that the sink has not accepted. That beat's frame is resent by the partner.
 
 
 Completions (``cpl``)
@@ -368,6 +370,8 @@ the next access.
 
 For example, with ``reg_req`` first high in cycle 0, the access is decoded in
 cycle 1, ``reg_ack`` is high in cycle 2, and ``reg_req`` must be low in cycle 3.
+A read returns ``STATUS`` as it stands in the cycle in which the access is
+decoded (cycle 1).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -393,7 +397,9 @@ cycle 1, ``reg_ack`` is high in cycle 2, and ``reg_req`` must be low in cycle 3.
      - RO
      - live
      - [0] link up, [1] ``tx_rst_n`` in reset as the core sees it, [2]
-       ``rx_rst_n`` likewise, [9:4] tracker entries in use (0 to 32)
+       ``rx_rst_n`` likewise, [9:4] tracker entries in use (0 to 32). A
+       segment takes its entry at its first beat and frees it when its tag is
+       accepted on ``cpl``.
    * - 0x00C
      - ``REPLAY_TIMEOUT``
      - RW
@@ -454,7 +460,10 @@ cycle 1, ``reg_ack`` is high in cycle 2, and ``reg_req`` must be low in cycle 3.
      - ``RESTARTS``
      - counter
      - 0
-     - link restarts begun while the core was out of reset
+     - link restarts begun while the core was out of reset. A tx reset counts
+       one whether or not the link is up. An rx reset or a cleared
+       ``link_enable`` counts one only while the link is up, because while it
+       is down such a cause only starts a new round.
    * - 0x040
      - ``SEGMENT_ERRORS``
      - counter
@@ -597,12 +606,12 @@ do not wait for.
      - low, tags in flight lost
      - low, then normal
    * - tx
-     - low
+     - low from the next edge, which can still take a beat
      - a beat on offer stays, an open packet is closed by a closing beat
      - low at once, tags kept
      - normal, ``STATUS[1]`` set
    * - rx
-     - low
+     - low from the next edge, which can still take a beat
      - low from the next edge, then a closing beat if a packet was open
      - low at once, tags kept
      - normal, ``STATUS[2]`` set
@@ -679,9 +688,10 @@ so.
      - outcome
    * - A new segment needs bank *k* while every slot of bank *k* is held, or
        four stripes are held, or the tracker holds 32 tags
-     - ``s_axis_tready`` stays low at its first beat until a slot or tag is
-       freed. A slot freed in one cycle can be taken in the next. The engine
-       takes the lowest free slot, which no port shows.
+     - The input slice takes its first beat and the next, and then
+       ``s_axis_tready`` stays low until a slot or tag is freed. A slot freed
+       in one cycle can be taken in the next. The engine takes the lowest free
+       slot, which no port shows.
    * - Host beat for the banks and a lane read in the same cycle
      - The read goes first, and ingest writes in the cycles that the
        scheduler leaves free. While ingest has a beat waiting, a pass read
