@@ -64,11 +64,13 @@ module partner_port
   assign next_seq = (out_valid & out_last & ~out_error) ? out_seq + 1'b1 : commit_seq + 1'b1;
 
   // Packet open at the sink
+  // A core reset sets it, since the sink may still hold a packet open. It clears only when
+  // a tlast beat is accepted, so an rx reset that drops the closing beat owes that beat again.
   logic sink_open;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sink_open <= 1'b0;
+      sink_open <= 1'b1;
     end else if (accepted) begin
       sink_open <= ~out_last;
     end
