@@ -364,8 +364,10 @@ module scheduler
       goback_seq <= '0;
       goback_timer <= 1'b0;
     end else begin
-      // The timer counts only cycles in which the transmitter can make progress
-      if (!running || !outstanding || ack_step || timer_fire) begin
+      // The timer counts only cycles in which the transmitter can make progress. It is also
+      // held at zero while a received acknowledge waits to be taken, because a go-back then
+      // puts the frame that blocks ack_step in hand again and the acknowledge never moves.
+      if (!running || !outstanding || (ack_target != ack_point) || timer_fire) begin
         timer <= '0;
       end else if (timer != '1 && !transmit_stalled) begin
         timer <= timer + 16'd1;
