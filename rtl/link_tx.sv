@@ -99,7 +99,9 @@ module link_tx
   // Both are cleared only when the core and tx domains are both in reset. The commit then
   // survives a reset of either one, and an epoch never repeats while entries tagged with it
   // can still wait in the receive FIFO. The low two bits of the epoch are the restart round
-  // sent in RESYNC beats, so a round also survives a single reset.
+  // sent in RESYNC beats, so a round also survives a single reset. A tx reset holds fresh,
+  // and with it round_entry, high on every edge while it lasts, so the epoch steps only once
+  // rst_n has released. A tx reset of any length then moves it by one.
   logic [SEQ_BITS-1:0] commit_copy;
   logic                round_entry;
 
@@ -111,7 +113,7 @@ module link_tx
       if (core_update) begin
         commit_copy <= core_commit;
       end
-      if (round_entry) begin
+      if (round_entry && rst_n) begin
         epoch <= epoch + 1'b1;
       end
     end
