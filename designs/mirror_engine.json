@@ -67,11 +67,11 @@
       "+test=workload",
       "+test=idle",
       "+test=rmw",
-      "+test=core_reset,reset_access,short_core_reset",
-      "+test=tx_reset,no_round",
-      "+test=rx_reset,partner_power_on",
+      "+test=core_reset,reset_access,short_core_reset,closing_beat_rx_reset",
+      "+test=tx_reset,no_round,tx_reset_round",
+      "+test=rx_reset,partner_power_on,counts_link_reset,restarts_each_reset",
       "+test=bad_start",
-      "+test=bad_nak,timer_off",
+      "+test=bad_nak,timer_off,short_replay_timeout",
       "+test=delta_nak",
       "+test=partner_stream,idle_wake",
       "+test=tready_bursts",

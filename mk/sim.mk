@@ -3,7 +3,8 @@
 SIM_DIR := $(BUILD)/tb
 SIM_TESTS := workload idle rmw core_reset tx_reset rx_reset bad_start bad_nak delta_nak \
   partner_stream tready_bursts flow_control partner_power_on partner_pause host_stall timer_off no_round \
-  reset_access idle_wake short_core_reset
+  reset_access idle_wake short_core_reset closing_beat_rx_reset counts_link_reset restarts_each_reset \
+  short_replay_timeout tx_reset_round
 SIM_PERIOD_NS := 8.695
 SIM_BINARY := $(SIM_DIR)/obj_dir/Vmirror_engine_tb
 
@@ -45,7 +46,7 @@ sim: $(SIM_BINARY)
 	  else \
 	    result=FAIL; failed=$$((failed + 1)); \
 	  fi; \
-	  printf '%-16s %-5s %6.1f s  %s\n' $$test $$result $$seconds "$$figure"; \
+	  printf '%-21s %-5s %6.1f s  %s\n' $$test $$result $$seconds "$$figure"; \
 	done; \
 	echo "$$failed of $(words $(SIM_TESTS)) runs failed (logs in $(SIM_DIR))"; \
 	test $$failed -eq 0

@@ -606,7 +606,8 @@ module mirror_engine_tb;
     end
   endtask
 
-  // One domain's reset pulse, asserted just after a core edge and released on a falling edge
+  // One domain's reset pulse, asserted just after a core edge and released on a falling edge.
+  // A tx or rx reset of eight cycles or more also has STATUS read inside it.
   task automatic reset_pulse(string domain, int length);
     logic [31:0] status;
     @(posedge core_clk);
@@ -640,7 +641,7 @@ module mirror_engine_tb;
         rx_reset_check = 1'b1;
       end
     endcase
-    if (domain != "core") begin
+    if (domain != "core" && length >= 8) begin
       wait_cycles(5);
       reg_read(REG_STATUS, status);
       if (domain == "tx" && !status[1]) fail("STATUS[1] clear during a tx reset");
@@ -1844,6 +1845,222 @@ module mirror_engine_tb;
     end
   endtask
 
+  // Core reset with the sink stalled, then an rx reset while the closing beat is on offer.
+  // The sink may still hold a packet open from before the core reset, so the closing beat
+  // is owed until the sink has taken it.
+  localparam int CLOSE_OFFER_CYCLES = 300;
+
+  task automatic test_closing_beat_rx_reset();
+    int waited;
+    int closed;
+    tready_force_low = 1'b1;
+    closed = closing_beats;
+    reset_pulse("core", 3);
+    wait (!first_cycle_read);
+    waited = 0;
+    while (!(m_axis_tvalid && closing_beat()) && waited < CLOSE_OFFER_CYCLES) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!(m_axis_tvalid && closing_beat())) begin
+      fail("no closing beat offered after the core reset");
+    end
+    wait_cycles(5);
+    reset_pulse("rx", 3);
+    tready_force_low = 1'b0;
+
+    // Partner frames after the rx reset must follow the closing beat
+    partner.frames_wanted = partner_frame.size() + 4;
+    clear_line_faults_when_up();
+    wait_quiet(20000);
+    if (closing_beats != closed + 1) begin
+      fail($sformatf("%0d closing beats after the core and rx resets, expected 1", closing_beats - closed));
+    end
+  endtask
+
+  // Waits until the partner has restarted for a reset of ours and STATUS shows the link up
+  task automatic wait_restarted(int partner_restarts);
+    int waited;
+    waited = 0;
+    while (!(partner.restarts > partner_restarts && partner.up) && waited < 5000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 5000) fail("the link did not restart after the reset");
+    wait_engine_up(3000);
+    wait_cycles(50);
+  endtask
+
+  // One frame each way fails its CRC, then rx resets of 1, 7 and 20 cycles on an idle link.
+  // Nothing is received, sent or heard in them, so only RESTARTS may move.
+  localparam int COUNT_RESET_LENGTHS[3] = '{1, 7, 20};
+  localparam int COUNT_IDLE_CYCLES = 300;
+  localparam int COUNTERS = 9;
+
+  task automatic test_counts_link_reset();
+    logic [31:0] previous[COUNTERS];
+    logic [31:0] current;
+    logic [11:0] address;
+    int partner_restarts;
+    faults_expected = 1'b1;
+    for (int i = 0; i < COUNTERS; i++) begin
+      reg_write_value(REG_CRC_ERRORS + 12'(4 * i), 32'h0);
+    end
+    partner.frames_wanted = partner_frame.size() + 1;
+    partner.out_corrupt_payload_at = '{partner_frame.size()};
+    partner.in_corrupt_payload_at = '{partner.engine_starts + 2};
+    queue_stripe(1, 1'b1);
+    wait_quiet(30000);
+    reg_exactly(REG_CRC_ERRORS, 1, "CRC_ERRORS after one bad frame");
+    reg_exactly(REG_NAKS_SENT, 1, "NAKS_SENT after one bad frame");
+    reg_exactly(REG_NAKS_RECEIVED, 1, "NAKS_RECEIVED after one bad frame");
+    reg_exactly(REG_REPLAYS, 1, "REPLAYS after one bad frame");
+
+    foreach (COUNT_RESET_LENGTHS[attempt]) begin
+      wait_cycles(COUNT_IDLE_CYCLES);
+      for (int i = 0; i < COUNTERS; i++) begin
+        reg_read(REG_CRC_ERRORS + 12'(4 * i), previous[i]);
+      end
+      partner_restarts = partner.restarts;
+      reset_pulse("rx", COUNT_RESET_LENGTHS[attempt]);
+      wait_restarted(partner_restarts);
+      clear_line_faults_when_up();
+      for (int i = 0; i < COUNTERS; i++) begin
+        address = REG_CRC_ERRORS + 12'(4 * i);
+        reg_read(address, current);
+        $display("rx reset of %0d cycles: register %03h reads %0d, %0d before", COUNT_RESET_LENGTHS[attempt], address,
+                 current, previous[i]);
+        if (address == REG_RESTARTS) begin
+          if (current != previous[i] + 1) begin
+            fail($sformatf("RESTARTS rose by %0d at an rx reset of %0d cycles, expected 1", current - previous[i],
+                           COUNT_RESET_LENGTHS[attempt]));
+          end
+        end else if (current != previous[i]) begin
+          fail($sformatf("counter %03h rose from %0d to %0d at an rx reset of %0d cycles on an idle link", address,
+                         previous[i], current, COUNT_RESET_LENGTHS[attempt]));
+        end
+      end
+    end
+  endtask
+
+  // A tx reset, seven rx resets and another tx reset, of 1 to 10 cycles each, with the link
+  // up again between them. Each reset begins one restart.
+  localparam int RESTART_RESETS = 9;
+
+  task automatic test_restarts_each_reset();
+    logic [31:0] previous;
+    logic [31:0] current;
+    int partner_restarts;
+    int length;
+    string domain;
+    reg_write_value(REG_RESTARTS, 32'h0);
+    for (int k = 0; k < RESTART_RESETS; k++) begin
+      domain = (k == 0 || k == RESTART_RESETS - 1) ? "tx" : "rx";
+      length = 1 + (3 * k) % 10;
+      reg_read(REG_RESTARTS, previous);
+      partner_restarts = partner.restarts;
+      reset_pulse(domain, length);
+      wait_restarted(partner_restarts);
+      reg_read(REG_RESTARTS, current);
+      $display("reset %0d (%s, %0d cycles): RESTARTS %0d, %0d before", k + 1, domain, length, current, previous);
+      if (current != previous + 1) begin
+        fail($sformatf("RESTARTS rose by %0d at reset %0d (%s, %0d cycles), expected 1", current - previous, k + 1, domain,
+                       length));
+      end
+    end
+    clear_line_faults_when_up();
+  endtask
+
+  // REPLAY_TIMEOUT far below the acknowledge delay, with the partner sending back to back on
+  // a longer line. Timeouts repeat, but every frame must still get through.
+  localparam int SHORT_TIMEOUT = 60;
+  localparam int SHORT_TIMEOUT_LINE_BEATS = 30;
+
+  task automatic test_short_replay_timeout();
+    logic [31:0] timeouts;
+    faults_expected = 1'b1;
+    partner.line_delay = SHORT_TIMEOUT_LINE_BEATS;
+    wait_cycles(SHORT_TIMEOUT_LINE_BEATS + 100);
+    reg_write_value(REG_REPLAY_TIMEOUT, SHORT_TIMEOUT);
+    partner.frames_wanted = partner_frame.size() + 60;
+    for (int s = 0; s < 3; s++) begin
+      queue_stripe(SOURCES, 1'b1);
+    end
+    wait_quiet(20000);
+    reg_read(REG_TIMEOUTS, timeouts);
+    $display("TIMEOUTS %0d with REPLAY_TIMEOUT %0d", timeouts, SHORT_TIMEOUT);
+  endtask
+
+  // The no_round sequence with a tx reset second, at several lengths. The restart it begins
+  // moves to a new round however long the reset is.
+  localparam int ROUND_RESET_LENGTHS[4] = '{10, 14, 18, 21};
+
+  task automatic test_tx_reset_round();
+    logic [31:0] status;
+    logic [1:0] round;
+    int waited;
+    int accepted;
+    int partner_restarts;
+    int first_new;
+    int resyncs;
+    int length;
+    realtime earliest;
+    faults_expected = 1'b1;
+    partner.line_delay = LONG_LINE_BEATS;
+    wait_cycles(LONG_LINE_BEATS + 100);
+    foreach (ROUND_RESET_LENGTHS[attempt]) begin
+      length = ROUND_RESET_LENGTHS[attempt];
+      first_new = partner.new_frames;
+      queue_stripe(SOURCES, 1'b1);
+      wait_new_frames(first_new + 6, 20000);
+      partner_restarts = partner.restarts;
+      reset_pulse("tx", 12);
+      waited = 0;
+      while (!(partner.restarts > partner_restarts && partner.up) && waited < 5000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      accepted = partner.frames_accepted;
+      waited = 0;
+      while (partner.frames_accepted == accepted && waited < 5000) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (partner.frames_accepted == accepted) fail("the partner accepted no frame after the first tx reset's restart");
+      if (partner.resyncs_on_line() == 0) fail("no RESYNC of the first handshake was still on the line at the second tx reset");
+
+      // Second tx reset
+      round = partner.engine_round;
+      resyncs = partner.engine_resyncs;
+      partner_restarts = partner.restarts;
+      $display("tx reset of %0d cycles with %0d RESYNC beats of the first handshake on the line, engine round %0d",
+               length, partner.resyncs_on_line(), round);
+      reset_pulse("tx", length);
+      status = 32'h0;
+      waited = 0;
+      while (!status[0] && waited < 8000) begin
+        reg_read(REG_STATUS, status);
+        waited += 3;
+      end
+      if (partner.engine_resyncs == resyncs) begin
+        fail($sformatf("no RESYNC from the engine after its tx reset of %0d cycles", length));
+      end else if (partner.engine_round == round) begin
+        fail($sformatf("engine RESYNC after its tx reset of %0d cycles carries round %0d, as before the reset", length, round));
+      end
+      if (partner.restarts == partner_restarts) begin
+        fail($sformatf("engine up after its tx reset of %0d cycles before the partner heard its new round", length));
+      end else begin
+        earliest = partner.restart_at + LINK_BEAT_NS * LONG_LINE_BEATS;
+        if ($realtime < earliest) begin
+          fail($sformatf("engine up after its tx reset of %0d cycles %0.1f ns before any RESYNC of the new handshake could reach it",
+                         length, earliest - $realtime));
+        end
+      end
+      clear_line_faults_when_up();
+      wait_quiet(40000);
+    end
+  endtask
+
   // Scenarios of a run, separated by commas, run one after another on one bring-up
   string scenarios[$];
 
@@ -1863,6 +2080,7 @@ module mirror_engine_tb;
       "workload": return 150.0;
       "idle": return 150.0;
       "bad_start": return 1000.0;
+      "tx_reset_round": return 600.0;
       default: return 250.0;
     endcase
   endfunction
@@ -1908,6 +2126,11 @@ module mirror_engine_tb;
       "reset_access": test_reset_access();
       "idle_wake": test_idle_wake();
       "short_core_reset": test_short_core_reset();
+      "closing_beat_rx_reset": test_closing_beat_rx_reset();
+      "counts_link_reset": test_counts_link_reset();
+      "restarts_each_reset": test_restarts_each_reset();
+      "short_replay_timeout": test_short_replay_timeout();
+      "tx_reset_round": test_tx_reset_round();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -178,6 +178,10 @@ module partner_model (
   bit engine_pause = 1'b0;
   logic [7:0] engine_credit = 8'd0;
 
+  // Round of the engine's latest RESYNC
+  logic [1:0] engine_round = 2'd0;
+  int engine_resyncs = 0;
+
   // Transmitter of our frames
   int seq_base_id = 0;
   logic [7:0] seq_base = 8'h00;
@@ -731,6 +735,10 @@ module partner_model (
     k = link_k_flags(beat);
     bytes = link_bytes(beat);
     if (k == 32'h1 && control_crc_good(beat)) begin
+      if (bytes[0] == CODE_RESYNC) begin
+        engine_round = bytes[8][1:0];
+        engine_resyncs++;
+      end
       if (bytes[0] == CODE_RESYNC && numbering_due) begin
         numbering++;
         numbering_due = 1'b0;
