@@ -840,11 +840,11 @@ behind a PHY model. The partner runs the same link protocol, checks every beat
 the engine sends and injects line faults by rule. The bench also resets the
 partner's own core, tx and rx domains, and the partner then follows the
 restart rules above. A reference model computes the expected data and delta
-frames. ``make sim`` runs twenty runs, selected with ``+test=NAME``. A run
+frames. ``make sim`` runs twenty-five runs, selected with ``+test=NAME``. A run
 may name several, separated by commas, which then follow one another after one
 bring-up, each from the registers' reset values. Sign-off takes at most twelve
-runs, so its bench runs the last eight behind others, for example
-``+test=tx_reset,no_round`` (``designs/mirror_engine.json``).
+runs, so its bench runs the last thirteen behind others, for example
+``+test=tx_reset,no_round,tx_reset_round`` (``designs/mirror_engine.json``).
 
 .. list-table:: Test plan
    :header-rows: 1
@@ -997,6 +997,35 @@ runs, so its bench runs the last eight behind others, for example
        assertion), the closing beat comes first, and a stripe after the last
        reset matches the reference model. ``RESTARTS`` reads 0.
      - R6
+   * - ``closing_beat_rx_reset``
+     - A core reset of three cycles with ``m_axis_tready`` held low, then an
+       rx reset of three cycles while the closing beat is on offer, after
+       which the sink takes every beat. The closing beat comes again before
+       the first beat of the partner's next frame, and it is the only one.
+     - S5
+   * - ``counts_link_reset``
+     - One frame in each direction fails its CRC, so ``CRC_ERRORS``,
+       ``NAKS_SENT``, ``NAKS_RECEIVED`` and ``REPLAYS`` read 1. Then rx
+       resets of 1, 7 and 20 cycles, each after 300 idle cycles. Every
+       counter keeps its value, and ``RESTARTS`` rises by exactly 1 at each.
+     - none
+   * - ``restarts_each_reset``
+     - A tx reset, seven rx resets and a tx reset, of 1 to 10 cycles, each
+       followed by the link coming up again. ``RESTARTS`` rises by exactly 1
+       at each.
+     - none
+   * - ``short_replay_timeout``
+     - ``REPLAY_TIMEOUT`` at 60 while the partner sends back to back on a
+       line of 30 beats toward the engine, and three full stripes from the
+       host. Timeouts repeat, but every frame is delivered and every tag
+       returns.
+     - R3
+   * - ``tx_reset_round``
+     - The first part of ``no_round`` with a tx reset in place of the core
+       reset, of 10, 14, 18 and 21 cycles in turn. The engine's RESYNC after
+       each carries a new round, and the engine comes up only on a RESYNC of
+       the new handshake.
+     - M1
 
 Every run also checks that:
 
