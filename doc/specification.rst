@@ -1190,6 +1190,15 @@ checks, and are not fixed yet.
   the same cycle return the old word to the read, and a read within two cycles
   of a pass overwrites the pass's Q or R. Only the scheduler's reservations
   keep these apart, and the lane's assertion on them is removed by synthesis.
+* A negative acknowledge of the very first frame after power-on was not acted
+  on in a bench probe. The frame went out again only when the replay timer
+  expired, 1,024 cycles later, so ``REPLAYS`` read 2 and ``TIMEOUTS`` 1. A bad
+  second frame is resent at once. The cause has not been traced, and no run
+  covers it (``counts_link_reset`` corrupts the second frame).
+* The epoch steps at the release of a tx reset, enabled by the tx domain's own
+  synchronized reset, which asserts asynchronously while the epoch keeps its
+  value. A tx reset asserted close to a ``tx_clk`` edge in the middle of a
+  restart can leave the epoch metastable.
 
 
 Clocks, resets and modes
