@@ -644,9 +644,12 @@ the other enters it.
 After a reset of one side of a crossing, the first value that arrives only
 sets a baseline. ``link_tx`` records the RESYNC count it sees then and acts on
 no field of it, because the fields may be left from a RESYNC received long
-before or be reset values. In the same way the core takes the event counts
-from the rx and tx domains as they stand, because the far side keeps its own
-counts across the reset.
+before or be reset values. After a core reset the core takes the event
+counts of the rx and tx domains as they stand in the same way, because those
+domains keep their counts across it. A reset of the rx or tx domain starts
+that domain's counts again from 0, so the core counts from 0 too and takes the
+events of the domain's own restart, such as the one restart that a tx reset
+begins. No event is counted while the crossing is in reset.
 
 During a tx reset the output register at the PHY holds all zeros, a payload
 beat with no K code, so nothing stale with a good control CRC reaches the

@@ -668,8 +668,10 @@ module mirror_link
   assign core_quiet_down = core_quiet & ~core_link_up & port_settled;
 
   // Events, one pulse a cycle until each count is caught up
-  // The counts are taken as they are on the first update after a crossing reset, because
-  // the far side keeps its own counts across a reset of this side.
+  // After a core reset the counts are taken as they are on the first update, because the
+  // far side keeps its own counts across a reset of the core. A reset of the far domain
+  // starts its counts again from 0, so the core then counts from 0 as well and takes the
+  // events of that domain's own restart. Nothing is counted while a crossing is in reset.
   logic       rx_counts_taken;
   logic       tx_counts_taken;
   logic [2:0] crc_error_seen;
@@ -678,13 +680,18 @@ module mirror_link
   logic [2:0] nak_sent_seen;
   logic [2:0] nak_received_seen;
   logic [2:0] restart_seen;
+  logic       rx_counting;
+  logic       tx_counting;
 
-  assign crc_error = rx_counts_taken & (crc_error_seen != core_crc_error_count);
-  assign control_crc_error = rx_counts_taken & (control_error_seen != core_control_error_count);
-  assign rx_overflow = rx_counts_taken & (overflow_seen != core_overflow_count);
-  assign nak_sent = rx_counts_taken & (nak_sent_seen != core_nak_sent_count);
-  assign nak_received = rx_counts_taken & (nak_received_seen != core_nak_received_count);
-  assign restart = tx_counts_taken & (restart_seen != core_restart_count);
+  assign rx_counting = rx_counts_taken & rx_to_core_active;
+  assign tx_counting = tx_counts_taken & tx_to_core_dst_active;
+
+  assign crc_error = rx_counting & (crc_error_seen != core_crc_error_count);
+  assign control_crc_error = rx_counting & (control_error_seen != core_control_error_count);
+  assign rx_overflow = rx_counting & (overflow_seen != core_overflow_count);
+  assign nak_sent = rx_counting & (nak_sent_seen != core_nak_sent_count);
+  assign nak_received = rx_counting & (nak_received_seen != core_nak_received_count);
+  assign restart = tx_counting & (restart_seen != core_restart_count);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -698,7 +705,11 @@ module mirror_link
       restart_seen <= '0;
     end else begin
       if (!rx_to_core_active) begin
-        rx_counts_taken <= 1'b0;
+        crc_error_seen <= '0;
+        control_error_seen <= '0;
+        overflow_seen <= '0;
+        nak_sent_seen <= '0;
+        nak_received_seen <= '0;
       end else if (!rx_counts_taken) begin
         if (rx_to_core_update) begin
           rx_counts_taken <= 1'b1;
@@ -717,7 +728,7 @@ module mirror_link
       end
 
       if (!tx_to_core_dst_active) begin
-        tx_counts_taken <= 1'b0;
+        restart_seen <= '0;
       end else if (!tx_counts_taken) begin
         if (tx_to_core_update) begin
           tx_counts_taken <= 1'b1;
