@@ -79,14 +79,15 @@ set_input_delay {*}$outside -max 2.6 [get_ports {core_rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 0.0 [get_ports {core_rst_n scan_en scan_in*}]
 
 # Link domain resets
-# tx_rst_n and rx_rst_n are released through a synchronizer in their own domain, and the
-# core domain sees each through one more synchronizer. Their budgets count from the mean
-# arrival of their own domain's clock, 30% of its 8.0 ns period. Counted from core_clk,
+# tx_rst_n and rx_rst_n reach only the synchronizer of their own domain, and the other
+# domains take that domain's synchronized reset through flops of their own clock
+# (reset_cross). Their budgets count from the mean arrival of their own domain's clock,
+# 30% of its 8.0 ns period. Counted from core_clk,
 # whose tree puts its registers some 4.6 ns after its pin at the slow corner, the 8.0 ns
 # bound of the crossing into the link domains started only after that latency and the
 # 2.6 ns budget, and left about 0.5 ns for the 3 mm from the west edge to the PHY
-# (runs/13-top-route.rst). Their paths into the core-domain synchronizers are crossings
-# from tx_clk and rx_clk, bounded below.
+# (runs/13-top-route.rst). The synchronized resets' paths into the other domains are
+# crossings from tx_clk and rx_clk, bounded below.
 set_input_delay {*}[at_mean_arrival tx_clk] -max 2.4 [get_ports tx_rst_n]
 set_input_delay {*}[at_mean_arrival tx_clk] -min 0.0 [get_ports tx_rst_n]
 set_input_delay {*}[at_mean_arrival rx_clk] -max 2.4 [get_ports rx_rst_n]
@@ -98,23 +99,25 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # Each of these paths ends in a Gray-pointer FIFO or a two-flop synchronizer, so it is
 # bounded by the shorter period of the pair instead of timed as one cycle, and has no hold
 # check.
-# core_clk to tx_clk: transmit FIFOs, commit copy
+# core_clk to tx_clk: transmit FIFOs, commit copy, core reset into the tx side's reset_cross
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
-# tx_clk to core_clk: FIFO read pointers, link status back to the scheduler, tx_rst_n into
-# the core domain's synchronizer
+# tx_clk to core_clk: FIFO read pointers, link status back to the scheduler, the tx
+# domain's reset into the core side's reset_cross
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks tx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
-# core_clk to rx_clk: receive FIFO read pointer
+# core_clk to rx_clk: receive FIFO read pointer, core reset into the rx side's reset_cross
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks core_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
-# rx_clk to core_clk: partner frames, acknowledges, credits and pause, rx_rst_n into the core
-# domain's synchronizer
+# rx_clk to core_clk: partner frames, acknowledges, credits and pause, the rx domain's
+# reset into the core side's reset_cross
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks rx_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-# rx_clk to tx_clk: acknowledges, negative acknowledges and credits owed to the partner
+# rx_clk to tx_clk: acknowledges, negative acknowledges and credits owed to the partner, rx
+# reset into the tx side's reset_cross
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks rx_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks tx_clk]
-# tx_clk to rx_clk: FIFO read pointer of the rx-to-tx FIFO
+# tx_clk to rx_clk: FIFO read pointer of the rx-to-tx FIFO, tx reset into the rx side's
+# reset_cross
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks tx_clk] -to [get_clocks rx_clk]
 set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks rx_clk]

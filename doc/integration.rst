@@ -346,12 +346,14 @@ domain.
      - at the second ``rx_clk`` edge (``u_rx_reset``)
      - the PHY's ``rx_clk``
 
-The core domain sees ``tx_rst_n`` and ``rx_rst_n`` through two more
-synchronizers (``u_tx_reset_seen``, ``u_rx_reset_seen``), which assert with the
-port and release at the second ``core_clk`` edge. ``s_axis_tready`` and
-``cpl_valid`` stay low while either of them shows reset. Each crossing FIFO and
-value crossing is reset on both sides while either of its domains is in
-reset.
+The core domain sees the tx and rx domains' resets through three more flops
+each (``u_tx_reset_seen``, ``u_rx_reset_seen``), which assert at the second or
+third ``core_clk`` edge after the port falls and release at the third or
+fourth after the domain does. ``s_axis_tready`` and ``cpl_valid`` stay low
+while either of them shows reset. Each crossing FIFO and value crossing is
+reset on both sides while either of its domains is in reset. Each side sees
+the other domain's reset only at edges of its own clock, so both clocks must
+run for the two sides to reset together.
 
 The three resets can be driven from one chip reset, or separately in any order.
 The link comes up again after a RESYNC exchange with the partner, which the host

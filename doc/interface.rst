@@ -466,10 +466,9 @@ a counter. Unused bits read 0, writes to read-only registers and to unused
 addresses are ignored, and unused addresses read 0. An address with bits 1:0
 not zero is unused.
 
-``STATUS[1]`` and ``STATUS[2]`` show the reset ports as the core sees them
-(Resets), not the state of the link domains, which leave reset only once the
-PHY's clocks run. ``STATUS[0]`` follows the transmitter's state a few cycles
-late, through a value crossing.
+``STATUS[1]`` and ``STATUS[2]`` show the tx and rx domains' resets as the core
+sees them (Resets), so they stay set until the PHY's clocks run. ``STATUS[0]``
+follows the transmitter's state a few cycles late, through a value crossing.
 
 Events of the tx and rx domains are counted when they reach the core. Each
 domain keeps a 3-bit count of each event, and the core adds one per cycle until
@@ -576,11 +575,11 @@ Resets
 
 Each reset port is asserted asynchronously and released inside the block after
 it rises, ``tx_rst_n`` and ``rx_rst_n`` at the second edge of their clocks and
-``core_rst_n`` at the fourth core edge. The core sees ``tx_rst_n`` and
-``rx_rst_n`` through two more synchronizers, which assert at once with the
-port and release at the second ``core_clk`` edge after it rises. The link
-comes up again after a RESYNC exchange with the partner, which the host ports
-do not wait for.
+``core_rst_n`` at the fourth core edge. The core sees the tx and rx domains'
+resets through three more flops each, which assert at the second or third
+``core_clk`` edge after the port falls and release at the third to fifth
+after it rises. The link comes up again after a RESYNC exchange with the
+partner, which the host ports do not wait for.
 
 .. list-table:: Ports during and after a reset of one domain
    :header-rows: 1
@@ -599,12 +598,13 @@ do not wait for.
    * - tx
      - low
      - a beat on offer stays, an open packet is closed by a closing beat
-     - low at once, tags kept
+     - low from the core's view of the reset, tags kept
      - normal, ``STATUS[1]`` set
    * - rx
      - low
-     - low from the next edge, then a closing beat if a packet was open
-     - low at once, tags kept
+     - low from the third or fourth edge, then a closing beat if a packet was
+       open
+     - low from the core's view of the reset, tags kept
      - normal, ``STATUS[2]`` set
 
 A transfer offered in the first cycle after a reset ends has this outcome:
@@ -612,10 +612,10 @@ A transfer offered in the first cycle after a reset ends has this outcome:
 ``s_axis``
    The beat waits with ``s_axis_tvalid`` high. After a core reset
    ``s_axis_tready`` rises at the fifth core edge after ``core_rst_n`` rises,
-   and after a tx or rx reset at the third. The beat is then accepted into the
-   banks, whether or not the link is up yet. After a core reset it must carry
-   ``first``, or it is dropped and counted. After a tx or rx reset the open
-   segment continues, and its data frames are read from the banks.
+   and after a tx or rx reset at the fourth to sixth. The beat is then accepted
+   into the banks, whether or not the link is up yet. After a core reset it
+   must carry ``first``, or it is dropped and counted. After a tx or rx reset
+   the open segment continues, and its data frames are read from the banks.
 
 ``m_axis``
    ``m_axis_tready`` high in that cycle has no effect, because
@@ -625,8 +625,8 @@ A transfer offered in the first cycle after a reset ends has this outcome:
 
 ``cpl``
    After a core reset nothing is pending. After a tx or rx reset the kept
-   completions are offered again from the second core edge after the port
-   rises, and stripes whose frames were sent again return ``cpl_status`` 1.
+   completions are offered again from the third to fifth core edge after the
+   port rises, and stripes whose frames were sent again return ``cpl_status`` 1.
 
 ``reg``
    A request raised in that cycle after a core reset is held until the core

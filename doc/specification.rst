@@ -1025,10 +1025,12 @@ The held acknowledges above break that rule on purpose, because the scheduler
 limits the commit point to the acknowledge point and only such a partner
 reaches that path.
 
-Over the twelve runs, line coverage of the RTL is 100% at both levels (1,223
-lines at the top, 105 in the lane). Branch coverage is 491 of 492 at the top,
-where the ``else if (load)`` at line 142 of ``completion_tracker.sv`` never
-falls through, and 27 of 27 in the lane. One item is excluded: the default
+Over the twelve runs, line coverage of the RTL is 1,235 of 1,237 lines at the
+top and 105 of 105 in the lane. Branch coverage is 494 of 496 at the top and
+27 of 27 in the lane. At the top the ``else if (load)`` at line 137 of
+``completion_tracker.sv`` never falls through, and no run reaches the
+"frame behind the acknowledge" branch of the scheduler's check step (line 662
+of ``scheduler.sv``, two lines). One item is excluded: the default
 item of the scheduler's issue state, whose fourth code no reset or assignment
 produces. ``make sim`` takes about 13 s for all runs, half of it in the
 65535-cycle timer of ``bad_start``.
@@ -1120,9 +1122,10 @@ checks, and are not fixed yet.
   commit and the renumbering that follows are not model-checked.
 * A delta frame can directly follow its own stripe's last data frame when no
   other data frame is ready.
-* The ``bad_nak`` run reaches the scheduler's two "frame behind the
-  acknowledge" branches only with its present latencies. A change of pipeline
-  depth can leave them uncovered without any run failing.
+* Of the scheduler's two "frame behind the acknowledge" branches, only the
+  one in the select step is reached, by the ``bad_nak`` run and only with
+  its present latencies. A change of pipeline depth can leave it uncovered
+  too without any run failing.
 * The reset check (``make xcheck``) runs idle inputs only, so unknown values
   that need traffic or a register access to reach an output are not looked
   for.
@@ -1131,19 +1134,18 @@ checks, and are not fixed yet.
   registers that latch holds the bit until the next rising edge, so a chain
   that passes from them to a rising-edge branch shifts one bit late. No latch
   is needed there, because the rising edge follows half a cycle later.
-* A value crossing's held and destination registers load only through their
-  clock gates, which stay shut while the crossing is in reset. An RTL run whose
-  reset is low from time zero makes no reset edge, so they start from zero and
-  not from ``RESET_VALUE`` until the first transfer. Only the pause mark has
-  another reset value, and the first few IDLE beats of such a run carry the
-  pause flag.
-* The core's view of ``tx_rst_n`` and ``rx_rst_n`` is asserted
-  asynchronously but also feeds data logic: ``cpl_valid`` directly, and the
-  inputs of the ``s_axis_tready`` and ``STATUS`` flops. The ``m_axis`` slice
-  samples the receive FIFO's asynchronously cleared active flag in the same
-  way. A reset asserted close to a clock edge can leave these flops
-  metastable, and for ``cpl_valid`` the host and the engine can then disagree
-  on whether a tag was taken.
+* A value crossing's destination register loads only through its clock gate,
+  which stays shut while the crossing is in reset. An RTL run whose reset is
+  low from time zero makes no reset edge, so it starts from zero and not from
+  ``RESET_VALUE`` until the first transfer. Only the pause mark has another
+  reset value, and the first few IDLE beats of such a run carry the pause
+  flag.
+* A reset of one domain reaches the other domains' logic only at edges of
+  their own clocks, so each side of a crossing learns of a far reset only
+  while its clock runs. A link clock that stops while its domain is out of
+  reset takes a reset of another domain only when it runs again, and its side
+  of a crossing can then act on pointers from before that reset for up to two
+  cycles.
 * ``m_axis_tvalid`` falls on a receive reset, and ``cpl_valid`` on a transmit
   or receive reset, while a beat or a tag is on offer and not yet accepted.
   AXI4-Stream does not allow this, so the sink must tolerate it.
@@ -1153,10 +1155,6 @@ checks, and are not fixed yet.
   burst, because it can count every beat.
 * ``WINDOW`` and ``PAUSE_MARK`` have no lower limit, and 0 in either stops the
   partner from sending without any error.
-* ``STATUS`` and the host ports follow the reset ports, not the link domains.
-  With the PHY's clocks stopped, ``STATUS`` shows the link out of reset and
-  ``s_axis_tready`` and ``cpl_valid`` open again while the transmit and
-  receive domains are still held in reset.
 * The lane does not check its own requests. A read and a write of one bank in
   the same cycle return the old word to the read, and a read within two cycles
   of a pass overwrites the pass's Q or R. Only the scheduler's reservations
@@ -1204,11 +1202,23 @@ pair, with ``set_false_path -hold``.
 
 Each domain has its own reset port. A reset is asserted asynchronously and
 released through a two-flop synchronizer in its own domain. Every crossing FIFO
-is reset on both sides while either of its domains is in reset, through a
-synchronized "peer in reset" status, because a FIFO with one pointer reset and
-the other not would deliver stale or repeated entries (Design review of the
-architecture plan, R6). While any domain behind a port is in reset, the port
-accepts no transfer.
+and value crossing is reset on both sides while either of its domains is in
+reset, because a FIFO with one pointer reset and the other not would deliver
+stale or repeated entries (Design review of the architecture plan, R6). Each
+side takes its own domain's reset at once and the other domain's through a
+``reset_cross`` of three flops in its own clock. The first flop holds a reset
+of any length until the next edge, so the side enters reset at the second or
+third edge of its clock after the other domain does, and leaves it at the
+third or fourth edge after the other domain's release. Another domain's reset
+therefore reaches a domain's logic only at its own clock edges.
+
+A side reset with its own domain samples the far side no sooner than four of
+its own cycles after the reset began, and by then the far side is in reset as
+long as neither clock's period is more than 4/3 of the other's. It therefore
+never takes a pointer or a value from before the far side's reset. The holding
+register of a value crossing has no reset, so a value that the destination is
+loading stays stable while the source is reset. While any domain behind a port
+is in reset, the port accepts no transfer.
 
 The core reset is released in two steps. ``u_core_reset`` gives
 ``core_reset_n``, which goes to the four lanes, and each lane releases it again

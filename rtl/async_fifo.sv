@@ -1,11 +1,12 @@
 // Gray-pointer FIFO between two clock domains, cleared on both sides by either reset.
-// Each side runs on its own copy of the combined reset (either domain's reset, asserted at
-// once and released through a synchronizer in that side's clock), so a reset of one domain
-// never leaves a stale pointer on the other side. Entries are written through one clock
-// gate each. The read port is registered: the head entry is prefetched into an output
-// register as soon as the read side sees it, so pop_data comes straight from a flop and
-// the storage's read multiplexer ends inside the FIFO. empty and rd_level keep their
-// meaning (entries that the reader can take), and the capacity stays DEPTH.
+// Each side is reset at once with its own domain and with the other one through flops of
+// its own clock (reset_cross), so a reset of one domain never leaves a stale pointer on
+// the other side and reaches each side's logic only at a clock edge of that side. Entries
+// are written through one clock gate each. The read port is registered: the head entry
+// is prefetched into an output register as soon as the read side sees it, so pop_data
+// comes straight from a flop and the storage's read multiplexer ends inside the FIFO.
+// empty and rd_level keep their meaning (entries that the reader can take), and the
+// capacity stays DEPTH.
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH_BITS = 4
@@ -46,23 +47,22 @@ module async_fifo #(
     return result;
   endfunction
 
-  // Combined reset
-  logic both_rst_n;
+  // Side resets
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
-  assign both_rst_n = wr_rst_n & rd_rst_n;
-
-  reset_sync u_wr_reset (
+  reset_cross u_wr_reset (
     .clk       (wr_clk),
-    .rst_n_in  (both_rst_n),
+    .rst_n_in  (wr_rst_n),
+    .far_rst_n (rd_rst_n),
     .test_mode (test_mode),
     .rst_n_out (wr_side_rst_n)
   );
 
-  reset_sync u_rd_reset (
+  reset_cross u_rd_reset (
     .clk       (rd_clk),
-    .rst_n_in  (both_rst_n),
+    .rst_n_in  (rd_rst_n),
+    .far_rst_n (wr_rst_n),
     .test_mode (test_mode),
     .rst_n_out (rd_side_rst_n)
   );

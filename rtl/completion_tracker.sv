@@ -101,20 +101,15 @@ module completion_tracker
   logic out_valid;
   logic take;
   logic load;
-  logic out_enable;
   logic out_clk;
 
   assign cpl_valid = out_valid && !hold;
   assign take = cpl_valid && cpl_ready;
   assign load = (!out_valid || take) && released && (read_pointer != write_pointer);
 
-  // The gate's enable leaves out hold, which a link reset raises at any time, so it
-  // opens for every load and a few more, and load still selects behind it.
-  assign out_enable = (!out_valid || cpl_ready) && released && (read_pointer != write_pointer);
-
   clock_gate u_out_gate (
     .clk         (core_clk),
-    .enable      (out_enable || !rst_n),
+    .enable      (load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );

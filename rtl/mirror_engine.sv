@@ -127,24 +127,27 @@ module mirror_engine
   );
 
   // Link domain resets as seen in the core domain
-  // They assert at once with the port and release two core cycles after it, so
-  // s_axis and cpl_ stay closed until the other domain is out of reset.
+  // They follow the link domains' own resets through core flops, so s_axis and cpl_
+  // close at a core edge and stay closed until the other domain is out of reset. Each
+  // also holds through a core reset and releases with the core logic.
   logic tx_running_n;
   logic rx_running_n;
   logic tx_in_reset;
   logic rx_in_reset;
   logic hold;
 
-  reset_sync u_tx_reset_seen (
+  reset_cross u_tx_reset_seen (
     .clk       (core_clk),
-    .rst_n_in  (tx_rst_n),
+    .rst_n_in  (core_reset_n),
+    .far_rst_n (tx_reset_n),
     .test_mode (test_mode),
     .rst_n_out (tx_running_n)
   );
 
-  reset_sync u_rx_reset_seen (
+  reset_cross u_rx_reset_seen (
     .clk       (core_clk),
-    .rst_n_in  (rx_rst_n),
+    .rst_n_in  (core_reset_n),
+    .far_rst_n (rx_reset_n),
     .test_mode (test_mode),
     .rst_n_out (rx_running_n)
   );

@@ -1,4 +1,6 @@
-// Two-flop synchronizer for a level or a held pulse
+// Synchronizers of a level and of a far domain's reset
+
+// Two flops, for a level or a held pulse
 module sync_bit #(
   parameter logic RESET_VALUE = 1'b0
 ) (
@@ -22,5 +24,45 @@ module sync_bit #(
   end
 
   assign q = stage2;
+
+endmodule
+
+// Reset of one side of a crossing, by its own domain at once and by the far domain at a
+// clock edge
+module reset_cross (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic far_rst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+  logic stage3;
+
+  // Only stage1 sees the far reset, and it holds a reset of any length until the next
+  // edge of this clock. The output therefore asserts and releases at an edge, so every
+  // flop behind it sees the far reset in the same cycle.
+  always_ff @(posedge clk or negedge far_rst_n) begin
+    if (!far_rst_n) begin
+      stage1 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage2 <= 1'b0;
+      stage3 <= 1'b0;
+    end else begin
+      stage2 <= stage1;
+      stage3 <= stage2;
+    end
+  end
+
+  // The ports drive the reset directly in test mode so that scan controls it
+  assign rst_n_out = test_mode ? (rst_n_in & far_rst_n) : stage3;
 
 endmodule

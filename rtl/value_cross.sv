@@ -2,7 +2,8 @@
 // The source samples its value into a holding register whenever the previous transfer has
 // been acknowledged, so the destination always converges on the latest value, about six
 // cycles behind. The holding register is stable while the destination samples it. Both
-// sides are cleared by either reset, like the crossing FIFOs.
+// sides are cleared by either reset, the far one reaching each side through flops of its
+// own clock, like the crossing FIFOs.
 module value_cross #(
   parameter int WIDTH = 8,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -22,23 +23,22 @@ module value_cross #(
   output logic             dst_active
 );
 
-  // Combined reset
-  logic both_rst_n;
+  // Side resets
   logic src_side_rst_n;
   logic dst_side_rst_n;
 
-  assign both_rst_n = src_rst_n & dst_rst_n;
-
-  reset_sync u_src_reset (
+  reset_cross u_src_reset (
     .clk       (src_clk),
-    .rst_n_in  (both_rst_n),
+    .rst_n_in  (src_rst_n),
+    .far_rst_n (dst_rst_n),
     .test_mode (test_mode),
     .rst_n_out (src_side_rst_n)
   );
 
-  reset_sync u_dst_reset (
+  reset_cross u_dst_reset (
     .clk       (dst_clk),
-    .rst_n_in  (both_rst_n),
+    .rst_n_in  (dst_rst_n),
+    .far_rst_n (src_rst_n),
     .test_mode (test_mode),
     .rst_n_out (dst_side_rst_n)
   );
@@ -72,12 +72,11 @@ module value_cross #(
     .gated_clk   (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge src_side_rst_n) begin
-    if (!src_side_rst_n) begin
-      held_value <= RESET_VALUE;
-    end else begin
-      held_value <= src_value;
-    end
+  // held_value has no reset, because a source reset would change it while the
+  // destination, which enters reset a few of its own cycles later, may still be loading
+  // it. It is loaded at every request toggle, so nothing unloaded crosses.
+  always_ff @(posedge held_clk) begin
+    held_value <= src_value;
   end
 
   sync_bit u_acknowledge_sync (

@@ -81,15 +81,35 @@ reason = "request and acknowledge toggles of the six value crossings, each a lev
 # Resets
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "tx_rst_n", "rx_rst_n"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes = ["func"]
-reason = "the reset ports assert asynchronously and are released through reset_sync in their own domain, and tx_rst_n and rx_rst_n also through u_tx_reset_seen and u_rx_reset_seen in the core domain"
+reason = "core_rst_n clears only the core's own reset_sync, which releases it at the second core_clk edge after the port rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["tx_rst_n"]
+to = ["u_tx_reset.stage1", "u_tx_reset.stage2"]
+modes = ["func"]
+reason = "tx_rst_n clears only the tx domain's own reset_sync, which releases it at the second tx_clk edge after the port rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.stage1", "u_rx_reset.stage2"]
+modes = ["func"]
+reason = "rx_rst_n clears only the rx domain's own reset_sync, which releases it at the second rx_clk edge after the port rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_aligned.stage2", "u_tx_reset.stage2", "u_rx_reset.stage2", "u_link.core_commit_keep"]
+to = ["u_tx_reset_seen.stage1", "u_rx_reset_seen.stage1",
+      "u_link.u_*_fifo.u_wr_reset.stage1", "u_link.u_*_fifo.u_rd_reset.stage1",
+      "u_link.u_*_to_*.u_src_reset.stage1", "u_link.u_*_to_*.u_dst_reset.stage1",
+      "u_link.u_commit_core_sees_tx.stage1", "u_link.u_commit_core_sees_tx.stage2",
+      "u_link.u_commit_tx_sees_core.stage1", "u_link.u_commit_tx_sees_core.stage2"]
 modes = ["func"]
-reason = "each domain's synchronized reset also clears the far side of every FIFO and value crossing it touches through a reset_sync in the far clock, and the tx reset reaches the core's view for the commit retention the same way; in the core domain that is the reset of its logic, released by u_core_reset_aligned after u_core_reset. The core's commit retention reset, a flop, reaches the tx copy's through a reset_sync in tx_clk"
+reason = "a domain's synchronized reset clears in another domain only the first stage of a reset_cross, which holds it until the next edge there and passes it on through two more flops of that clock, or the two flops of a commit retention view (u_commit_core_sees_tx, u_commit_tx_sees_core), whose output feeds only a two-flop sync_bit. The other domain's logic therefore sees the reset assert and release at its own clock edges"
 
 # Qualified data
 [[crossing]]
