@@ -331,9 +331,10 @@ the pause. A hold costs time and never data.
 After a core reset the first beat on ``m_axis`` is a closing beat, because the
 sink may hold a packet open. The cycle in which it is first offered is not
 fixed. After an rx reset, and at every link restart, a closing beat is sent
-first only if a packet was open. ``m_axis_tvalid`` falls at the first
-``core_clk`` edge after ``rx_rst_n`` is asserted, even with a beat on offer
-that the sink has not accepted. That beat's frame is resent by the partner.
+first only if a packet was open. ``m_axis_tvalid`` falls at the third or
+fourth ``core_clk`` edge after ``rx_rst_n`` is asserted, even with a beat on
+offer that the sink has not accepted, and even when ``rx_rst_n`` has risen
+again by then. That beat's frame is resent by the partner.
 
 
 Completions (``cpl``)

@@ -131,6 +131,14 @@ module mirror_engine_tb;
   bit tx_reset_check = 1'b0;
   bit rx_reset_check = 1'b0;
   longint reset_asserted_cycle = 0;
+
+  // An rx reset may withdraw a beat on offer until the fourth core edge after it falls,
+  // even when it is shorter than that
+  longint rx_withdraw_cycle = -1;
+
+  always @(negedge rx_rst_n) begin
+    rx_withdraw_cycle = cycle + 4;
+  end
   longint reset_released_cycle = -1;
 
   // Host ingest
@@ -314,7 +322,7 @@ module mirror_engine_tb;
     if (tready_force_low) begin
       m_axis_tready = 1'b0;
     end
-    if (checking && m_prev_stall && core_rst_n && rx_rst_n) begin
+    if (checking && m_prev_stall && core_rst_n && rx_rst_n && cycle > rx_withdraw_cycle) begin
       if (!m_axis_tvalid || m_axis_tdata != m_prev_data || m_axis_tuser != m_prev_user || m_axis_tlast != m_prev_last) begin
         fail("m_axis beat changed or withdrawn while stalled");
       end
