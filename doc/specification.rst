@@ -1197,6 +1197,10 @@ checks, and are not fixed yet.
   synchronized reset, which asserts asynchronously while the epoch keeps its
   value. A tx reset asserted close to a ``tx_clk`` edge in the middle of a
   restart can leave the epoch metastable.
+* A probe of short tx resets at random phases during traffic failed in 1 of 30
+  seeds, where the partner model reported a payload beat with no token stored
+  (2 of 30 before the reset crossings were rebuilt, and seed 22 both times).
+  The cause has not been traced, and no run of the testbench repeats it.
 
 
 Clocks, resets and modes

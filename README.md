@@ -128,7 +128,7 @@ timing across the levels, and antenna ratios where a driver joins only through a
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `mirror_engine_pkg.sv` holds `SOURCES` |
+| `rtl/` | SystemVerilog, one module per file except `sync_bit.sv`, which also holds `reset_cross`; `mirror_engine_pkg.sv` holds `SOURCES` |
 | `tb/` | top-level testbench, reference model, PHY and partner models |
 | `model/` | Murphi models of the link messages and of the scheduler pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
