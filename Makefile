@@ -93,15 +93,19 @@ ci-function:
 	signoff run signoff/mirror_engine.toml --only lock,design,bench,mutants,coverage --out $(CI)/mirror_engine -j 4
 
 # The lane through global placement with the flow's own checks, then placed for the
-# top's early abstract; the top is synthesized and judged on its netlist
+# top's early abstract; the top is synthesized and judged on its netlist. The placed
+# lane's floorplan, utilization and bank halos included, is judged last, so that a miss
+# there still leaves the other steps' results.
 ci-physical:
 	$(MAKE) ci-flow THREADS=4
 	$(MAKE) views-sdc-bad-input
 	$(MAKE) scan-trace-bad-input
 	$(MAKE) parity_lane-place parity_lane-early-abstract THREADS=4
+	$(MAKE) floorplan-bad-input
 	signoff run signoff/parity_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(CI)/parity_lane.early -j 4
 	$(MAKE) mirror_engine-synth THREADS=4 TOP_THREADS=4 LANE_VIEWS_STAMP=$(BUILD)/parity_lane/stamps/early_abstract.done
 	signoff run signoff/mirror_engine.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(CI)/mirror_engine.early -j 4
+	$(MAKE) check-lane-placement
 
 .PHONY: ci-function ci-physical
 

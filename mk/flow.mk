@@ -196,6 +196,7 @@ parity_lane-early-abstract: $(BUILD)/parity_lane/stamps/early_abstract.done
 # then run on the placed lane with the shift constraints, in a session of their own. An
 # unconstrained endpoint, a constraint that matches nothing, an illegal macro, an
 # unconnected supply or a miss of the floorplan and scan targets fails the target.
+# Utilization and the bank halos wait for the legalized lane (check-lane-placement).
 CI_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(abspath $(BUILD))/kit/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 CI_HALO = $(shell sed -n 's/^export MACRO_HALO = //p' flow/common.mk)
@@ -213,10 +214,39 @@ ci-flow: $(call STAMPS,parity_lane)/floorplan.done $(PLACE_HOOKS) flow/parity_la
 # Floorplan and scan targets on each level's placed database
 check-floorplan: $(call STAMPS,parity_lane)/place.done $(call STAMPS,mirror_engine)/place.done
 	for level in parity_lane mirror_engine; do \
-	  CHECK_LEVEL=$$level CHECK_DB=$(abspath $(BUILD))/$$level/results/ihp-sg13g2/$$level/base/3_place.odb \
+	  CHECK_LEVEL=$$level CHECK_STAGE=placed \
+	    CHECK_DB=$(abspath $(BUILD))/$$level/results/ihp-sg13g2/$$level/base/3_place.odb \
 	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl || exit 1; \
 	done
 .PHONY: check-floorplan
+
+# The lane alone on its legalized placement, utilization and bank halos included (CI)
+check-lane-placement: $(call STAMPS,parity_lane)/place.done
+	CHECK_LEVEL=parity_lane CHECK_STAGE=placed CHECK_DB=$(call results,parity_lane)/3_place.odb \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+.PHONY: check-lane-placement
+
+# Bad input: the placed lane with one cell moved into a bank's halo and a copy of every
+# other logic cell. The copies take the lane to about 80%, so a figure of 60% or more
+# tells their miss apart from any miss of the lane itself.
+FLOORPLAN_CASE = tests/cases/lane_grown_into_halo
+FLOORPLAN_CASE_DIR = $(BUILD)/floorplan_case
+
+floorplan-bad-input: $(call STAMPS,parity_lane)/place.done $(FLOORPLAN_CASE)/make_case.tcl
+	@rm -rf $(FLOORPLAN_CASE_DIR) && mkdir -p $(FLOORPLAN_CASE_DIR)
+	@CASE_DB=$(call results,parity_lane)/3_place.odb CASE_OUT=$(abspath $(FLOORPLAN_CASE_DIR))/3_place.odb \
+	  openroad -exit -no_init -threads $(THREADS) $(FLOORPLAN_CASE)/make_case.tcl > $(FLOORPLAN_CASE_DIR)/make_case.log 2>&1 \
+	  || { tail -5 $(FLOORPLAN_CASE_DIR)/make_case.log; exit 1; }
+	@if CHECK_LEVEL=parity_lane CHECK_STAGE=placed CHECK_DB=$(abspath $(FLOORPLAN_CASE_DIR))/3_place.odb \
+	    openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/check.log 2>&1; then \
+	  cat $(FLOORPLAN_CASE_DIR)/check.log; echo "floorplan-bad-input: passed, but must fail"; exit 1; \
+	fi
+	@grep -h "^moved\|^added\|^FAIL" $(FLOORPLAN_CASE_DIR)/make_case.log $(FLOORPLAN_CASE_DIR)/check.log
+	@grep -q "^FAIL bank_halos  *1 cells" $(FLOORPLAN_CASE_DIR)/check.log \
+	  && grep -q "^FAIL utilization  *[6-9][0-9]\.[0-9]%" $(FLOORPLAN_CASE_DIR)/check.log \
+	  || { echo "floorplan-bad-input: failed for another reason, see $(FLOORPLAN_CASE_DIR)/check.log"; exit 1; }
+	@echo "floorplan-bad-input: failed as expected"
+.PHONY: floorplan-bad-input
 
 # The lane's utilization by the plan's definition, tree, repair and tie cells in, on its
 # final layout

@@ -1,23 +1,24 @@
 # Floorplan and scan targets on a placed database
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl with CHECK_LEVEL (parity_lane or
-# mirror_engine), CHECK_DB (a placed .odb) and, for a database from global placement,
-# CHECK_STAGE=global; CHECK_STAGE=final for the final layout, where alone the lane's
-# utilization is judged. The level's flow settings are read from
-# flow/LEVEL/config.mk. Prints one PASS or FAIL line a rule and exits 1 on any FAIL.
+# mirror_engine), CHECK_DB (a placed .odb) and CHECK_STAGE: global for a database from
+# global placement, placed for a legalized placement before the clock tree, final for the
+# final layout. The level's flow settings are read from flow/LEVEL/config.mk. Prints one
+# PASS or FAIL line a rule and exits 1 on any FAIL.
 
 set level $::env(CHECK_LEVEL)
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : ""}]
+if {$stage ni {global placed final}} {
+  puts "check_floorplan: CHECK_STAGE is '$stage', not global, placed or final"
+  exit 1
+}
 set root [file normalize [file join [file dirname [info script]] ..]]
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
-# After global placement only (CHECK_STAGE=global), cells still overlap and keep-outs are
-# left to the legalized database.
-set legalized [expr {![info exists ::env(CHECK_STAGE)] || $::env(CHECK_STAGE) ne "global"}]
-# The plan's lane utilization counts the clock tree, repair and tie cells, so it is judged
-# on the final layout only (CHECK_STAGE=final); at earlier stages it is printed as SKIP.
-set final_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+# After global placement cells still overlap, so keep-outs wait for the legalized database
+set legalized [expr {$stage ne "global"}]
 
 proc keepout_result {count rule detail} {
   global legalized
@@ -248,11 +249,26 @@ if {$level eq "parity_lane"} {
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $area / $free}]
-  set detail [format "%.1f%% of %.0f um2 outside the banks and halos (target 52%% within 3)" $utilization $free]
-  if {$final_stage} {
-    result [expr {abs($utilization - 52.0) <= 3.0}] utilization $detail
-  } else {
-    puts [format "SKIP %-22s %s, before the tree and repairs; judged on the final layout" utilization $detail]
+  set detail [format "%.1f%% of %.0f um2 outside the banks and halos" $utilization $free]
+
+  # The target of 52% within 3 counts the clock tree and every repair. A legalized lane
+  # lacks the cells that the tree stage, global route and the ECO round add, which made the
+  # final lane's cell area 1.153 times the placed lane's, so before the tree both figures
+  # are divided by that factor.
+  set growth 1.153
+  switch $stage {
+    final {
+      result [expr {abs($utilization - 52.0) <= 3.0}] utilization "$detail (target 52% within 3)"
+    }
+    placed {
+      set target [expr {52.0 / $growth}]
+      set margin [expr {3.0 / $growth}]
+      result [expr {abs($utilization - $target) <= $margin}] utilization \
+        [format "%s (target %.1f%% within %.1f before the tree, 52%% within 3 final)" $detail $target $margin]
+    }
+    default {
+      puts [format "SKIP %-22s %s, before legalization and repair" utilization $detail]
+    }
   }
 
   # Banks: one column of facing pairs, MX below R0, 70 um pin channels, clear halos
