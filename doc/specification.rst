@@ -1489,6 +1489,36 @@ halos. The target is 52%. Without the halos the same lane would look like 45%,
 which is the mistake the first plan made (Design review of the architecture
 plan, R8).
 
+The target holds for the final layout, within 3 points. CI checks the lane
+earlier, on its legalized placement, where the tie cells and the placement
+repairs are in but the clock tree and the later repairs are not. On the lane
+at the frozen outline the later stages added these cells:
+
+.. list-table:: Lane standard-cell area by stage
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - database
+     - area (um2)
+     - utilization
+   * - legalized placement
+     - 300,857
+     - 49.4%
+   * - clock tree and its repairs
+     - 325,877
+     - 53.5%
+   * - global and detailed route
+     - 333,703
+     - 54.8%
+   * - ECO round, final
+     - 346,750
+     - 57.0%
+
+The final lane is 1.153 times the placed one, so the placed lane is held to
+52% and 3 points divided by 1.153, which is 45.1% within 2.6. A placed lane
+at 47.7% will end near 55%. The factor is measured again when the stages
+after placement change what they add.
+
 ``SOURCES`` changes the column. At 5 it holds two pairs and a single bank with
 its own channel, the lane is about 1,210 um tall and the die about 4,380 x
 2,740 um (about 12 mm2). At 3 it holds one pair and a single bank, and the die

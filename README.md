@@ -89,6 +89,7 @@ first.
 The project's own checks of the layout:
 
     make check-lane-utilization  # the lane's utilization by the plan's definition, final layout
+    make check-lane-placement    # the placed lane's floorplan targets, utilization and halos in (CI)
     make scan-shift       # shift a pattern through every chain of each level's final netlist
     make xcheck           # four-state reset check of the top's netlist in Icarus
     make power-top        # idle against workload standard-cell power (power-lane for the lane)
@@ -100,8 +101,10 @@ Each has a target that runs it on its bad input under `tests/cases/` and expects
 (`scan-shift-faults`, `xcheck-faults`, `idle-power-bad-input`, `supply-current-bad-input`,
 `flat-timing-bad-input`, `antenna-strict-selftest`), and the ECO round refuses a database with an open net
 (`eco-bad-input`). The script that writes the constraints of the lane's views refuses constraints
-without a driving cell on the clock port (`views-sdc-bad-input`, in CI), and the scan trace refuses
-a chain that leaves a clock branch on a synchronizer's first stage (`scan-trace-bad-input`, in CI).
+without a driving cell on the clock port (`views-sdc-bad-input`, in CI), the scan trace refuses
+a chain that leaves a clock branch on a synchronizer's first stage (`scan-trace-bad-input`, in CI),
+and the placed lane's check fails a lane with a cell in a bank's halo and a copy of its logic
+(`floorplan-bad-input`, in CI).
 `scripts/grt_slack.tcl` prints a globally routed level's worst slacks, and
 `scripts/clock_insertion.tcl` the clock arrival by group and the PHY window's slack in one mode and
 corner, for judging a trial at global route. `make power-groups` breaks the top's idle and workload
@@ -148,7 +151,9 @@ timing across the levels, and antenna ratios where a driver joins only through a
   wires inside the ECO round (9 slew and 7 capacitance pins on the same lane) and the split of
   clock buffers over the fanout limit are in the flow since, and no full run has taken them yet.
 - The lane's utilization is 56.9% against 52% within 3 at the frozen outline, since the RTL
-  round's gates, registered matrices and reset synchronizer added cells.
+  round's gates, registered matrices and reset synchronizer added cells. For the same reason the
+  placed lane reads 49.4% against 45.1% within 2.6, so `make check-lane-placement` fails and
+  with it `make test`.
 - The top's sign-off and its own checks on the new RTL are in `signoff/pending` with the latest
   figures of each; everything measured only on runs/19's final layouts stays open until a
   clean-checkout run completes at the top.
