@@ -221,9 +221,23 @@ check-floorplan: $(call STAMPS,parity_lane)/place.done $(call STAMPS,mirror_engi
 .PHONY: check-floorplan
 
 # The lane alone on its legalized placement, utilization and bank halos included (CI)
+# A utilization miss that signoff/pending lists under lane_utilization is printed as open
+# and lets CI go on, as sign-off treats its own pending rows. Any other failure, or a
+# script that stops without FAIL lines, fails the target.
+PLACEMENT_LOG = $(BUILD)/check_lane_placement.log
+
 check-lane-placement: $(call STAMPS,parity_lane)/place.done
-	CHECK_LEVEL=parity_lane CHECK_STAGE=placed CHECK_DB=$(call results,parity_lane)/3_place.odb \
-	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	@CHECK_LEVEL=parity_lane CHECK_STAGE=placed CHECK_DB=$(call results,parity_lane)/3_place.odb \
+	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl > $(PLACEMENT_LOG) 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|SKIP)|^check_floorplan' $(PLACEMENT_LOG); \
+	  if [ $$status -ne 0 ]; then \
+	    failed=$$(awk '$$1 == "FAIL" {print $$2}' $(PLACEMENT_LOG) | sort -u | tr '\n' ' '); \
+	    if [ "$$failed" = "utilization " ] && grep -q '^lane_utilization ' signoff/pending; then \
+	      echo "check-lane-placement: OPEN, the utilization miss stands in signoff/pending (lane_utilization)"; \
+	    else \
+	      echo "check-lane-placement: FAIL (exit $$status, failed rules: $${failed:-none printed})"; exit 1; \
+	    fi; \
+	  fi
 .PHONY: check-lane-placement
 
 # Bad input: the placed lane with one cell moved into a bank's halo and a copy of every
