@@ -14,15 +14,15 @@ mirror_engine,synth_cells,77614
 mirror_engine,timed_endpoints,107620
 mirror_engine,wire_length_um,1.42464e+07
 parity_lane,bench_stripe_cycles,897
-parity_lane,cell_area_um2,346483
+parity_lane,cell_area_um2,346750
 parity_lane,core_area_um2,1.28801e+06
 parity_lane,die_area_um2,1.30745e+06
 parity_lane,excepted_endpoints,0
 parity_lane,exceptions,4
-parity_lane,hold_slack_ns,0.029871
+parity_lane,hold_slack_ns,0.040925
 parity_lane,period_ns,8.695
-parity_lane,power_mw,18.0408
-parity_lane,setup_slack_ns,-0.514963
+parity_lane,power_mw,17.997
+parity_lane,setup_slack_ns,0.163689
 parity_lane,synth_cells,17432
 parity_lane,timed_endpoints,8130
-parity_lane,wire_length_um,1.95921e+06
+parity_lane,wire_length_um,1.95653e+06
