@@ -23,13 +23,13 @@ a split of clock buffers over the fanout limit are in the flow and have not run 
 | target | specification | measured | run |
 |---|---|---|---|
 | steady-state core cycles per full stripe | at most 900 | 897 | `make sim`, workload ([runs/02](runs/02-workload-throughput.rst)) |
-| testbench runs | all pass | 20 of 20; sign-off's bench on the final lane passes | `make sim` ([runs/21](runs/21-stitch-eco-and-top-trials.rst)), [runs/22](runs/22-clean-checkout-signoff-2.rst) |
-| line and branch coverage | at least 90% | top 100% and 99.8% (one `else` in the completion tracker), lane 100% and 100% | `signoff run ... --only coverage` ([runs/20](runs/20-rtl-round-and-top-trials.rst)), lane [runs/22](runs/22-clean-checkout-signoff-2.rst) |
-| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; seven survivors listed with their reasons in the specification | `signoff run ... --only mutants` ([runs/21](runs/21-stitch-eco-and-top-trials.rst)), lane [runs/22](runs/22-clean-checkout-signoff-2.rst) |
+| testbench runs | all pass | 25 of 25, five of them for the faults mended in runs/23; sign-off's bench passes at both levels | `make sim`, `signoff run ... --only bench` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
+| line and branch coverage | at least 90% | top 1,235 of 1,237 lines and 494 of 496 branches (the scheduler's check-step branch for a frame behind the acknowledge is no longer reached), lane 100% and 100% | `signoff run ... --only coverage` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
+| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | 13,500 | 17,432 synthesized after the RTL round, 16,157 logic cells (sign-off's size check passes, under 1.5 times the estimate) | sign-off's size check ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
 | top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 75,601 synthesized after the RTL round, about 17,100 of them the crossing FIFOs' storage flops; the block 145,329 synthesized with four lanes (MISS, listed in `signoff/pending`) | [runs/20](runs/20-rtl-round-and-top-trials.rst) |
-| lane utilization | 52% | 56.9% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs and the ECO round in (FAIL, open) | `make check-lane-utilization` ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
+| lane utilization | 52% | 57.0% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs and the ECO round in; the legalized lane 49.4% against the derived 45.1% (FAIL, open) | `make check-lane-utilization`, `make check-lane-placement` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
@@ -37,17 +37,17 @@ a split of clock buffers over the fanout limit are in the flow and have not run 
 | top global route | no overflow | no overflow on the final lane's views (18 min with its repairs at 14 threads) | clean-checkout run on bb8607c ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
 | top timing after global route | met | setup -0.46 ns (`u_link_rx/frame_crc[1]`, behind a hold delay cell), TNS -4.39 ns, hold -0.09 ns (open); trial on the placed lane's views: -0.19, -0.82, -0.06 ns | `scripts/grt_slack.tcl` ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
 | PHY receive window at global route | setup against 2.4 ns, hold against 0.6 ns | falling-edge capture: setup +1.278 ns (fast) and +1.576 ns (slow), hold +3.739 ns (slow) and +4.164 ns (fast) | `scripts/clock_insertion.tcl` ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
-| lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 25 groups pass; setup -0.515 ns (19 of 3,970 endpoints), hold +0.030 ns, port skew 0.532 ns at `coef_load`, 25 slew, 11 capacitance and 2 clock fanout pins, `A_DIN[44]` slew 0.727 ns at typical, listed in `signoff/pending` | clean-checkout `make signoff` on bb8607c ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
-| lane DRC, LVS | clean | clean (sign-off drc, 862 rules, and lvs, final layout) | [runs/22](runs/22-clean-checkout-signoff-2.rst) |
-| lane static IR drop | 1% | VSS 0.120%, VDD 0.037% (sign-off ir, final layout) | [runs/22](runs/22-clean-checkout-signoff-2.rst) |
-| idle standard-cell power | at most 15% of full load | final lane 8.19% (PASS); the top not measured on a final layout since the RTL round's gates (runs/19: 46.76%) | `make power-lane` ([runs/22](runs/22-clean-checkout-signoff-2.rst)), `make power-top` ([runs/19](runs/19-clean-checkout-signoff.rst)) |
+| lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 27 groups pass; setup +0.164 ns, hold +0.041 ns; open electrical: 1 slew and 7 capacitance pins at the slow corner and `scan_out[0]` without a port buffer, listed in `signoff/pending` | clean-checkout `make signoff` on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
+| lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/23](runs/23-rtl-faults-and-relayout.rst) |
+| lane static IR drop | 1% | VSS 0.109%, VDD 0.042% (sign-off ir, final layout) | [runs/23](runs/23-rtl-faults-and-relayout.rst) |
+| idle standard-cell power | at most 15% of full load | final lane 8.20% (PASS); the top not measured on a final layout since the RTL round's gates (runs/19: 46.76%) | `make power-lane` ([runs/23](runs/23-rtl-faults-and-relayout.rst)), `make power-top` ([runs/19](runs/19-clean-checkout-signoff.rst)) |
 | PHY analog straps | within the DC current limit | final top: 4.0 times the needed width on VDDA and VSSA, 3.84 at the PHY's VDD and VSS pieces | `make supply-current`, [runs/19](runs/19-clean-checkout-signoff.rst) |
 | scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, lane 2 chains of 856 and 855, every chain shifts | `make scan-shift`, [runs/19](runs/19-clean-checkout-signoff.rst) |
 | top routing and GDS | no violation | detailed route with no violation in 53 min on bb8607c, the ECO round then stopped (DPL-0036), so no final GDS; runs/19: 31 violations beside the PHY | [runs/22](runs/22-clean-checkout-signoff-2.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
 | top sign-off | `SIGNOFF PASS` | complete run with `--record`: FAIL in crossings (a scan lockup latch behind a synchronizer's first stage, stitching fixed since), 17 groups pass; open: routing (31), drc (2), lvs (8 shorts), antenna (376 nets), ir (1.758%), parasitics (33 serial nets), slack (func setup -2.065 ns, hold -0.294 ns, shift hold -5.977 ns), clocks, electrical, size and levels | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | top DRC, LVS | clean | drc 2 M2.b markers at (3,570.7, 1,785.2) um in the routing window beside the PHY, lvs 8 shorts beside the PHY's receive data pins (open) | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | flat timing across the levels | met | func setup -2.057 ns, hold -0.295 ns slow and -0.152 ns fast, the north-west lane's outputs -0.719 ns, PHY receive hold -0.172 ns slow (met fast), PHY transmit met; shift hold -5.979 ns (open) | `make flat-timing`, [runs/19](runs/19-clean-checkout-signoff.rst) |
-| antenna ratios, strict reading | at most 200 | final lane: no item, 31 rules (PASS); top 3,979 items at 879 places, worst 941.3 (runs/19, open) | `make antenna-strict` ([runs/22](runs/22-clean-checkout-signoff-2.rst), [runs/19](runs/19-clean-checkout-signoff.rst)) |
+| antenna ratios, strict reading | at most 200 | final lane: 34 items at 8 places, worst 204.3 (FAIL, open); top 3,979 items at 879 places, worst 941.3 (runs/19, open) | `make antenna-strict` ([runs/23](runs/23-rtl-faults-and-relayout.rst), [runs/19](runs/19-clean-checkout-signoff.rst)) |
 
 ## RTL freeze
 
