@@ -159,6 +159,14 @@ the lowest bank and a copy of every other logic cell) fails both rules:
     FAIL bank_halos 1 cells within 10 um of a bank
     floorplan-bad-input: failed as expected
 
+CI places only the lane. On this run's placed top, ``scripts/check_floorplan.tcl``
+at the placed stage (``make check-floorplan``'s setting, outside CI) passes
+every rule: no cell within 25 um of the PHY or within 10 um of a lane, 60 um
+channels, every lane pin facing the spine, and 25,399 scan flops on chains.
+
+CI on commit bd76513 (``.ci/run`` on a clean clone, empty ``HOME``) passed in
+644 s.
+
 The lane
 --------
 

@@ -104,7 +104,8 @@ Each has a target that runs it on its bad input under `tests/cases/` and expects
 without a driving cell on the clock port (`views-sdc-bad-input`, in CI), the scan trace refuses
 a chain that leaves a clock branch on a synchronizer's first stage (`scan-trace-bad-input`, in CI),
 and the placed lane's check fails a lane with a cell in a bank's halo and a copy of its logic
-(`floorplan-bad-input`, in CI).
+(`floorplan-bad-input`, in CI). CI places only the lane, so the top's keep-outs (the PHY's and
+the lanes' halos) are judged by `make check-floorplan` on the placed top, outside CI.
 `scripts/grt_slack.tcl` prints a globally routed level's worst slacks, and
 `scripts/clock_insertion.tcl` the clock arrival by group and the PHY window's slack in one mode and
 corner, for judging a trial at global route. `make power-groups` breaks the top's idle and workload
