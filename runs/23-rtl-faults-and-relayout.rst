@@ -108,6 +108,13 @@ no crossing is unlisted in func or shift, and 12 of 13 items pass. The one
 that fails, before and after, is the ``scan_out`` entry, which matches nothing
 before scan is inserted. The full check runs on the final layout in sign-off.
 
+On this run's top after its tree stage, with the tree database standing in for
+the final layout the same way (scan stitched, the lanes' final views), the
+crossings check passes every item in func and shift. The only failure was the
+``mirror_engine:crossings`` row of ``signoff/pending`` from runs/19 (a scan
+lockup latch behind a synchronizer's first stage), which no longer fails and
+has come out.
+
 The top synthesizes to 75,177 cells in Yosys's statistics, against 75,601
 before the round.
 
