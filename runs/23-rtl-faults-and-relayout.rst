@@ -115,17 +115,21 @@ crossings check passes every item in func and shift. The only failure was the
 lockup latch behind a synchronizer's first stage), which no longer fails and
 has come out.
 
-The top synthesizes to 75,177 cells in Yosys's statistics, against 75,601
-before the round.
+The top synthesizes to 75,172 cells, against 75,601 before the round.
 
 Size limits
 -----------
 
 The limits now carry the specification's estimates, 13,500 cells for the lane
 and 20,000 for the top. Sign-off's size check allows 1.5 times that. The lane
-passes with 17,432 cells. The top's 75,601 of runs/20 is far over 30,000,
-since the three crossing FIFOs keep about 17,100 flops of storage, and
-``signoff/pending`` lists the miss.
+passes with 17,432 cells. On this run's synthesis the top's check reads
+
+::
+
+    fail cells: 70472 cells (at most 30000), buffers and ties aside; 20000 planned
+
+of 75,172 cells in all, since the three crossing FIFOs keep about 17,100 flops
+of storage. ``signoff/pending`` lists the miss.
 
 CI's floorplan check
 --------------------

@@ -28,7 +28,7 @@ a split of clock buffers over the fanout limit are in the flow and have not run 
 | mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | 13,500 | 17,432 synthesized after the RTL round, 16,157 logic cells (sign-off's size check passes, under 1.5 times the estimate) | sign-off's size check ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
-| top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 75,601 synthesized after the RTL round, about 17,100 of them the crossing FIFOs' storage flops; the block 145,329 synthesized with four lanes (MISS, listed in `signoff/pending`) | [runs/20](runs/20-rtl-round-and-top-trials.rst) |
+| top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 75,172 synthesized, 70,472 of them logic cells, about 17,100 of those the crossing FIFOs' storage flops; the block 144,900 synthesized with four lanes (MISS, listed in `signoff/pending`) | sign-off's size check ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | lane utilization | 52% | 57.0% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs and the ECO round in; the legalized lane 49.4% against the derived 45.1% (FAIL, open) | `make check-lane-utilization`, `make check-lane-placement` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
