@@ -449,6 +449,16 @@ did not produce that figure.
      - not run
      - -
      - `22 <22-clean-checkout-signoff-2.rst>`_
+   * - clean-checkout ``make signoff`` on cafc8c2
+     - ``parity_lane``
+     - final, ECO round, sign-off OPEN
+     - +0.164 (sign-off)
+     - 0 (sign-off)
+     - +0.041 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 346,750
+     - `23 <23-rtl-faults-and-relayout.rst>`_
 
 Function runs:
 
@@ -493,9 +503,14 @@ Function runs:
      - twenty runs pass; top mutants 28 of 30 and 17 of 20, lane 29 of 30 and
        19 of 20; seven survivors listed with their reasons
      - ``doc/specification.rst``, test plan
+   * - RTL round of five faults at the ports
+     - five new runs fail before their mends and pass after; 25 runs pass;
+       sign-off's crossings check with the narrowed reset waiver fails on the
+       RTL before the round (24 unlisted crossings) and passes after
+     - `23 <23-rtl-faults-and-relayout.rst>`_
 
 Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
 detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
-databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (final lane of the clean-checkout run of runs/22, ``make route-pictures``),
+databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (final lane of the clean-checkout run of runs/23, the lane's line of ``make route-pictures``),
 ``mirror_engine.route.png`` (final top of the clean-checkout run of runs/19, ``make route-pictures``),
 ``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).
