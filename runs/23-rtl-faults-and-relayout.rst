@@ -258,3 +258,47 @@ The lane's own checks:
   204.3 against 200 at (935.7, 36.8) um from Metal3 up, the other places at
   200.1 from Metal4 up (runs/22: no item). Sign-off's antenna check passes
   the same GDS.
+
+The top
+-------
+
+The top's flow ran at 14 threads beside the lane's sign-off. Synthesis to
+detailed placement took 04:17 to 04:32, and the tree stage to 04:37 (its fanout
+split added one clock buffer; its hold repair, on placement estimates, 1,522
+hold buffers for 1,908 endpoints in 99 s). The placed top passes the
+floorplan check above.
+
+Global route had no overflow (Metal2 50.0%, Metal3 50.6% of capacity). Its
+repairs then took the stage to 1 hour 42 minutes, against 18 minutes in
+runs/22. The setup repair on global-route parasitics took the worst setup
+from -0.355 to -0.128 ns in 40 passes. The hold repair started from 719
+endpoints and ran 720 passes in 5,713 s:
+
+::
+
+    [INFO RSZ-0046] Found 719 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% |  -0.333 | -20.898 | u_link/u_lane_fifo/g_entry[29].value[174]$_DFF_P_/D
+        390 |       0 |      40 |            0 |    +0.1% |  -0.144 |  -0.181 | u_link/u_rx_slice/skid_data[141]$_DFF_P_/D
+        720 |       0 |      35 |            0 |    +0.1% |  -0.144 |  -0.181 | u_link/u_rx_slice/skid_data[141]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+
+By pass 390 the total was down to -0.181 ns, and the last 330 passes put in
+and took out buffers without changing it, for 6 hold buffers net. The worst
+endpoint, a register of the receive slice in front of ``m_axis``, stayed at
+-0.144 ns. The stage's repair has no pass limit that the flow sets. Since the
+ECO round repairs hold again on the extracted wires, the next run can end the
+global-route hold repair early (a negative ``HOLD_SLACK_MARGIN`` for that
+stage alone, set in the top's global-route hook); it was not changed during
+this run, so that the run's later stages keep their inputs.
+
+``scripts/grt_slack.tcl`` on the globally routed top (both corners loaded):
+
+::
+
+    worst slack max 0.02
+    worst slack min -0.10
+    tns max 0.00
+
+The worst setup endpoint is ``u_link/u_rx_fifo/pop_data[128]`` (+0.02 ns) and
+the worst hold ``u_link/u_rx_slice/skid_data[111]`` (-0.10 ns). runs/22 read
+setup -0.46 ns and hold -0.09 ns at the same point.
