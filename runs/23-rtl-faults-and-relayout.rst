@@ -193,7 +193,7 @@ stage, right after the split of clock buffers over the fanout limit:
 The split's new nets had no parasitics, and the hold repair that follows
 refuses to start on that state. Commit 86b8535 estimates them first, and the
 second attempt built the lane from the tree stage to its views at 8 threads
-(02:52 to 03:57, the ECO round about 30 minutes of it).
+(02:52 to 03:49, the ECO round 24 minutes of it).
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +263,7 @@ The top
 -------
 
 The top's flow ran at 14 threads beside the lane's sign-off. Synthesis to
-detailed placement took 04:17 to 04:32, and the tree stage to 04:37 (its fanout
+detailed placement took 04:16 to 04:33, and the tree stage to 04:37 (its fanout
 split added one clock buffer; its hold repair, on placement estimates, 1,522
 hold buffers for 1,908 endpoints in 99 s). The placed top passes the
 floorplan check above.
