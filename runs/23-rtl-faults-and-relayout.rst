@@ -302,3 +302,34 @@ this run, so that the run's later stages keep their inputs.
 The worst setup endpoint is ``u_link/u_rx_fifo/pop_data[128]`` (+0.02 ns) and
 the worst hold ``u_link/u_rx_slice/skid_data[111]`` (-0.10 ns). runs/22 read
 setup -0.46 ns and hold -0.09 ns at the same point.
+
+The clock figures at global route (``scripts/clock_insertion.tcl`` on
+``5_1_grt.odb``, func mode, placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core mean (skew) (ns)
+     - lanes' clock pins
+     - link transmit mean
+     - link receive mean
+     - PHY receive setup / hold (ns)
+     - PHY transmit setup / hold (ns)
+   * - slow
+     - 5.212 (1.578)
+     - 1.921
+     - 2.442
+     - 3.216
+     - +1.617 / +3.716
+     - +2.329 / +1.797
+   * - fast
+     - 2.542 (0.810)
+     - 1.091
+     - 1.119
+     - 1.642
+     - +1.300 / +4.162
+     - +4.130 / +0.462
+
+The core's skew at the slow corner is 1.578 ns against 1.200 in runs/22 (4.214
+to 5.793 ns over 17,402 pins).

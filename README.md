@@ -36,7 +36,7 @@ a split of clock buffers over the fanout limit are in the flow and have not run 
 | top setup after the clock tree | met | +0.007 ns after the tree stage's repair (hold repair then left -1.338 ns at the receive capture registers for the delay cells of global route) | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | top global route | no overflow | no overflow on the final lane's views; the stage took 1 hour 42 minutes at 14 threads, 95 minutes of it a hold repair of 720 passes for 6 buffers | clean-checkout run on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | top timing after global route | met | setup +0.02 ns (`u_rx_fifo/pop_data[128]`), TNS 0, hold -0.10 ns (`u_rx_slice/skid_data[111]`, open) | `scripts/grt_slack.tcl` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
-| PHY receive window at global route | setup against 2.4 ns, hold against 0.6 ns | falling-edge capture: setup +1.278 ns (fast) and +1.576 ns (slow), hold +3.739 ns (slow) and +4.164 ns (fast) | `scripts/clock_insertion.tcl` ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
+| PHY receive window at global route | setup against 2.4 ns, hold against 0.6 ns | falling-edge capture: setup +1.300 ns (fast) and +1.617 ns (slow), hold +3.716 ns (slow) and +4.162 ns (fast) | `scripts/clock_insertion.tcl` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 27 groups pass; setup +0.164 ns, hold +0.041 ns; open electrical: 1 slew and 7 capacitance pins at the slow corner and `scan_out[0]` without a port buffer, listed in `signoff/pending` | clean-checkout `make signoff` on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/23](runs/23-rtl-faults-and-relayout.rst) |
 | lane static IR drop | 1% | VSS 0.109%, VDD 0.042% (sign-off ir, final layout) | [runs/23](runs/23-rtl-faults-and-relayout.rst) |
