@@ -333,3 +333,8 @@ The clock figures at global route (``scripts/clock_insertion.tcl`` on
 
 The core's skew at the slow corner is 1.578 ns against 1.200 in runs/22 (4.214
 to 5.793 ns over 17,402 pins).
+
+Detailed route took 43 minutes at 14 threads (06:20 to 07:03) and ended
+with no violation after twelve passes (123,976, 47,602, 43,336, 1,645, 85,
+then single figures). runs/22 took 53 minutes. The picture
+``runs/mirror_engine.route.png`` is this routed top, before its ECO round.

@@ -459,6 +459,16 @@ did not produce that figure.
      - 0 (sign-off drc)
      - 346,750
      - `23 <23-rtl-faults-and-relayout.rst>`_
+   * - the same run
+     - ``mirror_engine``
+     - detailed route
+     - +0.02 at global route (``u_rx_fifo/pop_data[128]``)
+     - 0 at global route
+     - -0.10 at global route
+     - 0
+     - 0 (router)
+     - -
+     - `23 <23-rtl-faults-and-relayout.rst>`_
 
 Function runs:
 
@@ -512,5 +522,5 @@ Function runs:
 Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
 detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (final lane of the clean-checkout run of runs/23, the lane's line of ``make route-pictures``),
-``mirror_engine.route.png`` (final top of the clean-checkout run of runs/19, ``make route-pictures``),
+``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the top of the clean-checkout run of runs/23 after detailed routing, before its ECO round, from ``5_route.odb`` with ``scripts/layout_picture.py``),
 ``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).
