@@ -8,15 +8,13 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 ![routed top](runs/mirror_engine.route.small.png)
 
 The design has its full RTL, testbench and protocol models. Neither level is signed off. The last
-clean-checkout `make signoff` (commit bb8607c, [runs/22](runs/22-clean-checkout-signoff-2.rst),
-on the RTL of the correction round of [runs/20](runs/20-rtl-round-and-top-trials.rst)) left the
-lane OPEN at sign-off (setup -0.515 ns, port skew, slew, capacitance and clock fanout; 25 groups
-pass) and routed the top with no violation, but the top's ECO round stopped in legalization, so
-the top had no sign-off run. The top's sign-off figures below are therefore still those of the
-first clean-checkout run (commit 186c0a0, [runs/19](runs/19-clean-checkout-signoff.rst), before
-the RTL round), in which the top FAILED, and the picture above is that run's top. Fixes of the
-ECO round found after the run (setup sizing on the routed wires, the top's own legalization) and
-a split of clock buffers over the fanout limit are in the flow and have not run in a full pass.
+clean-checkout `make signoff` (commit cafc8c2, [runs/23](runs/23-rtl-faults-and-relayout.rst)),
+on the RTL after the round of five faults at the ports, left the lane OPEN at sign-off in its
+electrical group alone (27 groups pass, setup +0.164 ns). It routed the top with no violation and
+was stopped in the top's ECO round, so the top had no sign-off run. The top's sign-off figures
+below are therefore still those of the first clean-checkout run (commit 186c0a0,
+[runs/19](runs/19-clean-checkout-signoff.rst), before both RTL rounds), in which the top FAILED.
+The picture above is the routed top of runs/23, before its ECO round.
 
 ## Targets and results
 
@@ -43,7 +41,7 @@ a split of clock buffers over the fanout limit are in the flow and have not run 
 | idle standard-cell power | at most 15% of full load | final lane 8.20% (PASS); the top not measured on a final layout since the RTL round's gates (runs/19: 46.76%) | `make power-lane` ([runs/23](runs/23-rtl-faults-and-relayout.rst)), `make power-top` ([runs/19](runs/19-clean-checkout-signoff.rst)) |
 | PHY analog straps | within the DC current limit | final top: 4.0 times the needed width on VDDA and VSSA, 3.84 at the PHY's VDD and VSS pieces | `make supply-current`, [runs/19](runs/19-clean-checkout-signoff.rst) |
 | scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, lane 2 chains of 856 and 855, every chain shifts | `make scan-shift`, [runs/19](runs/19-clean-checkout-signoff.rst) |
-| top routing and GDS | no violation | detailed route with no violation in 53 min on bb8607c, the ECO round then stopped (DPL-0036), so no final GDS; runs/19: 31 violations beside the PHY | [runs/22](runs/22-clean-checkout-signoff-2.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
+| top routing and GDS | no violation | detailed route with no violation in 43 min on cafc8c2, before its ECO round; runs/19: 31 violations beside the PHY | [runs/23](runs/23-rtl-faults-and-relayout.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
 | top sign-off | `SIGNOFF PASS` | complete run with `--record`: FAIL in crossings (a scan lockup latch behind a synchronizer's first stage, stitching fixed since), 17 groups pass; open: routing (31), drc (2), lvs (8 shorts), antenna (376 nets), ir (1.758%), parasitics (33 serial nets), slack (func setup -2.065 ns, hold -0.294 ns, shift hold -5.977 ns), clocks, electrical, size and levels | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | top DRC, LVS | clean | drc 2 M2.b markers at (3,570.7, 1,785.2) um in the routing window beside the PHY, lvs 8 shorts beside the PHY's receive data pins (open) | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | flat timing across the levels | met | func setup -2.057 ns, hold -0.295 ns slow and -0.152 ns fast, the north-west lane's outputs -0.719 ns, PHY receive hold -0.172 ns slow (met fast), PHY transmit met; shift hold -5.979 ns (open) | `make flat-timing`, [runs/19](runs/19-clean-checkout-signoff.rst) |
@@ -145,24 +143,30 @@ timing across the levels, and antenna ratios where a driver joins only through a
 
 ## Open
 
-- The lane is OPEN at sign-off ([runs/22](runs/22-clean-checkout-signoff-2.rst), recorded): setup
-  -0.515 ns through a chain of `sg13g2_buf_1` fanout buffers that the ECO round repaired on
-  placement estimates, port skew 0.532 ns against 0.5 at `coef_load`, 25 slew, 11 capacitance and
-  2 clock fanout pins, and `A_DIN[44]` slew at the typical and fast corners. Sizing on the routed
-  wires inside the ECO round (9 slew and 7 capacitance pins on the same lane) and the split of
-  clock buffers over the fanout limit are in the flow since, and no full run has taken them yet.
-- The lane's utilization is 56.9% against 52% within 3 at the frozen outline, since the RTL
+- The lane is OPEN at sign-off ([runs/23](runs/23-rtl-faults-and-relayout.rst), recorded) in the
+  electrical group alone: 1 slew and 7 capacitance pins at the slow corner (two flops'
+  outputs and a delay cell among them) and `scan_out[0]`, which meets its chain's last flop with
+  no port buffer. Setup, hold, port skew and clock fanout pass since the ECO round's sizing on the
+  routed wires and the split of clock buffers over the fanout limit.
+- The lane's utilization is 57.0% against 52% within 3 at the frozen outline, since the RTL
   round's gates, registered matrices and reset synchronizer added cells. For the same reason the
   placed lane reads 49.4% against 45.1% within 2.6. `make check-lane-placement` prints that
   miss as open while `signoff/pending` lists it, and fails on any other.
-- The top's sign-off and its own checks on the new RTL are in `signoff/pending` with the latest
-  figures of each; everything measured only on runs/19's final layouts stays open until a
-  clean-checkout run completes at the top.
-- The core's asynchronous view of the link resets in data logic, valid withdrawn on link resets,
-  3-bit event counts and the other items under known weaknesses in `doc/specification.rst`.
-- The top's ECO round, run again with its fixes on the top of runs/22, routes clean with hold met
-  but leaves setup at -3.651 ns, from repair buffers that legalization moves out of the lanes;
-  repair must be kept out of the lanes' outlines while it places buffers.
+- The strict antenna reading of the final lane finds 8 places at a ratio of 200.1 to 204.3,
+  which sign-off's antenna check passes.
+- The top is over its cell estimate (70,472 logic cells against 30,000, 1.5 times 20,000), since
+  the crossing FIFOs keep their entries in flops.
+- The top of runs/23 was routed with no violation, on the RTL after the round of five faults at
+  the ports. Its ECO round, sign-off and own checks have not run on it, so the top's sign-off
+  figures in the table are still those of runs/19. Its global route's hold repair took 95
+  minutes for 6 buffers, and the next run can end that repair early, since the ECO round repairs
+  hold on the extracted wires.
+- The top's ECO round now moves repair buffers out of the lanes and repairs again before
+  legalization (on the top of runs/22, legalization moved them afterwards and left setup at
+  -3.651 ns); no routed top has taken it yet.
+- Known weaknesses listed in `doc/specification.rst`, among them valid withdrawn on link resets,
+  3-bit event counts, a negative acknowledge of the first frame after power-on that waits for
+  the replay timer, and one probe seed of 30 that failed with short tx resets during traffic.
 - The strict antenna reading stays as the stand-in for a case sign-off's antenna check passes (a
   gate that reaches its driver only through a higher metal), a `tool:` row of `signoff/pending`.
 - `signoff/pending` lists every open item with its figure.
