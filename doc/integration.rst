@@ -10,11 +10,11 @@ in the interface specification (Mirror engine interface), and the sizes below
 are derived in the Mirror engine specification (Floorplan, Power).
 
 Each figure names the run record that measured it (Run records, at the end).
-The RTL round of runs/20 came after the first complete layout of both levels
-(runs/19). On the new RTL the lane has a complete layout with its sign-off run
-(runs/22), and the top has been taken through global route (runs/21 and
-runs/22) but has no complete layout yet, so the top's layout figures below are
-still those of runs/19.
+The RTL rounds of runs/20 and runs/23 came after the first complete layout of
+both levels (runs/19). On the RTL of runs/23 the lane has a complete layout
+with its sign-off run, and the top has been routed with no violation but has
+no ECO round or sign-off run yet, so the top's layout figures below are still
+those of runs/19.
 
 
 Outline
@@ -650,10 +650,8 @@ straight off the 4.35 ns.
        lane
    * - lane registers 0.4 to 1.4 ns ahead of those of the top
      - runs/16, flat timing of the final layout of run H
-   * - clock at the lane port registers 2.601 ns after the lane pin on
-       average and 3.132 ns at the latest (``coef_load``), a port skew of
-       0.532 ns against the 0.5 ns limit
-     - runs/22, recorded sign-off of the final lane
+   * - clock at the lane port registers within the 0.5 ns port skew limit
+     - runs/23, recorded sign-off of the final lane
 
 The spread between the clock pins of the four lanes has not been reported.
 
@@ -663,10 +661,10 @@ Power pins and IR share
 The ``VDD`` and ``VSS`` pins of the lane are its TopMetal1 straps, 4 um wide
 and 4 um apart at a 60 um pitch, running north to south over the whole lane.
 The TopMetal2 straps of the top cross them and join them with vias. A lane drew
-18.04 mW on the workload at the typical corner at sign-off (runs/22).
+18.0 mW on the workload at the typical corner at sign-off (runs/23).
 
 The lane share of the drop is 1% per rail (12 mV at 1.2 V). On the final lane
-layout the drop was 0.120% on ``VSS`` and 0.037% on ``VDD`` (runs/22). The drop at the lane pins inside the top has not been
+layout the drop was 0.109% on ``VSS`` and 0.042% on ``VDD`` (runs/23). The drop at the lane pins inside the top has not been
 measured, because the sign-off of the top reports only its worst point, which
 is at the PHY.
 
@@ -719,15 +717,17 @@ sections. It does not judge the figures, which is sign-off's part.
 What was not checked
 ====================
 
-* Neither level is signed off. The final lane of runs/22 is OPEN at
-  sign-off in setup (-0.515 ns), port skew and electrical. The top's last
-  complete run is runs/19, before the RTL round, and on the new RTL it has
-  been taken through global route (setup -0.46 ns, hold -0.09 ns in runs/22).
+* Neither level is signed off. The final lane of runs/23 is OPEN at
+  sign-off in its electrical group alone (1 slew and 7 capacitance pins and
+  a scan output without a port buffer). The top's last complete run is
+  runs/19, before both RTL rounds, and on the RTL of runs/23 it has been
+  routed with no violation (setup +0.02 ns and hold -0.10 ns at global
+  route).
 * ``make handoff`` has not been run, so no hand-off view, flat timing report or
   IR report from it exists yet.
 * On the RTL round's netlist no flat timing, scan shift or strap current
   check has run, and static IR, idle power and the strict antenna check have
-  been measured on the lane only (runs/22).
+  been measured on the lane only (runs/23).
 * On runs/19's final top, routing, DRC and LVS failed beside the PHY's receive
   pins, and the antenna, IR, parasitics, slack, clock and electrical groups
   were open. The shift mode failed hold.
@@ -762,3 +762,6 @@ Run records
        trials 5 to 7
    * - runs/22
      - The second clean-checkout sign-off run
+   * - runs/23
+     - Five RTL faults at the ports, the size limits, and the layout that
+       follows
