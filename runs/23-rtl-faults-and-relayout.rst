@@ -338,3 +338,24 @@ Detailed route took 43 minutes at 14 threads (06:20 to 07:03) and ended
 with no violation after twelve passes (123,976, 47,602, 43,336, 1,645, 85,
 then single figures). runs/22 took 53 minutes. The picture
 ``runs/mirror_engine.route.png`` is this routed top, before its ECO round.
+
+The top's ECO round started at 07:12 on the routed top. On the extracted
+wires its repair found 152 setup endpoints (worst -0.913 ns at
+``u_link/u_rx_fifo/pop_data[279]``) and 126 hold endpoints (worst -0.262 ns),
+and left setup at -0.369 ns and hold met within its 0.05 ns margin (122 hold
+buffers). The new step then moved the round's cells that had landed in a
+lane or a blockage out of it and repaired again where they stood:
+
+::
+
+    legalize: 61 cells moved out of blocks and blockages, farthest 450.3 um
+    [INFO RSZ-0094] Found 107 endpoints with setup violations.
+    ...  -0.732 ... u_link/u_rx_fifo/pop_data\[18\]$_DFF_P_/D
+    final ...  -0.194 ... clone_1_u_link/u_partner_port/u_out_gate/u_gate/GATE
+    [INFO RSZ-0033] No hold violations found.
+    legalize: 0 cells moved out of blocks and blockages, farthest 0.0 um
+
+So the moved cells cost 0.36 ns where they now stand, which the second repair
+took back to -0.194 ns on its estimates, and the legalization after it moved
+cells 52.9 um at most. On the top of runs/22, without the step, legalization
+moved 915 cells, one of them 970 um, after the repair.
