@@ -175,8 +175,8 @@ at the placed stage (``make check-floorplan``'s setting, outside CI) passes
 every rule: no cell within 25 um of the PHY or within 10 um of a lane, 60 um
 channels, every lane pin facing the spine, and 25,399 scan flops on chains.
 
-CI on commit bd76513 (``.ci/run`` on a clean clone, empty ``HOME``) passed in
-644 s.
+CI (``.ci/run`` on a clean clone, empty ``HOME``) passed in 644 s on commit
+bd76513 and in 738 s on d8fcd40, beside the top's ECO round.
 
 The lane
 --------
