@@ -359,3 +359,32 @@ So the moved cells cost 0.36 ns where they now stand, which the second repair
 took back to -0.194 ns on its estimates, and the legalization after it moved
 cells 52.9 um at most. On the top of runs/22, without the step, legalization
 moved 915 cells, one of them 970 um, after the repair.
+
+The round's detailed route of the whole top then started from 1,279 changed
+nets' worth of new wires. After five passes it held 527 violations (423
+shorts and 104 Metal2 spacing), and after eight 417:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 527.
+    [INFO DRT-0199]   Number of violations = 504.
+    [INFO DRT-0199]   Number of violations = 417.
+
+Of the fifth pass's violations 477 lie in one window, x 2,900 to 3,100 um and
+y 900 to 1,100 um, between the transmit logic of ``u_link_tx`` and the lane
+FIFO's entries (shorts such as ``u_link/u_lane_fifo/net55247`` against
+``u_link/net64225`` on Metal2), and 43 beside the PHY near (3,500, 1,700) um.
+The main detailed route had cleared the same top in twelve passes, so the
+crowding there is new with the round's cells, and its cause has not been
+traced. The passes took about seven minutes each, and the run was stopped
+at 07:58 in the round's ninth pass, before its limit of fifteen.
+
+Not run
+-------
+
+- The top's ECO round to its end, the top's final report and GDS from it,
+  the top's sign-off run and the top's own checks (scan shift, four-state
+  reset check, idle power, PHY strap current, flat timing, strict antenna
+  reading). The stages up to the detailed route have their stamps, so a
+  ``make signoff`` from the same build folder goes on at the ECO round.
+- ``make handoff``, ``signoff run --release`` and a release tag.
