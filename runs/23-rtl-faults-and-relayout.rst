@@ -360,8 +360,8 @@ took back to -0.194 ns on its estimates, and the legalization after it moved
 cells 52.9 um at most. On the top of runs/22, without the step, legalization
 moved 915 cells, one of them 970 um, after the repair.
 
-The round's detailed route of the whole top then started from 1,279 changed
-nets' worth of new wires. After five passes it held 527 violations (423
+The round changed 3,384 nets, and its detailed route of the whole top then
+started. After five passes it held 527 violations (423
 shorts and 104 Metal2 spacing), and after eight 417:
 
 ::

@@ -11,7 +11,8 @@ The design has its full RTL, testbench and protocol models. Neither level is sig
 clean-checkout `make signoff` (commit cafc8c2, [runs/23](runs/23-rtl-faults-and-relayout.rst)),
 on the RTL after the round of five faults at the ports, left the lane OPEN at sign-off in its
 electrical group alone (27 groups pass, setup +0.164 ns). It routed the top with no violation and
-was stopped in the top's ECO round, so the top had no sign-off run. The top's sign-off figures
+was stopped in the top's ECO round (417 routing violations after eight passes), so the top had
+no sign-off run. The top's sign-off figures
 below are therefore still those of the first clean-checkout run (commit 186c0a0,
 [runs/19](runs/19-clean-checkout-signoff.rst), before both RTL rounds), in which the top FAILED.
 The picture above is the routed top of runs/23, before its ECO round.
@@ -161,9 +162,11 @@ timing across the levels, and antenna ratios where a driver joins only through a
   figures in the table are still those of runs/19. Its global route's hold repair took 95
   minutes for 6 buffers, and the next run can end that repair early, since the ECO round repairs
   hold on the extracted wires.
-- The top's ECO round now moves repair buffers out of the lanes and repairs again before
-  legalization (on the top of runs/22, legalization moved them afterwards and left setup at
-  -3.651 ns); no routed top has taken it yet.
+- The top's ECO round now moves repair buffers out of the lanes and repairs again where they
+  stand (61 cells on the routed top of runs/23, setup -0.194 ns on estimates afterwards). Its
+  detailed route on that top stood at 417 violations after eight of its fifteen passes, in a
+  window between the transmit logic and the lane FIFO, when the run was stopped; the cause is
+  not traced.
 - Known weaknesses listed in `doc/specification.rst`, among them valid withdrawn on link resets,
   3-bit event counts, a negative acknowledge of the first frame after power-on that waits for
   the replay timer, and one probe seed of 30 that failed with short tx resets during traffic.
