@@ -376,8 +376,8 @@ FIFO's entries (shorts such as ``u_link/u_lane_fifo/net55247`` against
 ``u_link/net64225`` on Metal2), and 43 beside the PHY near (3,500, 1,700) um.
 The main detailed route had cleared the same top in twelve passes, so the
 crowding there is new with the round's cells, and its cause has not been
-traced. The passes took about seven minutes each, and the run was stopped
-at 07:58 in the round's ninth pass, before its limit of fifteen.
+traced. The passes took about seven minutes each, and the run was stopped in the
+round's ninth pass, before its limit of fifteen.
 
 Not run
 -------

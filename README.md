@@ -12,9 +12,9 @@ clean-checkout `make signoff` (commit cafc8c2, [runs/23](runs/23-rtl-faults-and-
 on the RTL after the round of five faults at the ports, left the lane OPEN at sign-off in its
 electrical group alone (27 groups pass, setup +0.164 ns). It routed the top with no violation and
 was stopped in the top's ECO round (417 routing violations after eight passes), so the top had
-no sign-off run. The top's sign-off figures
-below are therefore still those of the first clean-checkout run (commit 186c0a0,
-[runs/19](runs/19-clean-checkout-signoff.rst), before both RTL rounds), in which the top FAILED.
+no sign-off run. The top's sign-off figures below are therefore still those of the first
+clean-checkout run (commit 186c0a0, [runs/19](runs/19-clean-checkout-signoff.rst), before both RTL
+rounds), in which the top FAILED.
 The picture above is the routed top of runs/23, before its ECO round.
 
 ## Targets and results
