@@ -23,3 +23,41 @@ module reset_sync (
   assign rst_n_out = test_mode ? rst_n_in : stage2;
 
 endmodule
+
+// Assert and release at clock edges
+// The first stage takes the port's reset at once and holds it until the next edge, and the
+// flops behind it have no reset, so the output changes only at an edge of this clock. A
+// register kept across the reset can then load from logic behind this reset without its
+// inputs changing inside the setup window. DEPTH counts every stage and is at least 3, so
+// that a metastable second stage settles before it drives a reset pin.
+module reset_edge #(
+  parameter int DEPTH = 3
+) (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic             stage1;
+  logic [DEPTH:2]   stages;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stages[2] <= stage1;
+    for (int i = 3; i <= DEPTH; i++) begin
+      stages[i] <= stages[i-1];
+    end
+  end
+
+  // The port drives the reset directly in test mode so that scan controls it
+  assign rst_n_out = test_mode ? rst_n_in : stages[DEPTH];
+
+endmodule

@@ -358,7 +358,7 @@ module scheduler
     if (!rst_n) begin
       timer <= '0;
       timer_expired <= 1'b0;
-      goback_age <= '0;
+      goback_age <= '1;
       goback_last <= '0;
       goback <= 1'b0;
       goback_seq <= '0;
@@ -378,9 +378,9 @@ module scheduler
       goback_timer <= !nak_take && timer_fire;
       goback_seq <= nak_take ? nak_seq : ack_next;
 
+      // A resume takes no negative acknowledge, so it closes the repeat window
       if (resume_valid) begin
-        goback_last <= resume_seq;
-        goback_age <= '0;
+        goback_age <= '1;
       end else if (goback) begin
         goback_last <= goback_seq;
         goback_age <= '0;
