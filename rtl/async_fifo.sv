@@ -9,7 +9,9 @@
 // capacity stays DEPTH.
 module async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_BITS = 4
+  parameter int DEPTH_BITS = 4,
+  parameter bit WR_AT_EDGE = 1'b0,
+  parameter bit RD_AT_EDGE = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
@@ -51,7 +53,9 @@ module async_fifo #(
   logic wr_side_rst_n;
   logic rd_side_rst_n;
 
-  reset_cross u_wr_reset (
+  reset_cross #(
+    .OWN_AT_EDGE (WR_AT_EDGE)
+  ) u_wr_reset (
     .clk       (wr_clk),
     .rst_n_in  (wr_rst_n),
     .far_rst_n (rd_rst_n),
@@ -59,7 +63,9 @@ module async_fifo #(
     .rst_n_out (wr_side_rst_n)
   );
 
-  reset_cross u_rd_reset (
+  reset_cross #(
+    .OWN_AT_EDGE (RD_AT_EDGE)
+  ) u_rd_reset (
     .clk       (rd_clk),
     .rst_n_in  (rd_rst_n),
     .far_rst_n (wr_rst_n),

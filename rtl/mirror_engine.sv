@@ -126,34 +126,6 @@ module mirror_engine
     .rst_n_out (core_aligned_reset_n)
   );
 
-  // Link resets
-  // The link keeps its commit and restart epoch across a reset of the core or tx domain
-  // alone, and those registers load from logic that the same reset clears. That logic
-  // therefore takes the reset at an edge of its own clock, so that the registers' inputs
-  // never change inside their setup window as the reset asserts. The core side releases
-  // with the core logic, at the fourth core edge after the port rises, and the tx side at
-  // the third tx edge.
-  logic core_link_reset_n;
-  logic tx_link_reset_n;
-
-  reset_edge #(
-    .DEPTH (4)
-  ) u_core_link_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_link_reset_n)
-  );
-
-  reset_edge #(
-    .DEPTH (3)
-  ) u_tx_link_reset (
-    .clk       (tx_clk),
-    .rst_n_in  (tx_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (tx_link_reset_n)
-  );
-
   // Link domain resets as seen in the core domain
   // They follow the link domains' own resets through core flops, so s_axis and cpl_
   // close at a core edge and stay closed until the other domain is out of reset. Each
@@ -571,9 +543,9 @@ module mirror_engine
   // Link
   mirror_link u_link (
     .core_clk          (core_clk),
-    .core_rst_n        (core_link_reset_n),
+    .core_rst_n        (core_aligned_reset_n),
     .tx_clk            (tx_clk),
-    .tx_rst_n          (tx_link_reset_n),
+    .tx_rst_n          (tx_reset_n),
     .rx_clk            (rx_clk),
     .rx_rst_n          (rx_reset_n),
     .test_mode         (test_mode),

@@ -134,6 +134,29 @@ module mirror_link
 
   assign commit_tx_rst_n = test_mode ? tx_rst_n : tx_commit_keep;
 
+  // Link logic resets
+  // The commit registers and the restart epoch load from the link's core and tx logic,
+  // which a reset of that domain alone clears. That logic, and the core and tx sides of
+  // the crossings, therefore take their domain's reset at an edge of its clock, so that
+  // the kept registers' inputs never change inside their setup window as it asserts.
+  // The crossings' far sides still take the domain's reset as it comes.
+  logic core_edge_rst_n;
+  logic tx_edge_rst_n;
+
+  reset_edge u_core_edge_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_edge_rst_n)
+  );
+
+  reset_edge u_tx_edge_reset (
+    .clk       (tx_clk),
+    .rst_n_in  (tx_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (tx_edge_rst_n)
+  );
+
   // Core to tx: descriptors
   logic                 desc_full;
   logic                 desc_wr_active;
@@ -152,7 +175,9 @@ module mirror_link
 
   async_fifo #(
     .WIDTH      (DESC_BITS),
-    .DEPTH_BITS (2)
+    .DEPTH_BITS (2),
+    .WR_AT_EDGE (1'b1),
+    .RD_AT_EDGE (1'b1)
   ) u_desc_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
@@ -187,7 +212,9 @@ module mirror_link
 
   async_fifo #(
     .WIDTH      (BEAT_BITS),
-    .DEPTH_BITS (4)
+    .DEPTH_BITS (4),
+    .WR_AT_EDGE (1'b1),
+    .RD_AT_EDGE (1'b1)
   ) u_data_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
@@ -226,7 +253,9 @@ module mirror_link
 
   async_fifo #(
     .WIDTH      (BEAT_BITS),
-    .DEPTH_BITS (LANE_FIFO_BITS)
+    .DEPTH_BITS (LANE_FIFO_BITS),
+    .WR_AT_EDGE (1'b1),
+    .RD_AT_EDGE (1'b1)
   ) u_lane_fifo (
     .wr_clk    (core_clk),
     .wr_rst_n  (core_rst_n),
@@ -262,7 +291,9 @@ module mirror_link
   logic [3:0]          tx_core_epoch;
 
   value_cross #(
-    .WIDTH (22)
+    .WIDTH       (22),
+    .SRC_AT_EDGE (1'b1),
+    .DST_AT_EDGE (1'b1)
   ) u_core_to_tx (
     .src_clk    (core_clk),
     .src_rst_n  (core_rst_n),
@@ -291,7 +322,9 @@ module mirror_link
   logic [2:0]          core_restart_count;
 
   value_cross #(
-    .WIDTH (17)
+    .WIDTH       (17),
+    .SRC_AT_EDGE (1'b1),
+    .DST_AT_EDGE (1'b1)
   ) u_tx_to_core (
     .src_clk    (tx_clk),
     .src_rst_n  (tx_rst_n),
@@ -315,7 +348,8 @@ module mirror_link
   logic [3:0]          rx_link_epoch;
 
   value_cross #(
-    .WIDTH (13)
+    .WIDTH       (13),
+    .SRC_AT_EDGE (1'b1)
   ) u_tx_to_rx (
     .src_clk    (tx_clk),
     .src_rst_n  (tx_rst_n),
@@ -360,7 +394,8 @@ module mirror_link
   logic                tx_resync_up;
 
   value_cross #(
-    .WIDTH (46)
+    .WIDTH       (46),
+    .DST_AT_EDGE (1'b1)
   ) u_rx_to_tx (
     .src_clk    (rx_clk),
     .src_rst_n  (rx_rst_n),
@@ -393,7 +428,7 @@ module mirror_link
 
   link_tx u_link_tx (
     .tx_clk            (tx_clk),
-    .rst_n             (tx_rst_n),
+    .rst_n             (tx_edge_rst_n),
     .commit_rst_n      (commit_tx_rst_n),
     .scan_en           (scan_en),
     .desc_empty        (desc_empty),
@@ -450,7 +485,8 @@ module mirror_link
 
   value_cross #(
     .WIDTH       (5),
-    .RESET_VALUE (5'd10)
+    .RESET_VALUE (5'd10),
+    .SRC_AT_EDGE (1'b1)
   ) u_core_to_rx (
     .src_clk    (core_clk),
     .src_rst_n  (core_rst_n),
@@ -543,7 +579,8 @@ module mirror_link
 
   async_fifo #(
     .WIDTH      (RX_ENTRY_BITS),
-    .DEPTH_BITS (4)
+    .DEPTH_BITS (4),
+    .RD_AT_EDGE (1'b1)
   ) u_rx_fifo (
     .wr_clk    (rx_clk),
     .wr_rst_n  (rx_rst_n),
@@ -576,7 +613,8 @@ module mirror_link
   logic [2:0]          core_nak_received_count;
 
   value_cross #(
-    .WIDTH (50)
+    .WIDTH       (50),
+    .DST_AT_EDGE (1'b1)
   ) u_rx_to_core (
     .src_clk    (rx_clk),
     .src_rst_n  (rx_rst_n),
@@ -610,7 +648,7 @@ module mirror_link
     .WIDTH (RX_ENTRY_BITS)
   ) u_rx_slice (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_edge_rst_n),
     .scan_en    (scan_en),
     .active     (rx_fifo_rd_active),
     .in_valid   (~rx_fifo_empty),
@@ -625,7 +663,7 @@ module mirror_link
   // m_axis stage
   partner_port u_partner_port (
     .core_clk      (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_edge_rst_n),
     .commit_rst_n  (commit_core_rst_n),
     .scan_en       (scan_en),
     .epoch         (core_epoch),
@@ -652,8 +690,8 @@ module mirror_link
   logic       up_seen;
   logic [3:0] epoch_seen;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_edge_rst_n) begin
+    if (!core_edge_rst_n) begin
       up_seen <= 1'b0;
       epoch_seen <= '0;
     end else if (tx_to_core_update) begin
@@ -693,8 +731,8 @@ module mirror_link
   assign nak_received = rx_counting & (nak_received_seen != core_nak_received_count);
   assign restart = tx_counting & (restart_seen != core_restart_count);
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_edge_rst_n) begin
+    if (!core_edge_rst_n) begin
       rx_counts_taken <= 1'b0;
       tx_counts_taken <= 1'b0;
       crc_error_seen <= '0;

@@ -28,8 +28,11 @@ module sync_bit #(
 endmodule
 
 // Reset of one side of a crossing, by its own domain at once and by the far domain at a
-// clock edge
-module reset_cross (
+// clock edge. With OWN_AT_EDGE set, the own domain's reset also reaches the side only at
+// an edge, for a side whose outputs load registers that are kept across that reset.
+module reset_cross #(
+  parameter bit OWN_AT_EDGE = 1'b0
+) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic far_rst_n,
@@ -37,6 +40,7 @@ module reset_cross (
   output logic rst_n_out
 );
 
+  logic stage1_clear_n;
   logic stage1;
   logic stage2;
   logic stage3;
@@ -44,21 +48,30 @@ module reset_cross (
   // Only stage1 sees the far reset, and it holds a reset of any length until the next
   // edge of this clock. The output therefore asserts and releases at an edge, so every
   // flop behind it sees the far reset in the same cycle.
-  always_ff @(posedge clk or negedge far_rst_n) begin
-    if (!far_rst_n) begin
+  assign stage1_clear_n = OWN_AT_EDGE ? (far_rst_n & rst_n_in) : far_rst_n;
+
+  always_ff @(posedge clk or negedge stage1_clear_n) begin
+    if (!stage1_clear_n) begin
       stage1 <= 1'b0;
     end else begin
       stage1 <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage2 <= 1'b0;
-      stage3 <= 1'b0;
-    end else begin
+  if (OWN_AT_EDGE) begin : g_own_at_edge
+    always_ff @(posedge clk) begin
       stage2 <= stage1;
       stage3 <= stage2;
+    end
+  end else begin : g_own_at_once
+    always_ff @(posedge clk or negedge rst_n_in) begin
+      if (!rst_n_in) begin
+        stage2 <= 1'b0;
+        stage3 <= 1'b0;
+      end else begin
+        stage2 <= stage1;
+        stage3 <= stage2;
+      end
     end
   end
 

@@ -6,7 +6,9 @@
 // own clock, like the crossing FIFOs.
 module value_cross #(
   parameter int WIDTH = 8,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter bit SRC_AT_EDGE = 1'b0,
+  parameter bit DST_AT_EDGE = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst_n,
@@ -27,7 +29,9 @@ module value_cross #(
   logic src_side_rst_n;
   logic dst_side_rst_n;
 
-  reset_cross u_src_reset (
+  reset_cross #(
+    .OWN_AT_EDGE (SRC_AT_EDGE)
+  ) u_src_reset (
     .clk       (src_clk),
     .rst_n_in  (src_rst_n),
     .far_rst_n (dst_rst_n),
@@ -35,7 +39,9 @@ module value_cross #(
     .rst_n_out (src_side_rst_n)
   );
 
-  reset_cross u_dst_reset (
+  reset_cross #(
+    .OWN_AT_EDGE (DST_AT_EDGE)
+  ) u_dst_reset (
     .clk       (dst_clk),
     .rst_n_in  (dst_rst_n),
     .far_rst_n (src_rst_n),
