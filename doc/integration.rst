@@ -321,7 +321,9 @@ Resets
 
 Each domain has an asynchronous, active-low reset port. The reset is asserted
 at once and released through a two-flop synchronizer in the clock of that
-domain.
+domain. The link's core side and the tx domain take it at clock edges, the
+second or third after the port falls, because they load registers that are kept
+across a reset of their domain alone.
 
 .. list-table:: Reset release by domain
    :header-rows: 1
@@ -335,11 +337,13 @@ domain.
      - ``core_rst_n``
      - at the fourth ``core_clk`` edge after the port rises, in the top's
        core logic (``u_core_reset_aligned``) and in the lanes (``u_reset``)
-       together
+       together, and at the seventh in the link's core side
+       (``u_link/u_core_edge_reset``)
      - ``core_clk``
    * - tx
      - ``tx_rst_n``
-     - at the second ``tx_clk`` edge (``u_tx_reset``)
+     - at the fifth ``tx_clk`` edge (``u_tx_reset``, then
+       ``u_link/u_tx_edge_reset``)
      - the PHY's ``tx_clk``
    * - rx
      - ``rx_rst_n``

@@ -574,8 +574,9 @@ and bytes 12 to 15 of 18 0B 52 0D. A RESYNC with ``heard`` set, credit 32,
 has bytes 0 to 11 of F7 00 00 04 20 06 07 02 01 03 00 00 and bytes 12 to 15
 of 80 E6 60 A0.
 
-While a side's tx domain is in reset, its PHY data is all zero, a payload beat
-with no K code, until the first beat formed after the reset. The partner drops
+From the second or third ``tx_clk`` edge after ``tx_rst_n`` falls until the
+first beat formed after the reset, a side's PHY data is all zero, a payload beat
+with no K code. The partner drops
 it outside a frame, and a frame it has open fails its count or CRC. The
 protocol rules are in the Mirror engine specification (Link protocol).
 
@@ -584,8 +585,14 @@ Resets
 ======
 
 Each reset port is asserted asynchronously and released inside the block after
-it rises, ``tx_rst_n`` and ``rx_rst_n`` at the second edge of their clocks and
-``core_rst_n`` at the fourth core edge. The core sees the tx and rx domains'
+it rises, ``rx_rst_n`` at the second ``rx_clk`` edge and ``core_rst_n`` at the
+fourth core edge. The link's core side, ``m_axis`` included, and the whole tx
+domain take their reset at clock edges instead, because they load the registers
+that keep the commit number and the restart epoch across a reset. The link's
+core side enters reset at the second or third core edge after ``core_rst_n``
+falls and leaves it at the seventh after it rises. The tx domain enters reset
+at the second or third ``tx_clk`` edge after ``tx_rst_n`` falls and leaves it at
+the fifth after it rises. The core sees the tx and rx domains'
 resets through three more flops each, which assert at the second or third
 ``core_clk`` edge after the port falls and release at the third to fifth
 after it rises. The link comes up again after a RESYNC exchange with the
@@ -602,7 +609,7 @@ partner, which the host ports do not wait for.
      - ``reg_ack``
    * - core
      - low
-     - low, then a closing beat first
+     - low from the second or third edge, then a closing beat first
      - low, tags in flight lost
      - low, then normal
    * - tx
@@ -761,9 +768,10 @@ so.
      - The commit is kept (it is held in the core) and is announced in the
        restart.
    * - Commit in the last cycle before a core reset
-     - The commit is kept. If the core reset is asserted before the edge that
-       would accept the ``tlast`` beat, the beat is not accepted, the frame is
-       not committed, and it is delivered again after the closing beat.
+     - The commit is kept. The port takes the core reset at the second or third
+       core edge after ``core_rst_n`` falls, and a ``tlast`` beat accepted up to
+       that edge commits its frame. A frame whose ``tlast`` beat was not
+       accepted is delivered again after the closing beat.
    * - RESYNC received while a frame is open
      - The frame is closed with ``tlast`` and the error flag and negatively
        acknowledged. The link restarts unless the RESYNC has the ``up`` flag

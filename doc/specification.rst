@@ -651,8 +651,8 @@ that domain's counts again from 0, so the core counts from 0 too and takes the
 events of the domain's own restart, such as the one restart that a tx reset
 begins. No event is counted while the crossing is in reset.
 
-During a tx reset the output register at the PHY holds all zeros, a payload
-beat with no K code, so nothing stale with a good control CRC reaches the
+While ``link_tx`` is in reset the output register at the PHY holds all zeros, a
+payload beat with no K code, so nothing stale with a good control CRC reaches the
 partner (interface specification, Link beats).
 
 After a core reset the scheduler holds no frames and starts new ones at the
@@ -1243,12 +1243,20 @@ period and hold uncertainty is 50 ps. Every crossing goes through a wrapper
 pair, with ``set_false_path -hold``.
 
 Each domain has its own reset port. A reset is asserted asynchronously and
-released through a two-flop synchronizer in its own domain. Every crossing FIFO
+released through a two-flop synchronizer in its own domain. The link's core
+side and the tx domain take it once more through ``reset_edge`` in the link
+(``u_core_edge_reset``, ``u_tx_edge_reset``), whose first flop takes the reset
+at once and whose two flops behind it have no reset. Their logic therefore
+enters reset at the second or third edge of its clock and leaves it at the third
+edge after the domain's reset does. The commit registers and the epoch are kept
+across a reset of their domain alone and load from that logic, so its reset must
+never change their inputs between edges. Every crossing FIFO
 and value crossing is reset on both sides while either of its domains is in
 reset, because a FIFO with one pointer reset and the other not would deliver
 stale or repeated entries (Design review of the architecture plan, R6). Each
-side takes its own domain's reset at once and the other domain's through a
-``reset_cross`` of three flops in its own clock. The first flop holds a reset
+side takes its own domain's reset as the domain's logic does (at an edge on the
+link's core and tx sides, at once on the rx side) and the other domain's as it
+arrives, through a ``reset_cross`` of three flops in its own clock. The first flop holds a reset
 of any length until the next edge, so the side enters reset at the second or
 third edge of its clock after the other domain does, and leaves it at the
 third or fourth edge after the other domain's release. Another domain's reset
