@@ -71,7 +71,7 @@
       "+test=tx_reset,no_round,tx_reset_round",
       "+test=rx_reset,partner_power_on,counts_link_reset,restarts_each_reset",
       "+test=bad_start",
-      "+test=bad_nak,timer_off,short_replay_timeout",
+      "+test=bad_nak,timer_off,short_replay_timeout,first_frame_nak",
       "+test=delta_nak",
       "+test=partner_stream,idle_wake",
       "+test=tready_bursts",

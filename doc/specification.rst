@@ -843,10 +843,10 @@ behind a PHY model. The partner runs the same link protocol, checks every beat
 the engine sends and injects line faults by rule. The bench also resets the
 partner's own core, tx and rx domains, and the partner then follows the
 restart rules above. A reference model computes the expected data and delta
-frames. ``make sim`` runs twenty-five runs, selected with ``+test=NAME``. A run
+frames. ``make sim`` runs twenty-six runs, selected with ``+test=NAME``. A run
 may name several, separated by commas, which then follow one another after one
 bring-up, each from the registers' reset values. Sign-off takes at most twelve
-runs, so its bench runs the last thirteen behind others, for example
+runs, so its bench runs the last fourteen behind others, for example
 ``+test=tx_reset,no_round,tx_reset_round`` (``designs/mirror_engine.json``).
 
 .. list-table:: Test plan
@@ -1029,6 +1029,15 @@ runs, so its bench runs the last thirteen behind others, for example
        each carries a new round, and the engine comes up only on a RESYNC of
        the new handshake.
      - M1
+   * - ``first_frame_nak``
+     - With ``REPLAY_TIMEOUT`` at 4,000, the first data frame after power-on
+       fails its CRC on its first payload beat, and so does the first after a
+       core reset of three cycles. Each is sent again once, within 600 cycles,
+       ``REPLAYS`` and ``NAKS_RECEIVED`` rise by 1 and ``TIMEOUTS`` does not.
+       The stripe is committed within 2,000 cycles of the frame's first START.
+       Behind another run a tx reset of three cycles takes the place of the
+       power-on.
+     - none
 
 Every run also checks that:
 
@@ -1191,8 +1200,12 @@ checks, and are not fixed yet.
 * A negative acknowledge of the very first frame after power-on was not acted
   on in a bench probe. The frame went out again only when the replay timer
   expired, 1,024 cycles later, so ``REPLAYS`` read 2 and ``TIMEOUTS`` 1. A bad
-  second frame is resent at once. The cause has not been traced, and no run
-  covers it (``counts_link_reset`` corrupts the second frame).
+  second frame is resent at once. At every link restart the scheduler opens
+  the repeat window for the frame it resumes at, so the first negative
+  acknowledge of that frame within ``REPLAY_TIMEOUT`` cycles is taken as a
+  repeat. The interface's table of where requests meet gives this outcome for
+  a restart. ``first_frame_nak`` covers the case after power-on and after a
+  core reset, and it fails on the present RTL.
 * The epoch steps at the release of a tx reset, enabled by the tx domain's own
   synchronized reset, which asserts asynchronously while the epoch keeps its
   value. A tx reset asserted close to a ``tx_clk`` edge in the middle of a

@@ -2069,6 +2069,95 @@ module mirror_engine_tb;
     end
   endtask
 
+  // The first data frame after a link restart fails its CRC, and the negative acknowledge must
+  // go back at once. Any resend by the timer or after the repeat window comes at least
+  // REPLAY_TIMEOUT cycles after the first send, so a full stripe, at most 900 cycles in steady
+  // state and sent once more from its first frame, must complete within half of it.
+  localparam int FIRST_NAK_TIMEOUT = 4000;
+  localparam int FIRST_NAK_STRIPE_CYCLES = FIRST_NAK_TIMEOUT / 2;
+
+  // A negative acknowledge arrives no later than an acknowledge would, about 160 cycles after
+  // the START, so a resend later than 600 cycles did not come from it
+  localparam int FIRST_NAK_RESEND_CYCLES = 600;
+
+  task automatic first_frame_nak_once(string restart);
+    logic [31:0] replays;
+    logic [31:0] timeouts;
+    logic [31:0] naks;
+    int stripe;
+    int waited;
+    real resend;
+    real complete;
+    reg_write_value(REG_REPLAY_TIMEOUT, FIRST_NAK_TIMEOUT);
+    reg_read(REG_REPLAYS, replays);
+    reg_read(REG_TIMEOUTS, timeouts);
+    reg_read(REG_NAKS_RECEIVED, naks);
+
+    // Payload fault on the first frame
+    faults_expected = 1'b1;
+    stripe = stripe_size.size();
+    clean_from_stripe = stripe;
+    partner.target_starts.delete();
+    partner.in_target_key = segment_command.size() * DATA_FRAMES;
+    partner.in_target_mode = 0;
+    partner.in_corrupt_payload_at = '{partner.engine_starts + 1};
+    queue_stripe(SOURCES, 1'b1);
+
+    waited = 0;
+    while (cpl_stripe <= stripe && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_quiet(20000);
+
+    // Go-back counts and timing
+    reg_exactly(REG_REPLAYS, int'(replays) + 1, $sformatf("REPLAYS after %s", restart));
+    reg_exactly(REG_TIMEOUTS, int'(timeouts), $sformatf("TIMEOUTS after %s", restart));
+    reg_exactly(REG_NAKS_RECEIVED, int'(naks) + 1, $sformatf("NAKS_RECEIVED after %s", restart));
+    if (partner.in_corrupt_payload_at.size() != 0) fail($sformatf("no payload fault after %s", restart));
+    if (partner.target_starts.size() != 2) begin
+      fail($sformatf("first frame after %s sent %0d times, expected 2", restart, partner.target_starts.size()));
+    end else begin
+      resend = (partner.target_starts[1] - partner.target_starts[0]) / period_ns;
+      $display("first frame after %s sent again %0.1f cycles after its first START", restart, resend);
+      if (resend > real'(FIRST_NAK_RESEND_CYCLES)) begin
+        fail($sformatf("first frame after %s sent again %0.1f cycles after its first START, expected at most %0d",
+                       restart, resend, FIRST_NAK_RESEND_CYCLES));
+      end
+    end
+    if (partner.target_starts.size() > 0 && stripe_done_time[stripe] > 0) begin
+      complete = (real'(stripe_done_time[stripe]) - partner.target_starts[0]) / period_ns;
+      $display("FIGURE first_nak_cycles %0d", int'(complete + 0.5));
+      if (complete > real'(FIRST_NAK_STRIPE_CYCLES)) begin
+        fail($sformatf("stripe after %s committed %0.1f cycles after its first frame, expected at most %0d",
+                       restart, complete, FIRST_NAK_STRIPE_CYCLES));
+      end
+    end else begin
+      fail($sformatf("no commit time for the stripe after %s", restart));
+    end
+    partner.in_target_key = -1;
+    clean_from_stripe = -1;
+  endtask
+
+  // After power-on, then after a core reset of three cycles. Behind another scenario the
+  // power-on restart is long past, so a tx reset of three cycles stands in for it.
+  task automatic test_first_frame_nak();
+    if (partner.engine_starts == 0) begin
+      first_frame_nak_once("power-on");
+    end else begin
+      reset_pulse("tx", 3);
+      clear_line_faults_when_up();
+      wait_engine_up(3000);
+      first_frame_nak_once("a tx reset");
+    end
+
+    reset_pulse("core", 3);
+    wait (!first_cycle_read);
+    clear_line_faults_when_up();
+    wait_engine_up(3000);
+    first_frame_nak_once("a core reset");
+  endtask
+
   // Scenarios of a run, separated by commas, run one after another on one bring-up
   string scenarios[$];
 
@@ -2139,6 +2228,7 @@ module mirror_engine_tb;
       "restarts_each_reset": test_restarts_each_reset();
       "short_replay_timeout": test_short_replay_timeout();
       "tx_reset_round": test_tx_reset_round();
+      "first_frame_nak": test_first_frame_nak();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
