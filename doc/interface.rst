@@ -462,7 +462,9 @@ decoded (cycle 1).
      - counter
      - 0
      - link restarts begun while the core was out of reset. A tx reset counts
-       one whether or not the link is up. An rx reset or a cleared
+       one whether or not the link is up, unless it begins within 11 core
+       cycles after ``core_rst_n`` rises, when it may join the restart of the
+       core reset and not count. An rx reset or a cleared
        ``link_enable`` counts one only while the link is up, because while it
        is down such a cause only starts a new round.
    * - 0x040
@@ -744,10 +746,11 @@ so.
 
    * - case
      - outcome
-   * - Negative acknowledge of *n* while a replay from *n* runs, or after a
-       restart that resumed at *n*
+   * - Negative acknowledge of *n* while a replay from *n* runs
      - Ignored until ``REPLAY_TIMEOUT`` cycles (1,024 while it is 0) after that
-       replay or restart.
+       replay started.
+   * - Negative acknowledge of *n* after a restart that resumed at *n*
+     - A go-back to *n*, counted in ``NAKS_RECEIVED`` and ``REPLAYS``.
    * - Negative acknowledge of a later frame *m* while a replay from *n* runs
      - A new go-back to *m*, counted in ``NAKS_RECEIVED`` and ``REPLAYS``.
    * - Negative acknowledge and timer expiry in the same cycle

@@ -1197,19 +1197,6 @@ checks, and are not fixed yet.
   the same cycle return the old word to the read, and a read within two cycles
   of a pass overwrites the pass's Q or R. Only the scheduler's reservations
   keep these apart, and the lane's assertion on them is removed by synthesis.
-* A negative acknowledge of the very first frame after power-on was not acted
-  on in a bench probe. The frame went out again only when the replay timer
-  expired, 1,024 cycles later, so ``REPLAYS`` read 2 and ``TIMEOUTS`` 1. A bad
-  second frame is resent at once. At every link restart the scheduler opens
-  the repeat window for the frame it resumes at, so the first negative
-  acknowledge of that frame within ``REPLAY_TIMEOUT`` cycles is taken as a
-  repeat. The interface's table of where requests meet gives this outcome for
-  a restart. ``first_frame_nak`` covers the case after power-on and after a
-  core reset, and it fails on the present RTL.
-* The epoch steps at the release of a tx reset, enabled by the tx domain's own
-  synchronized reset, which asserts asynchronously while the epoch keeps its
-  value. A tx reset asserted close to a ``tx_clk`` edge in the middle of a
-  restart can leave the epoch metastable.
 * A probe of short tx resets at random phases during traffic failed in 1 of 30
   seeds, where the partner model reported a payload beat with no token stored
   (2 of 30 before the reset crossings were rebuilt, and seed 22 both times).
