@@ -14,3 +14,14 @@ override export GDS_ALLOW_EMPTY = mirror_link_phy|RM_IHPSG13_\dP_BITKIT_16x2_(CO
 
 # The ECO round legalizes as the top's stages do (flow/mirror_engine/legalize.tcl)
 export ECO_LEGALIZE_TCL = $(PROJECT_ROOT)/flow/mirror_engine/legalize.tcl
+
+# The ECO round routes the whole top again from a fresh global route (flow/eco.tcl)
+# On runs/23's routed top, the incremental global route kept every unchanged net's guides,
+# and detailed routing then stood at 357 violations after nine of fifteen passes, nearly
+# all Metal2 shorts at the south-east lane's inner north-east corner among the lane FIFO's
+# gated clocks and the round's new buffers. The route stage's own global route of that
+# corner had routed with none. Its congestion setting is repeated here, since the stage
+# adds it in its hook (flow/mirror_engine/pre_global_route.tcl), and the layer adjustments
+# are kept in the database.
+export ECO_REROUTE = full
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
