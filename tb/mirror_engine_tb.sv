@@ -139,6 +139,17 @@ module mirror_engine_tb;
   always @(negedge rx_rst_n) begin
     rx_withdraw_cycle = cycle + 4;
   end
+
+  // m_axis takes a core reset at the second or third core edge after it falls, even when
+  // the reset is shorter. A beat taken up to that edge is delivered, and the closing beat is
+  // owed from the cycle after it.
+  longint core_withdraw_cycle = -1;
+  bit core_close_due = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    core_withdraw_cycle = cycle + 3;
+  end
+
   longint reset_released_cycle = -1;
 
   // Host ingest
@@ -322,7 +333,7 @@ module mirror_engine_tb;
     if (tready_force_low) begin
       m_axis_tready = 1'b0;
     end
-    if (checking && m_prev_stall && core_rst_n && rx_rst_n && cycle > rx_withdraw_cycle) begin
+    if (checking && m_prev_stall && core_rst_n && rx_rst_n && cycle > rx_withdraw_cycle && cycle > core_withdraw_cycle) begin
       if (!m_axis_tvalid || m_axis_tdata != m_prev_data || m_axis_tuser != m_prev_user || m_axis_tlast != m_prev_last) begin
         fail("m_axis beat changed or withdrawn while stalled");
       end
@@ -331,8 +342,20 @@ module mirror_engine_tb;
     m_prev_data = m_axis_tdata;
     m_prev_user = m_axis_tuser;
     m_prev_last = m_axis_tlast;
+
+    // Core reset reaches m_axis
+    if (core_close_due && cycle >= core_withdraw_cycle) begin
+      core_close_due = 1'b0;
+      expect_core_close = 1'b1;
+      packet_open = 1'b0;
+    end
+    if (checking && expect_core_close && !core_reset_check && m_axis_tvalid && !closing_beat()) begin
+      fail($sformatf("m_axis beat other than the closing beat offered after a core reset (tlast %0d tuser %h)",
+                     m_axis_tlast, m_axis_tuser));
+    end
+
     if (checking && m_axis_tvalid && m_axis_tready) begin
-      if (core_reset_check || (rx_reset_check && cycle > reset_asserted_cycle + 4)) begin
+      if ((core_reset_check && cycle >= core_withdraw_cycle) || (rx_reset_check && cycle > reset_asserted_cycle + 4)) begin
         fail("m_axis beat during a reset");
       end
       if (expect_core_close) begin
@@ -540,7 +563,7 @@ module mirror_engine_tb;
   // Ports stay not ready during resets
   always @(negedge core_clk) begin
     if (checking && core_reset_check && cycle > reset_asserted_cycle + 1) begin
-      if (s_axis_tready || cpl_valid || m_axis_tvalid || reg_ack) begin
+      if (s_axis_tready || cpl_valid || (m_axis_tvalid && cycle >= core_withdraw_cycle) || reg_ack) begin
         fail($sformatf("port ready during a core reset (s_axis_tready %0d cpl_valid %0d m_axis_tvalid %0d reg_ack %0d)",
                        s_axis_tready, cpl_valid, m_axis_tvalid, reg_ack));
       end
@@ -563,7 +586,7 @@ module mirror_engine_tb;
     wait_cycles(8);
     #(1.7);
     tx_rst_n = 1'b1;
-    partner.engine_tx_reset = 1'b0;
+    partner.engine_tx_reset_released();
     #(2.9);
     rx_rst_n = 1'b1;
     @(negedge core_clk);
@@ -630,8 +653,7 @@ module mirror_engine_tb;
         core_reset_check = 1'b1;
         core_reset_seen();
         cpl_stripe = stripe_size.size();
-        expect_core_close = 1'b1;
-        packet_open = 1'b0;
+        core_close_due = 1'b1;
         host_segment = -1;
         host_dropping = 1'b0;
         host_dropped_runs = 0;
@@ -641,7 +663,7 @@ module mirror_engine_tb;
       end
       "tx": begin
         tx_rst_n = 1'b0;
-        partner.engine_tx_reset = 1'b1;
+        partner.engine_tx_reset_asserted();
         tx_reset_check = 1'b1;
       end
       default: begin
@@ -662,7 +684,7 @@ module mirror_engine_tb;
     core_rst_n = 1'b1;
     tx_rst_n = 1'b1;
     rx_rst_n = 1'b1;
-    partner.engine_tx_reset = 1'b0;
+    if (domain == "tx") partner.engine_tx_reset_released();
     core_reset_check = 1'b0;
     tx_reset_check = 1'b0;
     rx_reset_check = 1'b0;
@@ -751,7 +773,7 @@ module mirror_engine_tb;
     $display("summary: test %s, %0d stripes, %0d completions, %0d host beats (%0d dropped), engine frames accepted %0d, partner frames %0d delivered, %0d error packets",
              test_name, stripe_size.size(), cpl_count, host_beats_taken, host_dropped_beats,
              partner.frames_accepted, partner_frames_delivered, error_packets);
-    $display("summary: engine dry-outs inside frames %0d (%0d in delta frames), frames with header errors %0d, IDLE under a short cap %0d, beats with a good control CRC or START during a tx reset %0d",
+    $display("summary: engine dry-outs inside frames %0d (%0d in delta frames), frames with header errors %0d, IDLE under a short cap %0d, beats not all zero during a tx reset %0d",
              partner.dry_outs, partner.delta_dry_outs, partner.header_errors, partner.short_cap_idles, partner.tx_reset_beats);
     $display("summary: new frames with their kind checked %0d (%0d after a go-back, %0d telling)", partner.order_checks,
              partner.order_goback_checks, partner.order_telling);

@@ -704,18 +704,47 @@ module partner_model (
     engine_tokens_short = pace_next(engine_tokens_short, payload, PACE_CAP - 1);
   endfunction
 
-  // Nothing that we would act on may leave the engine while its tx domain is in reset
+  // Engine tx reset edges, counted in captured beats
+  // The engine's tx domain enters reset at the second or third tx_clk edge after tx_rst_n
+  // falls and leaves it at the fifth after it rises. The PHY captures at each edge the beat
+  // formed at the edge before, so a beat captured up to the third edge after the fall may
+  // still be formed normally, and every beat captured from the fourth edge after the fall
+  // to the fifth after the rise is all zero.
+  localparam int ENGINE_TX_ENTER_EDGES = 3;
+  localparam int ENGINE_TX_LEAVE_EDGES = 5;
+  longint engine_zero_first = 1;
+  longint engine_zero_last = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  function automatic longint beats_captured();
+    return in_count + longint'(link_channel_pkg::to_partner.size());
+  endfunction
+
+  function automatic void engine_tx_reset_asserted();
+    engine_tx_reset = 1'b1;
+    engine_zero_first = beats_captured() + ENGINE_TX_ENTER_EDGES + 1;
+  endfunction
+
+  function automatic void engine_tx_reset_released();
+    engine_tx_reset = 1'b0;
+    engine_zero_last = beats_captured() + ENGINE_TX_LEAVE_EDGES;
+  endfunction
+
+  function automatic bit engine_zero_due();
+    return in_count >= engine_zero_first && (engine_tx_reset || in_count <= engine_zero_last);
+  endfunction
+
+  // Nothing may leave the engine while its tx domain is in reset
   function automatic void tx_reset_beat(link_beat_t beat);
     beat_bytes_t bytes;
     bytes = link_bytes(beat);
     engine_tokens = 0;
     engine_tokens_short = 0;
     engine_open = 1'b0;
-    if (checks_on && beat[8] && (control_crc_good(beat) || bytes[0] == CODE_START)) begin
+    if (checks_on && beat != '0) begin
       tx_reset_beats++;
       if (tx_reset_beats == 1) begin
-        fail($sformatf("engine beat with K code %02h%s while tx_rst_n is low: %h", bytes[0],
-                       control_crc_good(beat) ? " and a good control CRC" : "", beat));
+        fail($sformatf("engine beat not all zero during its tx reset (K flags %08h, code %02h%s): %h", link_k_flags(beat),
+                       bytes[0], control_crc_good(beat) ? ", good control CRC" : "", beat));
       end
     end
     if (rx_open) begin
@@ -1124,8 +1153,10 @@ module partner_model (
       original = link_channel_pkg::to_partner.pop_front();
       in_count++;
       follow_resets();
-      // The engine sends all-zero beats during a tx reset and until its first beat after it
-      if (engine_tx_reset || (engine_quiet && original == '0)) begin
+      // The engine sends all-zero beats during a tx reset and until its first beat after it.
+      // A zero beat after tx_rst_n falls is taken as the reset's even before the third edge,
+      // since the tx domain may take the reset at the second.
+      if (engine_zero_due() || ((engine_tx_reset || engine_quiet) && original == '0)) begin
         engine_quiet = 1'b1;
         tx_reset_beat(original);
       end else begin
