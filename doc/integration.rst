@@ -321,9 +321,9 @@ Resets
 
 Each domain has an asynchronous, active-low reset port. The reset is asserted
 at once and released through a two-flop synchronizer in the clock of that
-domain. The link's core side and the tx domain take it at clock edges, the
-second or third after the port falls, because they load registers that are kept
-across a reset of their domain alone.
+domain. The tx domain and the core logic behind ``m_axis`` take it at clock
+edges, the second or third after the port falls, because they load registers
+that are kept across a reset of their domain alone.
 
 .. list-table:: Reset release by domain
    :header-rows: 1
@@ -337,7 +337,7 @@ across a reset of their domain alone.
      - ``core_rst_n``
      - at the fourth ``core_clk`` edge after the port rises, in the top's
        core logic (``u_core_reset_aligned``) and in the lanes (``u_reset``)
-       together, and at the seventh in the link's core side
+       together, and at the seventh behind ``m_axis``
        (``u_link/u_core_edge_reset``)
      - ``core_clk``
    * - tx

@@ -588,11 +588,11 @@ Resets
 
 Each reset port is asserted asynchronously and released inside the block after
 it rises, ``rx_rst_n`` at the second ``rx_clk`` edge and ``core_rst_n`` at the
-fourth core edge. The link's core side, ``m_axis`` included, and the whole tx
-domain take their reset at clock edges instead, because they load the registers
-that keep the commit number and the restart epoch across a reset. The link's
-core side enters reset at the second or third core edge after ``core_rst_n``
-falls and leaves it at the seventh after it rises. The tx domain enters reset
+fourth core edge. The receive path to ``m_axis`` in the core domain and the
+whole tx domain take their reset at clock edges instead, because they load the
+registers that keep the commit number and the restart epoch across a reset.
+The receive path enters reset at the second or third core edge after
+``core_rst_n`` falls and leaves it at the seventh after it rises. The tx domain enters reset
 at the second or third ``tx_clk`` edge after ``tx_rst_n`` falls and leaves it at
 the fifth after it rises. The core sees the tx and rx domains'
 resets through three more flops each, which assert at the second or third
@@ -786,7 +786,8 @@ so.
      - Lost at a core reset. Withdrawn at a tx or rx reset and offered again
        after it.
    * - ``m_axis`` beat on offer when ``rx_rst_n`` is asserted
-     - Withdrawn at the next edge, and its frame is resent by the partner.
+     - Withdrawn at the third or fourth core edge, and its frame is resent by
+       the partner.
 
 
 Parity lane (``parity_lane``)

@@ -1243,19 +1243,24 @@ period and hold uncertainty is 50 ps. Every crossing goes through a wrapper
 pair, with ``set_false_path -hold``.
 
 Each domain has its own reset port. A reset is asserted asynchronously and
-released through a two-flop synchronizer in its own domain. The link's core
-side and the tx domain take it once more through ``reset_edge`` in the link
-(``u_core_edge_reset``, ``u_tx_edge_reset``), whose first flop takes the reset
-at once and whose two flops behind it have no reset. Their logic therefore
+released through a two-flop synchronizer in its own domain. The tx domain and
+the core logic behind ``m_axis`` (the receive FIFO's read side, the output
+slice, ``partner_port`` and the core side of the tx-to-core crossing, from which
+the port takes the epoch) take it once more through ``reset_edge`` in the link
+(``u_tx_edge_reset``, ``u_core_edge_reset``), whose first flop takes the reset
+at once and whose two flops behind it have no reset. That logic therefore
 enters reset at the second or third edge of its clock and leaves it at the third
 edge after the domain's reset does. The commit registers and the epoch are kept
 across a reset of their domain alone and load from that logic, so its reset must
-never change their inputs between edges. Every crossing FIFO
+never change their inputs between edges. No register behind ``reset_edge``
+loads from logic that the domain's reset clears at once (``make
+reset-crossings``). Every crossing FIFO
 and value crossing is reset on both sides while either of its domains is in
 reset, because a FIFO with one pointer reset and the other not would deliver
 stale or repeated entries (Design review of the architecture plan, R6). Each
-side takes its own domain's reset as the domain's logic does (at an edge on the
-link's core and tx sides, at once on the rx side) and the other domain's as it
+side takes its own domain's reset as the logic beside it does (at an edge on
+the tx side, the receive FIFO's read side and the tx-to-core crossing's core
+side, at once elsewhere) and the other domain's as it
 arrives, through a ``reset_cross`` of three flops in its own clock. The first flop holds a reset
 of any length until the next edge, so the side enters reset at the second or
 third edge of its clock after the other domain does, and leaves it at the

@@ -176,7 +176,6 @@ module mirror_link
   async_fifo #(
     .WIDTH      (DESC_BITS),
     .DEPTH_BITS (2),
-    .WR_AT_EDGE (1'b1),
     .RD_AT_EDGE (1'b1)
   ) u_desc_fifo (
     .wr_clk    (core_clk),
@@ -213,7 +212,6 @@ module mirror_link
   async_fifo #(
     .WIDTH      (BEAT_BITS),
     .DEPTH_BITS (4),
-    .WR_AT_EDGE (1'b1),
     .RD_AT_EDGE (1'b1)
   ) u_data_fifo (
     .wr_clk    (core_clk),
@@ -254,7 +252,6 @@ module mirror_link
   async_fifo #(
     .WIDTH      (BEAT_BITS),
     .DEPTH_BITS (LANE_FIFO_BITS),
-    .WR_AT_EDGE (1'b1),
     .RD_AT_EDGE (1'b1)
   ) u_lane_fifo (
     .wr_clk    (core_clk),
@@ -292,7 +289,6 @@ module mirror_link
 
   value_cross #(
     .WIDTH       (22),
-    .SRC_AT_EDGE (1'b1),
     .DST_AT_EDGE (1'b1)
   ) u_core_to_tx (
     .src_clk    (core_clk),
@@ -485,8 +481,7 @@ module mirror_link
 
   value_cross #(
     .WIDTH       (5),
-    .RESET_VALUE (5'd10),
-    .SRC_AT_EDGE (1'b1)
+    .RESET_VALUE (5'd10)
   ) u_core_to_rx (
     .src_clk    (core_clk),
     .src_rst_n  (core_rst_n),
@@ -613,8 +608,7 @@ module mirror_link
   logic [2:0]          core_nak_received_count;
 
   value_cross #(
-    .WIDTH       (50),
-    .DST_AT_EDGE (1'b1)
+    .WIDTH       (50)
   ) u_rx_to_core (
     .src_clk    (rx_clk),
     .src_rst_n  (rx_rst_n),
@@ -690,8 +684,8 @@ module mirror_link
   logic       up_seen;
   logic [3:0] epoch_seen;
 
-  always_ff @(posedge core_clk or negedge core_edge_rst_n) begin
-    if (!core_edge_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       up_seen <= 1'b0;
       epoch_seen <= '0;
     end else if (tx_to_core_update) begin
@@ -731,8 +725,8 @@ module mirror_link
   assign nak_received = rx_counting & (nak_received_seen != core_nak_received_count);
   assign restart = tx_counting & (restart_seen != core_restart_count);
 
-  always_ff @(posedge core_clk or negedge core_edge_rst_n) begin
-    if (!core_edge_rst_n) begin
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       rx_counts_taken <= 1'b0;
       tx_counts_taken <= 1'b0;
       crc_error_seen <= '0;
