@@ -18,6 +18,7 @@ include mk/dft.mk
 include mk/power.mk
 include mk/sta.mk
 include mk/xcheck.mk
+include mk/rdc.mk
 include mk/eco.mk
 include mk/antenna.mk
 include mk/handoff.mk
@@ -91,6 +92,7 @@ test:
 ci-function:
 	signoff run signoff/parity_lane.toml --only lock,design,bench,mutants,coverage --out $(CI)/parity_lane -j 4
 	signoff run signoff/mirror_engine.toml --only lock,design,bench,mutants,coverage --out $(CI)/mirror_engine -j 4
+	$(MAKE) --no-print-directory reset-crossings rdc-bad-input RDC_DIR=$(CI)/rdc
 
 # The lane through global placement with the flow's own checks, then placed for the
 # top's early abstract; the top is synthesized and judged on its netlist. The placed
