@@ -1197,10 +1197,11 @@ checks, and are not fixed yet.
   the same cycle return the old word to the read, and a read within two cycles
   of a pass overwrites the pass's Q or R. Only the scheduler's reservations
   keep these apart, and the lane's assertion on them is removed by synthesis.
-* A probe of short tx resets at random phases during traffic failed in 1 of 30
-  seeds, where the partner model reported a payload beat with no token stored
-  (2 of 30 before the reset crossings were rebuilt, and seed 22 both times).
-  The cause has not been traced, and no run of the testbench repeats it.
+* A probe of short tx resets (1 to 5 cycles) at random phases during traffic
+  failed in 1 of 60 seeds with six resets each, and in none of 30 with three,
+  where the partner model reported a payload beat with no token stored after
+  a reset of one cycle (runs/24). The cause has not been traced, and no run of
+  the testbench repeats it.
 
 
 Clocks, resets and modes
