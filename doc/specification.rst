@@ -1063,11 +1063,11 @@ The held acknowledges above break that rule on purpose, because the scheduler
 limits the commit point to the acknowledge point and only such a partner
 reaches that path.
 
-Over the twelve runs, line coverage of the RTL is 1,235 of 1,237 lines at the
-top and 105 of 105 in the lane. Branch coverage is 494 of 496 at the top and
-27 of 27 in the lane. At the top the ``else if (load)`` at line 137 of
+Over the twelve runs, line coverage of the RTL is 1,248 of 1,250 lines at the
+top and 115 of 115 in the lane. Branch coverage is 500 of 502 at the top and
+31 of 31 in the lane. At the top the ``else if (load)`` at line 137 of
 ``completion_tracker.sv`` never falls through, and no run reaches the
-"frame behind the acknowledge" branch of the scheduler's check step (line 662
+"frame behind the acknowledge" branch of the scheduler's check step (line 664
 of ``scheduler.sv``, two lines). One item is excluded: the default
 item of the scheduler's issue state, whose fourth code no reset or assignment
 produces. ``make sim`` takes about 13 s for all runs, half of it in the
