@@ -578,9 +578,9 @@ of 80 E6 60 A0.
 
 From the second or third ``tx_clk`` edge after ``tx_rst_n`` falls until the
 first beat formed after the reset, a side's PHY data is all zero, a payload beat
-with no K code. The partner drops
-it outside a frame, and a frame it has open fails its count or CRC. The
-protocol rules are in the Mirror engine specification (Link protocol).
+with no K code. The partner drops it outside a frame, and a frame it has open
+fails its count or CRC. The protocol rules are in the Mirror engine
+specification (Link protocol).
 
 
 Resets
@@ -592,9 +592,9 @@ fourth core edge. The receive path to ``m_axis`` in the core domain and the
 whole tx domain take their reset at clock edges instead, because they load the
 registers that keep the commit number and the restart epoch across a reset.
 The receive path enters reset at the second or third core edge after
-``core_rst_n`` falls and leaves it at the seventh after it rises. The tx domain enters reset
-at the second or third ``tx_clk`` edge after ``tx_rst_n`` falls and leaves it at
-the fifth after it rises. The core sees the tx and rx domains'
+``core_rst_n`` falls and leaves it at the seventh after it rises. The tx domain
+enters reset at the second or third ``tx_clk`` edge after ``tx_rst_n`` falls
+and leaves it at the fifth after it rises. The core sees the tx and rx domains'
 resets through three more flops each, which assert at the second or third
 ``core_clk`` edge after the port falls and release at the third to fifth
 after it rises. The link comes up again after a RESYNC exchange with the

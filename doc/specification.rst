@@ -652,8 +652,8 @@ events of the domain's own restart, such as the one restart that a tx reset
 begins. No event is counted while the crossing is in reset.
 
 While ``link_tx`` is in reset the output register at the PHY holds all zeros, a
-payload beat with no K code, so nothing stale with a good control CRC reaches the
-partner (interface specification, Link beats).
+payload beat with no K code, so nothing stale with a good control CRC reaches
+the partner (interface specification, Link beats).
 
 After a core reset the scheduler holds no frames and starts new ones at the
 partner's expected number.
@@ -1246,27 +1246,27 @@ pair, with ``set_false_path -hold``.
 Each domain has its own reset port. A reset is asserted asynchronously and
 released through a two-flop synchronizer in its own domain. The tx domain and
 the core logic behind ``m_axis`` (the receive FIFO's read side, the output
-slice, ``partner_port`` and the core side of the tx-to-core crossing, from which
-the port takes the epoch) take it once more through ``reset_edge`` in the link
-(``u_tx_edge_reset``, ``u_core_edge_reset``), whose first flop takes the reset
-at once and whose two flops behind it have no reset. That logic therefore
-enters reset at the second or third edge of its clock and leaves it at the third
-edge after the domain's reset does. The commit registers and the epoch are kept
-across a reset of their domain alone and load from that logic, so its reset must
-never change their inputs between edges. No register behind ``reset_edge``
-loads from logic that the domain's reset clears at once (``make
-reset-crossings``). Every crossing FIFO
-and value crossing is reset on both sides while either of its domains is in
-reset, because a FIFO with one pointer reset and the other not would deliver
-stale or repeated entries (Design review of the architecture plan, R6). Each
-side takes its own domain's reset as the logic beside it does (at an edge on
-the tx side, the receive FIFO's read side and the tx-to-core crossing's core
-side, at once elsewhere) and the other domain's as it
-arrives, through a ``reset_cross`` of three flops in its own clock. The first flop holds a reset
-of any length until the next edge, so the side enters reset at the second or
-third edge of its clock after the other domain does, and leaves it at the
-third or fourth edge after the other domain's release. Another domain's reset
-therefore reaches a domain's logic only at its own clock edges.
+slice, ``partner_port`` and the core side of the tx-to-core crossing, from
+which the port takes the epoch) take it once more through ``reset_edge`` in the
+link (``u_tx_edge_reset``, ``u_core_edge_reset``), whose first flop takes the
+reset at once and whose two flops behind it have no reset. That logic therefore
+enters reset at the second or third edge of its clock and leaves it at the
+third edge after the domain's reset does. The commit registers and the epoch
+are kept across a reset of their domain alone and load from that logic, so its
+reset must never change their inputs between edges. No register behind
+``reset_edge`` loads from logic that the domain's reset clears at once (``make
+reset-crossings``). Every crossing FIFO and value crossing is reset on both
+sides while either of its domains is in reset, because a FIFO with one pointer
+reset and the other not would deliver stale or repeated entries (Design review
+of the architecture plan, R6). Each side takes its own domain's reset as the
+logic beside it does (at an edge on the tx side, the receive FIFO's read side
+and the tx-to-core crossing's core side, at once elsewhere) and the other
+domain's as it arrives, through a ``reset_cross`` of three flops in its own
+clock. The first flop holds a reset of any length until the next edge, so the
+side enters reset at the second or third edge of its clock after the other
+domain does, and leaves it at the third or fourth edge after the other domain's
+release. Another domain's reset therefore reaches a domain's logic only at its
+own clock edges.
 
 A side reset with its own domain samples the far side no sooner than four of
 its own cycles after the reset began, and by then the far side is in reset as
