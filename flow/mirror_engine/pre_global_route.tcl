@@ -1,8 +1,8 @@
 # Before the top's global route: the top's legalization reach for the repairs of this stage
 # (flow/mirror_engine/legalize.tcl), the routing capacity and hold repair, then antenna
 # diodes at the edges of the lanes and the PHY, whose abstracts carry no antenna areas.
-# Setup and hold are repaired again on global-route parasitics after the route, as the
-# stock flow does.
+# Setup is repaired again on global-route parasitics after the route, as the stock flow
+# does, and hold only in the ECO round.
 set top_flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set ::env(DETAIL_PLACEMENT_ARGS) $::env(LEGALIZE_ARGS)
 source [file join $top_flow_dir mirror_engine legalize.tcl]
@@ -26,5 +26,11 @@ set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
 # Hold repair
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Hold is not repaired again on global-route parasitics, only setup
+# The stage's repair legalizes the whole top after every few buffers, and on the tops of
+# runs/23 and runs/24 it ran 730 and over 360 passes (95 minutes and more) on one
+# endpoint each. The ECO round repairs hold on the extracted wires, in seconds.
+set ::env(HOLD_SLACK_MARGIN) -2.0
 
 source [file join $top_flow_dir block_antennas.tcl]
