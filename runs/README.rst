@@ -469,6 +469,16 @@ did not produce that figure.
      - 0 (router)
      - -
      - `23 <23-rtl-faults-and-relayout.rst>`_
+   * - the same clone on 11a543d
+     - ``mirror_engine``
+     - detailed route; ECO round not finished
+     - -1.454 (sign-off, before the ECO round)
+     - -54.26 (sign-off)
+     - -0.125 fast, -0.401 slow (sign-off)
+     - 0
+     - 0 (router)
+     - 2,520,310
+     - `24 <24-restart-faults-and-edge-resets.rst>`_
 
 Function runs:
 
@@ -518,9 +528,13 @@ Function runs:
        sign-off's crossings check with the narrowed reset waiver fails on the
        RTL before the round (24 unlisted crossings) and passes after
      - `23 <23-rtl-faults-and-relayout.rst>`_
+   * - two restart faults, the link's edge resets
+     - ``first_frame_nak`` fails before its mend and passes after; ``make
+       reset-crossings`` lists 3 registers before and none after; 26 runs pass
+     - `24 <24-restart-faults-and-edge-resets.rst>`_
 
 Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
 detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (final lane of the clean-checkout run of runs/23, the lane's line of ``make route-pictures``),
-``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the top of the clean-checkout run of runs/23 after detailed routing, before its ECO round, from ``5_route.odb`` with ``scripts/layout_picture.py``),
+``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the top of runs/24 after detailed routing, before its ECO round, from ``6_final.def`` of the base flow with ``scripts/layout_picture.py``),
 ``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).

@@ -7,34 +7,38 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 
 ![routed top](runs/mirror_engine.route.small.png)
 
-The design has its full RTL, testbench and protocol models. Neither level is signed off. The last
-clean-checkout `make signoff` (commit cafc8c2, [runs/23](runs/23-rtl-faults-and-relayout.rst)),
-on the RTL after the round of five faults at the ports, left the lane OPEN at sign-off in its
-electrical group alone (27 groups pass, setup +0.164 ns). It routed the top with no violation and
-was stopped in the top's ECO round (417 routing violations after eight passes), so the top had
-no sign-off run. The top's sign-off figures below are therefore still those of the first
-clean-checkout run (commit 186c0a0, [runs/19](runs/19-clean-checkout-signoff.rst), before both RTL
-rounds), in which the top FAILED.
-The picture above is the routed top of runs/23, before its ECO round.
+The design has its full RTL, testbench and protocol models. Neither level is signed off.
+[runs/24](runs/24-restart-faults-and-edge-resets.rst) mended two restart faults of the top's RTL
+(a negative acknowledge ignored after a link restart, and registers kept across a reset that loaded
+from logic the same reset cleared at once) and laid the top out again from synthesis on commit
+11a543d. That top routed with no violation, and a sign-off run of its own on it before the ECO
+round passed 12 groups, among them crossings, routing, grid and IR drop (0.871%), and failed
+slack, clocks, electrical, antenna and parasitics, which the ECO round is there to repair. The ECO
+round, now a full reroute, was stopped in its detailed route before it finished, so the top has no
+recorded sign-off run since runs/19, in which it FAILED. The lane's RTL is untouched, and the lane of the
+clean-checkout `make signoff` on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)) stands,
+OPEN in its electrical group alone (27 groups pass, setup +0.164 ns).
+The picture above is the routed top of runs/24, before its ECO round.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | steady-state core cycles per full stripe | at most 900 | 897 | `make sim`, workload ([runs/02](runs/02-workload-throughput.rst)) |
-| testbench runs | all pass | 25 of 25, five of them for the faults mended in runs/23; sign-off's bench passes at both levels | `make sim`, `signoff run ... --only bench` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
-| line and branch coverage | at least 90% | top 1,235 of 1,237 lines and 494 of 496 branches (the scheduler's check-step branch for a frame behind the acknowledge is no longer reached), lane 100% and 100% | `signoff run ... --only coverage` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
-| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
+| testbench runs | all pass | 26 of 26, among them `first_frame_nak` for the negative acknowledge mended in runs/24 and five runs for the faults of runs/23; sign-off's bench passes at both levels | `make sim`, CI on 052bac1 ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| line and branch coverage | at least 90% | top 1,248 of 1,250 lines and 500 of 502 branches (the scheduler's check-step branch for a frame behind the acknowledge is not reached), lane 115 of 115 and 31 of 31 | `signoff run ... --only coverage`, CI on 052bac1 ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants`, CI on 052bac1 ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| registers loading from logic that a reset they do not take clears at once | none | none of 571 registers with a reset on 11a543d; 338b906 listed `commit_seq`, `commit_copy` and `epoch` | `make reset-crossings` (CI), standing in for sign-off's crossings check, which leaves reset domains out ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | 13,500 | 17,432 synthesized after the RTL round, 16,157 logic cells (sign-off's size check passes, under 1.5 times the estimate) | sign-off's size check ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
-| top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 75,172 synthesized, 70,472 of them logic cells, about 17,100 of those the crossing FIFOs' storage flops; the block 144,900 synthesized with four lanes (MISS, listed in `signoff/pending`) | sign-off's size check ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
+| top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 75,585 synthesized, 70,851 of them logic cells, about 17,100 of those the crossing FIFOs' storage flops; the block 145,300 synthesized with four lanes (MISS, listed in `signoff/pending`) | sign-off's size check on 11a543d ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
 | lane utilization | 52% | 57.0% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs and the ECO round in; the legalized lane 49.4% against the derived 45.1% (FAIL, open) | `make check-lane-utilization`, `make check-lane-placement` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
 | top setup after the clock tree | met | +0.007 ns after the tree stage's repair (hold repair then left -1.338 ns at the receive capture registers for the delay cells of global route) | [runs/19](runs/19-clean-checkout-signoff.rst) |
-| top global route | no overflow | no overflow on the final lane's views; the stage took 1 hour 42 minutes at 14 threads, 95 minutes of it a hold repair of 720 passes for 6 buffers | clean-checkout run on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
-| top timing after global route | met | setup +0.02 ns (`u_rx_fifo/pop_data[128]`), TNS 0, hold -0.10 ns (`u_rx_slice/skid_data[111]`, open) | `scripts/grt_slack.tcl` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
+| top global route | no overflow | no overflow; the stage took 7 minutes, since it no longer repairs hold (runs/23: 1 hour 42 minutes, 95 of them a hold repair of 720 passes) | clean-checkout clone on 11a543d ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| top timing after global route | met | setup -0.19 ns (`u_rx_fifo/pop_data[234]`), TNS -0.47 ns, hold -0.50 ns, which the ECO round repairs on the extracted wires (open) | `scripts/grt_slack.tcl` ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
 | PHY receive window at global route | setup against 2.4 ns, hold against 0.6 ns | falling-edge capture: setup +1.300 ns (fast) and +1.617 ns (slow), hold +3.716 ns (slow) and +4.162 ns (fast) | `scripts/clock_insertion.tcl` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 27 groups pass; setup +0.164 ns, hold +0.041 ns; open electrical: 1 slew and 7 capacitance pins at the slow corner and `scan_out[0]` without a port buffer, listed in `signoff/pending` | clean-checkout `make signoff` on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/23](runs/23-rtl-faults-and-relayout.rst) |
@@ -42,8 +46,8 @@ The picture above is the routed top of runs/23, before its ECO round.
 | idle standard-cell power | at most 15% of full load | final lane 8.20% (PASS); the top not measured on a final layout since the RTL round's gates (runs/19: 46.76%) | `make power-lane` ([runs/23](runs/23-rtl-faults-and-relayout.rst)), `make power-top` ([runs/19](runs/19-clean-checkout-signoff.rst)) |
 | PHY analog straps | within the DC current limit | final top: 4.0 times the needed width on VDDA and VSSA, 3.84 at the PHY's VDD and VSS pieces | `make supply-current`, [runs/19](runs/19-clean-checkout-signoff.rst) |
 | scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, lane 2 chains of 856 and 855, every chain shifts | `make scan-shift`, [runs/19](runs/19-clean-checkout-signoff.rst) |
-| top routing and GDS | no violation | detailed route with no violation in 43 min on cafc8c2, before its ECO round; runs/19: 31 violations beside the PHY | [runs/23](runs/23-rtl-faults-and-relayout.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
-| top sign-off | `SIGNOFF PASS` | complete run with `--record`: FAIL in crossings (a scan lockup latch behind a synchronizer's first stage, stitching fixed since), 17 groups pass; open: routing (31), drc (2), lvs (8 shorts), antenna (376 nets), ir (1.758%), parasitics (33 serial nets), slack (func setup -2.065 ns, hold -0.294 ns, shift hold -5.977 ns), clocks, electrical, size and levels | [runs/19](runs/19-clean-checkout-signoff.rst) |
+| top routing and GDS | no violation | detailed route with no violation in 51 min on 11a543d, before its ECO round, and sign-off's routing check passes on it; runs/19: 31 violations beside the PHY | [runs/24](runs/24-restart-faults-and-edge-resets.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
+| top sign-off | `SIGNOFF PASS` | last recorded run: FAIL ([runs/19](runs/19-clean-checkout-signoff.rst)); on runs/24's routed top before its ECO round (not recorded), 12 groups pass (structure, crossings, placement, macros, grid, routing, power, ir, corners, sdc, constrained, exceptions) and 5 fail: slack (func setup -1.454 ns, func hold -0.401 ns, shift hold -1.130 ns), clocks (port skew of the tx and rx reset synchronizers, scan_clk 1.465 ns, clock slew on 110 pins), electrical (67 slew and 77 capacitance pins, 10 scan ports without a buffer), antenna (317 nets) and parasitics (33 serial nets); drc, lvs and the function and logic proofs were not run | [runs/24](runs/24-restart-faults-and-edge-resets.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
 | top DRC, LVS | clean | drc 2 M2.b markers at (3,570.7, 1,785.2) um in the routing window beside the PHY, lvs 8 shorts beside the PHY's receive data pins (open) | [runs/19](runs/19-clean-checkout-signoff.rst) |
 | flat timing across the levels | met | func setup -2.057 ns, hold -0.295 ns slow and -0.152 ns fast, the north-west lane's outputs -0.719 ns, PHY receive hold -0.172 ns slow (met fast), PHY transmit met; shift hold -5.979 ns (open) | `make flat-timing`, [runs/19](runs/19-clean-checkout-signoff.rst) |
 | antenna ratios, strict reading | at most 200 | final lane: 34 items at 8 places, worst 204.3 (FAIL, open); top 3,979 items at 879 places, worst 941.3 (runs/19, open) | `make antenna-strict` ([runs/23](runs/23-rtl-faults-and-relayout.rst), [runs/19](runs/19-clean-checkout-signoff.rst)) |
@@ -95,10 +99,11 @@ The project's own checks of the layout:
     make supply-current   # the PHY's VDDA and VSSA straps against the DC current limits
     make flat-timing      # the top over the lanes' netlists and parasitics, both modes and corners
     make antenna-strict   # antenna ratios of both GDS, with no diode counted before its metal joins
+    make reset-crossings  # registers that load from logic cleared at once by a reset they do not take (CI)
 
 Each has a target that runs it on its bad input under `tests/cases/` and expects the failure
 (`scan-shift-faults`, `xcheck-faults`, `idle-power-bad-input`, `supply-current-bad-input`,
-`flat-timing-bad-input`, `antenna-strict-selftest`), and the ECO round refuses a database with an open net
+`flat-timing-bad-input`, `antenna-strict-selftest`, `rdc-bad-input` in CI), and the ECO round refuses a database with an open net
 (`eco-bad-input`). The script that writes the constraints of the lane's views refuses constraints
 without a driving cell on the clock port (`views-sdc-bad-input`, in CI), the scan trace refuses
 a chain that leaves a clock branch on a synchronizer's first stage (`scan-trace-bad-input`, in CI),
@@ -125,7 +130,9 @@ sign-off command that judges each level against `signoff/NAME.limits.toml`. Only
 from it is a sign-off. The project's own scripts (`scripts/check_floorplan.tcl`,
 `flow/flow_checks.tcl` and the checks above) cover the floorplan and scan targets, the flow's
 constraint, macro and supply checks, scan shift, reset values, idle power, strap current and flat
-timing across the levels, and antenna ratios where a driver joins only through a higher metal, which the command does not make. Icarus Verilog runs `make xcheck`.
+timing across the levels, antenna ratios where a driver joins only through a higher metal, and
+reset-domain crossings, which the command does not judge (two `tool:` rows of `signoff/pending`).
+Icarus Verilog runs `make xcheck`.
 
 ## Layout of the repository
 
@@ -155,21 +162,23 @@ timing across the levels, and antenna ratios where a driver joins only through a
   miss as open while `signoff/pending` lists it, and fails on any other.
 - The strict antenna reading of the final lane finds 8 places at a ratio of 200.1 to 204.3,
   which sign-off's antenna check passes.
-- The top is over its cell estimate (70,472 logic cells against 30,000, 1.5 times 20,000), since
+- The top is over its cell estimate (70,851 logic cells against 30,000, 1.5 times 20,000), since
   the crossing FIFOs keep their entries in flops.
-- The top of runs/23 was routed with no violation, on the RTL after the round of five faults at
-  the ports. Its ECO round, sign-off and own checks have not run on it, so the top's sign-off
-  figures in the table are still those of runs/19. Its global route's hold repair took 95
-  minutes for 6 buffers, and the next run can end that repair early, since the ECO round repairs
-  hold on the extracted wires.
-- The top's ECO round now moves repair buffers out of the lanes and repairs again where they
-  stand (61 cells on the routed top of runs/23, setup -0.194 ns on estimates afterwards). Its
-  detailed route on that top stood at 417 violations after eight of its fifteen passes, in a
-  window between the transmit logic and the lane FIFO, when the run was stopped; the cause is
-  not traced.
+- The top of runs/24 (11a543d) was routed with no violation. Its ECO round was stopped in its
+  detailed route before it finished, so the top's sign-off, its own checks and the hand-off
+  views have not run on a final top. The round now routes the whole top again from a fresh
+  global route, since its incremental route of runs/23 stood at 357 violations after nine passes
+  at the south-east lane's inner corner, and it repairs hold alone (433 buffers on runs/24's top),
+  since the route stage no longer does.
+- On that routed top before its ECO round, the flops of the tx and rx reset synchronizers, the
+  only port registers of their clocks, miss the port skew limit of 0.5 ns by up to 0.4 ns at the
+  slow corner, scan_clk's port registers spread by 1.465 ns against 1.2, and 10 scan ports meet
+  logic with no port buffer. The ECO round does not address these.
 - Known weaknesses listed in `doc/specification.rst`, among them valid withdrawn on link resets,
-  3-bit event counts, a negative acknowledge of the first frame after power-on that waits for
-  the replay timer, and one probe seed of 30 that failed with short tx resets during traffic.
+  3-bit event counts, and one probe seed of 60 that failed with short tx resets during traffic.
 - The strict antenna reading stays as the stand-in for a case sign-off's antenna check passes (a
   gate that reaches its driver only through a higher metal), a `tool:` row of `signoff/pending`.
+  Sign-off 1.6d's antenna check, run again on the final lane, still passes it.
+- `make reset-crossings` stands in for reset-domain crossings, which sign-off's crossings check
+  does not judge, a `tool:` row of `signoff/pending`.
 - `signoff/pending` lists every open item with its figure.
