@@ -134,12 +134,13 @@ module mirror_link
 
   assign commit_tx_rst_n = test_mode ? tx_rst_n : tx_commit_keep;
 
-  // Link logic resets
-  // The commit registers and the restart epoch load from the link's core and tx logic,
-  // which a reset of that domain alone clears. That logic, and the core and tx sides of
-  // the crossings, therefore take their domain's reset at an edge of its clock, so that
-  // the kept registers' inputs never change inside their setup window as it asserts.
-  // The crossings' far sides still take the domain's reset as it comes.
+  // Edge resets
+  // The commit registers and the restart epoch are kept across a reset of their domain
+  // alone, but load from logic that this reset clears. That logic takes the reset at an
+  // edge of its clock, so that their inputs never change inside the setup window as it
+  // asserts: the whole tx domain, and in the core domain the receive path to m_axis and
+  // the tx-to-core crossing's destination, which gives the port its epoch. The crossings'
+  // far sides still take the domain's reset as it comes.
   logic core_edge_rst_n;
   logic tx_edge_rst_n;
 
@@ -608,7 +609,7 @@ module mirror_link
   logic [2:0]          core_nak_received_count;
 
   value_cross #(
-    .WIDTH       (50)
+    .WIDTH (50)
   ) u_rx_to_core (
     .src_clk    (rx_clk),
     .src_rst_n  (rx_rst_n),

@@ -25,8 +25,8 @@ module reset_sync (
 endmodule
 
 // Assert and release at clock edges
-// The first stage takes the port's reset at once and holds it until the next edge, and the
-// flops behind it have no reset, so the output changes only at an edge of this clock. A
+// The first stage takes the reset at once and holds it until the next edge, and the flops
+// behind it have no reset, so the output changes only at an edge of this clock. A
 // register kept across the reset can then load from logic behind this reset without its
 // inputs changing inside the setup window. DEPTH counts every stage and is at least 3, so
 // that a metastable second stage settles before it drives a reset pin.
@@ -39,8 +39,8 @@ module reset_edge #(
   output logic rst_n_out
 );
 
-  logic             stage1;
-  logic [DEPTH:2]   stages;
+  logic           stage1;
+  logic [DEPTH:2] stages;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
