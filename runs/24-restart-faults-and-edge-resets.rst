@@ -84,9 +84,10 @@ beat accepted up to that edge commits its frame. The PHY data is zero from
 the second or third ``tx_clk`` edge after ``tx_rst_n`` falls, and the tx
 domain leaves reset at the fifth ``tx_clk`` edge after it rises. The bench
 follows the interface specification (9209a19), and ``make sim`` passes 26 of
-26 on 11a543d. CI passed on 052bac1 in 731 s: top coverage 1,248 of 1,250
-lines and 500 of 502 branches, mutants 28 of 30 and 17 of 20, the same
-survivors as before.
+26 on 11a543d. CI passed on 052bac1 in 731 s and on f768cfa (comments of the
+RTL only since 11a543d) in 859 s: top coverage 1,248 of 1,250 lines and 500
+of 502 branches, mutants 28 of 30 and 17 of 20, the same survivors as
+before.
 
 Documents
 ---------

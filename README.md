@@ -25,9 +25,9 @@ The picture above is the routed top of runs/24, before its ECO round.
 | target | specification | measured | run |
 |---|---|---|---|
 | steady-state core cycles per full stripe | at most 900 | 897 | `make sim`, workload ([runs/02](runs/02-workload-throughput.rst)) |
-| testbench runs | all pass | 26 of 26, among them `first_frame_nak` for the negative acknowledge mended in runs/24 and five runs for the faults of runs/23; sign-off's bench passes at both levels | `make sim`, CI on 052bac1 ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
-| line and branch coverage | at least 90% | top 1,248 of 1,250 lines and 500 of 502 branches (the scheduler's check-step branch for a frame behind the acknowledge is not reached), lane 115 of 115 and 31 of 31 | `signoff run ... --only coverage`, CI on 052bac1 ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
-| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants`, CI on 052bac1 ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| testbench runs | all pass | 26 of 26, among them `first_frame_nak` for the negative acknowledge mended in runs/24 and five runs for the faults of runs/23; sign-off's bench passes at both levels | `make sim`, CI on f768cfa ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| line and branch coverage | at least 90% | top 1,248 of 1,250 lines and 500 of 502 branches (the scheduler's check-step branch for a frame behind the acknowledge is not reached), lane 115 of 115 and 31 of 31 | `signoff run ... --only coverage`, CI on f768cfa ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants`, CI on f768cfa ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
 | registers loading from logic that a reset they do not take clears at once | none | none of 571 registers with a reset on 11a543d; 338b906 listed `commit_seq`, `commit_copy` and `epoch` | `make reset-crossings` (CI), standing in for sign-off's crossings check, which leaves reset domains out ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | 13,500 | 17,432 synthesized after the RTL round, 16,157 logic cells (sign-off's size check passes, under 1.5 times the estimate) | sign-off's size check ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
