@@ -140,22 +140,27 @@ module mirror_link
   // edge of its clock, so that their inputs never change inside the setup window as it
   // asserts: the whole tx domain, and in the core domain the receive path to m_axis and
   // the tx-to-core crossing's destination, which gives the port its epoch. The crossings'
-  // far sides still take the domain's reset as it comes.
+  // far sides still take the domain's reset as it comes. m_axis is the exception: its valid
+  // and transfer take the core reset at once through core_live, and the port carries the
+  // transfer of a tlast beat to the commit through flops that give it time to settle.
   logic core_edge_rst_n;
+  logic core_live;
   logic tx_edge_rst_n;
 
   reset_edge u_core_edge_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_edge_rst_n)
+    .rst_n_out (core_edge_rst_n),
+    .live      (core_live)
   );
 
   reset_edge u_tx_edge_reset (
     .clk       (tx_clk),
     .rst_n_in  (tx_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (tx_edge_rst_n)
+    .rst_n_out (tx_edge_rst_n),
+    .live      ()
   );
 
   // Core to tx: descriptors
@@ -659,6 +664,7 @@ module mirror_link
   partner_port u_partner_port (
     .core_clk      (core_clk),
     .rst_n         (core_edge_rst_n),
+    .live          (core_live),
     .commit_rst_n  (commit_core_rst_n),
     .scan_en       (scan_en),
     .epoch         (core_epoch),

@@ -9,6 +9,7 @@ module partner_port
 (
   input  logic                     core_clk,
   input  logic                     rst_n,
+  input  logic                     live,
   input  logic                     commit_rst_n,
   input  logic                     scan_en,
   input  logic [3:0]               epoch,
@@ -45,23 +46,67 @@ module partner_port
   logic                 accepted;
   logic                 slot_free;
 
-  assign m_axis_tvalid = out_valid & fifo_active;
-  assign accepted = m_axis_tvalid & m_axis_tready;
+  // The port's valid and its transfer take the core reset at once through live, which is
+  // low from the moment the reset asserts until one edge after rst_n has released. The rest
+  // of the port follows the transfer as it would be without live: rst_n clears it at an edge
+  // soon after the reset asserts, and until then nothing that it does reaches the port.
+  assign m_axis_tvalid = out_valid & fifo_active & live;
+  assign accepted = out_valid & fifo_active & m_axis_tready;
   assign slot_free = ~out_valid | accepted;
 
   // Commit, cleared only when the core and tx domains are both in reset
-  always_ff @(posedge core_clk or negedge commit_rst_n) begin
-    if (!commit_rst_n) begin
-      commit_seq <= '1;
-    end else if (accepted && out_last && !out_error) begin
-      commit_seq <= out_seq;
+  // A good tlast beat moves the commit two edges after its transfer. The transfer, which
+  // takes the reset at once, is caught by one flop and given a cycle to settle in a second,
+  // so that the commit register, which the reset does not clear, never sees its inputs change
+  // inside its setup window as the reset asserts, and a commit is all or nothing. The beat's
+  // sequence follows in flops without reset; the internal view of the same two stages gives
+  // the next sequence to deliver until the commit has moved.
+  logic                close_taken;
+  logic                close_caught;
+  logic                close_settled;
+  logic [1:0]          close_queued;
+  logic [SEQ_BITS-1:0] close_seq [2];
+
+  assign close_taken = out_valid & out_last & ~out_error & fifo_active & m_axis_tready;
+
+  always_ff @(posedge core_clk) begin
+    close_caught <= close_taken & live;
+    close_settled <= close_caught;
+    close_seq[0] <= out_seq;
+    close_seq[1] <= close_seq[0];
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_queued <= '0;
+    end else begin
+      close_queued <= {close_queued[0], close_taken};
     end
   end
 
-  // Next sequence to deliver, counting a good tlast beat still waiting in the register
+  always_ff @(posedge core_clk or negedge commit_rst_n) begin
+    if (!commit_rst_n) begin
+      commit_seq <= '1;
+    end else if (close_settled) begin
+      commit_seq <= close_seq[1];
+    end
+  end
+
+  // Next sequence to deliver, counting a good tlast beat still waiting in the register or
+  // on its way to the commit
   logic [SEQ_BITS-1:0] next_seq;
 
-  assign next_seq = (out_valid & out_last & ~out_error) ? out_seq + 1'b1 : commit_seq + 1'b1;
+  always_comb begin
+    if (out_valid & out_last & ~out_error) begin
+      next_seq = out_seq + 1'b1;
+    end else if (close_queued[0]) begin
+      next_seq = close_seq[0] + 1'b1;
+    end else if (close_queued[1]) begin
+      next_seq = close_seq[1] + 1'b1;
+    end else begin
+      next_seq = commit_seq + 1'b1;
+    end
+  end
 
   // Packet open at the sink
   // A core reset sets it, since the sink may still hold a packet open. It clears only when
@@ -164,8 +209,8 @@ module partner_port
     out_meta <= send_close ? 32'h0 : fifo_meta;
   end
 
-  // Commit is final once no packet is open and no good tlast beat waits
-  assign settled = ~packet_open & ~(out_valid & out_last & ~out_error);
+  // Commit is final once no packet is open and no good tlast beat waits or is on its way
+  assign settled = ~packet_open & ~(out_valid & out_last & ~out_error) & ~(|close_queued);
 
   assign m_axis_tdata = out_data;
   assign m_axis_tlast = out_last;

@@ -30,13 +30,17 @@ endmodule
 // register kept across the reset can then load from logic behind this reset without its
 // inputs changing inside the setup window. DEPTH counts every stage and is at least 3, so
 // that a metastable second stage settles before it drives a reset pin.
+// live falls at once as the reset asserts and rises one edge after the output releases, so
+// that an interface gated with it is off for the whole reset, from the moment it asserts,
+// however short it is, until one edge after the logic behind rst_n_out has left it.
 module reset_edge #(
   parameter int DEPTH = 3
 ) (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic live
 );
 
   logic           stage1;
@@ -45,8 +49,10 @@ module reset_edge #(
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       stage1 <= 1'b0;
+      live <= 1'b0;
     end else begin
       stage1 <= 1'b1;
+      live <= stage1 & (&stages);
     end
   end
 
