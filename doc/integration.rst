@@ -323,7 +323,9 @@ Each domain has an asynchronous, active-low reset port. The reset is asserted
 at once and released through a two-flop synchronizer in the clock of that
 domain. The tx domain and the core logic behind ``m_axis`` take it at clock
 edges, the second or third after the port falls, because they load registers
-that are kept across a reset of their domain alone.
+that are kept across a reset of their domain alone. ``m_axis_tvalid`` is low
+from the moment ``core_rst_n`` falls, so a sink may drive ``m_axis_tready`` at
+any value during the reset.
 
 .. list-table:: Reset release by domain
    :header-rows: 1

@@ -592,7 +592,11 @@ fourth core edge. The receive path to ``m_axis`` in the core domain and the
 whole tx domain take their reset at clock edges instead, because they load the
 registers that keep the commit number and the restart epoch across a reset.
 The receive path enters reset at the second or third core edge after
-``core_rst_n`` falls and leaves it at the seventh after it rises. The tx domain
+``core_rst_n`` falls and leaves it at the seventh after it rises. The port
+itself takes the core reset at once: ``m_axis_tvalid`` is low from the moment
+``core_rst_n`` falls, at power-on too, until the eighth core edge after it
+rises, and no beat is transferred at an edge with ``core_rst_n`` low. A beat on
+offer when the reset asserts is dropped. The tx domain
 enters reset at the second or third ``tx_clk`` edge after ``tx_rst_n`` falls
 and leaves it at the fifth after it rises. The core sees the tx and rx domains'
 resets through three more flops each, which assert at the second or third
@@ -611,7 +615,7 @@ partner, which the host ports do not wait for.
      - ``reg_ack``
    * - core
      - low
-     - low from the second or third edge, then a closing beat first
+     - low from the fall of ``core_rst_n``, then a closing beat first
      - low, tags in flight lost
      - low, then normal
    * - tx
@@ -771,10 +775,11 @@ so.
      - The commit is kept (it is held in the core) and is announced in the
        restart.
    * - Commit in the last cycle before a core reset
-     - The commit is kept. The port takes the core reset at the second or third
-       core edge after ``core_rst_n`` falls, and a ``tlast`` beat accepted up to
-       that edge commits its frame. A frame whose ``tlast`` beat was not
-       accepted is delivered again after the closing beat.
+     - The commit is kept. A ``tlast`` beat accepted before ``core_rst_n``
+       falls commits its frame, and the commit number moves two core edges
+       after the transfer even when the reset falls in between. A frame whose
+       ``tlast`` beat was not accepted before the fall is delivered again after
+       the closing beat.
    * - RESYNC received while a frame is open
      - The frame is closed with ``tlast`` and the error flag and negatively
        acknowledged. The link restarts unless the RESYNC has the ``up`` flag

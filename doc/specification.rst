@@ -532,7 +532,7 @@ Replay timer
 
 Commit
    A frame is committed when its last beat leaves ``m_axis`` with ``tlast``
-   and no error. The commit number is cumulative and is carried back in each
+   and no error, and the commit number moves two core cycles later. The commit number is cumulative and is carried back in each
    non-payload beat. A stripe's slots and its stripe-table and replay-table
    entries are held until the stripe's last frame is committed, not only
    acknowledged, and its tags return then. An acknowledged frame can still be
@@ -1255,7 +1255,15 @@ third edge after the domain's reset does. The commit registers and the epoch
 are kept across a reset of their domain alone and load from that logic, so its
 reset must never change their inputs between edges. No register behind
 ``reset_edge`` loads from logic that the domain's reset clears at once (``make
-reset-crossings``). Every crossing FIFO and value crossing is reset on both
+reset-crossings``). The ``m_axis`` handshake is the exception, because the
+stream protocol wants TVALID low during reset. ``reset_edge`` also gives a
+``live`` flag, cleared at once by the reset and set one edge after its output
+releases, and ``m_axis_tvalid`` and the transfer are gated with it. The transfer
+of a good ``tlast`` beat reaches the commit register through a flop that
+catches it and a second that gives it a cycle to settle, with the beat's
+sequence number in two flops beside them, so the commit moves two edges after
+the transfer and is all or nothing. Until then the port takes its next
+sequence from those flops. Every crossing FIFO and value crossing is reset on both
 sides while either of its domains is in reset, because a FIFO with one pointer
 reset and the other not would deliver stale or repeated entries (Design review
 of the architecture plan, R6). Each side takes its own domain's reset as the
