@@ -26,7 +26,11 @@ module mirror_engine_tb;
   real period_ns = 8.695;
   string test_name = "workload";
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+
+  // core_rst_n starts high and falls 1 ns in, before the first core edge, so that the
+  // power-on reset is an edge that the asynchronous resets and the checks act on at once,
+  // also from a random start
+  logic core_rst_n = 1'b1;
   logic tx_rst_n = 1'b0;
   logic rx_rst_n = 1'b0;
   longint cycle = 0;
@@ -138,16 +142,6 @@ module mirror_engine_tb;
 
   always @(negedge rx_rst_n) begin
     rx_withdraw_cycle = cycle + 4;
-  end
-
-  // m_axis takes a core reset at the second or third core edge after it falls, even when
-  // the reset is shorter. A beat taken up to that edge is delivered, and the closing beat is
-  // owed from the cycle after it.
-  longint core_withdraw_cycle = -1;
-  bit core_close_due = 1'b0;
-
-  always @(negedge core_rst_n) begin
-    core_withdraw_cycle = cycle + 3;
   end
 
   longint reset_released_cycle = -1;
@@ -333,7 +327,7 @@ module mirror_engine_tb;
     if (tready_force_low) begin
       m_axis_tready = 1'b0;
     end
-    if (checking && m_prev_stall && core_rst_n && rx_rst_n && cycle > rx_withdraw_cycle && cycle > core_withdraw_cycle) begin
+    if (checking && m_prev_stall && core_rst_n && rx_rst_n && cycle > rx_withdraw_cycle) begin
       if (!m_axis_tvalid || m_axis_tdata != m_prev_data || m_axis_tuser != m_prev_user || m_axis_tlast != m_prev_last) begin
         fail("m_axis beat changed or withdrawn while stalled");
       end
@@ -343,20 +337,14 @@ module mirror_engine_tb;
     m_prev_user = m_axis_tuser;
     m_prev_last = m_axis_tlast;
 
-    // Core reset reaches m_axis
-    if (core_close_due && cycle >= core_withdraw_cycle) begin
-      core_close_due = 1'b0;
-      expect_core_close = 1'b1;
-      packet_open = 1'b0;
-    end
     if (checking && expect_core_close && !core_reset_check && m_axis_tvalid && !closing_beat()) begin
       fail($sformatf("m_axis beat other than the closing beat offered after a core reset (tlast %0d tuser %h)",
                      m_axis_tlast, m_axis_tuser));
     end
 
-    if (checking && m_axis_tvalid && m_axis_tready) begin
-      if ((core_reset_check && cycle >= core_withdraw_cycle) || (rx_reset_check && cycle > reset_asserted_cycle + 4)) begin
-        fail("m_axis beat during a reset");
+    if (checking && m_axis_tvalid && m_axis_tready && core_rst_n) begin
+      if (rx_reset_check && cycle > reset_asserted_cycle + 4) begin
+        fail("m_axis beat during an rx reset");
       end
       if (expect_core_close) begin
         if (!m_axis_tlast || m_axis_tuser != {1'b1, 32'h0} || m_axis_tdata != '0) begin
@@ -400,6 +388,30 @@ module mirror_engine_tb;
           packet_done(m_axis_tuser[32]);
         end
       end
+    end
+  end
+
+  // m_axis during a core reset
+  function automatic string tvalid_level();
+    return (m_axis_tvalid === 1'b1) ? "high" : "unknown";
+  endfunction
+
+  // A beat on offer when core_rst_n falls is dropped with the reset, so the sink forgets its
+  // stalled beat and open packet there, and is owed the closing beat.
+  always @(negedge core_rst_n) begin
+    expect_core_close = 1'b1;
+    packet_open = 1'b0;
+    m_prev_stall = 1'b0;
+    #(0.1);
+    if (!core_rst_n && m_axis_tvalid !== 1'b0) begin
+      fail({"m_axis_tvalid ", tvalid_level(), " as core_rst_n falls"});
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n && m_axis_tvalid !== 1'b0) begin
+      fail({"m_axis_tvalid ", tvalid_level(), " at an edge with core_rst_n low"});
+      if (m_axis_tready) fail("m_axis beat transferred at an edge with core_rst_n low");
     end
   end
 
@@ -563,9 +575,9 @@ module mirror_engine_tb;
   // Ports stay not ready during resets
   always @(negedge core_clk) begin
     if (checking && core_reset_check && cycle > reset_asserted_cycle + 1) begin
-      if (s_axis_tready || cpl_valid || (m_axis_tvalid && cycle >= core_withdraw_cycle) || reg_ack) begin
-        fail($sformatf("port ready during a core reset (s_axis_tready %0d cpl_valid %0d m_axis_tvalid %0d reg_ack %0d)",
-                       s_axis_tready, cpl_valid, m_axis_tvalid, reg_ack));
+      if (s_axis_tready || cpl_valid || reg_ack) begin
+        fail($sformatf("port ready during a core reset (s_axis_tready %0d cpl_valid %0d reg_ack %0d)",
+                       s_axis_tready, cpl_valid, reg_ack));
       end
     end
     if (checking && (tx_reset_check || rx_reset_check) && cycle > reset_asserted_cycle + 4) begin
@@ -580,6 +592,7 @@ module mirror_engine_tb;
   endtask
 
   task automatic bring_up();
+    #(1.0);
     core_rst_n = 1'b0;
     tx_rst_n = 1'b0;
     rx_rst_n = 1'b0;
@@ -591,7 +604,6 @@ module mirror_engine_tb;
     rx_rst_n = 1'b1;
     @(negedge core_clk);
     core_rst_n = 1'b1;
-    expect_core_close = 1'b1;
     wait_cycles(2);
     checking = 1'b1;
     partner.checks_on = 1'b1;
@@ -653,7 +665,6 @@ module mirror_engine_tb;
         core_reset_check = 1'b1;
         core_reset_seen();
         cpl_stripe = stripe_size.size();
-        core_close_due = 1'b1;
         host_segment = -1;
         host_dropping = 1'b0;
         host_dropped_runs = 0;
