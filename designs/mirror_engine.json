@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=idle",
       "+test=rmw",
-      "+test=core_reset,reset_access,short_core_reset,closing_beat_rx_reset",
+      "+test=core_reset,reset_access,short_core_reset,closing_beat_rx_reset,core_reset_port",
       "+test=tx_reset,no_round,tx_reset_round",
       "+test=rx_reset,partner_power_on,counts_link_reset,restarts_each_reset",
       "+test=bad_start",

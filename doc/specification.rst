@@ -843,10 +843,10 @@ behind a PHY model. The partner runs the same link protocol, checks every beat
 the engine sends and injects line faults by rule. The bench also resets the
 partner's own core, tx and rx domains, and the partner then follows the
 restart rules above. A reference model computes the expected data and delta
-frames. ``make sim`` runs twenty-six runs, selected with ``+test=NAME``. A run
+frames. ``make sim`` runs twenty-seven runs, selected with ``+test=NAME``. A run
 may name several, separated by commas, which then follow one another after one
 bring-up, each from the registers' reset values. Sign-off takes at most twelve
-runs, so its bench runs the last fourteen behind others, for example
+runs, so its bench runs the last fifteen behind others, for example
 ``+test=tx_reset,no_round,tx_reset_round`` (``designs/mirror_engine.json``).
 
 .. list-table:: Test plan
@@ -1038,6 +1038,16 @@ runs, so its bench runs the last fourteen behind others, for example
        Behind another run a tx reset of three cycles takes the place of the
        power-on.
      - none
+   * - ``core_reset_port``
+     - Core resets that fall 1 ns after a core edge. Resets of three cycles
+       fall on a partner beat that the sink refuses throughout, on the closing
+       beat and on a frame's ``tlast`` beat with ``m_axis_tready`` high from
+       the fall on, and just after the sink took a frame's ``tlast`` beat. Two
+       resets of 3 ns follow on refused beats, the second across the falling
+       core edge. The frame whose ``tlast`` beat was on offer at the fall is
+       delivered after the closing beat, and the frame taken before the fall
+       is not delivered again.
+     - R6, S5
 
 Every run also checks that:
 
@@ -1045,6 +1055,9 @@ Every run also checks that:
   the partner has committed the stripe's last frame,
 * every ``m_axis`` packet without the error flag is the partner's next frame,
   with the right header and data,
+* ``m_axis_tvalid`` is 0 at every core edge with ``core_rst_n`` low, from
+  power-on, and 0.1 ns after ``core_rst_n`` falls, and once ``core_rst_n`` has
+  risen a beat on offer leaves only by a transfer,
 * every payload beat the engine sends is allowed by the token bucket,
 * a RESYNC with the up flag comes from the engine only within 1.5 us of a
   RESYNC from the partner, since it answers one,

@@ -259,6 +259,7 @@ module mirror_engine_tb;
   // m_axis sink and checker
   int tready_mode = 0;
   bit tready_force_low = 1'b0;
+  bit tready_hold_last = 1'b0;
   int tready_burst = 0;
   bit m_prev_stall = 1'b0;
   logic [BEAT_BITS-1:0] m_prev_data;
@@ -324,7 +325,7 @@ module mirror_engine_tb;
     end else begin
       m_axis_tready = 1'b1;
     end
-    if (tready_force_low) begin
+    if (tready_force_low || (tready_hold_last && m_axis_tvalid && m_axis_tlast && !m_axis_tuser[32])) begin
       m_axis_tready = 1'b0;
     end
     if (checking && m_prev_stall && core_rst_n && rx_rst_n && cycle > rx_withdraw_cycle) begin
@@ -649,6 +650,20 @@ module mirror_engine_tb;
     end
   endtask
 
+  // Assertion of a core reset. Stripes in flight and queued segments are lost.
+  function automatic void core_reset_begin();
+    core_rst_n = 1'b0;
+    core_reset_check = 1'b1;
+    core_reset_seen();
+    cpl_stripe = stripe_size.size();
+    host_segment = -1;
+    host_dropping = 1'b0;
+    host_dropped_runs = 0;
+    host_queue.delete();
+    host_gap_queue.delete();
+    cpl_prev_stall = 1'b0;
+  endfunction
+
   // One domain's reset pulse, asserted just after a core edge and released on a falling edge.
   // A tx or rx reset of eight cycles or more also has STATUS read inside it.
   task automatic reset_pulse(string domain, int length);
@@ -660,18 +675,7 @@ module mirror_engine_tb;
     faults_expected = 1'b1;
     $display("%s reset asserted at %0.1f ns", domain, $realtime);
     case (domain)
-      "core": begin
-        core_rst_n = 1'b0;
-        core_reset_check = 1'b1;
-        core_reset_seen();
-        cpl_stripe = stripe_size.size();
-        host_segment = -1;
-        host_dropping = 1'b0;
-        host_dropped_runs = 0;
-        host_queue.delete();
-        host_gap_queue.delete();
-        cpl_prev_stall = 1'b0;
-      end
+      "core": core_reset_begin();
       "tx": begin
         tx_rst_n = 1'b0;
         partner.engine_tx_reset_asserted();
@@ -713,6 +717,38 @@ module mirror_engine_tb;
       rx_first_pending = 1'b1;
     end
     $display("%s reset released at %0.1f ns", domain, $realtime);
+  endtask
+
+  // A core reset that falls fall_ns after a core edge and stays low for low_ns, which may end
+  // before the next edge. With sink_ready set, the sink raises m_axis_tready as it falls.
+  // The beat on offer just before the fall is kept for the test to judge.
+  bit fall_offered;
+  bit fall_offered_tlast;
+
+  task automatic core_reset_timed(real fall_ns, real low_ns, bit sink_ready);
+    @(posedge core_clk);
+    #(fall_ns);
+    fall_offered = m_axis_tvalid;
+    fall_offered_tlast = m_axis_tvalid && m_axis_tlast && !m_axis_tuser[32];
+    reset_asserted_cycle = cycle;
+    partner.line_faults = 1'b1;
+    faults_expected = 1'b1;
+    $display("core reset of %0.1f ns asserted at %0.1f ns (m_axis_tvalid %0d, tlast %0d)", low_ns, $realtime,
+             m_axis_tvalid, m_axis_tlast);
+    if (sink_ready) begin
+      tready_force_low = 1'b0;
+      tready_hold_last = 1'b0;
+      m_axis_tready = 1'b1;
+    end
+    core_reset_begin();
+    #(low_ns - 0.1);
+    if (m_axis_tvalid !== 1'b0) fail({"m_axis_tvalid ", tvalid_level(), " as core_rst_n rises"});
+    #(0.1);
+    core_rst_n = 1'b1;
+    core_reset_check = 1'b0;
+    reset_released_cycle = cycle;
+    ready_after_reset = -1;
+    $display("core reset released at %0.1f ns", $realtime);
   endtask
 
   task automatic clear_line_faults_when_up();
@@ -2191,6 +2227,100 @@ module mirror_engine_tb;
     first_frame_nak_once("a core reset");
   endtask
 
+  // m_axis at core resets that fall 1 ns after a core edge. Resets of three cycles fall on a
+  // partner beat that the sink refuses throughout, on the closing beat and on a frame's tlast
+  // beat with the sink ready from the fall on, and just after the sink took a frame's tlast
+  // beat. Two resets of 3 ns follow on refused beats, the second across the falling core edge.
+  localparam real PORT_FALL_NS = 1.0;
+  localparam real PORT_SHORT_NS = 3.0;
+  localparam int PORT_RESET_CYCLES = 3;
+  localparam int PORT_OFFER_CYCLES = 3000;
+
+  // Waits until m_axis offers a beat, the closing beat if closing is set
+  task automatic wait_offer(bit closing);
+    int waited;
+    waited = 0;
+    while (!(m_axis_tvalid && closing_beat() == closing) && waited < PORT_OFFER_CYCLES) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!(m_axis_tvalid && closing_beat() == closing)) begin
+      fail(closing ? "no closing beat offered after the core reset" : "no partner beat offered on m_axis");
+    end
+  endtask
+
+  // Waits until the sink holds a partner frame's tlast beat
+  task automatic wait_held_tlast();
+    int waited;
+    tready_hold_last = 1'b1;
+    waited = 0;
+    while (!(m_axis_tvalid && m_axis_tlast && !m_axis_tuser[32] && !m_axis_tready) && waited < PORT_OFFER_CYCLES) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!(m_axis_tvalid && m_axis_tlast && !m_axis_tuser[32])) fail("no tlast beat of a partner frame held on m_axis");
+    wait_cycles(4);
+  endtask
+
+  task automatic test_core_reset_port();
+    real long_ns;
+    int delivered;
+    int waited;
+    long_ns = PORT_RESET_CYCLES * period_ns;
+    partner.frames_wanted = partner_frame.size() + 40;
+
+    // Partner beat refused
+    tready_force_low = 1'b1;
+    wait_offer(1'b0);
+    core_reset_timed(PORT_FALL_NS, long_ns, 1'b0);
+    if (!fall_offered) fail("no m_axis beat on offer as the core reset fell");
+
+    // Closing beat refused, then tready high from the fall
+    wait_offer(1'b1);
+    wait_cycles(4);
+    core_reset_timed(PORT_FALL_NS, long_ns, 1'b1);
+    if (!fall_offered) fail("no closing beat on offer as the core reset fell");
+    clear_line_faults_when_up();
+
+    // tlast beat refused, then tready high from the fall
+    wait_held_tlast();
+    delivered = partner_frames_delivered;
+    core_reset_timed(PORT_FALL_NS, long_ns, 1'b1);
+    if (!fall_offered_tlast) fail("no tlast beat of a partner frame on offer as the core reset fell");
+    if (partner_frames_delivered != delivered) fail("a frame whose tlast beat was on offer at a core reset counted as delivered");
+    clear_line_faults_when_up();
+    waited = 0;
+    while (partner_frames_delivered == delivered && waited < PORT_OFFER_CYCLES) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (partner_frames_delivered == delivered) fail("a frame whose tlast beat was on offer at a core reset was not delivered after it");
+
+    // tlast beat taken at the edge before the fall
+    wait_held_tlast();
+    delivered = partner_frames_delivered;
+    @(posedge core_clk);
+    tready_hold_last = 1'b0;
+    core_reset_timed(PORT_FALL_NS, long_ns, 1'b0);
+    if (partner_frames_delivered != delivered + 1) fail("no frame's tlast beat was taken at the edge before the core reset");
+    clear_line_faults_when_up();
+
+    // Resets of 3 ns with a partner beat and then the closing beat refused
+    tready_force_low = 1'b1;
+    wait_offer(1'b0);
+    core_reset_timed(PORT_FALL_NS, PORT_SHORT_NS, 1'b0);
+    if (!fall_offered) fail("no m_axis beat on offer as the 3 ns core reset fell");
+    wait_offer(1'b1);
+    wait_cycles(4);
+    core_reset_timed(PORT_SHORT_NS, PORT_SHORT_NS, 1'b0);
+    if (!fall_offered) fail("no closing beat on offer as the 3 ns core reset across the falling edge fell");
+    wait_offer(1'b1);
+    wait_cycles(20);
+    tready_force_low = 1'b0;
+    clear_line_faults_when_up();
+    wait_quiet(40000);
+  endtask
+
   // Scenarios of a run, separated by commas, run one after another on one bring-up
   string scenarios[$];
 
@@ -2221,6 +2351,7 @@ module mirror_engine_tb;
     clean_from_stripe = -1;
     tready_mode = 0;
     tready_force_low = 1'b0;
+    tready_hold_last = 1'b0;
     cpl_mode = 0;
     partner.controls_reset();
     reg_write_value(REG_CONTROL, 32'h1);
@@ -2262,6 +2393,7 @@ module mirror_engine_tb;
       "short_replay_timeout": test_short_replay_timeout();
       "tx_reset_round": test_tx_reset_round();
       "first_frame_nak": test_first_frame_nak();
+      "core_reset_port": test_core_reset_port();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
