@@ -1076,8 +1076,8 @@ The held acknowledges above break that rule on purpose, because the scheduler
 limits the commit point to the acknowledge point and only such a partner
 reaches that path.
 
-Over the twelve runs, line coverage of the RTL is 1,248 of 1,250 lines at the
-top and 115 of 115 in the lane. Branch coverage is 500 of 502 at the top and
+Over the twelve runs, line coverage of the RTL is 1,268 of 1,270 lines at the
+top and 115 of 115 in the lane. Branch coverage is 504 of 506 at the top and
 31 of 31 in the lane. At the top the ``else if (load)`` at line 137 of
 ``completion_tracker.sv`` never falls through, and no run reaches the
 "frame behind the acknowledge" branch of the scheduler's check step (line 664
