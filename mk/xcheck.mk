@@ -69,7 +69,7 @@ xcheck-faults: xcheck-inputs $(XCHECK_FAULT_DIR)/mirror_engine.v
 	  cat $(XCHECK_FAULT_DIR)/make.log; echo "xcheck fault open_reset: passed, expected a failure"; exit 1; \
 	fi; \
 	grep -e '^xcheck ' -e 'XCHECK' $(XCHECK_FAULT_DIR)/make.log; \
-	grep -q 'XCHECK FAIL: X or Z on.* s_axis_tready' $(XCHECK_FAULT_DIR)/run.log \
+	grep -q 'XCHECK FAIL: X, Z or high on.* s_axis_tready' $(XCHECK_FAULT_DIR)/run.log \
 	  || { echo "xcheck fault open_reset: failed for another reason, see $(XCHECK_FAULT_DIR)"; exit 1; }; \
 	echo "xcheck fault open_reset: failed as expected"
 

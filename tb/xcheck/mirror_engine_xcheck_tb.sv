@@ -96,6 +96,8 @@ module mirror_engine_xcheck_tb;
   int bad_samples [OUTPUTS];
   int first_bad [OUTPUTS];
   logic [8:0] reset_value [OUTPUTS];
+  int valid_in_reset;
+  real first_valid_in_reset;
 
   initial begin
     int cycles;
@@ -111,7 +113,19 @@ module mirror_engine_xcheck_tb;
     end
 
     // Every domain in reset with its clock running
-    repeat (RESET_CYCLES) @(negedge core_clk);
+    // m_axis_tvalid must be low from the start of the reset, so it is sampled 1 ns in, ahead
+    // of the first core edge and after the cells' 0.1 ns delays on the reset path, and after
+    // every core edge.
+    valid_in_reset = 0;
+    first_valid_in_reset = -1.0;
+    #1.0;
+    for (int sample = 0; sample <= RESET_CYCLES; sample++) begin
+      if (sample > 0) @(negedge core_clk);
+      if (m_axis_tvalid !== 1'b0) begin
+        valid_in_reset++;
+        if (first_valid_in_reset < 0.0) first_valid_in_reset = $realtime;
+      end
+    end
     for (int index = 0; index < OUTPUTS; index++) begin
       reset_value[index] = watched[index];
     end
@@ -152,8 +166,16 @@ module mirror_engine_xcheck_tb;
         failed = {failed, " ", output_name(index)};
       end
     end
+    if (valid_in_reset > 0) begin
+      $display("xcheck m_axis_tvalid not low in %0d of %0d samples in reset, first at %0.1f ns", valid_in_reset,
+               RESET_CYCLES + 1, first_valid_in_reset);
+      failures++;
+      failed = {failed, " m_axis_tvalid in reset"};
+    end else begin
+      $display("xcheck m_axis_tvalid low in all %0d samples in reset", RESET_CYCLES + 1);
+    end
     if (failures > 0) begin
-      $fatal(1, "XCHECK FAIL: X or Z on%s", failed);
+      $fatal(1, "XCHECK FAIL: X, Z or high on%s", failed);
     end
     $display("XCHECK PASS: %0d outputs known in reset and over %0d core cycles after the release", OUTPUTS, cycles);
     $finish;

@@ -94,7 +94,7 @@ The project's own checks of the layout:
     make check-lane-utilization  # the lane's utilization by the plan's definition, final layout
     make check-lane-placement    # the placed lane's floorplan targets, utilization and halos in (CI)
     make scan-shift       # shift a pattern through every chain of each level's final netlist
-    make xcheck           # four-state reset check of the top's netlist in Icarus
+    make xcheck           # four-state reset check of the top's netlist in Icarus, m_axis_tvalid low throughout the reset
     make power-top        # idle against workload standard-cell power (power-lane for the lane)
     make supply-current   # the PHY's VDDA and VSSA straps against the DC current limits
     make flat-timing      # the top over the lanes' netlists and parasitics, both modes and corners
