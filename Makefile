@@ -20,6 +20,7 @@ include mk/sta.mk
 include mk/xcheck.mk
 include mk/rdc.mk
 include mk/eco.mk
+include mk/route_repair.mk
 include mk/antenna.mk
 include mk/handoff.mk
 
