@@ -10,11 +10,11 @@ in the interface specification (Mirror engine interface), and the sizes below
 are derived in the Mirror engine specification (Floorplan, Power).
 
 Each figure names the run record that measured it (Run records, at the end).
-The RTL rounds of runs/20 and runs/23 came after the first complete layout of
-both levels (runs/19). On the RTL of runs/23 the lane has a complete layout
-with its sign-off run, and the top has been routed with no violation but has
-no ECO round or sign-off run yet, so the top's layout figures below are still
-those of runs/19.
+The RTL rounds of runs/20, runs/23, runs/24 and runs/25 came after the first
+complete layout of both levels (runs/19). The lane's layout and sign-off run are
+those of runs/23, and the top's final layout, its sign-off run and the hand-off
+views are those of runs/25. Figures below that name runs/19 were not measured
+again on the top of runs/25.
 
 
 Outline
@@ -228,15 +228,16 @@ supply strips should be fed from the east-edge pins as well as through the
 grid. Fed from the grid alone, sign-off drew the whole PHY current at the middle
 of the strips, 270 um from their west ends, and read 1.758% there (runs/19).
 With the east-edge pins added, the drop script of sign-off read 0.87% on the
-same layout (runs/20).
+same layout (runs/20), and 0.87% (10.4 mV) on the final top of runs/25.
 
-The block drew 323.07 mW on the workload at sign-off (runs/19). The PHY views
+The block drew 310.76 mW on the workload at sign-off (runs/25; runs/19:
+323.07 mW). The PHY views
 carry the PHY supply currents as leakage, and how the figure splits between the
 rails was not reported. The standard cells of the block, lanes included,
-took 103.06 mW on the workload and 48.19 mW idle at the typical corner
-(runs/19, ``make power-top``). The analog straps are 4.00 times as wide as the
+took 95.77 mW on the workload and 20.78 mW idle at the typical corner
+(runs/25, ``make power-top``). The analog straps are 4.00 times as wide as the
 DC current limit of TopMetal2 needs for 80 mA, and the pieces that join the PHY
-``VDD`` and ``VSS`` strips 3.84 times as wide as 25 mA needs (runs/19,
+``VDD`` and ``VSS`` strips 3.84 times as wide as 25 mA needs (runs/25,
 ``make supply-current``).
 
 The static drop limit is 2% per rail, split into 1% for the lane and 1% for
@@ -259,6 +260,9 @@ pins comes on top of those 2%.
    * - ``mirror_engine`` ``VDD`` with the PHY strips' east-edge pins
      - 0.87%
      - runs/20, runs/19's top with the pins added
+   * - ``mirror_engine`` ``VDD`` and ``VSS``, worst at the PHY
+     - 0.87% (10.4 mV)
+     - runs/25, sign-off of the final top
    * - ``VDDA``, ``VSSA``
      - not analysed
      -
@@ -393,19 +397,19 @@ The block has 26 scan chains, two through each lane and 18 in the top.
      - flops per chain
    * - 1:0
      - ``u_lane_nw``
-     - 856 and 855 (runs/19)
+     - 913 and 912 (runs/25)
    * - 3:2
      - ``u_lane_ne``
-     - 856 and 855
+     - 913 and 912
    * - 5:4
      - ``u_lane_sw``
-     - 856 and 855
+     - 913 and 912
    * - 7:6
      - ``u_lane_se``
-     - 856 and 855
+     - 913 and 912
    * - 25:8
      - the top, stitched after placement
-     - up to 1,392, with 25,049 flops on all 26 chains (runs/19)
+     - up to 1,413, with 25,426 flops on all 26 chains (runs/25)
 
 .. list-table:: Test pins
    :header-rows: 1
@@ -437,7 +441,9 @@ the trial top of the RTL round groups the chains by clock gate with 176 latches
 (runs/20).
 
 All chains of both final netlists shifted a pattern through in runs/19
-(``make scan-shift``). Shift timing failed there, with hold at -5.977 ns at
+(``make scan-shift``). In runs/25 chain 20 of the top shifts in one cycle less
+than its 1,413 flops, because it passes through the 288 falling-edge capture
+registers between rising-edge flops, and a tester must allow for that. Shift timing failed there, with hold at -5.977 ns at
 sign-off and at -5.979 ns slow and -2.579 ns fast in flat timing, because the
 link registers took the scan clock 4.3 and 6.4 ns after the core registers
 (runs/20). On the trial top of the RTL round that gap is within 2.4 ns
@@ -725,18 +731,13 @@ What was not checked
 
 * Neither level is signed off. The final lane of runs/23 is OPEN at
   sign-off in its electrical group alone (1 slew and 7 capacitance pins and
-  a scan output without a port buffer). The top's last complete run is
-  runs/19, before both RTL rounds, and on the RTL of runs/23 it has been
-  routed with no violation (setup +0.02 ns and hold -0.10 ns at global
-  route).
-* ``make handoff`` has not been run, so no hand-off view, flat timing report or
-  IR report from it exists yet.
-* On the RTL round's netlist no flat timing, scan shift or strap current
-  check has run, and static IR, idle power and the strict antenna check have
-  been measured on the lane only (runs/23).
-* On runs/19's final top, routing, DRC and LVS failed beside the PHY's receive
-  pins, and the antenna, IR, parasitics, slack, clock and electrical groups
-  were open. The shift mode failed hold.
+  a scan output without a port buffer). The final top of runs/25 FAILED its
+  sign-off run: routing, DRC, LVS and IR are clean, but slack (setup
+  -1.113 ns, shift hold -1.137 ns), clocks, electrical, antenna and size stay
+  open, and the rtl check differs on the tx commit retention registers.
+* The hand-off views of runs/25 come from that top. Their own IR report puts
+  the PHY's ``VDD`` and ``VSS`` pieces at 1.08% (vectorless), over the 1.0%
+  share, and the top's idle standard-cell power is 21.70% of the workload's.
 * The PHY interface rests on the PHY views that the project wrote. The
   reference clock has no constraint and no figure.
 * The lane port budgets are the half-period split of the plan, which the flat
@@ -771,3 +772,7 @@ Run records
    * - runs/23
      - Five RTL faults at the ports, the size limits, and the layout that
        follows
+   * - runs/24
+     - Two restart faults, the link's edge resets, and the top laid out again
+   * - runs/25
+     - ``m_axis`` at a core reset, and the top laid out again

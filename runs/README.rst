@@ -479,6 +479,16 @@ did not produce that figure.
      - 0 (router)
      - 2,520,310
      - `24 <24-restart-faults-and-edge-resets.rst>`_
+   * - release clone on 45fd2a0, ECO round and routing repair
+     - ``mirror_engine``
+     - final, sign-off recorded
+     - -1.113 (sign-off)
+     - -38.89 (sign-off)
+     - -0.103 fast, -0.061 slow (sign-off)
+     - 0
+     - 0 (router), clean (sign-off drc)
+     - 2,551,781
+     - `25 <25-m-axis-core-reset.rst>`_
 
 Function runs:
 
@@ -532,9 +542,14 @@ Function runs:
      - ``first_frame_nak`` fails before its mend and passes after; ``make
        reset-crossings`` lists 3 registers before and none after; 26 runs pass
      - `24 <24-restart-faults-and-edge-resets.rst>`_
+   * - ``m_axis`` at a core reset
+     - ``core_reset_port`` and the edge check fail on 0720dca and pass on
+       45fd2a0; ``make xcheck`` finds ``m_axis_tvalid`` not low in the
+       power-on reset of 11a543d's netlist and low in 45fd2a0's; 27 runs pass
+     - `25 <25-m-axis-core-reset.rst>`_
 
 Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
 detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (final lane of the clean-checkout run of runs/23, the lane's line of ``make route-pictures``),
-``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the top of runs/24 after detailed routing, before its ECO round, from ``6_final.def`` of the base flow with ``scripts/layout_picture.py``),
+``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the final top of runs/25, after its ECO round and routing repair, ``make route-pictures``),
 ``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).

@@ -22,7 +22,7 @@ parity_lane,excepted_endpoints,0
 parity_lane,exceptions,4
 parity_lane,hold_slack_ns,0.040925
 parity_lane,period_ns,8.695
-parity_lane,power_mw,17.997
+parity_lane,power_mw,18.0154
 parity_lane,setup_slack_ns,0.163689
 parity_lane,synth_cells,17432
 parity_lane,timed_endpoints,8130

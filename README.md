@@ -8,49 +8,51 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 ![routed top](runs/mirror_engine.route.small.png)
 
 The design has its full RTL, testbench and protocol models. Neither level is signed off.
-[runs/24](runs/24-restart-faults-and-edge-resets.rst) mended two restart faults of the top's RTL
-(a negative acknowledge ignored after a link restart, and registers kept across a reset that loaded
-from logic the same reset cleared at once) and laid the top out again from synthesis on commit
-11a543d. That top routed with no violation, and a sign-off run of its own on it before the ECO
-round passed 12 groups, among them crossings, routing, grid and IR drop (0.871%), and failed
-slack, clocks, electrical, antenna and parasitics, which the ECO round is there to repair. The ECO
-round, now a full reroute, was stopped in its detailed route before it finished, so the top has no
-recorded sign-off run since runs/19, in which it FAILED. The lane's RTL is untouched, and the lane of the
-clean-checkout `make signoff` on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)) stands,
-OPEN in its electrical group alone (27 groups pass, setup +0.164 ns).
-The picture above is the routed top of runs/24, before its ECO round.
+[runs/25](runs/25-m-axis-core-reset.rst) made `m_axis` take the core reset at once:
+`m_axis_tvalid` is low from the moment `core_rst_n` falls, at power-on too, no beat is transferred
+while it is low, and the commit register still loads only from flops that change at clock edges.
+The top was laid out again from synthesis on 45fd2a0, and its ECO round's one routing violation
+was cleared by a routing repair. Its recorded sign-off run FAILED. Five of the failed groups
+failed only on stale rows of `signoff/pending` (routing, IR drop at 0.87%, DRC, LVS and
+parasitics are clean), levels on the lane's older report (now OPEN), and rtl on the tx commit retention
+registers, as on the top of runs/23. Slack, clocks, electrical, antenna and size stay open. The
+lane's RTL is untouched, and the lane of the clean-checkout `make signoff` on cafc8c2
+([runs/23](runs/23-rtl-faults-and-relayout.rst)) stands. Its sign-off run, repeated in runs/25,
+is OPEN in its electrical group alone, and with it the top's levels group.
+The picture above is the final top of runs/25.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | steady-state core cycles per full stripe | at most 900 | 897 | `make sim`, workload ([runs/02](runs/02-workload-throughput.rst)) |
-| testbench runs | all pass | 26 of 26, among them `first_frame_nak` for the negative acknowledge mended in runs/24 and five runs for the faults of runs/23; sign-off's bench passes at both levels | `make sim`, CI on f768cfa ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
-| line and branch coverage | at least 90% | top 1,248 of 1,250 lines and 500 of 502 branches (the scheduler's check-step branch for a frame behind the acknowledge is not reached), lane 115 of 115 and 31 of 31 | `signoff run ... --only coverage`, CI on f768cfa ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
-| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants`, CI on f768cfa ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
-| registers loading from logic that a reset they do not take clears at once | none | none of 571 registers with a reset on 11a543d; 338b906 listed `commit_seq`, `commit_copy` and `epoch` | `make reset-crossings` (CI), standing in for sign-off's crossings check, which leaves reset domains out ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| testbench runs | all pass | 27 of 27, among them `core_reset_port` for `m_axis` at a core reset (runs/25), `first_frame_nak` (runs/24) and five runs for the faults of runs/23; every run checks `m_axis_tvalid` low at each core edge with `core_rst_n` low; sign-off's bench passes at both levels | `make sim`, CI on 9e0f390 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| line and branch coverage | at least 90% | top 1,268 of 1,270 lines and 504 of 506 branches (the scheduler's check-step branch for a frame behind the acknowledge is not reached), lane 115 of 115 and 31 of 31 | `signoff run ... --only coverage`, CI on 9e0f390 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants`, CI on 9e0f390 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| registers loading from logic that a reset they do not take clears at once | none | none of 573 registers with a reset on 45fd2a0, where `m_axis` takes the core reset at once and the commit loads through two settle flops; 338b906 listed `commit_seq`, `commit_copy` and `epoch` | `make reset-crossings` (CI), standing in for sign-off's crossings check, which leaves reset domains out ([runs/25](runs/25-m-axis-core-reset.rst), [runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| `m_axis_tvalid` during a core reset | low (AXI4-Stream, Reset) | low from the fall of `core_rst_n`, no transfer at an edge with it low; 0720dca failed both | `make sim` (`core_reset_port` and every run), `make xcheck` on the final netlist (low in 17 of 17 samples of the power-on reset; 11a543d's: 2 not low) ([runs/25](runs/25-m-axis-core-reset.rst)) |
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | 13,500 | 17,432 synthesized after the RTL round, 16,157 logic cells (sign-off's size check passes, under 1.5 times the estimate) | sign-off's size check ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
-| top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 75,585 synthesized, 70,851 of them logic cells, about 17,100 of those the crossing FIFOs' storage flops; the block 145,300 synthesized with four lanes (MISS, listed in `signoff/pending`) | sign-off's size check on 11a543d ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 70,934 logic cells by sign-off's size check, about 17,100 of them the crossing FIFOs' storage flops; the block about 145,400 synthesized with four lanes (MISS, listed in `signoff/pending`) | sign-off's size check on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
 | lane utilization | 52% | 57.0% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs and the ECO round in; the legalized lane 49.4% against the derived 45.1% (FAIL, open) | `make check-lane-utilization`, `make check-lane-placement` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
-| top setup after the clock tree | met | +0.007 ns after the tree stage's repair (hold repair then left -1.338 ns at the receive capture registers for the delay cells of global route) | [runs/19](runs/19-clean-checkout-signoff.rst) |
-| top global route | no overflow | no overflow; the stage took 7 minutes, since it no longer repairs hold (runs/23: 1 hour 42 minutes, 95 of them a hold repair of 720 passes) | clean-checkout clone on 11a543d ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
-| top timing after global route | met | setup -0.19 ns (`u_rx_fifo/pop_data[234]`), TNS -0.47 ns, hold -0.50 ns, which the ECO round repairs on the extracted wires (open) | `scripts/grt_slack.tcl` ([runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
+| top setup after the clock tree | met | -0.408 ns after the tree stage's repair (the cloned clock gate of `u_rx_slice`'s output, 9 endpoints), hold repaired with 1,389 buffers | release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| top global route | no overflow | no overflow in 7 minutes | release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| top timing after global route | met | setup -0.152 ns (`u_rx_fifo/full`) after the stage's repair, hold left to the ECO round | release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
 | PHY receive window at global route | setup against 2.4 ns, hold against 0.6 ns | falling-edge capture: setup +1.300 ns (fast) and +1.617 ns (slow), hold +3.716 ns (slow) and +4.162 ns (fast) | `scripts/clock_insertion.tcl` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
-| lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 27 groups pass; setup +0.164 ns, hold +0.041 ns; open electrical: 1 slew and 7 capacitance pins at the slow corner and `scan_out[0]` without a port buffer, listed in `signoff/pending` | clean-checkout `make signoff` on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
+| lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 27 groups pass; setup +0.164 ns, hold +0.041 ns; open electrical: 1 slew and 7 capacitance pins at the slow corner and `scan_out[0]` without a port buffer, listed in `signoff/pending` | clean-checkout `make signoff` on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)), repeated on the same lane with the same result ([runs/25](runs/25-m-axis-core-reset.rst)) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/23](runs/23-rtl-faults-and-relayout.rst) |
 | lane static IR drop | 1% | VSS 0.109%, VDD 0.042% (sign-off ir, final layout) | [runs/23](runs/23-rtl-faults-and-relayout.rst) |
-| idle standard-cell power | at most 15% of full load | final lane 8.20% (PASS); the top not measured on a final layout since the RTL round's gates (runs/19: 46.76%) | `make power-lane` ([runs/23](runs/23-rtl-faults-and-relayout.rst)), `make power-top` ([runs/19](runs/19-clean-checkout-signoff.rst)) |
-| PHY analog straps | within the DC current limit | final top: 4.0 times the needed width on VDDA and VSSA, 3.84 at the PHY's VDD and VSS pieces | `make supply-current`, [runs/19](runs/19-clean-checkout-signoff.rst) |
-| scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,392, 25,049 flops, lane 2 chains of 856 and 855, every chain shifts | `make scan-shift`, [runs/19](runs/19-clean-checkout-signoff.rst) |
-| top routing and GDS | no violation | detailed route with no violation in 51 min on 11a543d, before its ECO round, and sign-off's routing check passes on it; runs/19: 31 violations beside the PHY | [runs/24](runs/24-restart-faults-and-edge-resets.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
-| top sign-off | `SIGNOFF PASS` | last recorded run: FAIL ([runs/19](runs/19-clean-checkout-signoff.rst)); on runs/24's routed top before its ECO round (not recorded), 12 groups pass (structure, crossings, placement, macros, grid, routing, power, ir, corners, sdc, constrained, exceptions) and 5 fail: slack (func setup -1.454 ns, func hold -0.401 ns, shift hold -1.130 ns), clocks (port skew of the tx and rx reset synchronizers, scan_clk 1.465 ns, clock slew on 110 pins), electrical (67 slew and 77 capacitance pins, 10 scan ports without a buffer), antenna (317 nets) and parasitics (33 serial nets); drc, lvs and the function and logic proofs were not run | [runs/24](runs/24-restart-faults-and-edge-resets.rst), [runs/19](runs/19-clean-checkout-signoff.rst) |
-| top DRC, LVS | clean | drc 2 M2.b markers at (3,570.7, 1,785.2) um in the routing window beside the PHY, lvs 8 shorts beside the PHY's receive data pins (open) | [runs/19](runs/19-clean-checkout-signoff.rst) |
-| flat timing across the levels | met | func setup -2.057 ns, hold -0.295 ns slow and -0.152 ns fast, the north-west lane's outputs -0.719 ns, PHY receive hold -0.172 ns slow (met fast), PHY transmit met; shift hold -5.979 ns (open) | `make flat-timing`, [runs/19](runs/19-clean-checkout-signoff.rst) |
-| antenna ratios, strict reading | at most 200 | final lane: 34 items at 8 places, worst 204.3 (FAIL, open); top 3,979 items at 879 places, worst 941.3 (runs/19, open) | `make antenna-strict` ([runs/23](runs/23-rtl-faults-and-relayout.rst), [runs/19](runs/19-clean-checkout-signoff.rst)) |
+| idle standard-cell power | at most 15% of full load | final lane 8.20% (PASS); final top 21.70%, 20.783 of 95.767 mW (FAIL, open; runs/19: 46.76%) | `make power-lane` ([runs/23](runs/23-rtl-faults-and-relayout.rst)), `make power-top` ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| PHY analog straps | within the DC current limit | final top: 4.0 times the needed width on VDDA and VSSA, 3.84 at the PHY's VDD and VSS pieces | `make supply-current` ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,413, 25,426 flops, lane 2 chains of 913 and 912; every chain shifts but the top's chain 20, which shifts in 1,412 cycles for 1,413 flops because it passes through the 288 falling-edge capture registers between rising-edge flops (FAIL, open) | `make scan-shift` ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| top routing and GDS | no violation | no violation: the route stage in 48 min, the ECO round's first detailed route left 1 short at a strap's via stack, which the routing repair cleared by moving 2 cells; sign-off's routing check passes | release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| top sign-off | `SIGNOFF PASS` | FAIL, recorded: 17 groups pass; routing, ir, drc, lvs and parasitics fail only on stale pending rows, levels on the lane's older report, rtl on 13 tx commit retention registers (also on cafc8c2's top); open slack (setup -1.113 ns, shift hold -1.137 ns), clocks (port skew of the tx and rx reset synchronizers and scan_clk), electrical (2 slew, 3 capacitance pins, 11 scan ports), antenna (430 nets), size | `signoff run ... --record`, release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| top DRC, LVS | clean | clean (sign-off drc and lvs on the final top) | [runs/25](runs/25-m-axis-core-reset.rst) |
+| flat timing across the levels | met | func setup -0.867 ns slow, hold -0.084 ns slow and -0.098 ns fast, the north lanes' outputs -0.007 ns fast, PHY transmit and receive met; shift hold -1.138 ns slow and -0.631 ns fast (open) | `make flat-timing` ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| antenna ratios, strict reading | at most 200 | final lane: 34 items at 8 places, worst 204.3 (FAIL, open); final top 4,758 items at 1,047 places, worst 1,005.0 (FAIL, open) | `make antenna-strict` ([runs/23](runs/23-rtl-faults-and-relayout.rst), [runs/25](runs/25-m-axis-core-reset.rst)) |
 
 ## RTL freeze
 
@@ -86,6 +88,7 @@ first.
     make pictures     # layout pictures of the placed levels into runs/
     make signoff      # every level, the sign-off command on each and the own checks, then a summary
     make parity_lane-eco  # ECO round on the routed lane (flow/eco.tcl), into the flow variant eco
+    make mirror_engine-repaired  # the top's ECO round, with the routing repair where it leaves violations
     make outline      # lane and die outline from the final layouts' cell areas
     make route-pictures   # layout pictures of the final levels into runs/
 
@@ -162,18 +165,28 @@ Icarus Verilog runs `make xcheck`.
   miss as open while `signoff/pending` lists it, and fails on any other.
 - The strict antenna reading of the final lane finds 8 places at a ratio of 200.1 to 204.3,
   which sign-off's antenna check passes.
-- The top is over its cell estimate (70,851 logic cells against 30,000, 1.5 times 20,000), since
+- The top is over its cell estimate (70,934 logic cells against 30,000, 1.5 times 20,000), since
   the crossing FIFOs keep their entries in flops.
-- The top of runs/24 (11a543d) was routed with no violation. Its ECO round was stopped in its
-  detailed route before it finished, so the top's sign-off, its own checks and the hand-off
-  views have not run on a final top. The round now routes the whole top again from a fresh
-  global route, since its incremental route of runs/23 stood at 357 violations after nine passes
-  at the south-east lane's inner corner, and it repairs hold alone (433 buffers on runs/24's top),
-  since the route stage no longer does.
-- On that routed top before its ECO round, the flops of the tx and rx reset synchronizers, the
-  only port registers of their clocks, miss the port skew limit of 0.5 ns by up to 0.4 ns at the
-  slow corner, scan_clk's port registers spread by 1.465 ns against 1.2, and 10 scan ports meet
-  logic with no port buffer. The ECO round does not address these.
+- The top of runs/25 (45fd2a0) is final but not signed off: setup -1.113 ns and hold -0.103 ns in
+  func, hold -1.137 ns in shift, port skew of the tx and rx reset synchronizers (0.595 and 0.729 ns
+  against 0.5) and of scan_clk (1.260 against 1.2), 2 slew and 3 capacitance pins, 11 scan ports
+  without a port buffer, and 430 nets over the antenna ratio. The worst setup paths run from
+  `m_axis_tready` through a chain of 23 rebuffer cells that repair strung in `partner_port`; taking
+  it out is the next step.
+- The top's ECO round left one short at a strap's via stack after its first detailed route, and
+  its second, after sizing on the routed wires, did not converge in the receive FIFO's corner. The
+  routing repair (`mk/route_repair.mk`) takes the round's database from before that sizing, so the
+  final top lacks the round's 74 sized cells. A clean `make final` has not yet run the round and
+  the repair in one go.
+- Sign-off's rtl group finds 13 registers of the tx commit retention that differ from the RTL, as
+  it does on cafc8c2's top. Their netlist copies hold complemented values with the reset pin tied
+  high, which the check may not match; that is not tested.
+- The top's scan chain 20 shifts in one cycle less than its 1,413 flops, because it passes
+  through the 288 falling-edge capture registers between rising-edge flops.
+- The hand-off views of both final levels are written (`make handoff`, runs/25). Their own IR
+  report puts the PHY's VDD and VSS pieces at 1.08% against a 1.0% share (vectorless, typical),
+  while sign-off's ir group reads 0.87% at the workload's activity.
+- The top's idle standard-cell power is 21.70% of the workload's against 15%.
 - Known weaknesses listed in `doc/specification.rst`, among them valid withdrawn on link resets,
   3-bit event counts, and one probe seed of 60 that failed with short tx resets during traffic.
 - The strict antenna reading stays as the stand-in for a case sign-off's antenna check passes (a
