@@ -220,8 +220,8 @@ Own checks
        func setup -1.113 ns and hold -0.057 ns slow, hold -0.098 ns fast;
        static IR drop (vectorless, typical) within each level's share for
        the cells (top 0.43% VDD, 0.35% VSS) but 12.92 mV, 1.08%, at the PHY
-       on VDD and VSS against its 1.0% (reported, not a failure of the
-       target)
+       on VDD and VSS against its 1.0%, which the report marks OVER while
+       the target does not stop on it
 
 Not run
 -------
