@@ -57,14 +57,14 @@ with the edge reset), so a frame that follows at once is not dropped.
 The bench's power-on case separates the two RTLs only from a random start
 (Verilator's ``--x-initial unique``), since with zero initial values the old
 edge reset starts cleared. The netlist check in Icarus shows it in four
-states. CI passed on 9e0f390 in 714 s: top coverage 1,268 of 1,270 lines and
-504 of 506 branches, mutants 28 of 30 and 17 of 20, with the same survivors
-as before. No mutant fell in the new logic. Of 15 probe mutants of it in
-scratch copies, 11 were caught. ``live`` loaded from ``stage1`` alone or from
-the later stages alone survives, because the edge reset only ever releases at
-an edge. So does ``close_queued`` without a reset, whose bits shift out while
-the port is in reset, and ``settled`` without ``close_queued``, which
-``link_tx``'s drain wait of seven cycles hides.
+states. CI passed on 9e0f390 in 714 s and on da1430a in 502 s: top coverage
+1,268 of 1,270 lines and 504 of 506 branches, mutants 28 of 30 and 17 of 20,
+with the same survivors as before. No mutant fell in the new logic. Of 15
+probe mutants of it in scratch copies, 11 were caught. ``live`` loaded from
+``stage1`` alone or from the later stages alone survives, because the edge
+reset only ever releases at an edge. So does ``close_queued`` without a reset,
+whose bits shift out while the port is in reset, and ``settled`` without
+``close_queued``, which ``link_tx``'s drain wait of seven cycles hides.
 
 The top laid out again
 ----------------------

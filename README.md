@@ -26,7 +26,7 @@ The picture above is the final top of runs/25.
 | target | specification | measured | run |
 |---|---|---|---|
 | steady-state core cycles per full stripe | at most 900 | 897 | `make sim`, workload ([runs/02](runs/02-workload-throughput.rst)) |
-| testbench runs | all pass | 27 of 27, among them `core_reset_port` for `m_axis` at a core reset (runs/25), `first_frame_nak` (runs/24) and five runs for the faults of runs/23; every run checks `m_axis_tvalid` low at each core edge with `core_rst_n` low; sign-off's bench passes at both levels | `make sim`, CI on 9e0f390 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| testbench runs | all pass | 27 of 27, among them `core_reset_port` for `m_axis` at a core reset (runs/25), `first_frame_nak` (runs/24) and five runs for the faults of runs/23; every run checks `m_axis_tvalid` low at each core edge with `core_rst_n` low; sign-off's bench passes at both levels | `make sim`, CI on 9e0f390 and da1430a ([runs/25](runs/25-m-axis-core-reset.rst)) |
 | line and branch coverage | at least 90% | top 1,268 of 1,270 lines and 504 of 506 branches (the scheduler's check-step branch for a frame behind the acknowledge is not reached), lane 115 of 115 and 31 of 31 | `signoff run ... --only coverage`, CI on 9e0f390 ([runs/25](runs/25-m-axis-core-reset.rst)) |
 | mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants`, CI on 9e0f390 ([runs/25](runs/25-m-axis-core-reset.rst)) |
 | registers loading from logic that a reset they do not take clears at once | none | none of 573 registers with a reset on 45fd2a0, where `m_axis` takes the core reset at once and the commit loads through two settle flops; 338b906 listed `commit_seq`, `commit_copy` and `epoch` | `make reset-crossings` (CI), standing in for sign-off's crossings check, which leaves reset domains out ([runs/25](runs/25-m-axis-core-reset.rst), [runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
