@@ -90,6 +90,43 @@ if {$blocks == 0} {
 }
 puts "block_antennas: $count_inputs diodes at block inputs, $count_gates at gates driven by blocks, $blocks blocks"
 
+# Gates behind the level's own input ports
+# A hardened level's abstract carries no antenna areas either, so the level above it sees
+# neither the gates behind its input pins nor the wire up to them, and may join its own
+# driver or diode to the pin only through a higher metal; below that metal the two levels'
+# wire then counts against the gate alone. With ANTENNA_INPUT_PORTS each gate on an input
+# port's net, the clock's included, gets a diode beside it inside the level, which the
+# level's own router joins from the lowest metal on. A block's pin on such a net has its
+# diode from the part above.
+set count_ports 0
+set count_port_gates 0
+if {[info exists ::env(ANTENNA_INPUT_PORTS)] && $::env(ANTENNA_INPUT_PORTS)} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count_ports
+    foreach sink [$net getITerms] {
+      set sink_inst [$sink getInst]
+      if {[$sink_inst isBlock] || ![$sink isInputSignal]
+          || [[$sink_inst getMaster] getName] eq [$diode_master getName]} {
+        continue
+      }
+      lassign [$sink_inst getLocation] x y
+      block_antenna_place $block $diode_master $diode_pin $net $x $y "block_antenna_[incr index]"
+      incr count_port_gates
+    }
+  }
+  if {$count_port_gates == 0} {
+    error "block_antennas: ANTENNA_INPUT_PORTS is set, but no gate is on an input port's net"
+  }
+  puts "block_antennas: $count_port_gates diodes at gates on $count_ports input ports"
+}
+
 # A caller that legalizes the diodes itself (the ECO round, flow/eco.tcl, which keeps the
 # other cells where they are) sets block_antennas_legalize to 0.
 if {![info exists block_antennas_legalize] || $block_antennas_legalize} {
