@@ -27,8 +27,10 @@ antenna-strict:
 antenna-strict-parity_lane:
 	@$(ANTENNA_CHECK) $(ANTENNA_LANE_GDS) parity_lane $(ANTENNA_DIR)/parity_lane
 
+# The top's places inside the lanes are counted apart: gates of a lane, on nets from the top
+# or on the lane's own
 antenna-strict-mirror_engine:
-	@$(ANTENNA_CHECK) $(ANTENNA_TOP_GDS) mirror_engine $(ANTENNA_DIR)/mirror_engine
+	@ANTENNA_BLOCK_CELLS=parity_lane $(ANTENNA_CHECK) $(ANTENNA_TOP_GDS) mirror_engine $(ANTENNA_DIR)/mirror_engine
 
 # Cases with one gate each
 # antenna_case: case, expected exit status, rule that must hold an item, deck option
@@ -51,5 +53,12 @@ antenna-strict-selftest:
 	$(call antenna_case,upper,1,Ant.b_Metal1); \
 	echo "The kit's own deck on upper, which it must pass:"; \
 	$(call antenna_case,upper,0,,--stock); \
+	echo "The bad case with places counted inside a block that it does not hold, which must not run:"; \
+	out=$(ANTENNA_DIR)/selftest/bad.blocks; \
+	ANTENNA_BLOCK_CELLS=no_such_block $(ANTENNA_CHECK) $(ANTENNA_CASES)/bad.gds bad $$out; result=$$?; \
+	if [ $$result -ne 2 ] || ! grep -q "no instance of no_such_block" $$out/summary.txt; then \
+	  echo "bad with a block: exit $$result, must be 2 with no instance named"; status=1; \
+	fi; \
+	echo; \
 	if [ $$status -eq 0 ]; then echo "antenna strict selftest: PASS"; else echo "antenna strict selftest: FAIL"; fi; \
 	exit $$status

@@ -53,6 +53,11 @@ def main():
     parser.add_argument("--seconds", type=int)
     parser.add_argument("--worst", type=int, default=10)
     parser.add_argument("--summary")
+    parser.add_argument("--gds", help="the layout of the report, for --blocks")
+    parser.add_argument("--blocks", help="cells of hardened blocks, comma-separated: the places inside each "
+                        "of their instances in the top cell are counted apart")
+    parser.add_argument("--stand", type=float, default=220.0,
+                        help="ratio up to which a place is counted apart as one that may stand")
     arguments = parser.parse_args()
 
     lines = []
@@ -118,6 +123,49 @@ def main():
         emit("  %-*s %6d" % (width, category.name(), counts[category.rdb_id()]))
     if flagged:
         emit("  no item in the other %s" % counted(len(categories) - len(flagged), "rule"))
+
+    # Places over the ratio that may stand, which only figures here: the verdict above counts
+    # every item
+    if places:
+        over = [place for place in places.values() if place["ratio"] is not None and place["ratio"] > arguments.stand]
+        unrated = [place for place in places.values() if place["ratio"] is None]
+        emit("places over a ratio of %g: %d of %d (%d without a ratio)"
+             % (arguments.stand, len(over), len(places), len(unrated)))
+
+    # Places inside hardened blocks
+    # A block's gates behind a net from the level above lie inside the block's outline, so a
+    # place there is a gate of the block, on a net that crosses its edge or on one of its own.
+    if arguments.blocks:
+        if not arguments.gds:
+            emit("%s: FAIL, --blocks needs --gds" % arguments.title)
+            finish(2)
+        layout = db.Layout()
+        try:
+            layout.read(arguments.gds)
+        except Exception as error:
+            emit("%s: FAIL, layout %s unreadable (%s)" % (arguments.title, arguments.gds, error))
+            finish(2)
+        top = layout.cell(arguments.top)
+        if top is None:
+            emit("%s: FAIL, layout %s has no cell %s" % (arguments.title, arguments.gds, arguments.top))
+            finish(2)
+        outlines = []
+        for name in arguments.blocks.split(","):
+            found = [instance for instance in top.each_inst() if instance.cell.name == name]
+            if not found:
+                emit("%s: FAIL, no instance of %s in %s" % (arguments.title, name, arguments.top))
+                finish(2)
+            for instance in found:
+                outlines.append((name, instance.dbbox()))
+        outlines.sort(key=lambda entry: (entry[0], entry[1].left, entry[1].bottom))
+        emit("places inside hardened blocks (outline in um: places, worst ratio)")
+        for name, outline in outlines:
+            inside = [place for (x, y, cell), place in places.items()
+                      if cell is None and outline.contains(db.DPoint(x, y))]
+            ratios = [place["ratio"] for place in inside if place["ratio"] is not None]
+            worst = "-" if not ratios else "%.1f" % max(ratios)
+            emit("  %s (%.1f, %.1f)-(%.1f, %.1f): %d, worst %s"
+                 % (name, outline.left, outline.bottom, outline.right, outline.top, len(inside), worst))
 
     # Worst places
     # A net over the limit at one metal step is over it at every step above, so the rules

@@ -76,8 +76,13 @@ fi
 
 # Summary
 # Python also ends with 1 on an uncaught error, so a report with items is told by its summary.
+# ANTENNA_BLOCK_CELLS names hardened blocks whose places are counted apart.
+blocks=()
+if [ -n "${ANTENNA_BLOCK_CELLS:-}" ]; then
+  blocks=(--gds "$gds" --blocks "$ANTENNA_BLOCK_CELLS")
+fi
 "$python" "$here/antenna_report.py" "$out/antenna.lyrdb" --top "$top" --title "$title" \
-  --seconds $seconds --summary "$out/summary.txt"
+  --seconds $seconds --summary "$out/summary.txt" "${blocks[@]}"
 status=$?
 if [ $status -eq 1 ] && ! grep -q "^$title: FAIL, [0-9]* item" "$out/summary.txt" 2> /dev/null; then
   fail "reading $out/antenna.lyrdb"
