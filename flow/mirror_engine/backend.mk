@@ -43,6 +43,10 @@ export CTS_REPAIR_ITERATIONS = 3000
 export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# The block's own abstract carries no antenna areas either, so each gate on one of its input
+# ports gets a diode beside it before global routing, as in the lane (flow/block_antennas.tcl)
+export ANTENNA_INPUT_PORTS = 1
+
 # Final stage
 # The serial and reference clock nets become ordinary TopMetal2 wires ahead of the ECO
 # round's final database, so that extraction gives them parasitics
