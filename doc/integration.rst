@@ -91,6 +91,15 @@ the die edge, where each ends in a 2 um deep pin, and no other signal uses that
 layer. The abstract of the block obstructs all the layers it uses, and the chip
 must route nothing over it.
 
+The abstract carries no antenna areas, so the chip's router sees neither the
+gates behind the input pins nor the block's wire up to them. Each gate on one
+of the block's input ports therefore has an ``sg13g2_antennanp`` diode beside
+it inside the block, joined by the block's own routing. Each output pin but
+``phy_txp`` and ``phy_txn`` is driven by a standard cell of the block, whose
+diffusion the chip's wire meets at the pin; those two come from the PHY, an
+empty cell in the block's GDS. The gates that the chip drives from an output
+pin are the chip's to protect.
+
 
 PHY black box
 =============
@@ -546,6 +555,9 @@ TopMetal1, and closes the layers up to TopMetal1 to the top. Only the TopMetal2
 straps of the top pass over it. Unrotated, the lane has its SRAM column on the
 west, its logic column on the east, and all its pins on the south edge under
 the logic column, on Metal4 (``IO_PLACER_V``), from x 814.36 to 1,356.76 um.
+Inside the lane each SRAM input and each gate on one of the lane's input ports
+has an antenna diode beside it; at the top each lane input pin has one beside
+it, and so has each gate that a lane output drives (``flow/block_antennas.tcl``).
 
 .. list-table:: Lane placement (``flow/mirror_engine/macros.tcl``)
    :header-rows: 1
