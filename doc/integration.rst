@@ -11,10 +11,10 @@ are derived in the Mirror engine specification (Floorplan, Power).
 
 Each figure names the run record that measured it (Run records, at the end).
 The RTL rounds of runs/20, runs/23, runs/24 and runs/25 came after the first
-complete layout of both levels (runs/19). The lane's layout and sign-off run are
-those of runs/23, and the top's final layout, its sign-off run and the hand-off
-views are those of runs/25. Figures below that name runs/19 were not measured
-again on the top of runs/25.
+complete layout of both levels (runs/19). Both levels' final layouts, their
+sign-off runs and the hand-off views are those of runs/26, which laid both out
+again with antenna diodes behind their input ports. Figures below that name an
+earlier run were measured on that run's layout and not again on runs/26's.
 
 
 Outline
@@ -237,17 +237,18 @@ supply strips should be fed from the east-edge pins as well as through the
 grid. Fed from the grid alone, sign-off drew the whole PHY current at the middle
 of the strips, 270 um from their west ends, and read 1.758% there (runs/19).
 With the east-edge pins added, the drop script of sign-off read 0.87% on the
-same layout (runs/20), and 0.87% (10.4 mV) on the final top of runs/25.
+same layout (runs/20), and 0.87% (10.4 mV) on the final tops of runs/25 and
+runs/26.
 
-The block drew 310.76 mW on the workload at sign-off (runs/25; runs/19:
-323.07 mW). The PHY views
+The block drew 312.17 mW on the workload at sign-off (runs/26; runs/25:
+310.76 mW, runs/19: 323.07 mW). The PHY views
 carry the PHY supply currents as leakage, and how the figure splits between the
 rails was not reported. The standard cells of the block, lanes included,
-took 95.77 mW on the workload and 20.78 mW idle at the typical corner
-(runs/25, ``make power-top``). The analog straps are 4.00 times as wide as the
+took 97.21 mW on the workload and 21.02 mW idle at the typical corner
+(runs/26, ``make power-top``). The analog straps are 4.00 times as wide as the
 DC current limit of TopMetal2 needs for 80 mA, and the pieces that join the PHY
-``VDD`` and ``VSS`` strips 3.84 times as wide as 25 mA needs (runs/25,
-``make supply-current``).
+``VDD`` and ``VSS`` strips 3.84 times as wide as 25 mA needs (runs/25; the
+worst margin is 3.84 again on runs/26's top, ``make supply-current``).
 
 The static drop limit is 2% per rail, split into 1% for the lane and 1% for
 the top because the two drops add. The drop in the chip grid up to the block
@@ -271,7 +272,7 @@ pins comes on top of those 2%.
      - runs/20, runs/19's top with the pins added
    * - ``mirror_engine`` ``VDD`` and ``VSS``, worst at the PHY
      - 0.87% (10.4 mV)
-     - runs/25, sign-off of the final top
+     - runs/26, sign-off of the final top
    * - ``VDDA``, ``VSSA``
      - not analysed
      -
@@ -406,7 +407,7 @@ The block has 26 scan chains, two through each lane and 18 in the top.
      - flops per chain
    * - 1:0
      - ``u_lane_nw``
-     - 913 and 912 (runs/25)
+     - 913 and 912 (runs/26)
    * - 3:2
      - ``u_lane_ne``
      - 913 and 912
@@ -418,7 +419,7 @@ The block has 26 scan chains, two through each lane and 18 in the top.
      - 913 and 912
    * - 25:8
      - the top, stitched after placement
-     - up to 1,413, with 25,426 flops on all 26 chains (runs/25)
+     - up to 1,413, with 25,426 flops on all 26 chains (runs/26)
 
 .. list-table:: Test pins
    :header-rows: 1
@@ -450,7 +451,7 @@ the trial top of the RTL round groups the chains by clock gate with 176 latches
 (runs/20).
 
 All chains of both final netlists shifted a pattern through in runs/19
-(``make scan-shift``). In runs/25 chain 20 of the top shifts in one cycle less
+(``make scan-shift``). In runs/25 and runs/26 chain 20 of the top shifts in one cycle less
 than its 1,413 flops, because it passes through the 288 falling-edge capture
 registers between rising-edge flops, and a tester must allow for that. Shift timing failed there, with hold at -5.977 ns at
 sign-off and at -5.979 ns slow and -2.579 ns fast in flat timing, because the
@@ -741,15 +742,19 @@ sections. It does not judge the figures, which is sign-off's part.
 What was not checked
 ====================
 
-* Neither level is signed off. The final lane of runs/23 is OPEN at
-  sign-off in its electrical group alone (1 slew and 7 capacitance pins and
-  a scan output without a port buffer). The final top of runs/25 FAILED its
-  sign-off run: routing, DRC, LVS and IR are clean, but slack (setup
-  -1.113 ns, shift hold -1.137 ns), clocks, electrical, antenna and size stay
-  open, and the rtl check differs on the tx commit retention registers.
-* The hand-off views of runs/25 come from that top. Their own IR report puts
+* Neither level is signed off. The final lane of runs/26 is OPEN at
+  sign-off in its electrical group alone (6 capacitance pins and two scan
+  outputs without a port buffer). The final top of runs/26 is OPEN at
+  sign-off: routing, DRC, LVS and IR are clean, and slack (setup -0.236 ns,
+  shift hold -1.238 ns), clocks, electrical, antenna, size, rtl (the tx
+  commit retention registers) and levels stay open.
+* The top's own nets break the antenna ratio at 1,080 places when a driver or
+  diode counts only from the metal that joins it, 18 of those nets at the
+  top's own gates on nets into the lanes and the PHY. The top's idle
+  standard-cell power is 21.63% of the workload's.
+* The hand-off views of runs/26 come from that top. Their own IR report puts
   the PHY's ``VDD`` and ``VSS`` pieces at 1.08% (vectorless), over the 1.0%
-  share, and the top's idle standard-cell power is 21.70% of the workload's.
+  share.
 * The PHY interface rests on the PHY views that the project wrote. The
   reference clock has no constraint and no figure.
 * The lane port budgets are the half-period split of the plan, which the flat
@@ -788,3 +793,6 @@ Run records
      - Two restart faults, the link's edge resets, and the top laid out again
    * - runs/25
      - ``m_axis`` at a core reset, and the top laid out again
+   * - runs/26
+     - Antenna diodes behind both levels' input ports, and both levels laid
+       out again

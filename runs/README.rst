@@ -489,6 +489,26 @@ did not produce that figure.
      - 0 (router), clean (sign-off drc)
      - 2,551,781
      - `25 <25-m-axis-core-reset.rst>`_
+   * - build on 80b582c, diodes behind the input ports, ECO round
+     - ``parity_lane``
+     - final, sign-off recorded
+     - +0.069 (sign-off)
+     - 0 (sign-off)
+     - +0.042 (sign-off)
+     - 0
+     - 0 (router), clean (sign-off drc)
+     - 348,142
+     - `26 <26-antenna-diodes-at-edges.rst>`_
+   * - the same build, ECO round without routing repair
+     - ``mirror_engine``
+     - final, sign-off recorded
+     - -0.236 (sign-off)
+     - -1.89 (sign-off)
+     - -0.019 fast, -0.022 slow (sign-off)
+     - 0
+     - 0 (router), clean (sign-off drc)
+     - 2,559,839
+     - `26 <26-antenna-diodes-at-edges.rst>`_
 
 Function runs:
 
@@ -550,6 +570,6 @@ Function runs:
 
 Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
 detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
-databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (final lane of the clean-checkout run of runs/23, the lane's line of ``make route-pictures``),
-``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the final top of runs/25, after its ECO round and routing repair, ``make route-pictures``),
+databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (final lane of runs/26, the lane's line of ``make route-pictures``),
+``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the final top of runs/26, after its ECO round, ``make route-pictures``),
 ``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).

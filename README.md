@@ -8,18 +8,14 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 ![routed top](runs/mirror_engine.route.small.png)
 
 The design has its full RTL, testbench and protocol models. Neither level is signed off.
-[runs/25](runs/25-m-axis-core-reset.rst) made `m_axis` take the core reset at once:
-`m_axis_tvalid` is low from the moment `core_rst_n` falls, at power-on too, no beat is transferred
-while it is low, and the commit register still loads only from flops that change at clock edges.
-The top was laid out again from synthesis on 45fd2a0, and its ECO round's one routing violation
-was cleared by a routing repair. Its recorded sign-off run FAILED. Five of the failed groups
-failed only on stale rows of `signoff/pending` (routing, IR drop at 0.87%, DRC, LVS and
-parasitics are clean), levels on the lane's older report (now OPEN), and rtl on the tx commit retention
-registers, as on the top of runs/23. Slack, clocks, electrical, antenna and size stay open. The
-lane's RTL is untouched, and the lane of the clean-checkout `make signoff` on cafc8c2
-([runs/23](runs/23-rtl-faults-and-relayout.rst)) stands. Its sign-off run, repeated in runs/25,
-is OPEN in its electrical group alone, and with it the top's levels group.
-The picture above is the final top of runs/25.
+[runs/26](runs/26-antenna-diodes-at-edges.rst) puts an antenna diode beside each gate on an input
+port's net inside both levels, since neither level's abstract carries antenna areas: in the
+top's GDS no gate of a lane is over the antenna ratio on a net from the top. Both levels were laid out again from synthesis on
+80b582c, the top's ECO round with clean detailed routes. The lane's recorded sign-off run is OPEN
+in its electrical group alone. The top's recorded run is OPEN: 23 groups pass, routing, DRC, LVS
+and IR drop (0.87%) among them, and slack (setup -0.236 ns, shift hold -1.238 ns), clocks,
+electrical, antenna, size, rtl and levels are open on rows of `signoff/pending`. The top's own
+nets still break the strict antenna reading. The picture above is the final top of runs/26.
 
 ## Targets and results
 
@@ -34,25 +30,25 @@ The picture above is the final top of runs/25.
 | protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
 | lane cells | 13,500 | 17,432 synthesized after the RTL round, 16,157 logic cells (sign-off's size check passes, under 1.5 times the estimate) | sign-off's size check ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
 | top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 70,934 logic cells by sign-off's size check, about 17,100 of them the crossing FIFOs' storage flops; the block about 145,400 synthesized with four lanes (MISS, listed in `signoff/pending`) | sign-off's size check on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| lane utilization | 52% | 57.0% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs and the ECO round in; the legalized lane 49.4% against the derived 45.1% (FAIL, open) | `make check-lane-utilization`, `make check-lane-placement` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
+| lane utilization | 52% | 57.2% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs, antenna diodes and the ECO round in; the legalized lane 49.4% against the derived 45.1% (FAIL, open) | `make check-lane-utilization` ([runs/26](runs/26-antenna-diodes-at-edges.rst)), `make check-lane-placement` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
 | channels between lanes | at most 60 um | 60 um | `scripts/check_floorplan.tcl` on the placed top |
 | placed setup, slow corner, lane | WNS no worse than -0.43 ns | +0.043 ns | [runs/03](runs/03-lane-placement.rst) |
 | placed setup, slow corner, top | WNS no worse than -0.43 ns | -0.015 ns, 2 endpoints | [runs/10](runs/10-top-placement-3.rst), run E |
-| top setup after the clock tree | met | -0.408 ns after the tree stage's repair (the cloned clock gate of `u_rx_slice`'s output, 9 endpoints), hold repaired with 1,389 buffers | release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| top global route | no overflow | no overflow in 7 minutes | release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| top timing after global route | met | setup -0.152 ns (`u_rx_fifo/full`) after the stage's repair, hold left to the ECO round | release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| top setup after the clock tree | met | -0.411 ns after the tree stage's repair (the cloned clock gate of `u_rx_slice`'s output, 2 endpoints), hold repaired with 1,490 buffers | build on 80b582c ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| top global route | no overflow | no overflow, 5.7 minutes for the stage | build on 80b582c ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| top timing after global route | met | setup +0.035 ns after the stage's repair, hold left to the ECO round | build on 80b582c ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
 | PHY receive window at global route | setup against 2.4 ns, hold against 0.6 ns | falling-edge capture: setup +1.300 ns (fast) and +1.617 ns (slow), hold +3.716 ns (slow) and +4.162 ns (fast) | `scripts/clock_insertion.tcl` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
-| lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 27 groups pass; setup +0.164 ns, hold +0.041 ns; open electrical: 1 slew and 7 capacitance pins at the slow corner and `scan_out[0]` without a port buffer, listed in `signoff/pending` | clean-checkout `make signoff` on cafc8c2 ([runs/23](runs/23-rtl-faults-and-relayout.rst)), repeated on the same lane with the same result ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/23](runs/23-rtl-faults-and-relayout.rst) |
-| lane static IR drop | 1% | VSS 0.109%, VDD 0.042% (sign-off ir, final layout) | [runs/23](runs/23-rtl-faults-and-relayout.rst) |
-| idle standard-cell power | at most 15% of full load | final lane 8.20% (PASS); final top 21.70%, 20.783 of 95.767 mW (FAIL, open; runs/19: 46.76%) | `make power-lane` ([runs/23](runs/23-rtl-faults-and-relayout.rst)), `make power-top` ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| PHY analog straps | within the DC current limit | final top: 4.0 times the needed width on VDDA and VSSA, 3.84 at the PHY's VDD and VSS pieces | `make supply-current` ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,413, 25,426 flops, lane 2 chains of 913 and 912; every chain shifts but the top's chain 20, which shifts in 1,412 cycles for 1,413 flops because it passes through the 288 falling-edge capture registers between rising-edge flops (FAIL, open) | `make scan-shift` ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| top routing and GDS | no violation | no violation: the route stage in 48 min, the ECO round's first detailed route left 1 short at a strap's via stack, which the routing repair cleared by moving 2 cells; sign-off's routing check passes | release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| top sign-off | `SIGNOFF PASS` | FAIL, recorded: 17 groups pass; routing, ir, drc, lvs and parasitics fail only on stale pending rows, levels on the lane's older report, rtl on 13 tx commit retention registers (also on cafc8c2's top); open slack (setup -1.113 ns, shift hold -1.137 ns), clocks (port skew of the tx and rx reset synchronizers and scan_clk), electrical (2 slew, 3 capacitance pins, 11 scan ports), antenna (430 nets), size | `signoff run ... --record`, release build on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| top DRC, LVS | clean | clean (sign-off drc and lvs on the final top) | [runs/25](runs/25-m-axis-core-reset.rst) |
-| flat timing across the levels | met | func setup -0.867 ns slow, hold -0.084 ns slow and -0.098 ns fast, the north lanes' outputs -0.007 ns fast, PHY transmit and receive met; shift hold -1.138 ns slow and -0.631 ns fast (open) | `make flat-timing` ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| antenna ratios, strict reading | at most 200 | final lane: 34 items at 8 places, worst 204.3 (FAIL, open); final top 4,758 items at 1,047 places, worst 1,005.0 (FAIL, open) | `make antenna-strict` ([runs/23](runs/23-rtl-faults-and-relayout.rst), [runs/25](runs/25-m-axis-core-reset.rst)) |
+| lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 28 groups pass; setup +0.069 ns, hold +0.042 ns; open electrical: 6 capacitance pins at the slow corner (two delay cells' outputs worst) and `scan_out[0]` and `scan_out[1]` without a port buffer, listed in `signoff/pending` | `make signoff-lane-steps`, build on 80b582c ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/26](runs/26-antenna-diodes-at-edges.rst) |
+| lane static IR drop | 1% | VSS 0.110%, VDD 0.040% (sign-off ir, final layout) | [runs/26](runs/26-antenna-diodes-at-edges.rst) |
+| idle standard-cell power | at most 15% of full load | final lane 8.05% (PASS); final top 21.63%, 21.024 of 97.211 mW (FAIL, open; runs/19: 46.76%) | `make power-lane`, `make power-top` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| PHY analog straps | within the DC current limit | final top: 3.84 times the needed width at worst, on the PHY's VDD TopMetal2 piece | `make supply-current` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,413, 25,426 flops, lane 2 chains of 913 and 912; every chain shifts but the top's chain 20, which shifts in 1,412 cycles for 1,413 flops because it passes through the 288 falling-edge capture registers between rising-edge flops (FAIL, open) | `make scan-shift` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| top routing and GDS | no violation | no violation: the route stage's detailed route in 28 minutes, the ECO round's two detailed routes clean, so the routing repair did not run; sign-off's routing check passes | build on 80b582c ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| top sign-off | `SIGNOFF PASS` | OPEN, recorded: 23 groups pass, every other on a row of `signoff/pending`: slack (setup -0.236 ns, shift hold -1.238 ns), clocks (port skew of the tx and rx reset synchronizers and scan_clk, one clock pin's slew), electrical (2 slew pins, 10 scan ports), antenna (485 nets), size, rtl (13 tx commit retention registers, also on cafc8c2's and 45fd2a0's tops), levels (the lane OPEN) | `signoff run ... --record`, build on 80b582c ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| top DRC, LVS | clean | clean (sign-off drc and lvs on the final top) | [runs/26](runs/26-antenna-diodes-at-edges.rst) |
+| flat timing across the levels | met | func setup -0.212 ns slow, hold -0.013 ns slow and -0.018 ns fast, `u_lane_ne`'s outputs -0.016 ns fast, PHY transmit and receive met; shift hold -1.237 ns slow and -0.569 ns fast (open) | `make flat-timing` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| antenna ratios, strict reading | at most 200 | final lane: 8 items at 2 places, both 200.2 (FAIL, open); final top: 5,037 items at 1,080 places, 906 over 220, worst 858.9, none at a lane's gate on a net from the top (FAIL, open) | `make antenna-strict` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
 
 ## RTL freeze
 
@@ -154,44 +150,51 @@ Icarus Verilog runs `make xcheck`.
 
 ## Open
 
-- The lane is OPEN at sign-off ([runs/23](runs/23-rtl-faults-and-relayout.rst), recorded) in the
-  electrical group alone: 1 slew and 7 capacitance pins at the slow corner (two flops'
-  outputs and a delay cell among them) and `scan_out[0]`, which meets its chain's last flop with
-  no port buffer. Setup, hold, port skew and clock fanout pass since the ECO round's sizing on the
+- The lane is OPEN at sign-off ([runs/26](runs/26-antenna-diodes-at-edges.rst), recorded) in the
+  electrical group alone: 6 capacitance pins at the slow corner (two delay cells' outputs the
+  worst) and `scan_out[0]` and `scan_out[1]`, which meet their chains' last flops with no port
+  buffer. Setup, hold, port skew and clock fanout pass since the ECO round's sizing on the
   routed wires and the split of clock buffers over the fanout limit.
-- The lane's utilization is 57.0% against 52% within 3 at the frozen outline, since the RTL
-  round's gates, registered matrices and reset synchronizer added cells. For the same reason the
+- The lane's utilization is 57.2% against 52% within 3 at the frozen outline, since the RTL
+  round's gates, registered matrices and reset synchronizer added cells, and the antenna diodes. For the same reason the
   placed lane reads 49.4% against 45.1% within 2.6. `make check-lane-placement` prints that
   miss as open while `signoff/pending` lists it, and fails on any other.
-- The strict antenna reading of the final lane finds 8 places at a ratio of 200.1 to 204.3,
-  which sign-off's antenna check passes.
+- The strict antenna reading of the final lane finds 2 places at a ratio of 200.2, which
+  sign-off's antenna check passes.
+- In the top's GDS no gate of a lane is over the antenna ratio on a net from the top since each
+  gate behind a level's input port has a diode beside it (runs/26). The top's own nets still
+  break the strict reading at 1,080 places on 517 nets, 151 of which sign-off's antenna check
+  does not name; 18 of the 517 also reach a lane's or the PHY's input pin, where the top's own
+  gate on the net (a neighbouring flop's scan input or a hold or fanout buffer) reaches its
+  driver and the diode beside the pin only through a higher metal, worst `write_beat[20]` at
+  724.6. A diode beside each of the top's gates on a net into a block is the next step, and so
+  is an antenna repair after detailed routing that counts a diode only from the metal that
+  joins it.
 - The top is over its cell estimate (70,934 logic cells against 30,000, 1.5 times 20,000), since
   the crossing FIFOs keep their entries in flops.
-- The top of runs/25 (45fd2a0) is final but not signed off: setup -1.113 ns and hold -0.103 ns in
-  func, hold -1.137 ns in shift, port skew of the tx and rx reset synchronizers (0.595 and 0.729 ns
-  against 0.5) and of scan_clk (1.260 against 1.2), 2 slew and 3 capacitance pins, 11 scan ports
-  without a port buffer, and 430 nets over the antenna ratio. The worst setup paths run from
-  `m_axis_tready` through a chain of 23 rebuffer cells that repair strung in `partner_port`; taking
-  it out is the next step.
-- The top's ECO round left one short at a strap's via stack after its first detailed route, and
-  its second, after sizing on the routed wires, did not converge in the receive FIFO's corner. The
-  routing repair (`mk/route_repair.mk`) takes the round's database from before that sizing, so the
-  final top lacks the round's 74 sized cells. A clean `make final` has not yet run the round and
-  the repair in one go.
+- The top of runs/26 (80b582c) is final but not signed off: setup -0.236 ns and hold -0.022 ns
+  in func, hold -1.238 ns in shift, port skew of the tx and rx reset synchronizers (0.630 and
+  1.015 ns against 0.5) and of scan_clk (1.300 against 1.2), one clock pin at 195.8 ps against
+  150 ps at typical, 2 slew pins, 10 scan ports without a port buffer, and 485 nets over the
+  antenna ratio. The worst setup paths run from `m_axis_tready`.
+- `make final` on 80b582c ran the top's ECO round in one go, and both its detailed routes ended
+  clean, so the routing repair behind it (`mk/route_repair.mk`) did not run. That repair has run
+  only by hand, on runs/25's top.
 - Sign-off's rtl group finds 13 registers of the tx commit retention that differ from the RTL, as
   it does on cafc8c2's top. Their netlist copies hold complemented values with the reset pin tied
   high, which the check may not match; that is not tested.
 - The top's scan chain 20 shifts in one cycle less than its 1,413 flops, because it passes
   through the 288 falling-edge capture registers between rising-edge flops.
-- The hand-off views of both final levels are written (`make handoff`, runs/25). Their own IR
+- The hand-off views of both final levels are written (`make handoff`, runs/26). Their own IR
   report puts the PHY's VDD and VSS pieces at 1.08% against a 1.0% share (vectorless, typical),
   while sign-off's ir group reads 0.87% at the workload's activity.
-- The top's idle standard-cell power is 21.70% of the workload's against 15%.
+- The top's idle standard-cell power is 21.63% of the workload's against 15%.
 - Known weaknesses listed in `doc/specification.rst`, among them valid withdrawn on link resets,
   3-bit event counts, and one probe seed of 60 that failed with short tx resets during traffic.
 - The strict antenna reading stays as the stand-in for a case sign-off's antenna check passes (a
   gate that reaches its driver only through a higher metal), a `tool:` row of `signoff/pending`.
-  Sign-off 1.6d's antenna check, run again on the final lane, still passes it.
+  Sign-off 1.6d's antenna check passes runs/26's final lane, where the strict reading finds 2
+  places.
 - `make reset-crossings` stands in for reset-domain crossings, which sign-off's crossings check
   does not judge, a `tool:` row of `signoff/pending`.
 - `signoff/pending` lists every open item with its figure.
