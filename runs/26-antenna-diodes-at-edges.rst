@@ -206,4 +206,9 @@ found. The trial is not in the flow and its layout is not the final one.
 Not run
 -------
 
-* CI was not run on this landing's commit before it landed.
+* CI (``.ci/run`` on a clean clone with an empty HOME) passed on 9b00e69 in
+  616 s; the commit after it changes this record alone.
+* The routing repair of ``mk/route_repair.mk`` did not run, since the ECO
+  round ended clean.
+* The antenna diode beside each of the top's own gates on a net into a block
+  was tried only as the scratch trial above.
