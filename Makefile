@@ -21,6 +21,7 @@ include mk/xcheck.mk
 include mk/rdc.mk
 include mk/eco.mk
 include mk/route_repair.mk
+include mk/antenna_repair.mk
 include mk/antenna.mk
 include mk/handoff.mk
 

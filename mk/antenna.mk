@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 
 ANTENNA_DIR ?= $(BUILD)/antenna
 ANTENNA_LANE_GDS ?= $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco/6_final.gds
-ANTENNA_TOP_GDS ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/eco/6_final.gds
+ANTENNA_TOP_GDS ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/antenna/6_final.gds
 ANTENNA_CHECK = THREADS=$(THREADS) PYTHON_EXE=$(PYTHON_EXE) scripts/antenna_strict.sh
 ANTENNA_CASES = $(ANTENNA_DIR)/cases
 

@@ -5,7 +5,7 @@ THREADS ?= 4
 
 SCAN_DIR ?= $(BUILD)/dft
 SCAN_LANE_NETLIST ?= $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco/6_final.v
-SCAN_TOP_NETLIST ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/eco/6_final.v
+SCAN_TOP_NETLIST ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/antenna/6_final.v
 SCAN_LANE_DIR ?= $(SCAN_DIR)/parity_lane
 SCAN_TOP_DIR ?= $(SCAN_DIR)/mirror_engine
 

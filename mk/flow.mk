@@ -146,10 +146,11 @@ $(foreach level,parity_lane mirror_engine,$(foreach stage,$(FLOW_STAGES),$(eval 
 LANE_FINAL = $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco
 LANE_FINAL_STAMP = $(BUILD)/parity_lane/stamps/eco.done
 
-# The top's final layout is likewise its ECO round's on the routed top, with the routing
-# repair behind the round where it left violations (mk/route_repair.mk)
-TOP_FINAL = $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/eco
-TOP_FINAL_STAMP = $(BUILD)/mirror_engine/stamps/repaired.done
+# The top's final layout is its ECO round's on the routed top, with the routing repair
+# behind the round where it left violations (mk/route_repair.mk), after the antenna repair
+# on the round's result (mk/antenna_repair.mk)
+TOP_FINAL = $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/antenna
+TOP_FINAL_STAMP = $(BUILD)/mirror_engine/stamps/antenna.done
 LANE_VIEW_FILES = $(foreach file,parity_lane.lef parity_lane_slow.lib parity_lane_fast.lib parity_lane_typ.lib,$(call results,parity_lane)/$(file))
 
 #
@@ -276,7 +277,7 @@ floorplan: parity_lane-floorplan mirror_engine-floorplan
 place: parity_lane-place mirror_engine-place
 cts: parity_lane-cts mirror_engine-cts
 route: parity_lane-route mirror_engine-route
-final: parity_lane-final parity_lane-eco mirror_engine-final mirror_engine-repaired
+final: parity_lane-final parity_lane-eco mirror_engine-final mirror_engine-repaired mirror_engine-antenna
 .PHONY: views floorplan cts parity_lane-abstract
 
 # Lane and die outline from the final layouts' standard-cell areas (scripts/outline.tcl),

@@ -13,7 +13,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 POWER_DIR ?= $(BUILD)/power
 POWER_LANE_RESULTS ?= $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco
-POWER_TOP_RESULTS ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/eco
+POWER_TOP_RESULTS ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/antenna
 POWER_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 IDLE_POWER_LIMIT_PCT = 15
 POWER_MIN_ANNOTATED_PCT = 95

@@ -11,14 +11,7 @@
 TOP_ECO_RESULTS = $(call eco_results,mirror_engine,eco)
 TOP_ECO_OBJECTS = $(abspath $(BUILD))/mirror_engine/objects/ihp-sg13g2/mirror_engine/eco
 TOP_ECO_REPORTS = $(abspath $(BUILD))/mirror_engine/reports/ihp-sg13g2/mirror_engine/eco
-# The round repairs antennas after each of its detailed routes (route_with_antennas in
-# flow/eco.tcl), up to three rounds of repair_antennas and detailed_route each time. The route
-# stage leaves that repair out (flow/mirror_engine/backend.mk), since the round routes the
-# whole top again. Without it, the round's own global-route repair left 485 nets over the
-# kit's antenna ratio on the routed wires of 80b582c's top (runs/26), among them every place
-# over 220 that the strict reading of the GDS found (make antenna-strict-mirror_engine).
-TOP_ECO_ORFS = $(call eco_orfs,mirror_engine,$(call eco_results,mirror_engine,base),eco) \
-  SKIP_ANTENNA_REPAIR_POST_DRT=0 MAX_REPAIR_ANTENNAS_ITER_DRT=3
+TOP_ECO_ORFS = $(call eco_orfs,mirror_engine,$(call eco_results,mirror_engine,base),eco)
 
 $(call STAMPS,mirror_engine)/repaired.sum: content-check $(call SETTINGS,mirror_engine) flow/backend.mk flow/eco.tcl \
     mk/eco.mk mk/route_repair.mk flow/mirror_engine/route_repair.tcl flow/block_antennas.tcl \

@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLAT_TIMING_DIR ?= $(BUILD)/flat_timing
 FLAT_TIMING_SUMMARY ?= $(FLAT_TIMING_DIR)/summary.txt
 FLAT_LANE_RESULTS = $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco
-FLAT_TOP_RESULTS = $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/eco
+FLAT_TOP_RESULTS = $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/antenna
 
 # Views by corner
 FLAT_KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib

@@ -4,7 +4,7 @@ BUILD ?= build
 THREADS ?= 4
 
 XCHECK_DIR ?= $(BUILD)/xcheck
-XCHECK_TOP_NETLIST ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/eco/6_final.v
+XCHECK_TOP_NETLIST ?= $(BUILD)/mirror_engine/results/ihp-sg13g2/mirror_engine/antenna/6_final.v
 XCHECK_LANE_NETLIST ?= $(BUILD)/parity_lane/results/ihp-sg13g2/parity_lane/eco/6_final.v
 XCHECK_CYCLES ?= 400
 

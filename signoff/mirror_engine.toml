@@ -12,8 +12,8 @@ lane = "build/parity_lane/results/ihp-sg13g2/parity_lane/base"
 
 [files]
 synth = "build/mirror_engine/results/ihp-sg13g2/mirror_engine/base/1_2_yosys.v"
-odb = "build/mirror_engine/results/ihp-sg13g2/mirror_engine/eco/6_final.odb"
-gds = "build/mirror_engine/results/ihp-sg13g2/mirror_engine/eco/6_final.gds"
+odb = "build/mirror_engine/results/ihp-sg13g2/mirror_engine/antenna/6_final.odb"
+gds = "build/mirror_engine/results/ihp-sg13g2/mirror_engine/antenna/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
