@@ -7,12 +7,12 @@
 # own. Writes RESULTS_DIR/6_1_fill.odb and .sdc, and REPORTS_DIR/6_0_antenna_before.log
 # and 6_0_antenna_after.log, check_antennas on the database before and after.
 #
-# Each gate that check_antennas finds over the ratio gets an sg13g2_antennanp beside it.
+# Each gate that check_antennas finds over the ratio gets one sg13g2_antennanp beside it.
 # The diodes are legalized with every other cell locked, so that no other cell moves and
-# only the nets with a new diode are routed again. repair_antennas after the ECO round's
-# detailed route, which lets the legalizer move the cells around each diode, put 851
-# diodes on 483 nets of the top and its detailed route then stood at 364 violations from
-# its seventh to its ninth pass, at the south-east lane's north-east corner (runs/27).
+# only the nets with a new diode are routed again. The flow's repair_antennas after the
+# ECO round's detailed route put 851 diodes on 483 nets of the top instead, and the
+# detailed route after it stood at 364 violations from its seventh to its ninth pass, most
+# of them at the south-east lane's north-east corner (runs/27).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 log_cmd read_db $::env(ANTENNA_DB)

@@ -62,3 +62,25 @@ antenna-strict-selftest:
 	echo; \
 	if [ $$status -eq 0 ]; then echo "antenna strict selftest: PASS"; else echo "antenna strict selftest: FAIL"; fi; \
 	exit $$status
+
+# Bad input of the top's antenna repair (flow/antenna_repair.tcl, mk/antenna_repair.mk): the
+# routed lane with one net's wiring removed, which the repair must refuse
+ANTENNA_REPAIR_CASE_DIR = $(BUILD)/antenna_repair_case
+
+antenna-repair-bad-input: $(call STAMPS,parity_lane)/final.done
+	@mkdir -p $(ANTENNA_REPAIR_CASE_DIR)
+	@CASE_DB=$(call results,parity_lane)/6_final.odb CASE_OUT=$(abspath $(ANTENNA_REPAIR_CASE_DIR))/6_1_fill.odb \
+	  openroad -exit -no_init -threads $(THREADS) tests/cases/eco_unrouted_net/make_case.tcl \
+	  > $(ANTENNA_REPAIR_CASE_DIR)/make_case.log 2>&1 || { tail -5 $(ANTENNA_REPAIR_CASE_DIR)/make_case.log; exit 1; }
+	@if $(call orfs_stage,parity_lane,final) FLOW_VARIANT=antenna_case \
+	    ANTENNA_DB=$(abspath $(ANTENNA_REPAIR_CASE_DIR))/6_1_fill.odb ANTENNA_SDC=$(call results,parity_lane)/6_final.sdc \
+	    ANTENNA_REPAIR_ROUNDS=1 RUN_SCRIPT=$(CURDIR)/flow/antenna_repair.tcl RUN_LOG_NAME_STEM=6_0_antenna run \
+	    > $(ANTENNA_REPAIR_CASE_DIR)/repair.log 2>&1; then \
+	  echo "antenna-repair-bad-input: the repair passed, but must fail"; exit 1; \
+	fi
+	@grep -h "removing the wiring\|is not completely routed" $(ANTENNA_REPAIR_CASE_DIR)/make_case.log $(ANTENNA_REPAIR_CASE_DIR)/repair.log
+	@grep -q "is not completely routed" $(ANTENNA_REPAIR_CASE_DIR)/repair.log \
+	  || { echo "antenna-repair-bad-input: failed for another reason, see $(ANTENNA_REPAIR_CASE_DIR)/repair.log"; exit 1; }
+	@echo "antenna-repair-bad-input: failed as expected"
+
+.PHONY: antenna-repair-bad-input

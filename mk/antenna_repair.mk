@@ -2,15 +2,15 @@
 #
 # The route stage and the ECO round repair antennas at global routing only, and on the
 # routed wires of 80b582c's top sign-off's antenna check then found 485 nets over the kit's
-# ratio (runs/26). Repair after the round's detailed route, with the legalizer free to move
-# the cells around each diode, left its next detailed route at 364 violations after nine
-# passes at the south-east lane's north-east corner (runs/27). This stage therefore takes
+# ratio (runs/26). With the flow's repair_antennas after the round's detailed route, the
+# detailed route after it stood at 364 violations from its seventh to its ninth pass, most
+# of them at the south-east lane's north-east corner (runs/27). This stage therefore takes
 # the round's result (mk/route_repair.mk), puts a diode beside each gate that check_antennas
 # finds over the ratio, legalizes the diodes with every other cell locked, routes those
 # nets again and checks again, for up to ANTENNA_REPAIR_ROUNDS rounds, and then writes the
 # top's final report and GDS in a variant of its own. A round that leaves a routing
-# violation or an open net stops the stage. The lane's final round leaves no net over the
-# ratio, so the lane has no such stage.
+# violation or an open net stops the stage. Sign-off's antenna check passes the lane's
+# final round, so the lane has no such stage.
 
 ANTENNA_REPAIR_ROUNDS = 3
 

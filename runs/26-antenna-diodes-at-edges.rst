@@ -82,22 +82,23 @@ Antenna ratios, strict reading
        outlines 2 places, the lane's own two at 200.2 seen through the first
        lane's copy, and none on a net from the top
 
-So no gate of a lane is now over the limit on a net from the top. The top's
-own places were read back to their gates on the final database (the nearest
-input pin of the cell under each place, a scratch script, not committed): 517
-nets, of which sign-off's antenna check names 366 among its 485 and not the
-other 151, worst ``u_link/rx_fifo_out[39]`` at 841.8. On each of them a driver
-or diode joins the gate's wire only through a higher metal, which sign-off's
-check and the kit's deck count and the strict reading does not. Eighteen of
-those nets also reach a lane's or the PHY's input pin, and the gate over the
-limit is the top's own: a neighbouring flop's scan input on eleven
-``write_beat`` and ``phy_tx_data`` nets, the worst ``write_beat[20]`` at 724.6
-from Metal3 up, 21 um below the north-west lane's edge, and hold and fanout
-buffers on the other seven. The top's diode beside the lane's pin does not
-protect such a gate, since the top's route joins it above the gate's metal.
-Ten of the eighteen are not named by sign-off's check. A diode beside each of
-the top's own gates on a net into a block, or a repair after detailed routing
-that counts a diode only from the metal that joins it, was not tried here.
+So no gate of a lane is now over the limit on a net from the top.
+
+The top's own places were first read back to the nearest input pin of the cell
+under each place (a scratch script, not committed), and that named the wrong
+pin wherever a cell has several inputs: the 517 nets, the 151 of them not named
+by sign-off's check and the eighteen nets into a lane or the PHY that this
+record first gave came from that reading and do not hold. Read back instead by
+the ratios that each place carries (runs/27), 1,066 of the top's 1,078 places
+lie in the cell of a pin that sign-off's antenna check names with the same
+ratio, all 906 over 220 among them, on all of its 485 nets and no other; the
+other 12 are at most 202.8, with sums that include Metal1, which sign-off's
+check leaves out. The place given for ``write_beat[20]`` at
+724.6, for one, is on the D input of ``u_ingest/write_beat[15]``, whose net
+``u_ingest/net63678`` runs 786 um on Metal3 from a wire buffer and joins it only
+through Metal4; sign-off's check names that pin at 723.69 on Metal3. The top's
+own places are therefore the nets that sign-off's antenna check counts (485),
+which the flow left unrepaired after detailed routing.
 
 Sign-off
 --------
@@ -195,13 +196,10 @@ a net into a lane's or the PHY's input, 690 diodes on 400 nets, legalized them
 with every other cell locked, routed those nets again (clean after 15
 iterations) and wrote a GDS in a variant of its own. The strict reading of
 that GDS: 4,971 items at 1,066 places, 894 over 220, worst 858.9, none inside
-the lanes. Eight of the eighteen nets no longer show: the seven whose gate
-over the limit was a hold or fanout buffer, and ``phy_tx_data[173]``. The
-other ten, each at a flop's scan input (``write_beat`` and ``phy_tx_data``),
-show with the same ratios as before, although each now has a diode beside
-that flop, so the scan input's Metal3 piece still reaches
-the diode only through a higher metal. Why the router joins it so was not
-found. The trial is not in the flow and its layout is not the final one.
+the lanes. In this record's final top, the places over 220 in the ``write_beat``
+flops lie on their D inputs but one (runs/27), on nets that the trial did not
+touch.
+The trial is not in the flow and its layout is not the final one.
 
 Not run
 -------
