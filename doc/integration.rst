@@ -13,8 +13,10 @@ Each figure names the run record that measured it (Run records, at the end).
 The RTL rounds of runs/20, runs/23, runs/24 and runs/25 came after the first
 complete layout of both levels (runs/19). Both levels' final layouts, their
 sign-off runs and the hand-off views are those of runs/26, which laid both out
-again with antenna diodes behind their input ports. Figures below that name an
-earlier run were measured on that run's layout and not again on runs/26's.
+again with antenna diodes behind their input ports, but for the top: its final
+layout, sign-off run and views are those of runs/27, which repaired its
+antennas on the routed wires of runs/26's top. Figures below that name an
+earlier run were measured on that run's layout and not again on the final ones.
 
 
 Outline
@@ -237,18 +239,18 @@ supply strips should be fed from the east-edge pins as well as through the
 grid. Fed from the grid alone, sign-off drew the whole PHY current at the middle
 of the strips, 270 um from their west ends, and read 1.758% there (runs/19).
 With the east-edge pins added, the drop script of sign-off read 0.87% on the
-same layout (runs/20), and 0.87% (10.4 mV) on the final tops of runs/25 and
-runs/26.
+same layout (runs/20), and 0.87% (10.4 mV) on the final tops of runs/25,
+runs/26 and runs/27.
 
-The block drew 312.17 mW on the workload at sign-off (runs/26; runs/25:
-310.76 mW, runs/19: 323.07 mW). The PHY views
+The block drew 312.30 mW on the workload at sign-off (runs/27; runs/26:
+312.17 mW, runs/19: 323.07 mW). The PHY views
 carry the PHY supply currents as leakage, and how the figure splits between the
 rails was not reported. The standard cells of the block, lanes included,
-took 97.21 mW on the workload and 21.02 mW idle at the typical corner
-(runs/26, ``make power-top``). The analog straps are 4.00 times as wide as the
+took 97.22 mW on the workload and 21.02 mW idle at the typical corner
+(runs/27, ``make power-top``). The analog straps are 4.00 times as wide as the
 DC current limit of TopMetal2 needs for 80 mA, and the pieces that join the PHY
 ``VDD`` and ``VSS`` strips 3.84 times as wide as 25 mA needs (runs/25; the
-worst margin is 3.84 again on runs/26's top, ``make supply-current``).
+worst margin is 3.84 again on runs/27's top, ``make supply-current``).
 
 The static drop limit is 2% per rail, split into 1% for the lane and 1% for
 the top because the two drops add. The drop in the chip grid up to the block
@@ -272,7 +274,7 @@ pins comes on top of those 2%.
      - runs/20, runs/19's top with the pins added
    * - ``mirror_engine`` ``VDD`` and ``VSS``, worst at the PHY
      - 0.87% (10.4 mV)
-     - runs/26, sign-off of the final top
+     - runs/27, sign-off of the final top
    * - ``VDDA``, ``VSSA``
      - not analysed
      -
@@ -451,7 +453,7 @@ the trial top of the RTL round groups the chains by clock gate with 176 latches
 (runs/20).
 
 All chains of both final netlists shifted a pattern through in runs/19
-(``make scan-shift``). In runs/25 and runs/26 chain 20 of the top shifts in one cycle less
+(``make scan-shift``). In runs/25 to runs/27 chain 20 of the top shifts in one cycle less
 than its 1,413 flops, because it passes through the 288 falling-edge capture
 registers between rising-edge flops, and a tester must allow for that. Shift timing failed there, with hold at -5.977 ns at
 sign-off and at -5.979 ns slow and -2.579 ns fast in flat timing, because the
@@ -559,6 +561,8 @@ the logic column, on Metal4 (``IO_PLACER_V``), from x 814.36 to 1,356.76 um.
 Inside the lane each SRAM input and each gate on one of the lane's input ports
 has an antenna diode beside it; at the top each lane input pin has one beside
 it, and so has each gate that a lane output drives (``flow/block_antennas.tcl``).
+The top's antenna stage then puts a diode beside each gate that is still over
+the antenna ratio on the routed wires (``flow/antenna_repair.tcl``, runs/27).
 
 .. list-table:: Lane placement (``flow/mirror_engine/macros.tcl``)
    :header-rows: 1
@@ -744,17 +748,21 @@ What was not checked
 
 * Neither level is signed off. The final lane of runs/26 is OPEN at
   sign-off in its electrical group alone (6 capacitance pins and two scan
-  outputs without a port buffer). The final top of runs/26 is OPEN at
-  sign-off: routing, DRC, LVS and IR are clean, and slack (setup -0.236 ns,
-  shift hold -1.238 ns), clocks, electrical, antenna, size, rtl (the tx
-  commit retention registers) and levels stay open.
-* The top's own nets break the antenna ratio at 1,080 places when a driver or
-  diode counts only from the metal that joins it, 18 of those nets at the
-  top's own gates on nets into the lanes and the PHY. The top's idle
-  standard-cell power is 21.63% of the workload's.
-* The hand-off views of runs/26 come from that top. Their own IR report puts
-  the PHY's ``VDD`` and ``VSS`` pieces at 1.08% (vectorless), over the 1.0%
-  share.
+  outputs without a port buffer). The final top of runs/27 is OPEN at
+  sign-off: routing, antenna, DRC, LVS and IR are clean, and slack (setup -0.729 ns,
+  shift hold -1.240 ns), clocks, electrical, size, rtl (the tx commit
+  retention registers) and levels stay open.
+* The top's antenna stage routed the nets that it gave a diode again, and they
+  came out about twice as long: setup went from -0.236 ns (runs/26) to
+  -0.729 ns, and 8 slew and 3 capacitance pins at the slow corner are over
+  their limits, 9 of the 11 on such nets.
+* The strict antenna reading finds 12 places of the final top and 2 of the
+  lane between 200.1 and 202.8, none over the 220 that may stand; the top's
+  are over 200 only with the cells' own Metal1. The top's idle standard-cell
+  power is 21.62% of the workload's.
+* The hand-off views of runs/27 come from that top and runs/26's lane. Their
+  own IR report puts the PHY's ``VDD`` and ``VSS`` pieces at 1.08%
+  (vectorless), over the 1.0% share.
 * The PHY interface rests on the PHY views that the project wrote. The
   reference clock has no constraint and no figure.
 * The lane port budgets are the half-period split of the plan, which the flat
@@ -796,3 +804,5 @@ Run records
    * - runs/26
      - Antenna diodes behind both levels' input ports, and both levels laid
        out again
+   * - runs/27
+     - Antenna repair on the routed top

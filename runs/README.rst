@@ -509,6 +509,16 @@ did not produce that figure.
      - 0 (router), clean (sign-off drc)
      - 2,559,839
      - `26 <26-antenna-diodes-at-edges.rst>`_
+   * - antenna stage on that round's top, build on 96007e0
+     - ``mirror_engine``
+     - final, sign-off recorded
+     - -0.729 (sign-off)
+     - -4.14 (sign-off)
+     - -0.013 fast, -0.033 slow (sign-off)
+     - 0
+     - 0 (router), clean (sign-off drc)
+     - 2,562,849
+     - `27 <27-top-antenna-repair.rst>`_
 
 Function runs:
 
@@ -571,5 +581,5 @@ Function runs:
 Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
 detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (final lane of runs/26, the lane's line of ``make route-pictures``),
-``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the final top of runs/26, after its ECO round, ``make route-pictures``),
+``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the final top of runs/27, after its antenna stage, ``make route-pictures``),
 ``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).

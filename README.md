@@ -8,14 +8,16 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 ![routed top](runs/mirror_engine.route.small.png)
 
 The design has its full RTL, testbench and protocol models. Neither level is signed off.
-[runs/26](runs/26-antenna-diodes-at-edges.rst) puts an antenna diode beside each gate on an input
-port's net inside both levels, since neither level's abstract carries antenna areas: in the
-top's GDS no gate of a lane is over the antenna ratio on a net from the top. Both levels were laid out again from synthesis on
-80b582c, the top's ECO round with clean detailed routes. The lane's recorded sign-off run is OPEN
-in its electrical group alone. The top's recorded run is OPEN: 23 groups pass, routing, DRC, LVS
-and IR drop (0.87%) among them, and slack (setup -0.236 ns, shift hold -1.238 ns), clocks,
-electrical, antenna, size, rtl and levels are open on rows of `signoff/pending`. The top's own
-nets still break the strict antenna reading. The picture above is the final top of runs/26.
+[runs/26](runs/26-antenna-diodes-at-edges.rst) put an antenna diode beside each gate on an input
+port's net inside both levels, since neither level's abstract carries antenna areas, and laid both
+levels out again on 80b582c. [runs/27](runs/27-top-antenna-repair.rst) repairs the top's antennas on
+its routed wires in a stage of its own (`flow/antenna_repair.tcl`): sign-off's antenna check passes
+the final top, and the strict reading of its GDS finds no place over a ratio of 220 (worst 202.8).
+The nets that the stage routed again came out about twice as long, and the top's setup went from
+-0.236 to -0.729 ns. The lane's recorded sign-off run (runs/26) is OPEN in its electrical group
+alone. The top's recorded run is OPEN: 24 groups pass, routing, antenna,
+DRC, LVS and IR drop (0.87%) among them, and slack, clocks, electrical, size, rtl and levels are
+open on rows of `signoff/pending`. The picture above is the final top of runs/27.
 
 ## Targets and results
 
@@ -41,14 +43,14 @@ nets still break the strict antenna reading. The picture above is the final top 
 | lane sign-off | `SIGNOFF PASS` | OPEN, recorded: 28 groups pass; setup +0.069 ns, hold +0.042 ns; open electrical: 6 capacitance pins at the slow corner (two delay cells' outputs worst) and `scan_out[0]` and `scan_out[1]` without a port buffer, listed in `signoff/pending` | `make signoff-lane-steps`, build on 80b582c ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
 | lane DRC, LVS | clean | clean (sign-off drc and lvs, final layout) | [runs/26](runs/26-antenna-diodes-at-edges.rst) |
 | lane static IR drop | 1% | VSS 0.110%, VDD 0.040% (sign-off ir, final layout) | [runs/26](runs/26-antenna-diodes-at-edges.rst) |
-| idle standard-cell power | at most 15% of full load | final lane 8.05% (PASS); final top 21.63%, 21.024 of 97.211 mW (FAIL, open; runs/19: 46.76%) | `make power-lane`, `make power-top` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
-| PHY analog straps | within the DC current limit | final top: 3.84 times the needed width at worst, on the PHY's VDD TopMetal2 piece | `make supply-current` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
-| scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,413, 25,426 flops, lane 2 chains of 913 and 912; every chain shifts but the top's chain 20, which shifts in 1,412 cycles for 1,413 flops because it passes through the 288 falling-edge capture registers between rising-edge flops (FAIL, open) | `make scan-shift` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
-| top routing and GDS | no violation | no violation: the route stage's detailed route in 28 minutes, the ECO round's two detailed routes clean, so the routing repair did not run; sign-off's routing check passes | build on 80b582c ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
-| top sign-off | `SIGNOFF PASS` | OPEN, recorded: 23 groups pass, every other on a row of `signoff/pending`: slack (setup -0.236 ns, shift hold -1.238 ns), clocks (port skew of the tx and rx reset synchronizers and scan_clk, one clock pin's slew), electrical (2 slew pins, 10 scan ports), antenna (485 nets), size, rtl (13 tx commit retention registers, also on cafc8c2's and 45fd2a0's tops), levels (the lane OPEN) | `signoff run ... --record`, build on 80b582c ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
-| top DRC, LVS | clean | clean (sign-off drc and lvs on the final top) | [runs/26](runs/26-antenna-diodes-at-edges.rst) |
-| flat timing across the levels | met | func setup -0.212 ns slow, hold -0.013 ns slow and -0.018 ns fast, `u_lane_ne`'s outputs -0.016 ns fast, PHY transmit and receive met; shift hold -1.237 ns slow and -0.569 ns fast (open) | `make flat-timing` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
-| antenna ratios, strict reading | at most 200 | final lane: 8 items at 2 places, both 200.2 (FAIL, open); final top: 5,037 items at 1,080 places, 906 over 220, worst 858.9, none at a lane's gate on a net from the top (FAIL, open) | `make antenna-strict` ([runs/26](runs/26-antenna-diodes-at-edges.rst)) |
+| idle standard-cell power | at most 15% of full load | final lane 8.05% (PASS, runs/26); final top 21.62%, 21.017 of 97.224 mW (FAIL, open; runs/19: 46.76%) | `make power-lane`, `make power-top` ([runs/27](runs/27-top-antenna-repair.rst)) |
+| PHY analog straps | within the DC current limit | final top: 3.84 times the needed width at worst, on the PHY's VDD TopMetal2 piece | `make supply-current` ([runs/27](runs/27-top-antenna-repair.rst)) |
+| scan chains | at most 1,500 flops, all flops | final top 26 chains of at most 1,413, 25,426 flops, lane 2 chains of 913 and 912; every chain shifts but the top's chain 20, which shifts in 1,412 cycles for 1,413 flops because it passes through the 288 falling-edge capture registers between rising-edge flops (FAIL, open) | `make scan-shift` ([runs/27](runs/27-top-antenna-repair.rst)) |
+| top routing and GDS | no violation | no violation: the route stage's detailed route in 28 minutes, the ECO round's two detailed routes clean, so the routing repair did not run (runs/26), the antenna stage's three detailed routes clean; sign-off's routing check passes | build on 80b582c and 96007e0 ([runs/27](runs/27-top-antenna-repair.rst)) |
+| top sign-off | `SIGNOFF PASS` | OPEN, recorded: 24 groups pass, antenna among them, every other on a row of `signoff/pending`: slack (setup -0.729 ns, shift hold -1.240 ns), clocks (port skew of the tx and rx reset synchronizers and scan_clk, one clock pin's slew), electrical (8 slew and 3 capacitance pins, 10 scan ports), size, rtl (13 tx commit retention registers, also on cafc8c2's, 45fd2a0's and 80b582c's tops), levels (the lane OPEN) | `signoff run ... --record`, build on 96007e0 ([runs/27](runs/27-top-antenna-repair.rst)) |
+| top DRC, LVS | clean | clean (sign-off drc and lvs on the final top) | [runs/27](runs/27-top-antenna-repair.rst) |
+| flat timing across the levels | met | func setup -0.719 ns slow, hold -0.024 ns slow and -0.012 ns fast, `u_lane_ne`'s outputs -0.008 ns fast, PHY transmit and receive met; shift hold -1.239 ns slow and -0.569 ns fast (open; runs/26: setup -0.212 ns) | `make flat-timing` ([runs/27](runs/27-top-antenna-repair.rst)) |
+| antenna ratios, strict reading | at most 200 | final lane: 8 items at 2 places, both 200.2; final top: 58 items at 14 places, none over the 220 that may stand, worst 202.8, each of the top's 12 over 200 by the cells' own Metal1 (FAIL, open; runs/26: 1,080 places, 906 over 220) | `make antenna-strict` ([runs/27](runs/27-top-antenna-repair.rst), lane [runs/26](runs/26-antenna-diodes-at-edges.rst)) |
 
 ## RTL freeze
 
@@ -85,6 +87,7 @@ first.
     make signoff      # every level, the sign-off command on each and the own checks, then a summary
     make parity_lane-eco  # ECO round on the routed lane (flow/eco.tcl), into the flow variant eco
     make mirror_engine-repaired  # the top's ECO round, with the routing repair where it leaves violations
+    make mirror_engine-antenna   # antenna repair on that round's result, the top's final layout
     make outline      # lane and die outline from the final layouts' cell areas
     make route-pictures   # layout pictures of the final levels into runs/
 
@@ -102,8 +105,9 @@ The project's own checks of the layout:
 
 Each has a target that runs it on its bad input under `tests/cases/` and expects the failure
 (`scan-shift-faults`, `xcheck-faults`, `idle-power-bad-input`, `supply-current-bad-input`,
-`flat-timing-bad-input`, `antenna-strict-selftest`, `rdc-bad-input` in CI), and the ECO round refuses a database with an open net
-(`eco-bad-input`). The script that writes the constraints of the lane's views refuses constraints
+`flat-timing-bad-input`, `antenna-strict-selftest`, `rdc-bad-input` in CI), and the ECO round and
+the top's antenna stage refuse a database with an open net (`eco-bad-input`,
+`antenna-repair-bad-input`). The script that writes the constraints of the lane's views refuses constraints
 without a driving cell on the clock port (`views-sdc-bad-input`, in CI), the scan trace refuses
 a chain that leaves a clock branch on a synchronizer's first stage (`scan-trace-bad-input`, in CI),
 and the placed lane's check fails a lane with a cell in a bank's halo and a copy of its logic
@@ -129,8 +133,9 @@ sign-off command that judges each level against `signoff/NAME.limits.toml`. Only
 from it is a sign-off. The project's own scripts (`scripts/check_floorplan.tcl`,
 `flow/flow_checks.tcl` and the checks above) cover the floorplan and scan targets, the flow's
 constraint, macro and supply checks, scan shift, reset values, idle power, strap current and flat
-timing across the levels, antenna ratios where a driver joins only through a higher metal, and
-reset-domain crossings, which the command does not judge (two `tool:` rows of `signoff/pending`).
+timing across the levels, antenna ratios inside the hardened lanes and with the cells' own Metal1,
+and reset-domain crossings, which the command does not judge (two `tool:` rows of
+`signoff/pending`).
 Icarus Verilog runs `make xcheck`.
 
 ## Layout of the repository
@@ -159,42 +164,37 @@ Icarus Verilog runs `make xcheck`.
   round's gates, registered matrices and reset synchronizer added cells, and the antenna diodes. For the same reason the
   placed lane reads 49.4% against 45.1% within 2.6. `make check-lane-placement` prints that
   miss as open while `signoff/pending` lists it, and fails on any other.
-- The strict antenna reading of the final lane finds 2 places at a ratio of 200.2, which
-  sign-off's antenna check passes.
-- In the top's GDS no gate of a lane is over the antenna ratio on a net from the top since each
-  gate behind a level's input port has a diode beside it (runs/26). The top's own nets still
-  break the strict reading at 1,080 places on 517 nets, 151 of which sign-off's antenna check
-  does not name; 18 of the 517 also reach a lane's or the PHY's input pin, where the top's own
-  gate on the net (a neighbouring flop's scan input or a hold or fanout buffer) reaches its
-  driver and the diode beside the pin only through a higher metal, worst `write_beat[20]` at
-  724.6. A diode beside each of the top's gates on a net into a block is the next step, and so
-  is an antenna repair after detailed routing that counts a diode only from the metal that
-  joins it.
+- The strict antenna reading finds 2 places of the final lane at 200.2 and 12 of the final top
+  at 200.1 to 202.8, none over the 220 that may stand. Each of the top's is over 200 only with the
+  cells' own Metal1, which sign-off's antenna check leaves out; that check passes both levels.
+- The top's antenna stage routes each net that gets a diode again among the routed wires, and
+  those nets came out about twice as long (the worst setup path's last net 2,483 um against
+  1,105 um). The top's setup went from -0.236 to -0.729 ns, and 6 of the 8 slew pins and all 3
+  capacitance pins over their limits at the slow corner are on such nets. Sizing on the routed wires
+  after the stage, or routing only each diode's own connection, has not been tried.
 - The top is over its cell estimate (70,934 logic cells against 30,000, 1.5 times 20,000), since
   the crossing FIFOs keep their entries in flops.
-- The top of runs/26 (80b582c) is final but not signed off: setup -0.236 ns and hold -0.022 ns
-  in func, hold -1.238 ns in shift, port skew of the tx and rx reset synchronizers (0.630 and
-  1.015 ns against 0.5) and of scan_clk (1.300 against 1.2), one clock pin at 195.8 ps against
-  150 ps at typical, 2 slew pins, 10 scan ports without a port buffer, and 485 nets over the
-  antenna ratio. The worst setup paths run from `m_axis_tready`.
+- The top of runs/27 (96007e0) is final but not signed off: setup -0.729 ns and hold -0.033 ns
+  in func, hold -1.240 ns in shift, port skew of the tx and rx reset synchronizers (0.624 and
+  1.040 ns against 0.5) and of scan_clk (1.296 against 1.2), one clock pin at 192.3 ps against
+  150 ps at typical, 8 slew and 3 capacitance pins and 10 scan ports without a port buffer.
 - `make final` on 80b582c ran the top's ECO round in one go, and both its detailed routes ended
   clean, so the routing repair behind it (`mk/route_repair.mk`) did not run. That repair has run
-  only by hand, on runs/25's top.
+  only by hand, on runs/25's top. The antenna stage ran on that round's result (runs/27).
 - Sign-off's rtl group finds 13 registers of the tx commit retention that differ from the RTL, as
   it does on cafc8c2's top. Their netlist copies hold complemented values with the reset pin tied
   high, which the check may not match; that is not tested.
 - The top's scan chain 20 shifts in one cycle less than its 1,413 flops, because it passes
   through the 288 falling-edge capture registers between rising-edge flops.
-- The hand-off views of both final levels are written (`make handoff`, runs/26). Their own IR
+- The hand-off views of both final levels are written (`make handoff`, runs/27). Their own IR
   report puts the PHY's VDD and VSS pieces at 1.08% against a 1.0% share (vectorless, typical),
   while sign-off's ir group reads 0.87% at the workload's activity.
-- The top's idle standard-cell power is 21.63% of the workload's against 15%.
+- The top's idle standard-cell power is 21.62% of the workload's against 15%.
 - Known weaknesses listed in `doc/specification.rst`, among them valid withdrawn on link resets,
   3-bit event counts, and one probe seed of 60 that failed with short tx resets during traffic.
-- The strict antenna reading stays as the stand-in for a case sign-off's antenna check passes (a
-  gate that reaches its driver only through a higher metal), a `tool:` row of `signoff/pending`.
-  Sign-off 1.6d's antenna check passes runs/26's final lane, where the strict reading finds 2
-  places.
+- The strict antenna reading stands in where sign-off's antenna check cannot judge: the gates and
+  wire inside a hardened lane behind its pins, which the lane's abstract does not describe, and
+  the cells' own Metal1; a `tool:` row of `signoff/pending`.
 - `make reset-crossings` stands in for reset-domain crossings, which sign-off's crossings check
   does not judge, a `tool:` row of `signoff/pending`.
 - `signoff/pending` lists every open item with its figure.
