@@ -27,14 +27,14 @@ the final database.
      - 1,066, all 906 over 220 among them, on 485 nets: every net that
        sign-off names
    * - matching a named pin's ratio elsewhere
-     - 2, at most 220
+     - 2, at most 202.8
    * - matching none
      - 10, at most 202.8
    * - inside a lane's outline
      - 2, the lane's own places at 200.2
 
-The places that match none are where the strict sum takes in Metal1, which
-sign-off's check leaves out (Metal1 adds 0.7 to 3.9 there). So on this top the
+The 12 places without a located match are where the strict sum takes in
+Metal1, which sign-off's check leaves out (Metal1 adds 0.7 to 3.9 there). So on this top the
 strict reading and sign-off's check name the same gates, and the places over
 220 are the nets that the flow left over the ratio after detailed routing: the
 route stage and the ECO round repair antennas at global routing only, and the
@@ -236,6 +236,9 @@ as before. ``make route-pictures`` drew the final top again.
 
 Not run
 -------
+
+* CI (``.ci/run`` on a clean clone with an empty HOME) passed on ab00211 in
+  642 s; the commit after it changes this record alone.
 
 * The antenna stage ran on 96007e0. 98cd426 changed only comments in its
   script and make file, so the next ``make final`` runs the stage again.
