@@ -68,7 +68,7 @@
       "+test=idle",
       "+test=rmw",
       "+test=core_reset,reset_access,short_core_reset,closing_beat_rx_reset,core_reset_port",
-      "+test=tx_reset,no_round,tx_reset_round",
+      "+test=tx_reset,no_round,tx_reset_round,both_ends_restart",
       "+test=rx_reset,partner_power_on,counts_link_reset,restarts_each_reset",
       "+test=bad_start",
       "+test=bad_nak,timer_off,short_replay_timeout,first_frame_nak",

@@ -4,7 +4,7 @@ SIM_DIR := $(BUILD)/tb
 SIM_TESTS := workload idle rmw core_reset tx_reset rx_reset bad_start bad_nak delta_nak \
   partner_stream tready_bursts flow_control partner_power_on partner_pause host_stall timer_off no_round \
   reset_access idle_wake short_core_reset closing_beat_rx_reset counts_link_reset restarts_each_reset \
-  short_replay_timeout tx_reset_round first_frame_nak core_reset_port
+  short_replay_timeout tx_reset_round first_frame_nak core_reset_port both_ends_restart
 SIM_PERIOD_NS := 8.695
 SIM_BINARY := $(SIM_DIR)/obj_dir/Vmirror_engine_tb
 

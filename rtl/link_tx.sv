@@ -137,6 +137,7 @@ module link_tx
 
   logic peer_down;
   logic resync_new;
+  logic resync_newer;
   logic resync_restart;
   logic resync_reply;
   logic resync_confirms;
@@ -154,20 +155,30 @@ module link_tx
   // may be left from a RESYNC received long before, or be the reset value.
   assign resync_new = rx_update & resync_synced & (resync_count != resync_seen);
 
+  // The line keeps beats in order, so once a RESYNC of the partner is recorded, a RESYNC
+  // sent in another round than the recorded one comes from a later restart of the partner
+  assign resync_newer = heard & (resync_round != partner_round);
+
   // RESYNC while up
-  // A heard=0 RESYNC, or one from a side still down that echoes another round, starts a
-  // new handshake. One from a side still down that echoes our round is answered once with
-  // the up flag, because that side may never have heard our heard=1. A RESYNC with the up
-  // flag is never answered, so two up sides never keep each other busy.
-  assign resync_restart = up & resync_new & (~resync_heard | (~resync_up & (resync_echo_round != round)));
+  // A heard=0 RESYNC, or one from a side still down that echoes another round or comes
+  // from a later restart of that side, starts a new handshake. One from a side still down
+  // that echoes our round in the recorded round is answered once with the up flag, because
+  // that side may never have heard our heard=1. A RESYNC with the up flag is never
+  // answered, so two up sides never keep each other busy.
+  assign resync_restart = up & resync_new
+                        & (~resync_heard | (~resync_up & ((resync_echo_round != round) | resync_newer)));
   assign resync_reply = up & resync_new & ~resync_restart & ~resync_up;
 
   // RESYNC while down
-  // A heard=1 RESYNC that echoes another round was sent before this restart, and it is
-  // dropped like a lost beat. Taking its expected and round would make us echo a handshake
-  // that the partner has finished, and an up partner would answer that forever.
+  // A heard=1 RESYNC that echoes another round in the recorded round, or before any
+  // record, was sent before this restart, and it is dropped like a lost beat. Taking its
+  // expected and round would make us echo a handshake that the partner has finished, and
+  // an up partner would answer that forever. One from a later restart of the partner is
+  // recorded, whatever it echoes, so that a record taken from a beat of the partner's
+  // earlier round is replaced. A RESYNC that starts a handshake while up counts as heard
+  // in the new round by the same rule.
   assign resync_confirms = resync_heard & (resync_echo_round == round) & (resync_echo == my_expected);
-  assign resync_heard_now = ~resync_heard | (resync_echo_round == round);
+  assign resync_heard_now = ~resync_heard | (resync_echo_round == round) | resync_newer;
 
   // A domain going down during a handshake also starts a new round
   assign restart_entry = fresh | (up & (peer_down | resync_restart));
@@ -299,15 +310,16 @@ module link_tx
         owe_reply <= 1'b1;
       end
 
-      // A heard=0 RESYNC that restarts the link counts as heard in the new round
+      // A RESYNC that restarts the link counts as heard in the new round if it has heard
+      // clear, echoes our round or comes from a later restart of the partner
       if (restart_clear) begin
         up <= 1'b0;
-        heard <= resync_restart & ~resync_heard;
+        heard <= resync_restart & resync_heard_now;
         owe_reply <= 1'b0;
         drained <= 1'b0;
         drain_wait <= '0;
         in_frame <= 1'b0;
-        if (resync_restart && !resync_heard) begin
+        if (resync_restart && resync_heard_now) begin
           partner_expected <= resync_expected;
           partner_round <= resync_round;
         end

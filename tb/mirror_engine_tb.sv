@@ -2048,6 +2048,120 @@ module mirror_engine_tb;
     clear_line_faults_when_up();
   endtask
 
+  // Both ends take a core reset together, then a tx reset together some cycles after it, on
+  // lines that still hold beats of the handshake between the two. Each end may hear the
+  // other's RESYNC of the round that the tx reset ended, and must still come up on the latest
+  // rounds and deliver frames both ways. The first pass judges the engine alone, since the
+  // partner then never replaces a stale record by the sender's round.
+  localparam int BOTH_LINE_BEATS[4] = '{12, 18, 30, 50};
+  localparam int BOTH_TX_AFTER[4] = '{20, 30, 42, 60};
+  localparam int BOTH_CORE_LENGTH = 3;
+  localparam int BOTH_TX_LENGTH = 4;
+  localparam int BOTH_UP_LIMIT = 20000;
+
+  task automatic both_ends_reset(string domain, int length);
+    fork
+      reset_pulse(domain, length);
+      begin
+        @(posedge core_clk);
+        #(1.0);
+        if (domain == "core") partner_core_rst_n = 1'b0;
+        else partner_tx_rst_n = 1'b0;
+        wait_cycles(length);
+        @(negedge core_clk);
+        partner_core_rst_n = 1'b1;
+        partner_tx_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Frames both ways once the link is up again
+  task automatic both_ends_frames();
+    int first_new;
+    first_new = partner.new_frames;
+    partner.frames_wanted = partner_frame.size() + 8;
+    queue_stripe(SOURCES, 1'b1);
+    clear_line_faults_when_up();
+    wait_quiet(40000);
+    if (partner.new_frames == first_new) fail("no engine frame sent after the restart");
+  endtask
+
+  // The partner's tx reset as the engine comes up from its own, with the engine's heard=0
+  // RESYNC beats of that handshake still on the line. The partner records one and echoes the
+  // engine's round from a later round of its own, which the engine must take as a new
+  // handshake rather than answer.
+  task automatic partner_restart_at_up(int line_beats);
+    logic [31:0] status;
+    int waited;
+    partner.line_delay = line_beats;
+    partner.in_line_delay = line_beats;
+    wait_link_up(5000);
+    wait_cycles(2 * line_beats + 50);
+    $display("partner tx reset as the engine comes up, line of %0d beats each way", line_beats);
+    reset_pulse("tx", BOTH_TX_LENGTH);
+    status = 32'h0;
+    waited = 0;
+    while (!status[0] && waited < 8000) begin
+      reg_read(REG_STATUS, status);
+      waited += 3;
+    end
+    partner_reset(1'b0, 1'b1, 1'b0, BOTH_TX_LENGTH);
+    waited = 0;
+    while (!partner.up && waited < BOTH_UP_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!partner.up) begin
+      fail($sformatf("link down %0d cycles after the partner's tx reset as the engine came up, line of %0d beats: partner round %0d heard %0d (engine round %0d recorded), engine's last RESYNC round %0d",
+                     BOTH_UP_LIMIT, line_beats, partner.round, partner.peer_heard, partner.peer_round, partner.engine_round));
+      return;
+    end
+    wait_engine_up(BOTH_UP_LIMIT);
+    $display("link up %0d cycles after the partner's tx reset", waited);
+    both_ends_frames();
+  endtask
+
+  task automatic test_both_ends_restart();
+    int waited;
+    faults_expected = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      partner.newer_round_rule = (pass == 1);
+      foreach (BOTH_LINE_BEATS[line]) begin
+        partner.line_delay = BOTH_LINE_BEATS[line];
+        partner.in_line_delay = BOTH_LINE_BEATS[line];
+        foreach (BOTH_TX_AFTER[gap]) begin
+          wait_link_up(5000);
+          wait_cycles(2 * BOTH_LINE_BEATS[line] + 50);
+          $display("both ends: core reset, tx reset %0d cycles after it, line of %0d beats each way, partner judging rounds %0d",
+                   BOTH_TX_AFTER[gap], BOTH_LINE_BEATS[line], pass);
+          both_ends_reset("core", BOTH_CORE_LENGTH);
+          wait_cycles(BOTH_TX_AFTER[gap] - 1);
+          both_ends_reset("tx", BOTH_TX_LENGTH);
+          waited = 0;
+          while (!partner.up && waited < BOTH_UP_LIMIT) begin
+            wait_cycles(1);
+            waited++;
+          end
+          if (!partner.up) begin
+            fail($sformatf("link down %0d cycles after both ends' tx reset %0d cycles after their core reset, line of %0d beats: partner round %0d heard %0d (engine round %0d recorded), engine's last RESYNC round %0d",
+                           BOTH_UP_LIMIT, BOTH_TX_AFTER[gap], BOTH_LINE_BEATS[line], partner.round, partner.peer_heard,
+                           partner.peer_round, partner.engine_round));
+            return;
+          end
+          wait_engine_up(BOTH_UP_LIMIT);
+          $display("link up %0d cycles after the tx reset", waited);
+          both_ends_frames();
+        end
+      end
+    end
+    partner.newer_round_rule = 1'b1;
+    foreach (BOTH_LINE_BEATS[line]) begin
+      partner_restart_at_up(BOTH_LINE_BEATS[line]);
+    end
+    partner.line_delay = 0;
+    partner.in_line_delay = 0;
+  endtask
+
   // REPLAY_TIMEOUT far below the acknowledge delay, with the partner sending back to back on
   // a longer line. Timeouts repeat, but every frame must still get through.
   localparam int SHORT_TIMEOUT = 60;
@@ -2341,6 +2455,7 @@ module mirror_engine_tb;
       "idle": return 150.0;
       "bad_start": return 1000.0;
       "tx_reset_round": return 600.0;
+      "both_ends_restart": return 1500.0;
       default: return 250.0;
     endcase
   endfunction
@@ -2394,6 +2509,7 @@ module mirror_engine_tb;
       "tx_reset_round": test_tx_reset_round();
       "first_frame_nak": test_first_frame_nak();
       "core_reset_port": test_core_reset_port();
+      "both_ends_restart": test_both_ends_restart();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

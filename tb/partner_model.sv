@@ -56,12 +56,18 @@ module partner_model (
   bit out_blind_nak_hold = 1'b0;
   bit out_fake_ack = 1'b0;
   bit restart_now = 1'b0;
+
+  // With this clear, a RESYNC from a later round of the engine is recorded, or starts a
+  // handshake while up, only where its echo alone calls for it. The engine must then replace
+  // a stale record of its own.
+  bit newer_round_rule = 1'b1;
   bit restart_quiet = 1'b0;
   int release_on_stripe = -1;
   realtime released_at = -1.0;
 
-  // Beats toward the engine wait this many beats on the line
+  // Beats toward the engine wait this many beats on the line, and beats from it in_line_delay
   int line_delay = 0;
+  int in_line_delay = 0;
   link_beat_t line[$];
 
   // Our acknowledge held at one value while the engine's frames keep arriving
@@ -347,19 +353,24 @@ module partner_model (
   function automatic void hear_resync(beat_bytes_t bytes);
     bit heard;
     bit peer_up;
+    bit newer;
+    bit counts;
     logic [1:0] echo_round;
     heard = bytes[3][FLAG_HEARD];
     peer_up = bytes[3][FLAG_UP];
     echo_round = bytes[9][1:0];
+    // Beats arrive in order, so a round other than the recorded one is a later restart
+    newer = newer_round_rule && peer_heard && bytes[8][1:0] != peer_round;
+    counts = !heard || echo_round == round || newer;
     if (up) begin
-      if (heard && (peer_up || echo_round == round)) begin
+      if (heard && (peer_up || (echo_round == round && !newer))) begin
         owe_reply = !peer_up;
         return;
       end
       enter_restart();
     end
-    // A heard=1 RESYNC echoing another round was sent before this restart
-    if (heard && echo_round != round) begin
+    // A heard=1 RESYNC echoing another round in the recorded round was sent before this restart
+    if (!counts) begin
       return;
     end
     // The first RESYNC of a round already carries the final expected number
@@ -369,7 +380,7 @@ module partner_model (
     peer_heard = 1'b1;
     peer_expected = bytes[6];
     peer_round = bytes[8][1:0];
-    if (heard && bytes[7] == my_expected()) begin
+    if (heard && echo_round == round && bytes[7] == my_expected()) begin
       echo_confirmed = 1'b1;
     end
     try_up();
@@ -617,7 +628,7 @@ module partner_model (
     if (k == 32'h0) begin
       if (!engine_open && !line_faults) fail("engine payload beat outside a frame");
       if (!pace_allows(engine_tokens)) fail($sformatf("engine payload beat with %0d tokens stored", engine_tokens));
-      if (pause_out && pause_sent_time >= 0.0 && $realtime - pause_sent_time > PAUSE_SLACK_NS + BEAT_NS * line_delay) begin
+      if (pause_out && pause_sent_time >= 0.0 && $realtime - pause_sent_time > PAUSE_SLACK_NS + BEAT_NS * (line_delay + in_line_delay)) begin
         fail("engine payload beat while paused");
       end
       engine_payload_beats++;
@@ -687,7 +698,7 @@ module partner_model (
           if (bytes[3][FLAG_NAK] || bytes[3][FLAG_ACK]) fail("engine RESYNC with ack_valid or nak_valid");
           // An answer with the up flag only follows a RESYNC of ours
           if (bytes[3][FLAG_UP] && !line_faults
-              && (our_resync_at < 0.0 || $realtime - our_resync_at > REPLY_SLACK_NS + BEAT_NS * line_delay)) begin
+              && (our_resync_at < 0.0 || $realtime - our_resync_at > REPLY_SLACK_NS + BEAT_NS * (line_delay + in_line_delay))) begin
             fail($sformatf("engine RESYNC with the up flag %0.0f ns after our last RESYNC", $realtime - our_resync_at));
           end
         end
@@ -1149,7 +1160,7 @@ module partner_model (
   always @(posedge link_channel_pkg::tx_clock) begin
     link_beat_t original;
     link_beat_t faulted;
-    while (link_channel_pkg::to_partner.size() > 0) begin
+    while (link_channel_pkg::to_partner.size() > in_line_delay) begin
       original = link_channel_pkg::to_partner.pop_front();
       in_count++;
       follow_resets();
