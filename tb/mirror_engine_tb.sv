@@ -2093,8 +2093,8 @@ module mirror_engine_tb;
   task automatic partner_restart_at_up(int line_beats);
     logic [31:0] status;
     int waited;
-    partner.line_delay = line_beats;
-    partner.in_line_delay = line_beats;
+    partner.line_faults = 1'b1;
+    partner.set_lines(line_beats);
     wait_link_up(5000);
     wait_cycles(2 * line_beats + 50);
     $display("partner tx reset as the engine comes up, line of %0d beats each way", line_beats);
@@ -2127,8 +2127,8 @@ module mirror_engine_tb;
     for (int pass = 0; pass < 2; pass++) begin
       partner.newer_round_rule = (pass == 1);
       foreach (BOTH_LINE_BEATS[line]) begin
-        partner.line_delay = BOTH_LINE_BEATS[line];
-        partner.in_line_delay = BOTH_LINE_BEATS[line];
+        partner.line_faults = 1'b1;
+        partner.set_lines(BOTH_LINE_BEATS[line]);
         foreach (BOTH_TX_AFTER[gap]) begin
           wait_link_up(5000);
           wait_cycles(2 * BOTH_LINE_BEATS[line] + 50);
@@ -2158,8 +2158,7 @@ module mirror_engine_tb;
     foreach (BOTH_LINE_BEATS[line]) begin
       partner_restart_at_up(BOTH_LINE_BEATS[line]);
     end
-    partner.line_delay = 0;
-    partner.in_line_delay = 0;
+    partner.set_lines(0);
   endtask
 
   // REPLAY_TIMEOUT far below the acknowledge delay, with the partner sending back to back on

@@ -70,6 +70,15 @@ module partner_model (
   int in_line_delay = 0;
   link_beat_t line[$];
 
+  // Both lines at one length. Shortening ours loses the oldest beats, as a line fault would.
+  function automatic void set_lines(int beats);
+    line_delay = beats;
+    in_line_delay = beats;
+    while (line.size() > line_delay) begin
+      void'(line.pop_front());
+    end
+  endfunction
+
   // Our acknowledge held at one value while the engine's frames keep arriving
   bit ack_hold = 1'b0;
   bit ack_release_on_repeat = 1'b0;
