@@ -155,9 +155,10 @@ module link_tx
   // may be left from a RESYNC received long before, or be the reset value.
   assign resync_new = rx_update & resync_synced & (resync_count != resync_seen);
 
-  // The line keeps beats in order, so once a RESYNC of the partner is recorded, a RESYNC
-  // sent in another round than the recorded one comes from a later restart of the partner
-  assign resync_newer = heard & (resync_round != partner_round);
+  // The line keeps beats in order and a side's expected number is fixed for its round, so
+  // once a RESYNC of the partner is recorded, one with another round or expected number
+  // comes from a later restart of the partner, even where the round has repeated
+  assign resync_newer = heard & ((resync_round != partner_round) | (resync_expected != partner_expected));
 
   // RESYNC while up
   // A heard=0 RESYNC, or one from a side still down that echoes another round or comes

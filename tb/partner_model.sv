@@ -368,8 +368,9 @@ module partner_model (
     heard = bytes[3][FLAG_HEARD];
     peer_up = bytes[3][FLAG_UP];
     echo_round = bytes[9][1:0];
-    // Beats arrive in order, so a round other than the recorded one is a later restart
-    newer = newer_round_rule && peer_heard && bytes[8][1:0] != peer_round;
+    // Beats arrive in order and the expected number is fixed for a round, so another round or
+    // expected number than the recorded ones is a later restart
+    newer = newer_round_rule && peer_heard && (bytes[8][1:0] != peer_round || bytes[6] != peer_expected);
     counts = !heard || echo_round == round || newer;
     if (up) begin
       if (heard && (peer_up || (echo_round == round && !newer))) begin
