@@ -2121,6 +2121,48 @@ module mirror_engine_tb;
     both_ends_frames();
   endtask
 
+  // As above, with a power-on of the partner that repeats the round which the engine recorded
+  // but not the expected number, since the partner had delivered frames before
+  task automatic partner_power_on_at_up(int line_beats);
+    logic [31:0] status;
+    int waited;
+    partner.line_faults = 1'b1;
+    partner.set_lines(line_beats);
+    wait_link_up(5000);
+    if (partner.my_expected() == 8'h00) both_ends_frames();
+    for (int attempt = 0; attempt < 4 && partner.round != 2'd0; attempt++) begin
+      waited = partner.restarts;
+      reset_pulse("tx", BOTH_TX_LENGTH);
+      wait_restarted(waited);
+    end
+    if (partner.round != 2'd0) fail($sformatf("partner round %0d after four restarts", partner.round));
+    wait_cycles(2 * line_beats + 50);
+    $display("partner power-on as the engine comes up, line of %0d beats each way, partner expected %0d",
+             line_beats, partner.my_expected());
+    reset_pulse("tx", BOTH_TX_LENGTH);
+    status = 32'h0;
+    waited = 0;
+    while (!status[0] && waited < 8000) begin
+      reg_read(REG_STATUS, status);
+      waited += 3;
+    end
+    if (partner.round != 2'd1) fail($sformatf("partner round %0d as the engine came up, expected 1", partner.round));
+    partner_reset(1'b1, 1'b1, 1'b0, BOTH_TX_LENGTH);
+    waited = 0;
+    while (!partner.up && waited < BOTH_UP_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!partner.up) begin
+      fail($sformatf("link down %0d cycles after the partner's power-on as the engine came up, line of %0d beats: partner round %0d heard %0d, engine's last RESYNC round %0d",
+                     BOTH_UP_LIMIT, line_beats, partner.round, partner.peer_heard, partner.engine_round));
+      return;
+    end
+    wait_engine_up(BOTH_UP_LIMIT);
+    $display("link up %0d cycles after the partner's power-on", waited);
+    both_ends_frames();
+  endtask
+
   task automatic test_both_ends_restart();
     int waited;
     faults_expected = 1'b1;
@@ -2158,6 +2200,7 @@ module mirror_engine_tb;
     foreach (BOTH_LINE_BEATS[line]) begin
       partner_restart_at_up(BOTH_LINE_BEATS[line]);
     end
+    partner_power_on_at_up(BOTH_LINE_BEATS[3]);
     partner.set_lines(0);
   endtask
 

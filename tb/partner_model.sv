@@ -396,11 +396,13 @@ module partner_model (
     try_up();
   endfunction
 
-  // A power-on clears our commit, so frames that we delivered before may come again
+  // A power-on clears our commit, so frames that we delivered before may come again. It
+  // clears our round too, and the restart that it begins is round 1, as in the engine.
   function automatic void power_on();
     power_ons++;
     numbering_due = 1'b1;
     rx_commit = 8'hFF;
+    round = 2'd1;
     redelivering = 1'b1;
     redeliver_epoch = epoch;
     redeliver_next = -1;
