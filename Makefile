@@ -12,6 +12,7 @@ LEVELS := parity_lane mirror_engine
 all: final
 
 include mk/sim.mk
+include mk/pair.mk
 include mk/model.mk
 include mk/flow.mk
 include mk/dft.mk
