@@ -604,6 +604,17 @@ resets through three more flops each, which assert at the second or third
 after it rises. The link comes up again after a RESYNC exchange with the
 partner, which the host ports do not wait for.
 
+A reset of the core and tx domains together clears the restart round and the
+commit number, as a power-on does, so the handshake that follows can repeat
+the rounds and expected numbers of the one before. If RESYNC beats of that
+earlier handshake are still on the line, one of them can complete the new
+handshake, and acknowledges and commits behind it on the line can then be
+taken for frames of the new numbering, which loses those frames. Such a reset
+must therefore not begin until the link has been up at both ends for longer
+than the line's round trip plus 1.5 us, the longest an up end takes to answer
+a RESYNC. No RESYNC beat is on the line after that. A reset of a single
+domain moves the round on instead and keeps the commit number.
+
 .. list-table:: Ports during and after a reset of one domain
    :header-rows: 1
    :widths: 12 22 22 22 22

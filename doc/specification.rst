@@ -582,6 +582,11 @@ round has reached ``link_tx``. Its first RESYNC therefore carries the final
 side has heard a RESYNC from the partner, it sets the heard flag and also
 echoes the partner's expected number and round as last heard.
 
+A side's expected number is fixed for its round, and the line delivers beats
+in order. So once a side has recorded a RESYNC, one whose round or expected
+number differs from the recorded ones comes from a later restart of the
+partner, and is called *later* below.
+
 .. list-table:: RESYNC handling (beats with a good control CRC only)
    :header-rows: 1
    :widths: 40 60
@@ -592,24 +597,43 @@ echoes the partner's expected number and round as last heard.
      - Record the partner's expected number and round. The side comes up if
        it is already sending RESYNC beats, the heard flag is set and the echo
        equals *my expected*.
-   * - while in restart, heard set and echoing another round
+   * - while in restart, heard set, echoing another round, later
+     - Record the partner's expected number and round.
+   * - while in restart, heard set, echoing another round, not later, or
+       before any record
      - Dropped like a lost beat, because it was sent before this restart.
    * - while up, heard clear
      - New handshake. The beat already counts as heard in the new round.
-   * - while up, heard set, up flag clear, another round echoed
+   * - while up, up flag clear, heard set, later
+     - New handshake. The beat already counts as heard in the new round.
+   * - while up, up flag clear, heard set, another round echoed, not later
      - New handshake.
-   * - while up, heard set, up flag clear, our round echoed
+   * - while up, up flag clear, heard set, our round echoed, not later
      - Answered once, between frames, with a RESYNC that has the up flag set.
-   * - with the up flag set
+   * - while up, with the up flag set
      - Never answered and never starts a handshake.
 
 A side can come up on the first RESYNC it hears from the partner, before it has
 sent a heard RESYNC of its own, and an up side sends no more RESYNC beats. The
 single answer with the up flag gives the partner the heard RESYNC it still
 needs, and because an up RESYNC is never answered, two up sides never keep
-each other busy. The round keeps a RESYNC of an earlier handshake from
-completing a new one. A domain that goes down during a handshake starts a new
-round too.
+each other busy.
+
+The echoed round keeps a RESYNC of an earlier handshake from completing a new
+one, and because a later RESYNC is taken whatever it echoes, no earlier beat
+can hold a new handshake back. Two sides that restart again while RESYNC beats
+of their last handshake are still on the line may each record the other's
+RESYNC of a round that has since ended, and each replaces that record when the
+other's later beats arrive. A domain that goes down during a handshake starts
+a new round too.
+
+The round counts modulo 4 and is cleared with the commit number when the core
+and tx domains are both in reset, as at a power-on (see below). A partner that
+restarts four times between two of its RESYNC beats that reach a side, or takes
+such a reset, can send the recorded round again, and the expected number then
+tells the later beat apart unless it repeats as well. Where both ends take
+such a reset while beats of their last handshake are on the line, a beat of
+that handshake can complete the new one (interface specification, Resets).
 
 When a side comes up, the transmitter numbers its next frame with the expected
 number from the confirming RESYNC, and the receiver sets *E* to its own
@@ -757,16 +781,25 @@ their runs and what each one leaves out are described in Protocol models.
      - what it checks
      - sizes, and what it leaves out
    * - ``link_messages.m``
-     - Two ends over channels that lose or corrupt any beat, with the
-       acknowledge, negative acknowledge, commit, pause, replay, receive FIFO
-       and restart rules and one domain reset per run. Every frame is
-       committed exactly once and in order, a packet is one frame, a frame is
-       released only after delivery, and once faults stop every frame held is
-       committed and both ends are up.
-     - Sequence numbers modulo 4, a window of 2, frames of 2 payload beats, a
-       2-entry receive FIFO, one-beat channels. Frames from the receiving end,
-       pacing, credit, the real CRC, timer timing and most crossing delays are
-       left out.
+     - Two ends over channels that keep beats in order and lose or corrupt
+       any beat, with the acknowledge, negative acknowledge, commit, pause,
+       replay, receive FIFO and restart rules. Every frame is committed
+       exactly once and in order, a packet is one frame, a frame is released
+       only after delivery, and once faults and resets stop every frame held
+       is committed and both ends are up. Two runs restart both ends, or one
+       end twice, over channels that still hold beats of the earlier
+       handshake, and one of them also resets the core and tx domains of
+       either end together within the limit of the interface specification
+       (Resets).
+     - Sequence numbers modulo 4, frames of 2 payload beats, a 2-entry
+       receive FIFO. The full-size run has a window of 2, one-beat channels
+       and one domain reset. The runs with two resets have two-beat channels,
+       a window of 1, one frame in each epoch of the sender and no
+       corruption, and stand for the reset limit by a power-on only while
+       both ends are up with no RESYNC on the line or owed. Frames from the
+       receiving end, the sending end's expected number, pacing, credit, the
+       real CRC, timer timing, most crossing delays, time itself and three or
+       more resets are left out.
    * - ``scheduler_pipeline.m``
      - The scheduler, lane read pipeline and completion tracker cycle by
        cycle. Every read finds its own stripe's words and coefficients, no
@@ -777,13 +810,14 @@ their runs and what each one leaves out are described in Protocol models.
        reservation, the data values and the completion handshake are left
        out.
 
-The models forced the restart round, the up flag, the flush on every restart,
-the IDLE beats before the commit has crossed, the retention of the commit
-register, the acknowledge point that waits for lane reads, the choice of
-coefficient set and the data replay that waits for ingest. Each is described
-above. Each variant below puts one fault back into a model, and
-``make model-faults`` fails unless every variant finds its error. Each
-counterexample maps to a testbench run.
+The models forced the restart round, the judging of a RESYNC by the sender's
+round, the up flag, the flush on every restart, the IDLE beats before the
+commit has crossed, the retention of the commit register, the limit on resets
+of the core and tx domains together, the acknowledge point that waits for
+lane reads, the choice of coefficient set and the data replay that waits for
+ingest. Each is described above. Each variant below puts one fault back into
+a model, and ``make model-faults`` fails unless every variant finds its error.
+Each counterexample but ``power-on-early`` maps to a testbench run.
 
 .. list-table:: Counterexamples and their runs
    :header-rows: 1
@@ -810,7 +844,7 @@ counterexample maps to a testbench run.
        frame delivered before it. ``no_round``: the same after the partner's
        core reset right after a delivery.
    * - ``no-flush``
-     - packet merged into an unterminated one
+     - commit of a frame never sent
      - ``core_reset``: an ``m_axis`` packet open at the reset must be closed
        with ``tlast`` and the error flag before the resent frame.
        ``partner_power_on``: the same for a packet open at the partner's
@@ -820,6 +854,18 @@ counterexample maps to a testbench run.
      - ``no_round``: a core reset after a tx reset's restart, while RESYNC
        beats of the first handshake are still on the line, must not bring the
        engine up.
+   * - ``stale-record``
+     - the receiving end never comes up
+     - ``both_ends_restart``: core resets at both ends and tx resets 20 to 60
+       cycles later, on lines of 12 to 50 beats, must leave the link up and
+       carrying frames.
+   * - ``power-on-early``
+     - ack of a frame never sent
+     - None, because the reset breaks the limit in the interface
+       specification (Resets). After a handshake in round 1 the core and tx
+       domains of one end are reset together while a RESYNC of that handshake
+       and an acknowledge are still on the line, and the repeated round lets
+       the RESYNC complete the new handshake.
    * - ``set-overwrite``
      - pass read used another stripe's coefficients
      - ``delta_nak``: a delta frame replayed while a later stripe's pass runs
@@ -843,11 +889,12 @@ behind a PHY model. The partner runs the same link protocol, checks every beat
 the engine sends and injects line faults by rule. The bench also resets the
 partner's own core, tx and rx domains, and the partner then follows the
 restart rules above. A reference model computes the expected data and delta
-frames. ``make sim`` runs twenty-seven runs, selected with ``+test=NAME``. A run
+frames. ``make sim`` runs twenty-eight runs, selected with ``+test=NAME``. A run
 may name several, separated by commas, which then follow one another after one
 bring-up, each from the registers' reset values. Sign-off takes at most twelve
-runs, so its bench runs the last fifteen behind others, for example
-``+test=tx_reset,no_round,tx_reset_round`` (``designs/mirror_engine.json``).
+runs, so its bench runs the last sixteen behind others, for example
+``+test=tx_reset,no_round,tx_reset_round,both_ends_restart``
+(``designs/mirror_engine.json``).
 
 .. list-table:: Test plan
    :header-rows: 1
@@ -1048,6 +1095,21 @@ runs, so its bench runs the last fifteen behind others, for example
        delivered after the closing beat, and the frame taken before the fall
        is not delivered again.
      - R6, S5
+   * - ``both_ends_restart``
+     - Both ends take a core reset of three cycles together, then a tx reset
+       of four cycles together 20, 30, 42 and 60 cycles after it, on lines of
+       12, 18, 30 and 50 beats each way. Each end may then hear the other's
+       RESYNC of the round that its tx reset ended. Every case runs first with
+       a partner that judges a RESYNC by its echo alone, so that the engine
+       must replace a stale record by itself, and then with the partner on
+       the rules above. At each line length the partner then takes a tx reset
+       as the engine comes up from a tx reset of its own, with the engine's
+       heard=0 RESYNC beats still on the line. Last, on the 50-beat line, the
+       partner is powered on in the same way after a handshake in its round
+       1, so that it repeats the recorded round with another expected number.
+       In every case the link comes up within 20,000 cycles and frames pass
+       both ways.
+     - none
 
 Every run also checks that:
 
@@ -1169,8 +1231,14 @@ checks, and are not fixed yet.
   committed anything announces exactly our commit plus one. We resend from
   there as after a normal restart, and the stripes of frames already sent
   once since the first loss complete with status 1.
-* The message model resets one domain at a time, so a partner that loses its
-  commit and the renumbering that follows are not model-checked.
+* The message model checks a partner that loses its commit, and the
+  renumbering that follows, only at a window of 1 with one frame in each
+  epoch of the sender, where the announced number never falls after the
+  first frame held, so the case above is not reached there.
+* Two ends cannot tell a handshake that a reset of the core and tx domains
+  together repeats from the one before, so the interface specification
+  limits when such a reset may begin (Resets). No testbench run breaks that
+  limit, and neither end checks it.
 * A delta frame can directly follow its own stripe's last data frame when no
   other data frame is ready.
 * Of the scheduler's two "frame behind the acknowledge" branches, only the

@@ -3,10 +3,11 @@
 -- LINK_FAULT selects a known-bad variant for the failure demonstration (0 is the design):
 -- 1 control CRC not checked, 2 frames released at ack, 3 commit restored from the tx copy
 -- after a core reset, 4 RESYNC sent before the commit crossing drains, 5 restart keeps the
--- receive FIFO.
+-- receive FIFO, 6 a RESYNC from a later restart of the partner is not told apart.
 const
   SEQUENCE_SPACE : 4;
   WINDOW : 2;
+  FRAME_LIMIT : 0;
   IDENTITY_SPACE : 8;
   FORWARD_DEPTH : 1;
   REVERSE_DEPTH : 1;
@@ -15,6 +16,9 @@ const
   RESET_BUDGET : 1;
   ROUND_SPACE : 4;
   LINK_FAULT : 0;
+  CORRUPTION : true;
+  POWER_ON : false;
+  POWER_ON_GUARD : true;
   CHECK_LIVENESS : true;
 
 type
@@ -104,6 +108,7 @@ type
     partner_round : round_t;
     -- link_rx
     expected : sequence_t;
+    announced : sequence_t;
     ack_valid : boolean;
     nak_valid : boolean;
     open : boolean;
@@ -130,6 +135,7 @@ type
     epoch : epoch_t;
     next_identity : identity_t;
     delivered_epoch : epoch_t;
+    repeats : boolean;
   end;
 
 var
@@ -248,10 +254,14 @@ begin
     sender.fresh := false;
   else
     offset := distance(sender.base, sender.partner_expected);
-    if offset > sender.held then
+    if offset <= sender.held then
+      release(offset);
+    elsif POWER_ON then
+      -- renumber after the partner lost its commit
+      sender.base := sender.partner_expected;
+    else
       error "partner expects a frame the sender no longer holds";
     end;
-    release(offset);
   end;
   sender.acked := 0;
   sender.sent := 0;
@@ -298,25 +308,38 @@ begin
 end;
 
 procedure sender_receive(beat : reverse_beat_t; take_nak : boolean);
+var newer : boolean;
+var take : boolean;
 begin
   if beat.kind = RESYNC_BEAT then
+    -- The channel keeps beats in order and the partner's expected sequence is fixed for its
+    -- round, so a round or expected sequence other than the recorded one is a later restart
+    -- of the partner.
+    newer := false;
+    if sender.heard & LINK_FAULT != 6 then
+      newer := beat.round != sender.partner_round | beat.expected != sender.partner_expected;
+    end;
+    take := !beat.heard | beat.echo_round = sender.round | newer;
+
     if sender.up then
-      if !beat.heard | (!beat.up & beat.echo_round != sender.round) then
+      if beat.up then
+        -- never answered
+      elsif !beat.heard | beat.echo_round != sender.round | newer then
         sender_restart();
-        sender.heard := true;
-        sender.partner_round := beat.round;
-        sender.partner_expected := beat.expected;
-      elsif !beat.up then
+        if take then
+          sender.heard := true;
+          sender.partner_round := beat.round;
+          sender.partner_expected := beat.expected;
+        end;
+      else
         sender.owe_reply := true;
       end;
-    else
+    elsif take then
       sender.heard := true;
       sender.partner_round := beat.round;
       sender.partner_expected := beat.expected;
       if beat.heard & beat.echo_round = sender.round then
         sender.confirmed := true;
-      end;
-      if sender.confirmed then
         sender_resume();
       end;
     end;
@@ -386,6 +409,7 @@ begin
   receiver.round := (receiver.round + 1) % ROUND_SPACE;
   undefine receiver.partner_round;
   undefine receiver.expected;
+  undefine receiver.announced;
   receiver.ack_valid := false;
   receiver.nak_valid := false;
   clear_frame();
@@ -451,28 +475,43 @@ begin
 end;
 
 procedure receiver_receive(beat : forward_beat_t; corrupted : boolean);
+var newer : boolean;
+var take : boolean;
 begin
   if beat.kind = RESYNC_BEAT then
+    -- The sender's own expected sequence is not modelled, so only the round tells.
+    newer := false;
+    if receiver.heard & LINK_FAULT != 6 then
+      newer := beat.round != receiver.partner_round;
+    end;
+    take := !beat.heard | beat.echo_round = receiver.round | newer;
+
     if corrupted then
       if receiver.open then
         receiver.bad := true;
       end;
     elsif receiver.up then
-      if !beat.heard | (!beat.up & beat.echo_round != receiver.round) then
+      if beat.up then
+        -- never answered
+      elsif !beat.heard | beat.echo_round != receiver.round | newer then
         receiver_restart();
-        receiver.heard := true;
-        receiver.partner_round := beat.round;
-      elsif !beat.up then
+        if take then
+          receiver.heard := true;
+          receiver.partner_round := beat.round;
+        end;
+      else
         receiver.owe_reply := true;
       end;
-    else
+    elsif take then
       receiver.heard := true;
       receiver.partner_round := beat.round;
-      if beat.heard & beat.echo_round = receiver.round & beat.echo = advance(receiver.commit_tx, 1) then
+
+      -- confirmed only once RESYNC beats are going out
+      if beat.heard & beat.echo_round = receiver.round & beat.echo = advance(receiver.commit_tx, 1)
+         & (receiver.commit_tx = receiver.commit | LINK_FAULT = 4) then
         receiver.confirmed := true;
-      end;
-      if receiver.confirmed then
         receiver.expected := beat.echo;
+        receiver.announced := beat.echo;
         receiver.up := true;
       end;
     end;
@@ -512,6 +551,7 @@ startstate "link up"
   receiver.round := 0;
   receiver.partner_round := 0;
   receiver.expected := 1;
+  receiver.announced := 1;
   receiver.ack_valid := false;
   receiver.nak_valid := false;
   clear_frame();
@@ -524,6 +564,7 @@ startstate "link up"
   sink.open := false;
   sink.next_identity := 0;
   sink.delivered_epoch := 0;
+  sink.repeats := false;
 
   undefine to_receiver;
   to_receiver.count := 0;
@@ -535,8 +576,10 @@ end;
 
 -- Sender: scheduler
 
+-- FRAME_LIMIT, if not 0, bounds the frames of each epoch
 rule "sender new frame"
   sender.up & sender.held < WINDOW
+  & (FRAME_LIMIT = 0 | sender.base_identity + sender.held < FRAME_LIMIT)
 ==>
 begin
   sender.held := sender.held + 1;
@@ -637,7 +680,7 @@ end;
 
 -- A corrupted beat fails its control CRC and is ignored
 rule "reverse beat corrupted"
-  faults_on & to_sender.count > 0 & LINK_FAULT != 1
+  faults_on & CORRUPTION & to_sender.count > 0 & LINK_FAULT != 1
 ==>
 begin
   drop_reverse();
@@ -645,7 +688,8 @@ end;
 
 ruleset garbled_ack : sequence_t; garbled_commit : sequence_t do
   rule "reverse beat corrupted, control fields used"
-    faults_on & to_sender.count > 0 & LINK_FAULT = 1 & to_sender.beats[0].kind = IDLE_BEAT
+    faults_on & CORRUPTION & to_sender.count > 0 & LINK_FAULT = 1
+    & to_sender.beats[0].kind = IDLE_BEAT
   ==>
   var beat : reverse_beat_t;
   begin
@@ -671,7 +715,7 @@ begin
 end;
 
 rule "forward beat corrupted"
-  faults_on & to_receiver.count > 0
+  faults_on & CORRUPTION & to_receiver.count > 0
 ==>
 var beat : forward_beat_t;
 begin
@@ -710,7 +754,8 @@ begin
   send_reverse(beat);
 end;
 
--- RESYNC carries commit + 1 only once the core commit has crossed to tx
+-- RESYNC carries commit + 1 only once the core commit has crossed to tx, and an answer
+-- while up carries the same value as the round's first RESYNC
 rule "receiver resync beat"
   ((!receiver.up & (receiver.commit_tx = receiver.commit | LINK_FAULT = 4))
    | receiver.owe_reply)
@@ -720,7 +765,11 @@ var beat : reverse_beat_t;
 begin
   undefine beat;
   beat.kind := RESYNC_BEAT;
-  beat.expected := advance(receiver.commit_tx, 1);
+  if receiver.up then
+    beat.expected := receiver.announced;
+  else
+    beat.expected := advance(receiver.commit_tx, 1);
+  end;
   beat.heard := receiver.heard;
   beat.round := receiver.round;
   if receiver.heard then
@@ -755,6 +804,7 @@ rule "receiver m_axis beat"
   !receiver.close_owed & receiver.level > 0
 ==>
 var head : fifo_entry_t;
+var repeat : boolean;
 begin
   head := receiver.fifo[0];
   for i : 0..FIFO_DEPTH-2 do
@@ -785,8 +835,12 @@ begin
     end;
 
     -- exactly once, in order, none lost unless the sender's core was reset
+    -- After a power-on of the receiver, frames delivered before it may come again.
+    repeat := false;
     if head.epoch = sink.delivered_epoch then
-      if head.identity != sink.next_identity then
+      if sink.repeats & delivered(head.identity, head.epoch) then
+        repeat := true;
+      elsif head.identity != sink.next_identity then
         error "frame delivered twice, out of order or lost";
       end;
     elsif head.epoch > sink.delivered_epoch then
@@ -797,7 +851,10 @@ begin
     else
       error "frame of an old epoch after a newer one";
     end;
-    sink.next_identity := (head.identity + 1) % IDENTITY_SPACE;
+    if !repeat then
+      sink.next_identity := (head.identity + 1) % IDENTITY_SPACE;
+      sink.repeats := false;
+    end;
     receiver.commit := advance(receiver.commit, 1);
     sink.open := false;
     undefine sink.beats;
@@ -808,11 +865,8 @@ end;
 
 -- Domain resets
 
-rule "sender core reset"
-  faults_on & resets_left > 0
-==>
+procedure sender_core_reset();
 begin
-  resets_left := resets_left - 1;
   sender.epoch := sender.epoch + 1;
   sender.fresh := true;
   undefine sender.base;
@@ -821,6 +875,14 @@ begin
   sender.sent := 0;
   sender.base_identity := 0;
   sender_restart();
+end;
+
+rule "sender core reset"
+  faults_on & resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  sender_core_reset();
 end;
 
 -- tx and rx resets at the sender have the same effect here
@@ -864,6 +926,54 @@ begin
   if sink.open then
     receiver.close_owed := true;
   end;
+end;
+
+-- A core and tx reset together, as at a power-on, clears the round and, at the receiver,
+-- the commit. Because it can repeat the round and expected sequence of the last handshake,
+-- POWER_ON_GUARD holds it back until both ends are up and no RESYNC is on the line or owed.
+function link_settled() : boolean;
+begin
+  if !sender.up | !receiver.up | sender.owe_reply | receiver.owe_reply then
+    return false;
+  end;
+  for i : 0..FORWARD_DEPTH-1 do
+    if i < to_receiver.count then
+      if to_receiver.beats[i].kind = RESYNC_BEAT then
+        return false;
+      end;
+    end;
+  end;
+  for i : 0..REVERSE_DEPTH-1 do
+    if i < to_sender.count then
+      if to_sender.beats[i].kind = RESYNC_BEAT then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+rule "sender power-on"
+  POWER_ON & faults_on & resets_left > 0 & (!POWER_ON_GUARD | link_settled())
+==>
+begin
+  resets_left := resets_left - 1;
+  sender.round := 0;
+  sender_core_reset();
+end;
+
+rule "receiver power-on"
+  POWER_ON & faults_on & resets_left > 0 & (!POWER_ON_GUARD | link_settled())
+==>
+begin
+  resets_left := resets_left - 1;
+  receiver.round := 0;
+  receiver.commit := 0;
+  receiver.commit_tx := 0;
+  receiver_restart();
+  fifo_flush();
+  receiver.close_owed := true;
+  sink.repeats := true;
 end;
 
 rule "channel stops failing"
