@@ -1139,14 +1139,14 @@ limits the commit point to the acknowledge point and only such a partner
 reaches that path.
 
 Over the twelve runs, line coverage of the RTL is 1,268 of 1,270 lines at the
-top and 115 of 115 in the lane. Branch coverage is 504 of 506 at the top and
+top and 117 of 117 in the lane. Branch coverage is 504 of 506 at the top and
 31 of 31 in the lane. At the top the ``else if (load)`` at line 137 of
 ``completion_tracker.sv`` never falls through, and no run reaches the
 "frame behind the acknowledge" branch of the scheduler's check step (line 664
 of ``scheduler.sv``, two lines). One item is excluded: the default
 item of the scheduler's issue state, whose fourth code no reset or assignment
-produces. ``make sim`` takes about 13 s for all runs, half of it in the
-65535-cycle timer of ``bad_start``.
+produces. ``make sim`` takes about 25 s for all runs, a quarter of it in the
+65535-cycle timer of ``bad_start`` and a fifth in ``both_ends_restart``.
 
 The sign-off command's mutant check catches 28 of 30 mutants over all modules
 and 17 of 20 in control logic at the top, and 29 of 30 and 19 of 20 in the lane

@@ -519,6 +519,16 @@ did not produce that figure.
      - 0 (router), clean (sign-off drc)
      - 2,562,849
      - `27 <27-top-antenna-repair.rst>`_
+   * - build on 25a6897, restart by the sender's round
+     - ``mirror_engine``
+     - routed, before the ECO round
+     - +0.001 (global route), -1.43 (routed, extracted)
+     - -
+     - not measured
+     - 0
+     - 0 (router)
+     - 2,531,072
+     - `28 <28-restart-by-sender-round.rst>`_
 
 Function runs:
 
@@ -577,9 +587,17 @@ Function runs:
        45fd2a0; ``make xcheck`` finds ``m_axis_tvalid`` not low in the
        power-on reset of 11a543d's netlist and low in 45fd2a0's; 27 runs pass
      - `25 <25-m-axis-core-reset.rst>`_
+   * - link restart judged by the sender's round
+     - ``both_ends_restart`` fails on 59c3834 and on each of three partial
+       mends, and passes on 25a6897; 28 runs pass; ``make sim-pair``
+       leaves 150 of 576 cases down on 59c3834 and none on 25a6897; the
+       message model's two-end run fails with the rule before and passes with
+       the new one
+     - `28 <28-restart-by-sender-round.rst>`_
 
 Pictures: ``mirror_engine.trial-route.png`` (the flow's trial top after
 detailed routing, runs/18), ``parity_lane.place.png`` and ``mirror_engine.place.png`` (placed
 databases, ``make pictures``, the top from run F), ``parity_lane.route.png`` (final lane of runs/26, the lane's line of ``make route-pictures``),
 ``mirror_engine.route.png`` and ``mirror_engine.route.small.png`` (the final top of runs/27, after its antenna stage, ``make route-pictures``),
-``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17).
+``mirror_engine.trial-grt.png`` (the trial top at global route, runs/17),
+``mirror_engine.route-28.png`` (the top of runs/28 after its route stage, before its ECO round).

@@ -8,28 +8,31 @@ parity deltas of each stripe with them, computed over GF(2^8) in four hardened p
 ![routed top](runs/mirror_engine.route.small.png)
 
 The design has its full RTL, testbench and protocol models. Neither level is signed off.
-[runs/26](runs/26-antenna-diodes-at-edges.rst) put an antenna diode beside each gate on an input
-port's net inside both levels, since neither level's abstract carries antenna areas, and laid both
-levels out again on 80b582c. [runs/27](runs/27-top-antenna-repair.rst) repairs the top's antennas on
-its routed wires in a stage of its own (`flow/antenna_repair.tcl`): sign-off's antenna check passes
-the final top, and the strict reading of its GDS finds no place over a ratio of 220 (worst 202.8).
-The nets that the stage routed again came out about twice as long, and the top's setup went from
--0.236 to -0.729 ns. The lane's recorded sign-off run (runs/26) is OPEN in its electrical group
-alone. The top's recorded run is OPEN: 24 groups pass, routing, antenna,
-DRC, LVS and IR drop (0.87%) among them, and slack, clocks, electrical, size, rtl and levels are
-open on rows of `signoff/pending`. The picture above is the final top of runs/27.
+[runs/28](runs/28-restart-by-sender-round.rst) changes the link restart: a RESYNC whose round
+or expected number differs from the one recorded comes from a later restart of the partner,
+and it is taken whatever it echoes, so that both ends restarting again with beats of their last
+handshake on the line no longer leaves the link down (`rtl/link_tx.sv`, 25a6897). That
+changes the top's netlist, and the top's layout on it had not finished when this was written
+(see Open). The last finished layouts are the top of [runs/27](runs/27-top-antenna-repair.rst)
+on 96007e0 and the lane of [runs/26](runs/26-antenna-diodes-at-edges.rst) on 80b582c, whose
+RTL and flow the lane still has. The figures of the layout below are of those two. The lane's
+recorded sign-off run (runs/26) is OPEN in its electrical group alone. The top's recorded run
+(runs/27) is OPEN: 24 groups pass, routing, antenna, DRC, LVS and IR drop (0.87%) among them,
+and slack, clocks, electrical, size, rtl and levels are open on rows of `signoff/pending`. The
+picture above is the final top of runs/27.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | steady-state core cycles per full stripe | at most 900 | 897 | `make sim`, workload ([runs/02](runs/02-workload-throughput.rst)) |
-| testbench runs | all pass | 27 of 27, among them `core_reset_port` for `m_axis` at a core reset (runs/25), `first_frame_nak` (runs/24) and five runs for the faults of runs/23; every run checks `m_axis_tvalid` low at each core edge with `core_rst_n` low; sign-off's bench passes at both levels | `make sim`, CI on 9e0f390 and da1430a ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| line and branch coverage | at least 90% | top 1,268 of 1,270 lines and 504 of 506 branches (the scheduler's check-step branch for a frame behind the acknowledge is not reached), lane 115 of 115 and 31 of 31 | `signoff run ... --only coverage`, CI on 9e0f390 ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the survivors are listed with their reasons in the specification | `signoff run ... --only mutants`, CI on 9e0f390 ([runs/25](runs/25-m-axis-core-reset.rst)) |
+| testbench runs | all pass | 28 of 28, among them `both_ends_restart` for restarts of both ends with beats of their handshake on the line (runs/28), `core_reset_port` (runs/25), `first_frame_nak` (runs/24) and five runs for the faults of runs/23; every run checks `m_axis_tvalid` low at each core edge with `core_rst_n` low; sign-off's bench passes at both levels | `make sim`, CI on 3de3ffa (942 s) ([runs/28](runs/28-restart-by-sender-round.rst)) |
+| line and branch coverage | at least 90% | top 1,268 of 1,270 lines and 504 of 506 branches (the scheduler's check-step branch for a frame behind the acknowledge is not reached), lane 117 of 117 and 31 of 31 | `signoff run ... --only coverage`, CI on 3de3ffa ([runs/28](runs/28-restart-by-sender-round.rst)) |
+| mutants caught, all modules / control | 85% / 70% | top 28 of 30 / 17 of 20, lane 29 of 30 / 19 of 20; the seven survivors are listed with their reasons in the specification | `signoff run ... --only mutants`, CI on 3de3ffa ([runs/28](runs/28-restart-by-sender-round.rst)) |
 | registers loading from logic that a reset they do not take clears at once | none | none of 573 registers with a reset on 45fd2a0, where `m_axis` takes the core reset at once and the commit loads through two settle flops; 338b906 listed `commit_seq`, `commit_copy` and `epoch` | `make reset-crossings` (CI), standing in for sign-off's crossings check, which leaves reset domains out ([runs/25](runs/25-m-axis-core-reset.rst), [runs/24](runs/24-restart-faults-and-edge-resets.rst)) |
 | `m_axis_tvalid` during a core reset | low (AXI4-Stream, Reset) | low from the fall of `core_rst_n`, no transfer at an edge with it low; 0720dca failed both | `make sim` (`core_reset_port` and every run), `make xcheck` on the final netlist (low in 17 of 17 samples of the power-on reset; 11a543d's: 2 not low) ([runs/25](runs/25-m-axis-core-reset.rst)) |
-| protocol models | no error, no deadlock | pass, 66.5 M and 37.7 M states | `make model` ([model/README.rst](model/README.rst)) |
+| protocol models | no error, no deadlock | pass, among them both ends restarted over two-beat channels (12.1 M states) and a reset of the core and tx domains together within the interface's limit (23.2 M); every known-bad variant fails, the rule before runs/28 among them | `make model`, `make model-faults` ([model/README.rst](model/README.rst), [runs/28](runs/28-restart-by-sender-round.rst)) |
+| two engines back to back | both ends up after every reset sequence | 1,824 of 1,824 cases on 25a6897, 150 of 576 down for good on 59c3834's `link_tx` | `make sim-pair`, outside CI ([runs/28](runs/28-restart-by-sender-round.rst)) |
 | lane cells | 13,500 | 17,432 synthesized after the RTL round, 16,157 logic cells (sign-off's size check passes, under 1.5 times the estimate) | sign-off's size check ([runs/22](runs/22-clean-checkout-signoff-2.rst)) |
 | top cells (the lanes apart) | 20,000, the whole block about 74,000 placed cells | 70,934 logic cells by sign-off's size check, about 17,100 of them the crossing FIFOs' storage flops; the block about 145,400 synthesized with four lanes (MISS, listed in `signoff/pending`) | sign-off's size check on 45fd2a0 ([runs/25](runs/25-m-axis-core-reset.rst)) |
 | lane utilization | 52% | 57.2% of 608,743 um2 outside the banks and halos in the final lane at the frozen 1,361.76 x 960.12 um, tree, repairs, antenna diodes and the ECO round in; the legalized lane 49.4% against the derived 45.1% (FAIL, open) | `make check-lane-utilization` ([runs/26](runs/26-antenna-diodes-at-edges.rst)), `make check-lane-placement` ([runs/23](runs/23-rtl-faults-and-relayout.rst)) |
@@ -80,7 +83,9 @@ that the build also uses (rumur, Icarus Verilog where none is on `PATH`, make an
 first.
 
     make sim          # every testbench run in Verilator
-    make model        # the Murphi models (rumur, outside CI, about 7 minutes)
+    make model        # the Murphi models (rumur, outside CI, about 22 minutes at 6 threads)
+    make model-faults # every known-bad model variant must fail
+    make sim-pair     # two engines back to back through a delay line (outside CI, about 20 minutes)
     make test         # what CI runs (.ci/run), about 12 minutes on 8 cores
     make place        # both levels through placement; make cts, route, final follow
     make pictures     # layout pictures of the placed levels into runs/
@@ -155,6 +160,18 @@ Icarus Verilog runs `make xcheck`.
 
 ## Open
 
+- The top is being laid out again on 25a6897, whose `link_tx` has the restart rule of runs/28.
+  Its route stage ended with no violation (runs/28), and its ECO round was still running when
+  this was written, so the antenna stage, sign-off, the own checks of the layout and the
+  hand-off views have not run on it. Until that layout is final and signed off, every layout figure
+  in this README is of runs/27's top on 96007e0, which lacks that rule. The lane's RTL and flow
+  are those of 80b582c, and its final layout, built again for runs/28, has the same cell area
+  (348,142 um2) as runs/26's.
+- A reset of the core and tx domains together must not begin until the link has been up at
+  both ends for longer than the line's round trip plus 1.5 us (interface specification,
+  Resets), because the handshake after it can repeat the one before. Neither end checks that
+  limit, and no testbench run breaks it. The message model shows the lost acknowledge
+  without the limit and none with it.
 - The lane is OPEN at sign-off ([runs/26](runs/26-antenna-diodes-at-edges.rst), recorded) in the
   electrical group alone: 6 capacitance pins at the slow corner (two delay cells' outputs the
   worst) and `scan_out[0]` and `scan_out[1]`, which meet their chains' last flops with no port
