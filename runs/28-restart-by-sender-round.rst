@@ -25,8 +25,8 @@ counts as heard in the new round. 5b8ab72 compares the round, and 25a6897 adds
 the expected number, which tells the later beat apart where the round has
 repeated (four restarts, or a reset of the partner's core and tx domains
 together). The partner model follows the same rule, and the specification's
-RESYNC table (Link restart) states it. The change is a comparator of 10 bits
-and three gates in ``link_tx``.
+RESYNC table (Link restart) states it. The change adds a comparison of 10
+bits and a few gates to ``link_tx``.
 
 Testbench run
 -------------
@@ -53,11 +53,12 @@ cycles and carry frames both ways.
    * - 59c3834 (before)
      - FAIL: link down 20,000 cycles after the tx reset 30 cycles after the
        core reset, 12-beat line (second case)
-   * - 25a6897 without the in-restart rule
+   * - 5b8ab72 without the in-restart rule (the run before its partner
+       resets were added)
      - FAIL at the same case
-   * - 25a6897 without the rule while up
+   * - 5b8ab72 without the rule while up
      - FAIL at each of the four partner tx resets as the engine comes up
-   * - 25a6897 judging the round alone
+   * - 5b8ab72 (the round alone)
      - FAIL at the partner's power-on: link down 20,000 cycles after it
    * - 25a6897
      - pass, 4.4 s, and all 28 runs of ``make sim``
@@ -102,9 +103,9 @@ lines of 8 to 67 beats.
      - 400 run (lines 8 to 65 in steps of 3), all up
      - all up
 
-The probe did not repeat the hang of scenario 2 or the looped-back hangs
-on 59c3834, so its timing differs from the sequences that showed them, and
-those two paths rest on ``both_ends_restart`` and the model. In 41 of the 48
+Scenarios 2 and 3 found no hang on 59c3834 either, so they cannot show that
+the mend covers those paths, which rest on ``both_ends_restart`` and the
+model. In 41 of the 48
 cases of scenario 2 both ends came up on beats of the earlier handshake, and
 in 6 one end did, about 200 ns after the release, before any beat of the
 other's new round could arrive (next section). The 7 cases of scenario 1 that
