@@ -631,8 +631,8 @@ The round counts modulo 4 and is cleared with the commit number when the core
 and tx domains are both in reset, as at a power-on (see below). A partner that
 restarts four times between two of its RESYNC beats that reach a side, or takes
 such a reset, can send the recorded round again, and the expected number then
-tells the later beat apart unless it repeats as well. Where both ends take
-such a reset while beats of their last handshake are on the line, a beat of
+tells the later beat apart unless it repeats as well. Where an end takes such
+a reset while beats of its last handshake are still on the line, a beat of
 that handshake can complete the new one (interface specification, Resets).
 
 When a side comes up, the transmitter numbers its next frame with the expected
