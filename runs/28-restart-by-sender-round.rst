@@ -224,7 +224,7 @@ The top, on 25a6897's RTL:
        (rx_clk), -0.85 ns (tx_clk), all before the round's sizing on the
        routed wires
    * - ECO round
-     - running when this record was written
+     - stopped with ``DRT-0222`` at its first detailed route (below)
 
 The detailed route ended with no violation in 75 minutes (4,502 s, against 28
 minutes in runs/26), its first pass leaving 115,469 violations and its fourth
@@ -233,13 +233,30 @@ antenna check then found 358 nets over the rule (runs/26: 341), which the ECO
 round and the antenna stage repair. ``runs/mirror_engine.route-28.png`` shows
 the routed top before its ECO round.
 
+The ECO round (``flow/eco.tcl``) took out the 1,732 block diodes, repaired
+slew, capacitance, setup and hold on the routed wires, changed 3,144 nets and,
+since the round routes the whole top again, destroyed every wire, ran
+``pin_access`` and a new global route (118 s) with its antenna repair. Its
+detailed route then stopped at once::
+
+  [ERROR DRT-0222] Pin load_slew63343/X is not visited by any guide
+  Error: eco.tcl, 316 DRT-0222
+
+``load_slew63343`` is a buffer that the round's own ``repair_design`` put in.
+The round of runs/26 took the same path on 80b582c's top and routed clean, so
+the cause lies in what this round's repairs or the antenna repair after its
+global route did to that net, and it was not traced before this record was
+written. The make target stopped there, so the routing repair behind the
+round and the antenna stage did not run.
+
 Not run or still open
 ---------------------
 
-* The top on 25a6897 is routed but not final. Its ECO round was still
-  running when this record was written, so its antenna stage, sign-off, the
-  project's own checks of the layout (flat timing, scan shift, xcheck, power,
-  strict antennas, supply current) and the hand-off views were not run on it.
+* The top on 25a6897 is routed but not final. Its ECO round stopped with
+  ``DRT-0222`` on a buffer of its own repair, untraced, so its antenna stage,
+  sign-off, the project's own checks of the layout (flat timing, scan shift,
+  xcheck, power, strict antennas, supply current) and the hand-off views were
+  not run on it.
   The last finished layouts stay the top of runs/27 (96007e0) and the lane of
   runs/26 (80b582c).
 * The lane was built again but not signed off again. Its inputs are those of

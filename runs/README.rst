@@ -521,7 +521,7 @@ did not produce that figure.
      - `27 <27-top-antenna-repair.rst>`_
    * - build on 25a6897, restart by the sender's round
      - ``mirror_engine``
-     - routed, before the ECO round
+     - routed; the ECO round stopped with DRT-0222
      - +0.001 (global route), -1.43 (routed, extracted)
      - -
      - not measured
