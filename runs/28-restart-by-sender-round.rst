@@ -243,10 +243,20 @@ detailed route then stopped at once::
   Error: eco.tcl, 316 DRT-0222
 
 ``load_slew63343`` is a buffer that the round's own ``repair_design`` put in.
-The round of runs/26 took the same path on 80b582c's top and routed clean, so
-the cause lies in what this round's repairs or the antenna repair after its
-global route did to that net, and it was not traced before this record was
-written. The make target stopped there, so the routing repair behind the
+Between the global route and the detailed route, the global router's antenna
+repair found 663 nets over the ratio, put in 854 jumpers and 103 diodes and
+legalized the whole top for the diodes::
+
+  [INFO GRT-0015] Inserted 103 diodes.
+  [INFO GRT-0009] rerouting 209 nets.
+
+The legalization can move any cell, and only the 209 nets with a diode or
+jumper were routed again, so a cell that it moved keeps the guides of its old
+place. That is the likely cause, not yet confirmed: no cell's move was read
+back from the database. The round of runs/26 took the same path on 80b582c's
+top and routed clean. Locking every other cell while the diodes are legalized,
+as the antenna stage does, or routing again every net of a moved cell, would
+remove it. The make target stopped there, so the routing repair behind the
 round and the antenna stage did not run.
 
 Not run or still open

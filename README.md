@@ -163,8 +163,9 @@ Icarus Verilog runs `make xcheck`.
 - The top is being laid out again on 25a6897, whose `link_tx` has the restart rule of runs/28.
   Its route stage ended with no violation (runs/28), but its ECO round stopped at its first
   detailed route with `DRT-0222` (a pin of the round's own buffer `load_slew63343` without a
-  route guide), not yet traced, so the antenna stage, sign-off, the own checks of the layout
-  and the hand-off views have not run on it. Until that layout is final and signed off, every layout figure
+  route guide), probably because the global router's antenna repair legalized the whole top for
+  its 103 diodes and routed again only the nets it changed (not yet confirmed). So the antenna
+  stage, sign-off, the own checks of the layout and the hand-off views have not run on it. Until that layout is final and signed off, every layout figure
   in this README is of runs/27's top on 96007e0, which lacks that rule. The lane's RTL and flow
   are those of 80b582c, and its final layout, built again for runs/28, has the same cell area
   (348,142 um2) as runs/26's.
